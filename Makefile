@@ -1,0 +1,100 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export DESIGN_JSON ?= design.json
+export BUILD ?= build/flow
+QUEUE_ENTRIES ?=
+
+include flow/settings.mk
+
+export TECH_LEF := $(BUILD)/tech/asap7_tech_m7.lef
+export LIB_DIR := $(BUILD)/lib
+VT_GROUPS := AO INVBUF OA SIMPLE SEQ
+lib_files = $(foreach group,$(VT_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_SS.lib)
+export SS_LIBS := $(call lib_files,LVT) $(call lib_files,RVT) $(call lib_files,SLVT)
+export SYNTH_LIBS := $(call lib_files,$(SYNTH_VT))
+export SEQ_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_$(SYNTH_VT)_SS.lib
+export SYNTH_PARAMS := $(if $(QUEUE_ENTRIES),QUEUE_ENTRIES=$(QUEUE_ENTRIES))
+export SYNTH_DIR := $(BUILD)/synth
+export SYNTH_SOURCES := $(SYNTH_DIR)/sources.f
+export NETLIST := $(SYNTH_DIR)/l2pf.v
+export FLOORPLAN_ODB := $(BUILD)/floorplan.odb
+export PDN_ODB := $(BUILD)/pdn.odb
+export PLACE_ODB := $(BUILD)/place.odb
+export FLOW_SDC := constraints/func.sdc
+export REPORTS := $(BUILD)/reports
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
+
+# content stamps
+# a stage reruns when the hash of its inputs changes, so a touched but unchanged file costs nothing
+define stamp
+	@mkdir -p $(dir $@)
+	@{ printf '%s\n' $(2); sha256sum $(1) /dev/null; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all tech synth floorplan pdn place ci-flow check-floorplan check-grid clean FORCE
+all: place
+
+$(BUILD)/stamps/tech: FORCE
+	$(call stamp,flow/tech/reduce_tech.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/setRC.tcl)
+$(TECH_LEF): $(BUILD)/stamps/tech
+	python3 flow/tech/reduce_tech.py --platform $(PLATFORM_DIR) --out $(BUILD)/tech
+tech: $(TECH_LEF)
+
+$(BUILD)/stamps/lib: FORCE
+	$(call stamp,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_SS_*.lib*))
+$(LIB_DIR)/.done: $(BUILD)/stamps/lib
+	@mkdir -p $(LIB_DIR)
+	for vt in LVT RVT SLVT; do for group in $(VT_GROUPS); do \
+	  source=$$(ls $(KIT_LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_SS_nldm_*.lib* | head -1); \
+	  zcat -f $$source > $(LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_SS.lib; done; done
+	touch $@
+
+$(SYNTH_SOURCES): FORCE
+	@mkdir -p $(dir $@)
+	@python3 flow/design_sources.py $(DESIGN_JSON) $(DESIGN_TOP) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD)/stamps/synth: $(SYNTH_SOURCES) $(BUILD)/stamps/lib FORCE
+	$(call stamp,flow/synth.tcl $(SYNTH_SOURCES) $(DESIGN_JSON) $$(grep -v '^-' $(SYNTH_SOURCES)) $(BUILD)/stamps/lib $(MACRO_LIBS),$(SYNTH_PARAMS) $(SYNTH_VT) $(CLOCK_PERIOD_PS))
+$(NETLIST): $(BUILD)/stamps/synth $(LIB_DIR)/.done
+	yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
+	python3 flow/cell_count.py $(SYNTH_DIR)/stat.json $(QUEUE_ENTRIES) | tee $(SYNTH_DIR)/cell_count.txt
+synth: $(NETLIST)
+
+$(BUILD)/stamps/floorplan: FORCE
+	$(call stamp,$(NETLIST) $(TECH_LEF) flow/floorplan.py flow/scan_replace.py flow/macros.py flow/pins.py flow/settings.mk,$(CORE_UTILIZATION) $(DIE_ASPECT))
+$(FLOORPLAN_ODB): $(BUILD)/stamps/floorplan $(NETLIST) $(TECH_LEF)
+	@mkdir -p $(REPORTS)
+	$(OPENROAD_PYTHON) -log $(BUILD)/floorplan.log flow/floorplan.py
+floorplan: $(FLOORPLAN_ODB)
+
+$(BUILD)/stamps/pdn: FORCE
+	$(call stamp,$(FLOORPLAN_ODB) flow/pdn.tcl flow/common.tcl flow/settings.mk)
+$(PDN_ODB): $(BUILD)/stamps/pdn $(FLOORPLAN_ODB)
+	$(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
+	$(OPENROAD_PYTHON) flow/grid_share.py $@ | tee $(REPORTS)/grid_share.txt
+pdn: $(PDN_ODB)
+
+$(BUILD)/stamps/place: FORCE
+	$(call stamp,$(PDN_ODB) flow/place.tcl flow/common.tcl flow/settings.mk constraints/func.sdc)
+$(PLACE_ODB): $(BUILD)/stamps/place $(PDN_ODB)
+	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+place: $(PLACE_ODB)
+
+check-floorplan: $(PLACE_ODB)
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(PLACE_ODB)
+
+ci-flow: $(PLACE_ODB)
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(PLACE_ODB)
+	$(OPENROAD_PYTHON) flow/grid_share.py $(PDN_ODB)
+	$(OPENROAD) flow/check_place.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

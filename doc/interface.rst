@@ -1,0 +1,208 @@
+l2pf interface
+=============
+
+The l2pf block takes one training record per L2 access and one fill feedback record per filled
+prefetch, and sends prefetch requests to the L2 request arbiter. A slow APB port sets the
+configuration and reads the event counters. The behaviour behind the ports is specified to the
+cycle in the specification document. This document gives what a user sees at the ports.
+
+Ports
+-----
+
+=================  ====  =====  =======  ============================================================
+port               dir   width  clock    meaning
+=================  ====  =====  =======  ============================================================
+``clk``            in    1               core clock, 900 MHz
+``rst_n``          in    1               core reset, active low, asynchronous at the pin
+``train_valid``    in    1      clk      training record present
+``train_addr``     in    46     clk      physical line address of the access
+``train_hit``      in    1      clk      the access hit in the L2
+``train_pf_hit``   in    1      clk      the access hit a line that a prefetch brought in
+``train_core``     in    2      clk      requesting core
+``fb_valid``       in    1      clk      fill feedback record present
+``fb_addr``        in    46     clk      line address of a prefetched line that leaves the L2
+``fb_used``        in    1      clk      the line was demanded while it was in the L2
+``pf_valid``       out   1      clk      prefetch request present
+``pf_addr``        out   46     clk      line address to prefetch
+``pf_level``       out   1      clk      0 fills the L2, 1 fills the LLC only
+``pf_ready``       in    1      clk      the arbiter takes the request in this cycle
+``apb_clk``        in    1               APB clock, 100 MHz, asynchronous to ``clk``
+``apb_rst_n``      in    1               APB reset, active low, asynchronous at the pin
+``apb_sel``        in    1      apb_clk  APB select
+``apb_enable``     in    1      apb_clk  APB access phase
+``apb_write``      in    1      apb_clk  APB write
+``apb_addr``       in    12     apb_clk  APB byte address
+``apb_wdata``      in    32     apb_clk  APB write data
+``apb_rdata``      out   32     apb_clk  APB read data
+``apb_ready``      out   1      apb_clk  APB transfer completes
+``apb_slverr``     out   1      apb_clk  APB transfer error
+``scan_en``        in    1               scan shift enable, low in functional mode
+``scan_in``        in    8               scan chain inputs
+``scan_out``       out   8               scan chain outputs
+=================  ====  =====  =======  ============================================================
+
+Every output comes from a register. Every input but ``pf_ready`` goes straight to a port register.
+``scan_out`` is driven low until scan is stitched in the layout.
+
+Training and feedback
+---------------------
+
+Both interfaces are valid-only: a record is taken in every cycle in which its valid is high, and
+the block never pushes back. Records beyond the block's capacity are dropped and counted. The
+training rate that the block sustains is one record every two cycles (450 million a second).
+Bursts of up to eight records at one a cycle are held in the training FIFO.
+
+A record is ignored while the core reset is asserted and in the two cycles after ``rst_n`` rises.
+The first record taken is the one sampled at the third rising edge of ``clk`` at which ``rst_n``
+is high.
+
+Prefetch requests
+-----------------
+
+``pf_valid``, ``pf_addr`` and ``pf_level`` follow valid/ready rules. A request is taken at a
+rising edge where ``pf_valid`` and ``pf_ready`` are both high. While ``pf_valid`` is high and
+``pf_ready`` is low, the request holds. ``pf_valid`` may rise in any cycle, independent of
+``pf_ready``. While ``pf_valid`` is low, ``pf_addr`` and ``pf_level`` hold their last values (0
+after a core reset). The block sends at most one request a cycle.
+
+The first request for a training record with no other traffic comes nine or ten cycles after the
+record is sampled (ten when the record reaches the FIFO head in an odd cycle). The bound is 11.
+
+A line is never requested twice while its region stays allocated in the region table. A region
+that is evicted and allocated again can have its lines requested again. Such a line that is
+still waiting in the issue queue is removed by the duplicate check.
+
+APB
+---
+
+The APB port follows the APB protocol with wait states and error response. A transfer has a setup
+cycle (``apb_sel`` high, ``apb_enable`` low) followed by access cycles (``apb_enable`` high) until
+``apb_ready`` is high. ``apb_addr[1:0]`` is ignored. ``apb_rdata`` is valid only in the cycle in
+which a read completes and is 0 otherwise.
+
+=====================================================  ============================================
+access                                                 completion
+=====================================================  ============================================
+read of a configuration or status register             first access cycle
+write of a configuration register, no transfer busy    first access cycle
+write of a configuration register, transfer busy       when the earlier transfer has completed
+read of a counter                                      when the core returns the value
+read of a counter while the core is in reset           first access cycle, with ``apb_slverr``
+read of a counter when the core enters reset           when the status is seen, with ``apb_slverr``
+write of a read-only register or unmapped address      first access cycle, with ``apb_slverr``
+read of an unmapped address                            first access cycle, with ``apb_slverr``
+=====================================================  ============================================
+
+A write that completes with an error changes nothing. A write of a configuration register
+completes with the new value in the register, and starts a transfer of all configuration registers
+to the core. The core uses the new value a few core cycles after the write completes.
+
+Registers
+---------
+
+======  ===============  ====  ============================================================
+offset  name             type  contents
+======  ===============  ====  ============================================================
+0x000   ``CTRL``         rw    configuration enables
+0x004   ``THRESHOLDS``   rw    confidence thresholds and lookahead depth
+0x008   ``FILTER``       rw    usefulness filter and training settings
+0x00C   ``SWEEP``        rw    idle timeout
+0x010   ``STATUS``       ro    handshake status
+0x100   ``COUNTER[n]``   ro    event counter ``n`` at ``0x100 + 4n``, ``n`` = 0 to 18
+======  ===============  ====  ============================================================
+
+Bits not listed read as 0 and ignore writes.
+
+=================  =======  =======  ==========================================================
+field              bits     default  meaning
+=================  =======  =======  ==========================================================
+``enable``         CTRL 0   1        training and feedback records are taken
+``core_enable``    CTRL 4:1 0xF      bit ``n`` lets core ``n`` train
+``train_on_hits``  CTRL 5   1        L2 hits that are not prefetched hits also train
+``pf_threshold``   THR 3:0  2        lowest confidence that prefetches
+``l2_threshold``   THR 7:4  8        lowest confidence that fills the L2 (``pf_level`` 0)
+``la_threshold``   THR 11:8 4        lowest top confidence that continues lookahead
+``depth``          THR 14:12 4       lookahead steps, 0 to 4; a write of 5 to 7 stores 4
+``drop_rate``      FIL 3:0  8        drop chance of a grade 1 pattern, in sixteenths
+``global_threshold`` FIL 11:4 64     global usefulness below which grade 2 acts as grade 1
+``train_min_count`` FIL 18:12 2      fewest accesses for a settled region to train
+``idle_timeout``   SWP 10:0 32       idle time, in units of 64 cycles, before a region settles;
+                                     0 disables the idle sweep's settles
+``core_reset``     STA 0    1        the APB side sees the core in reset
+``config_busy``    STA 1    0        a configuration transfer is in flight
+=================  =======  =======  ==========================================================
+
+Event counters
+--------------
+
+Counters are 32 bits, wrap, and are cleared by a core reset only. Where several events of one kind
+happen in a cycle, the counter adds them all. A read returns the value at the start of the cycle
+in which the core copies it.
+
+===  =====================  ===========================================================
+n    name                   counts
+===  =====================  ===========================================================
+0    TRAIN_ACCEPTED         training records written into the training FIFO
+1    TRAIN_DROPPED          training records dropped because the FIFO was full
+2    TRAIN_FILTERED         training records removed by the enables or the hit filter
+3    TRAIN_PF_HITS          accepted training records with ``train_pf_hit`` set
+4    FB_ACCEPTED            feedback records written into the feedback FIFO
+5    FB_DROPPED             feedback records dropped because the FIFO was full
+6    FB_USED                processed feedback records with ``fb_used`` set
+7    REGION_ALLOCATIONS     regions allocated by training lookups
+8    REGIONS_SETTLED        regions settled by eviction or by the idle sweep
+9    SETTLED_DROPPED        settled regions dropped because the trainer queue was full
+10   PATTERN_UPDATES        pattern words written by the trainer
+11   LOOKAHEAD_STEPS        lookahead step words used
+12   CHAINS_ENDED           lookahead chains ended early by a newer chain
+13   MASKS_FILTERED         non-zero candidate masks dropped by the usefulness filter
+14   MASKS_DROPPED          candidate masks dropped for lack of mark buffer or FIFO room
+15   REWRITES_DROPPED       grade rewrites dropped because their queue was full
+16   DUPLICATES             lines removed by the issue queue's duplicate check
+17   PREFETCHES_ISSUED      requests taken by the arbiter
+18   GLOBAL_USEFULNESS      the global usefulness value (8 bits), not a counter
+===  =====================  ===========================================================
+
+Requests that meet
+------------------
+
+===========================================  ================================================
+case                                         outcome
+===========================================  ================================================
+two training records to one line             both are processed in order; the second hits
+two training records to one set, two cycles  the second sees the first's tag and bitmap
+apart                                        update, and hits a region whose allocation is
+                                             still in flight
+training and feedback to one region          feedback sees the training updates presented up
+                                             to its own read cycles
+a training access to a line that a mask      the line is requested unless its access bit was
+predicts in the same cycle                   set before the cycle that forms the mask; the
+                                             order of the demand and the request is free
+two masks with one line in one cycle         the first in processing order (lookup, then
+                                             chains oldest first) takes the line
+a line still queued when its region is       the line is sent once; the later copy is removed
+evicted, allocated again and predicted       as a duplicate
+again
+trainer and lookup on one pattern entry      the lookup wins the bank and reads the word as
+                                             last written
+trainer and feedback on one pattern entry    the word's grade follows the count once the
+                                             queued rewrites are done
+idle sweep and training on one region        a region accessed in the cycle after the sweep's
+                                             tag read can settle, with the access included
+configuration write during traffic           records use the old or new value by stage; the
+                                             order is free within a few core cycles
+counter read during traffic                  the value at the start of the copy cycle
+two APB writes in a row                      the second waits for the first transfer
+===========================================  ================================================
+
+Resets
+------
+
+A core reset alone (``rst_n`` low) clears the prediction state, the FIFOs, queues and counters,
+and returns the core's configuration copy to the defaults. ``pf_valid`` is low during it. The APB
+side sees it through ``STATUS.core_reset`` and answers counter reads with ``apb_slverr``. When the
+core reset ends, the APB side sends its configuration again, so the core runs with the values that
+the registers read back. ``rst_n`` must stay low for at least six ``apb_clk`` periods.
+
+An APB reset alone (``apb_rst_n`` low) returns the registers to their defaults and sends them to
+the core when it ends. The core keeps running and keeps its prediction state and counters.

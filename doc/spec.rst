@@ -1,0 +1,493 @@
+l2pf specification
+==================
+
+The l2pf block is the L2 spatial data prefetcher slice of a four-core cluster. It watches the
+accesses that the L2 tag pipeline reports, learns which lines of a 4 KB region tend to follow an
+observed 8-line access pattern, and asks the L2 for those lines before the cores demand them. The
+prediction scheme follows "SPPAM: Signature Pattern Prediction and Access-Map Prefetcher" (Merrell,
+Wang, Kalafatis and Gratz, Texas A&M University), sections "Design – Region Table" through
+"Design – Filtering". The block is one flat level, top module ``l2pf``, built in ASAP7 with metal up
+to M7 and clocked at 900 MHz (1.111 ns).
+
+Ports and registers, and what a user sees at them, are specified in the interface document. This
+document specifies the behaviour behind the ports to the clock cycle, so that the Python reference
+model (``model/l2pf_model.py``) and the RTL can be built and compared independently. Where the two
+disagree, this document decides.
+
+Overview
+--------
+
+Every training record names a line. The region table keeps, for each recently touched 4 KB region,
+a bitmap of the lines that were accessed (the access bitmap) and of the lines that were prefetched
+(the prefetched bitmap). The eight lines at and below the accessed line form the history window,
+which is hashed with the line's offset into an index of the pattern table. A pattern entry holds
+four 8-bit predictions of the eight lines above the access, with a confidence each. Predictions
+above a threshold become candidate lines, which are cleared of lines already accessed or prefetched
+and sent to the L2 one a cycle. The top prediction is hashed again as the history of a virtual
+access eight lines further up (lookahead), to a depth of four. When a region leaves the table, its
+final access bitmap trains the pattern table. Fill feedback tells whether prefetched lines were
+used, and weak patterns are filtered.
+
+Address geometry
+----------------
+
+=====================  ==============================  =========
+quantity               bits of the line address        width
+=====================  ==============================  =========
+line address           ``addr[45:0]``                  46
+offset in the region   ``addr[5:0]``                   6
+region address         ``addr[45:6]``                  40
+set index              ``addr[11:6]``                  6
+region tag             ``addr[45:12]``                 34
+=====================  ==============================  =========
+
+Line offsets inside a region are 0 to 63. "Line ``o`` of the region" means the line whose address
+is ``{region, o}``.
+
+Units and sizes
+---------------
+
+=====================  =======================================================================
+unit                   contents
+=====================  =======================================================================
+``train_in``           port registers, per-core and hit filter, 8-entry training FIFO
+``fb_in``              port registers, 8-entry feedback FIFO
+``region_table``       4 tag macros, 4 bitmap macros, 256 region valid flops, slot sequencer,
+                       lookup, allocation, forwarding, idle sweep, settle, feedback lookup
+``pattern_unit``       4 pattern banks, 1,024 entry valid flops, bank arbiter, three lookahead
+                       chains, read-modify-write engine, grade rewrite queue (4 entries)
+``region_trainer``     settled region queue (4 entries), window-pair walker
+``candidate_gen``      lookup and chain contexts, usefulness filter and LFSR, mark buffer
+                       (8 entries), mask FIFO (8 entries), line expander
+``usefulness_sampler`` sampler macro, per-pattern usefulness counts, global usefulness
+``issue_queue``        ``QUEUE_ENTRIES`` lines (default 48), enqueue stage, duplicate check,
+                       output register
+``apb_regs``           APB slave, configuration registers, handshakes to the core domain
+``event_counters``     19 counters of 32 bits in the core domain
+=====================  =======================================================================
+
+Memories and word formats
+-------------------------
+
+Every macro access is registered. The address, enables and write data are presented during a
+cycle and taken at the clock edge that ends it, and read data is valid during the next cycle. A
+read returns the contents including every write presented in the same cycle or earlier, so the
+RTL forwards a same-cycle write to the same row into the read data. The single-port pattern banks
+take one read or one write in a cycle.
+
+=================  ===================  ======  ==========================================
+instances          macro                rows    row address
+=================  ===================  ======  ==========================================
+``u_tag_way0..3``  fakeregfile_64x64    64      set index; one macro for each way
+``u_access_map0``  fakeregfile_128x64   128     ``{way[0], set}``, ways 0 and 1
+``u_access_map1``  fakeregfile_128x64   128     ``{way[0], set}``, ways 2 and 3
+``u_prefetch_map0`` fakeregfile_128x64  128     ``{way[0], set}``, ways 0 and 1
+``u_prefetch_map1`` fakeregfile_128x64  128     ``{way[0], set}``, ways 2 and 3
+``u_pattern_bank0..3`` fakeram_256x64   256     ``index[9:2]``; bank ``index[1:0]``
+``u_sampler``      fakeregfile_128x64   128     ``index[9:3]``; byte ``index[2:0]``
+=================  ===================  ======  ==========================================
+
+A bitmap row is bit ``o`` for line ``o``. The bitmap macros are written with a bit mask, so setting
+one access bit or a group of prefetched bits needs no read.
+
+Tag word:
+
+=========  ==========================================
+bits       field
+=========  ==========================================
+[33:0]     region tag
+[45:34]    last access time (12 bits, in time units)
+[52:46]    access count (7 bits, saturates at 127)
+[54:53]    last core
+[63:55]    zero
+=========  ==========================================
+
+Pattern word:
+
+=========  ==========================================
+bits       field
+=========  ==========================================
+[7:0]      prediction 0
+[11:8]     confidence 0
+[19:12]    prediction 1
+[23:20]    confidence 1
+[31:24]    prediction 2
+[35:32]    confidence 2
+[43:36]    prediction 3
+[47:44]    confidence 3
+[49:48]    usefulness grade
+[63:50]    zero
+=========  ==========================================
+
+Bit ``i`` of a prediction made at offset ``t`` stands for line ``t + 1 + i``. Slots are kept sorted
+by confidence, highest first. A slot with confidence 0 is empty.
+
+Sampler row: byte ``b`` (bits ``8b+7:8b``) is the usefulness count of pattern ``{row, b}``.
+
+Valid bits of regions (256) and of pattern entries (1,024) are flops, cleared by reset. Macro
+contents are never used while the matching valid bit is clear, so no macro needs an
+initialization walk.
+
+Window and hash
+---------------
+
+The history window of an access at offset ``t`` is 8 bits, where window bit ``j`` is bit
+``t - 7 + j`` of the access bitmap, and bits below line 0 read as 0. Bit 7 is the accessed line
+itself. The pattern index is
+
+``index[9:0] = {window[7:0], 2'b00} ^ {4'b0000, t[5:0]} ^ {t[3:0], 6'b000000}``
+
+Clock cycles and slots
+----------------------
+
+Core cycles are counted by a free-running cycle counter that is 0 in the first cycle after the
+synchronized core reset is released (cycle 0 ends with the first clock edge at which the port
+registers capture). The counter sets the read slots of the tag and bitmap macros:
+
+==============================  =====================================
+cycle counter                   tag read slot
+==============================  =====================================
+even                            training lookup
+odd, ``counter[3:0] != 15``     feedback lookup
+odd, ``counter[3:0] == 15``     idle sweep
+==============================  =====================================
+
+A slot that its owner does not use stays empty. The time unit is 64 cycles. The 12-bit time
+counter ``now`` increments at the end of each cycle whose counter bits ``[5:0]`` are 63.
+
+Training input
+--------------
+
+A record with ``train_valid`` set is captured by the port registers at a clock edge (stage T0 is
+the cycle after that edge). In T0 the record is filtered and written into the training FIFO at the
+end of the cycle. A record is accepted when the global enable is set, its core's bit in
+``core_enable`` is set, and either ``train_on_hits`` is set or ``train_hit`` is clear or
+``train_pf_hit`` is set. A filtered record counts TRAIN_FILTERED. An accepted record finding the
+FIFO full (8 records, counting none that leave in the same cycle) is dropped and counts
+TRAIN_DROPPED, otherwise it counts TRAIN_ACCEPTED, and TRAIN_PF_HITS if ``train_pf_hit`` is set.
+Records are never refused at the port.
+
+Region lookup pipeline
+----------------------
+
+A training lookup starts in an even cycle (T1) whenever the FIFO holds a record at the start of
+that cycle, and pops it. A record written at the end of T0 can start in the next cycle.
+
+T1
+  The four tag macros are read at the set index.
+T2
+  Each way hits when its valid bit is set and its tag matches. On a miss, the victim is the
+  lowest invalid way, else the way with the largest age ``(now - last_time) mod 4096``, the lowest
+  way on a tie. The bitmap macros of the chosen way are read at ``{way[0], set}``.
+T3
+  On a hit the tag word is written with ``last_time = now``, the count raised by one (saturating
+  at 127) and ``last_core``, and the access bit is set by a masked write. On a miss the chosen way
+  is allocated. The tag word gets the new tag, ``last_time = now``, count 1 and the core. The
+  access bitmap row is written with only the access bit, the prefetched bitmap row with zeros,
+  and the valid bit is set. If the victim was valid, it settles by eviction, with the access
+  bitmap and count read in T2. The history window is taken from the updated access bitmap and
+  hashed. REGION_ALLOCATIONS counts allocations.
+T4
+  The pattern bank of the index is read (the lookup always wins its bank).
+T5
+  Candidate masks are formed from the word, and a lookahead chain may start.
+
+A read of a tag or bitmap row includes writes presented in the same cycle, so a lookup two cycles
+behind another to the same set sees its update, and a second access to a region whose allocation
+is still in flight hits the allocated way. Tag words are written only in T3 of training lookups.
+
+Idle sweep
+----------
+
+A sweep pointer (6 bits, reset 0) names a set. In its slot (cycle ``s``) the sweep reads that set's
+tags and advances the pointer, so every set is visited within 1,024 cycles. In ``s + 1`` it picks
+the lowest valid way whose age ``(now - last_time) mod 4096`` is larger than ``idle_timeout``
+(no way when ``idle_timeout`` is 0), leaving out a way that a training lookup allocates in the
+same cycle. It clears that way's valid bit at the end of ``s + 1`` and reads its access bitmap
+row. In ``s + 2`` the region settles as idle with that bitmap and the count from the tag word.
+The tag words read in ``s`` do not include the training write of ``s + 1``, so a region that is
+accessed in that cycle can still settle, with the access in its bitmap. The time unit and the 11-bit timeout keep the largest age below 2,048 + 17, so the
+12-bit time never wraps unseen.
+
+Settled regions
+---------------
+
+Every settle counts REGIONS_SETTLED. A settled region with an access count of at least
+``train_min_count`` is pushed to the trainer queue (4 entries), and dropped with SETTLED_DROPPED
+when the queue is full. Eviction settles happen in even cycles and idle settles in odd ones, so
+there is at most one a cycle.
+
+Settle or allocation of a way kills its set and way. An allocation kills in T3 of the allocating
+lookup (an even cycle) and an idle settle kills in ``s + 2`` (an odd cycle), so there is at most
+one kill a cycle. A kill in a cycle ends, in that same cycle, every other lookup and every chain
+of that set and way. Their masks of that cycle and later are discarded, and those chains make no
+further bank request. The mark buffer entry of that set and way is freed without a write.
+
+Pattern table
+-------------
+
+Lookup and lookahead use of a word
+""""""""""""""""""""""""""""""""""
+
+A word read at offset ``t`` (the access offset for a lookup, ``t + 8k`` for lookahead step ``k``)
+is used only if its entry's valid bit was set in the cycle of the read. Its effective grade is its
+grade, except that grade 2 counts as 1 while the global usefulness is below
+``global_threshold``.
+
+* The L2 mask is the OR of the predictions whose confidence is at least ``l2_threshold``. The LLC
+  mask is the OR of the predictions whose confidence is at least ``pf_threshold`` and below
+  ``l2_threshold``, less the L2 mask. Bits for lines above 63 are cleared.
+* Grade 0 drops both masks. Grade 1 takes a decision from the LFSR and drops both masks when it
+  says so. A decision is taken only when one of the masks is not zero. MASKS_FILTERED counts
+  dropped non-zero masks.
+* Lookahead continues from this word to step ``k + 1`` when all of these hold: the effective
+  grade is 2 or 3, confidence 0 is at least ``la_threshold``, prediction 0 is not zero,
+  ``k + 1 <= depth``, and ``t + 8 <= 62``. The next window is prediction 0 and the next offset
+  ``t + 8``.
+
+The LFSR is 16 bits, reset to ``16'hACE1``. A decision drops when ``lfsr[3:0] < drop_rate``, and
+then the LFSR shifts once: ``lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]}``.
+Several decisions in one cycle are taken in the processing order below, each after the previous
+shift.
+
+Lookahead chains
+""""""""""""""""
+
+Up to three chains are in flight. A chain holds its region, set and way, the offset and index of
+its next step, and its step number. A chain step requests the bank of its index. When granted in
+cycle ``r``, the word is used in ``r + 1``, and if the chain continues, the next step requests in
+that same cycle. A step whose bank is taken requests again in the next cycle.
+
+A lookup whose word continues in T5 starts a chain, whose first step requests in T5. If three
+chains are then still in flight, the oldest ends before the requests of that cycle are made and
+counts CHAINS_ENDED. A chain ends without a count when its word is unused (entry invalid), when
+it does not continue, or when its set and way are killed. LOOKAHEAD_STEPS counts chain step words
+that are used, that is, whose entry was valid and whose chain was not killed.
+
+Bank arbitration
+""""""""""""""""
+
+Each bank serves one request a cycle, in this order: the training lookup in T4, chain steps
+oldest first, then the read-modify-write engine. Requests are made without regard to valid bits.
+
+Training the table
+""""""""""""""""""
+
+The trainer walks the head region of its queue from offset 0 upward. For every offset ``t`` whose
+access bit is set it makes one pair: the window at ``t`` and the observed prediction, whose bit
+``i`` is access bit ``t + 1 + i`` (0 above line 63). After the last pair, the region leaves the
+queue. The engine updates the entry at ``hash(window, t)`` with the observed prediction ``P``:
+
+* Entry invalid: it is allocated. Slot 0 gets ``P`` with confidence 1, the other slots are
+  empty, the grade is 2, the sampler byte is written to 128 and the valid bit is set.
+* A slot with non-zero confidence holds ``P``: its confidence rises by one. If it was already 15
+  it stays 15 and every other slot's confidence is halved (shifted right once).
+* Otherwise slot 3 is replaced by ``P`` with confidence 1.
+
+The changed slot then moves up past every slot whose confidence is not larger than its own, so the
+order stays sorted and the newest change wins a tie. Other slots keep their order. The grade is
+kept. Each write counts PATTERN_UPDATES.
+
+Read-modify-write engine
+""""""""""""""""""""""""
+
+The engine does one operation at a time. Grade rewrites go ahead of trainer pairs. An operation
+samples the entry's valid bit when it starts.
+
+* Update of a valid entry and grade rewrite: a bank read request until granted (cycle ``r``),
+  the new word is formed in ``r + 1``, and a write request from ``r + 2`` until granted.
+* Allocation: a write request until granted, in odd cycles only. The sampler byte is written
+  and the valid bit set in the cycle of the bank write. Feedback writes the sampler only in even
+  cycles, so the two never meet.
+* A grade rewrite of an invalid entry does nothing.
+
+The next operation starts in the cycle after the write is granted, or after a rewrite that did
+nothing. The trainer presents its next pair from the cycle after a pair is taken.
+
+Usefulness
+----------
+
+Feedback input
+""""""""""""""
+
+A feedback record is captured by its port registers and written into the feedback FIFO (8 records)
+at the end of the next cycle when the global enable is set, counting FB_ACCEPTED, or dropped with
+FB_DROPPED when full. A feedback lookup starts in a feedback slot (cycle ``c``) whenever the FIFO
+holds a record at the start of it, and pops it.
+
+c
+  The tag macros are read at the set.
+c + 1
+  Hit check as in T2, without allocation. On a hit, the access bitmap row of that way is read.
+c + 2
+  The global usefulness (8 bits, reset 128) rises by one on ``fb_used`` (saturating at 255) and
+  falls by one otherwise (saturating at 0). FB_USED counts records with ``fb_used``. On a region
+  hit, the trigger offset ``t`` is the highest accessed offset among the eight lines below the
+  feedback's offset ``o`` (``o - 8`` to ``o - 1``, not below 0). If there is one, the pattern is
+  ``hash(window at t, t)``. If that entry is valid at ``c + 2``, its sampler byte is read.
+c + 3
+  The count rises by one on ``fb_used`` (saturating at 255) and falls by one otherwise
+  (saturating at 0), and is written back. If its grade changes, a rewrite of the entry's grade is
+  queued (4 entries), or dropped with REWRITES_DROPPED when full.
+
+Grades:
+
+===========  =====
+count        grade
+===========  =====
+0 to 31      0
+32 to 95     1
+96 to 159    2
+160 to 255   3
+===========  =====
+
+Candidate generation
+--------------------
+
+Masks are processed in each cycle in this order: the lookup in T5, then chain words oldest first.
+The word of a killed lookup or chain is discarded before anything else, with no LFSR decision and
+no count. For the others, the masks and the grade filter are applied as given above, and what is
+left is cleared of every
+line that is set in the region's access bitmap or prefetched bitmap as they stand at the start of
+the cycle, or held for its set and way in the mark buffer, including marks merged earlier in the
+same cycle. A mask left with no line is discarded without a count.
+
+A remaining mask is accepted when the mark buffer has an entry for its set and way or a free
+entry, and the mask FIFO has room. Entries freed and masks popped in the same cycle do not count
+as room. An accepted mask merges its lines into the mark buffer and is pushed to the mask FIFO
+(8 masks). A mask that finds no room is dropped and counts MASKS_DROPPED, so a line is never sent
+without its mark.
+
+Mark buffer
+"""""""""""
+
+Each entry holds a set, a way and the 64 lines not yet written to the prefetched bitmap. In each
+cycle, for each prefetched bitmap macro whose write port is not taken by an allocation, the oldest
+entry of that macro is written with a masked write and freed, unless lines were merged into it in
+the same cycle, in which case only those new lines remain. A kill of its set and way frees an
+entry without a write.
+
+Line expander
+"""""""""""""
+
+The expander takes the mask at the head of the mask FIFO and sends its lines one a cycle to the
+enqueue stage, lowest line first, each at level 0 if it is in the L2 mask and 1 otherwise. The mask
+leaves the FIFO in the cycle that sends its last line. A line equal to a line in the issue queue,
+the enqueue stage or the output register is not sent and counts DUPLICATES, using its cycle. The
+expander waits while the enqueue stage holds a line and the issue queue is full at the start of
+the cycle.
+
+Issue queue
+"""""""""""
+
+The issue queue holds ``QUEUE_ENTRIES`` lines in order, ahead of an enqueue stage register and
+behind the output register that drives ``pf_valid``, ``pf_addr`` and ``pf_level``. In each cycle:
+
+* The output register is free when it is empty or ``pf_ready`` is high. A free output register
+  loads the oldest queue line, else the enqueue stage line when the queue is empty, else it
+  empties. PREFETCHES_ISSUED counts cycles with ``pf_valid`` and ``pf_ready`` high.
+* An enqueue stage line not taken by the output register moves into the queue when the queue is
+  not full at the start of the cycle. Otherwise it stays. The output register takes the enqueue
+  stage line only when the queue is empty, so ``pf_ready`` decides where the line goes but never
+  whether it moves.
+* The enqueue stage loads the expander's line when it is empty or its line moves.
+
+A line sent by the expander in cycle ``x`` is on ``pf_*`` from ``x + 2`` at the earliest. The
+first request leaves nine cycles after ``train_valid`` is sampled, or ten when the record reaches
+the FIFO head in an odd cycle.
+
+Latency
+-------
+
+==========  ==========================================================
+stage       work
+==========  ==========================================================
+edge 0      training port registers capture the record
+T0          filter, FIFO write
+T1          FIFO head, tag macros read (even cycle)
+T2          tag compare, bitmap macros read
+T3          bitmap and tag update, window hashed
+T4          pattern bank read
+T5          masks formed and marked, chain started
+T6          expander sends the first line, duplicate check
+T7          enqueue stage, bypass to the output register
+T8          ``pf_valid`` high
+==========  ==========================================================
+
+Configuration
+-------------
+
+The core uses its own copy of the configuration registers, which takes the values sent from the
+APB domain and returns to the defaults on a core reset. A change takes effect in the cycle after
+it arrives. The registers and defaults are listed in the interface document.
+
+Clocks, resets and modes
+------------------------
+
+===========  ===========  ============  ============
+clock        port         func period   shift period
+===========  ===========  ============  ============
+``clk``      ``clk``      1.111 ns      10 ns
+``apb_clk``  ``apb_clk``  10 ns         10 ns
+===========  ===========  ============  ============
+
+``apb_clk`` is asynchronous to ``clk``. Modes are ``func`` (``scan_en`` low) and ``shift``
+(``scan_en`` high). ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are
+active low, asynchronous at the pin, and pass a two-flop synchronizer in their own domain. Every
+flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The
+synchronized reset takes effect at the second clock edge after the pin falls, and is released
+after the second edge at which the pin is high. The port registers capture first at the third
+edge at which ``rst_n`` is high. Every clock gate's enable includes its domain's synchronized
+reset, so that a reset reaches flops behind a gate that would otherwise stay closed.
+
+A core reset alone clears every valid bit, FIFO, queue, chain, counter and the configuration copy,
+resets the cycle and time counters, the sweep pointer, the LFSR and the global usefulness, and
+drives ``pf_valid`` low. Training and feedback records are ignored during it. The APB side sees
+the core reset through a synchronized status bit. While it is set, both handshake toggles on the
+APB side are held at 0 and counter reads complete with ``apb_slverr``. When it clears, the APB
+side sends the configuration again. ``rst_n`` must stay low for at least six ``apb_clk`` periods
+for the status to be seen.
+
+An APB reset alone returns the configuration registers to their defaults and sends them to the
+core when it ends, while the core keeps running.
+
+Configuration crosses to the core as held data, qualified by a toggle that passes a two-flop
+synchronizer. The core copies the data and returns the toggle through another synchronizer. A
+counter read sends a toggle with the counter number as held data, and the core copies the counter
+into a holding register and returns the toggle.
+
+Scan is full scan with ASAP7 ``SDFH`` flops, stitched by location after placement in eight
+chains: seven core chains of balanced length and one APB chain. No chain mixes clocks or ends on
+a synchronizer's first stage. Clock gates are ``ICGx*`` cells whose ``SE`` pin is ``scan_en``.
+
+Module boundaries
+-----------------
+
+The RTL follows the units above. The signals between them are given here with the cycle in which
+they are valid. Configuration fields reach every unit from ``apb_regs`` as plain vectors, and
+every unit sends its event counts to ``event_counters``.
+
+``region_table`` to ``candidate_gen`` (lookup context, registered at the end of T3, used in T4):
+valid, region address, set, way, offset, index, access bitmap and prefetched bitmap including
+every write presented up to T3. ``region_table`` to ``pattern_unit``: valid, set, way, offset and
+index of the same lookup.
+
+``region_table`` to ``candidate_gen`` and ``pattern_unit``, each cycle: the access bit write of a
+training hit in T3 (valid, set, way, offset) and the kill port (valid, set, way).
+
+``candidate_gen`` to ``region_table``: one mark write for each prefetched bitmap macro (valid,
+row, 64-bit mask), and back a ready for each that is low when an allocation takes the port.
+
+``region_table`` to ``region_trainer``: settled region (valid, access bitmap, count).
+``region_table`` to ``usefulness_sampler``: feedback result at ``c + 2`` (valid, used, pattern
+found, index). ``usefulness_sampler`` to ``pattern_unit``: grade rewrite (valid, index, grade) and
+the global usefulness. ``region_trainer`` to ``pattern_unit``: head pair (valid, index, observed
+prediction) and a take strobe. ``pattern_unit`` to ``usefulness_sampler``: the allocation's
+sampler write (valid, index).
+
+``pattern_unit`` to ``candidate_gen``, each cycle, for the lookup and each chain slot: valid,
+word, offset, and the chain slot events (start with the slot number in T5, end). The chain
+slot's age order is given by ``pattern_unit``.
+
+``candidate_gen`` to ``issue_queue``: expander line (valid, address, level), with the duplicate
+result from ``issue_queue`` returned in the same cycle.

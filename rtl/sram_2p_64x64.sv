@@ -1,0 +1,12 @@
+module sram_2p_64x64 (
+    input  logic        clk,
+    input  logic        read_enable,
+    input  logic [5:0]  read_addr,
+    output logic [63:0] read_data,
+    input  logic        write_enable,
+    input  logic [5:0]  write_addr,
+    input  logic [63:0] write_mask,
+    input  logic [63:0] write_data
+);
+
+endmodule
