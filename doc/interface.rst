@@ -1,5 +1,5 @@
 l2pf interface
-=============
+==============
 
 The l2pf block takes one training record per L2 access and one fill feedback record per filled
 prefetch, and sends prefetch requests to the L2 request arbiter. A slow APB port sets the
@@ -113,24 +113,23 @@ offset  name             type  contents
 
 Bits not listed read as 0 and ignore writes.
 
-=================  =======  =======  ==========================================================
-field              bits     default  meaning
-=================  =======  =======  ==========================================================
-``enable``         CTRL 0   1        training and feedback records are taken
-``core_enable``    CTRL 4:1 0xF      bit ``n`` lets core ``n`` train
-``train_on_hits``  CTRL 5   1        L2 hits that are not prefetched hits also train
-``pf_threshold``   THR 3:0  2        lowest confidence that prefetches
-``l2_threshold``   THR 7:4  8        lowest confidence that fills the L2 (``pf_level`` 0)
-``la_threshold``   THR 11:8 4        lowest top confidence that continues lookahead
-``depth``          THR 14:12 4       lookahead steps, 0 to 4; a write of 5 to 7 stores 4
-``drop_rate``      FIL 3:0  8        drop chance of a grade 1 pattern, in sixteenths
-``global_threshold`` FIL 11:4 64     global usefulness below which grade 2 acts as grade 1
-``train_min_count`` FIL 18:12 2      fewest accesses for a settled region to train
-``idle_timeout``   SWP 10:0 32       idle time, in units of 64 cycles, before a region settles;
-                                     0 disables the idle sweep's settles
-``core_reset``     STA 0    1        the APB side sees the core in reset
-``config_busy``    STA 1    0        a configuration transfer is in flight
-=================  =======  =======  ==========================================================
+====================  =================  =======  ======================================================================================
+field                 bits               default  meaning
+====================  =================  =======  ======================================================================================
+``enable``            CTRL[0]            1        training and feedback records are taken
+``core_enable``       CTRL[4:1]          0xF      bit ``n`` lets core ``n`` train
+``train_on_hits``     CTRL[5]            1        L2 hits that are not prefetched hits also train
+``pf_threshold``      THRESHOLDS[3:0]    2        lowest confidence that prefetches
+``l2_threshold``      THRESHOLDS[7:4]    8        lowest confidence that fills the L2 (``pf_level`` 0)
+``la_threshold``      THRESHOLDS[11:8]   4        lowest top confidence that continues lookahead
+``depth``             THRESHOLDS[14:12]  4        lookahead steps, 0 to 4; a write of 5 to 7 stores 4
+``drop_rate``         FILTER[3:0]        8        drop chance of a grade 1 pattern, in sixteenths
+``global_threshold``  FILTER[11:4]       64       global usefulness below which grade 2 acts as grade 1
+``train_min_count``   FILTER[18:12]      2        fewest accesses for a settled region to train
+``idle_timeout``      SWEEP[10:0]        32       idle time before a region settles, in units of 64 cycles (0 disables the idle settles)
+``core_reset``        STATUS[0]          1        the APB side sees the core in reset
+``config_busy``       STATUS[1]          0        a configuration transfer is in flight
+====================  =================  =======  ======================================================================================
 
 Event counters
 --------------

@@ -47,24 +47,24 @@ is ``{region, o}``.
 Units and sizes
 ---------------
 
-=====================  =======================================================================
-unit                   contents
-=====================  =======================================================================
-``train_in``           port registers, per-core and hit filter, 8-entry training FIFO
-``fb_in``              port registers, 8-entry feedback FIFO
-``region_table``       4 tag macros, 4 bitmap macros, 256 region valid flops, slot sequencer,
-                       lookup, allocation, forwarding, idle sweep, settle, feedback lookup
-``pattern_unit``       4 pattern banks, 1,024 entry valid flops, bank arbiter, three lookahead
-                       chains, read-modify-write engine, grade rewrite queue (4 entries)
-``region_trainer``     settled region queue (4 entries), window-pair walker
-``candidate_gen``      lookup and chain contexts, usefulness filter and LFSR, mark buffer
-                       (8 entries), mask FIFO (8 entries), line expander
-``usefulness_sampler`` sampler macro, per-pattern usefulness counts, global usefulness
-``issue_queue``        ``QUEUE_ENTRIES`` lines (default 48), enqueue stage, duplicate check,
-                       output register
-``apb_regs``           APB slave, configuration registers, handshakes to the core domain
-``event_counters``     19 counters of 32 bits in the core domain
-=====================  =======================================================================
+======================  =======================================================================
+unit                    contents
+======================  =======================================================================
+``train_in``            port registers, per-core and hit filter, 8-entry training FIFO
+``fb_in``               port registers, 8-entry feedback FIFO
+``region_table``        4 tag macros, 4 bitmap macros, 256 region valid flops, slot sequencer,
+                        lookup, allocation, forwarding, idle sweep, settle, feedback lookup
+``pattern_unit``        4 pattern banks, 1,024 entry valid flops, bank arbiter, three lookahead
+                        chains, read-modify-write engine, grade rewrite queue (4 entries)
+``region_trainer``      settled region queue (4 entries), window-pair walker
+``candidate_gen``       lookup and chain contexts, usefulness filter and LFSR, mark buffer
+                        (8 entries), mask FIFO (8 entries), line expander
+``usefulness_sampler``  sampler macro, per-pattern usefulness counts, global usefulness
+``issue_queue``         ``QUEUE_ENTRIES`` lines (default 48), enqueue stage, duplicate check,
+                        output register
+``apb_regs``            APB slave, configuration registers, handshakes to the core domain
+``event_counters``      19 counters of 32 bits in the core domain
+======================  =======================================================================
 
 Memories and word formats
 -------------------------
@@ -75,17 +75,17 @@ read returns the contents including every write presented in the same cycle or e
 RTL forwards a same-cycle write to the same row into the read data. The single-port pattern banks
 take one read or one write in a cycle.
 
-=================  ===================  ======  ==========================================
-instances          macro                rows    row address
-=================  ===================  ======  ==========================================
-``u_tag_way0..3``  fakeregfile_64x64    64      set index; one macro for each way
-``u_access_map0``  fakeregfile_128x64   128     ``{way[0], set}``, ways 0 and 1
-``u_access_map1``  fakeregfile_128x64   128     ``{way[0], set}``, ways 2 and 3
-``u_prefetch_map0`` fakeregfile_128x64  128     ``{way[0], set}``, ways 0 and 1
-``u_prefetch_map1`` fakeregfile_128x64  128     ``{way[0], set}``, ways 2 and 3
-``u_pattern_bank0..3`` fakeram_256x64   256     ``index[9:2]``; bank ``index[1:0]``
-``u_sampler``      fakeregfile_128x64   128     ``index[9:3]``; byte ``index[2:0]``
-=================  ===================  ======  ==========================================
+========================  ===================  ======  ==========================================
+instances                 macro                rows    row address
+========================  ===================  ======  ==========================================
+``u_tag_way0..3``         fakeregfile_64x64    64      set index; one macro for each way
+``u_access_map0``         fakeregfile_128x64   128     ``{way[0], set}``, ways 0 and 1
+``u_access_map1``         fakeregfile_128x64   128     ``{way[0], set}``, ways 2 and 3
+``u_prefetch_map0``       fakeregfile_128x64   128     ``{way[0], set}``, ways 0 and 1
+``u_prefetch_map1``       fakeregfile_128x64   128     ``{way[0], set}``, ways 2 and 3
+``u_pattern_bank0..3``    fakeram_256x64       256     ``index[9:2]``; bank ``index[1:0]``
+``u_sampler``             fakeregfile_128x64   128     ``index[9:3]``; byte ``index[2:0]``
+========================  ===================  ======  ==========================================
 
 A bitmap row is bit ``o`` for line ``o``. The bitmap macros are written with a bit mask, so setting
 one access bit or a group of prefetched bits needs no read.

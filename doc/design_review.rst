@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only
+the requirements and the plan. Each finding below comes with the case that fails, worked by hand.
+The plan was changed as stated, and the specification carries the fix. Findings DR-12 onward came
+up while the plan was turned into the cycle-level specification, and were worked the same way.
+
+Bench runs are named by their case (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - A stream at one access every two cycles reads the prefetched bitmap in T2, while marks landed only at enqueue (T7 and later). Access j sees marks only from j-3 and older, and lines already sent are no longer in the queue, so about two lines an access are requested again.
+     - Marks are formed with each mask in T5 and at every lookahead step, held in a mark buffer by set and way, and every new mask is cleared of the lines in the buffer and in the bitmaps. The duplicate check also covers the enqueue stage and the output register.
+     - bench ``streams`` (stream and two-core runs), bench ``workload``, ``random``; the model's request list
+   * - DR-2
+     - serious
+     - Two streams whose regions share one prefetched-bitmap macro mark two rows a cycle through one write port. A losing mark falls further behind, a dropped mark reopens its lines, and a late mark lands on a reallocated row.
+     - The mark buffer merges marks by row, writes one row per macro in each cycle that an allocation leaves the port free, frees a killed row's entry without a write, and drops and counts the newest mask when full.
+     - bench ``streams`` (two streams in one macro, a row reallocated while its marks wait), ``stall``
+   * - DR-3
+     - serious
+     - With ``apb_rst_n`` released first, the defaults toggle the request to 1 and a write toggles it back to 0. The core then leaves reset with its toggle at 0, sees no event and runs on defaults. A counter read after a core reset alone can complete at once with a stale value.
+     - While the APB side sees the core in reset it holds both toggles at 0 and answers counter reads with ``apb_slverr``, and sends the configuration again when the status clears. ``rst_n`` is held low for at least six ``apb_clk`` periods.
+     - bench ``reset_core``, ``reset_apb``
+   * - DR-4
+     - serious
+     - The 1,024 pattern valid flops sit behind a clock gate opened by the trainer's write. With no traffic during reset the gate never opens, and the first lookup reads a random bank word.
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - four-state reset simulation, gate-level simulation from random starts
+   * - DR-5
+     - serious
+     - The sampler was read once per access, so 32 of an access's 40 candidate lines came from lookahead patterns whose usefulness was never read. Reading it per step needs 2.5 reads a cycle on one port.
+     - Each pattern word carries a 2-bit grade that follows its usefulness count. Every lookup and lookahead step applies its own word's grade.
+     - bench ``feedback``
+   * - DR-6
+     - serious
+     - The sampler cannot hold both a useful and an issued count per pattern. Counting issues there needs a read-modify-write per request; in flops it costs 8,192 flops.
+     - One 8-bit usefulness count per pattern, raised by ``fb_used`` and lowered without it. Issued requests are counted only by the event counters.
+     - bench ``feedback``
+   * - DR-7
+     - serious
+     - The eight region-table macros need 246 um of height in two columns against a 123 um core, and a third column puts pins against a macro's back, pushing about 630 nets to M6.
+     - The tag macros form two facing stacks of two around the tag compare, and the bitmap macros two facing stacks of two around the bitmap stage.
+     - floorplan stage, floorplan check script, layout picture in the run record
+   * - DR-8
+     - serious
+     - With two chains in flight at one access every two cycles, one bank wait pushes step four into the next chain's start cycle, and about two thirds of chains lose depth four.
+     - Up to three chains are in flight, served oldest first after the lookup, and a fourth ends the oldest.
+     - bench ``streams``, counters LOOKAHEAD_STEPS and CHAINS_ENDED in ``workload``
+   * - DR-9
+     - minor
+     - Training takes every other read slot and feedback the rest, so the sweep never runs and regions settle only by eviction, and the 12-bit time can wrap unseen.
+     - The sweep owns one read slot in 16 cycles, so every set is visited within 1,024 cycles, and the 64-cycle time unit keeps the 12-bit time from wrapping within the longest timeout plus one sweep.
+     - bench ``idle``
+   * - DR-10
+     - minor
+     - The region pipeline could take a lookup every cycle, so the FIFO never held more than one record and feedback got no slot in a burst.
+     - At most one training lookup every two cycles, in even cycles; feedback and the sweep use the odd ones.
+     - bench ``burst``
+   * - DR-11
+     - minor
+     - One chain per clock domain leaves six of eight scan port pairs unused, and a core chain of about 7,000 flops takes 70 us to load.
+     - Eight chains, seven balanced core chains and one APB chain, none mixing clocks.
+     - scan shift simulation, floorplan check script
+   * - DR-12
+     - minor
+     - After DR-5 the sampler read in T4 feeds nothing, yet it competes with feedback for the read port, and an allocation's neutral write meets feedback's write in the same cycle.
+     - The lookup no longer reads the sampler. Its read port serves feedback alone, feedback writes in even cycles and allocations in odd cycles.
+     - bench ``feedback``
+   * - DR-13
+     - serious
+     - The idle sweep and a training lookup can pick the same way in one cycle, one to settle it and one to evict it, so the region trains twice and its valid bit is both cleared and set.
+     - The sweep leaves out a way that a training lookup allocates in the same cycle.
+     - bench ``idle``, ``random``
+   * - DR-14
+     - minor
+     - An idle settle decided from tag data in ``s + 1`` would reach the chains' bank requests in the same cycle, inside the lookahead loop.
+     - The idle settle's kill is registered and acts in ``s + 2``. Eviction kills in T3 and idle kills in odd cycles, so one kill port serves both.
+     - bench ``idle``; timing of the lookahead loop at placement
+   * - DR-15
+     - minor
+     - If the expander's advance depended on ``pf_ready``, the late ready (356 ps left) would run through the mask FIFO.
+     - The enqueue stage moves by the queue state at the start of the cycle, and ``pf_ready`` only chooses between queue and output.
+     - bench ``stall``; timing of ``pf_ready`` paths at placement
+   * - DR-16
+     - minor
+     - A two-port macro read at the edge that writes the same row returns old data, so a lookup two cycles behind another to the same set misses its update.
+     - A read includes every write presented in the same cycle, so the RTL forwards same-cycle writes (tags, bitmaps, sampler).
+     - the model's request list in every bench case
+   * - DR-17
+     - minor
+     - Training lookups in even cycles only put a record that reaches the FIFO head in an odd cycle one cycle later: 10 cycles instead of 9.
+     - None needed. The bound of 11 still holds, and the slot plan keeps the training rate.
+     - bench ``latency``
+
+The review also worked these and found them sound: the nine-cycle latency against the bound of
+11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,
+uncertainty and setup, the training and feedback input budgets, macro word widths and address
+splits, same-set forwarding for gaps of one and two cycles, the outline of about 185 by 123 um at
+52%, the block pin counts per edge, and the layer removal list.

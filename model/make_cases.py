@@ -1,0 +1,1132 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import filecmp
+import os
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import l2pf_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+CASE_FILES = ("stimulus.hex", "apb.hex", "expected.hex", "counters.hex")
+
+DELAYS = (20, 150)
+POWER_UP_LINES = 300
+QUIET_MARGIN = 40
+QUIET_LIMIT = 20000
+HOLD_CHECK = 3000
+
+CTRL = model.REGISTER_CTRL
+THRESHOLDS = model.REGISTER_THRESHOLDS
+FILTER = model.REGISTER_FILTER
+SWEEP = model.REGISTER_SWEEP
+STATUS = model.REGISTER_STATUS
+
+
+def counter_address(number):
+    return model.REGISTER_COUNTER + 4 * number
+
+
+def thresholds(pf=2, l2=8, la=4, depth=4):
+    return pf | l2 << 4 | la << 8 | depth << 12
+
+
+def filter_value(drop_rate=8, global_threshold=64, train_min_count=2):
+    return drop_rate | global_threshold << 4 | train_min_count << 12
+
+
+def ctrl(enable=1, core_enable=0xF, train_on_hits=1):
+    return enable | core_enable << 1 | train_on_hits << 5
+
+
+def address(tag, set_index, offset=0):
+    return tag << 12 | set_index << 6 | offset
+
+
+# stimulus and apb operations
+
+class Stimulus:
+    def __init__(self, power_up=POWER_UP_LINES):
+        self.lines = []
+        self.reset(0, power_up)
+
+    def line(self, edge):
+        while len(self.lines) <= edge:
+            self.lines.append([0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 1])
+        return self.lines[edge]
+
+    def reset(self, start, count):
+        for edge in range(start, start + count):
+            self.line(edge)[1] = 0
+
+    def train(self, edge, line_address, core=0, hit=0, pf_hit=0):
+        line = self.line(edge)
+        if line[2]:
+            raise ValueError("two training records at edge %d" % edge)
+        line[2:7] = [1, hit, pf_hit, core, line_address]
+
+    def feedback(self, edge, line_address, used):
+        line = self.line(edge)
+        if line[7]:
+            raise ValueError("two feedback records at edge %d" % edge)
+        line[7:10] = [1, used, line_address]
+
+    def ready(self, start, end, value):
+        for edge in range(start, end):
+            self.line(edge)[10] = value
+
+    def probe(self, edge):
+        self.line(edge)[0] = 1
+
+    def records(self, start, records, gap=2, core=0):
+        """Place (address, core, hit, pf_hit) records or plain addresses from `start`, `gap` apart."""
+        edge = start
+        for record in records:
+            if isinstance(record, int):
+                record = (record, core, 0, 0)
+            self.train(edge, *record)
+            edge += gap
+        return edge
+
+
+class Operations:
+    def __init__(self):
+        self.items = []
+
+    def add(self, cycle, kind, register, data=0):
+        self.items.append([cycle, kind, register, data])
+
+    def write(self, cycle, register, data):
+        self.add(cycle, model.APB_WRITE, register, data)
+
+    def read(self, cycle, register, data=None):
+        self.add(cycle, model.APB_READ, register, data)
+
+
+# shared traffic shapes
+
+def region_touches(tag, set_index, offsets, core=0):
+    return [(address(tag, set_index, offset), core, 0, 0) for offset in offsets]
+
+
+def train_in_set(stimulus, start, set_index, tags, offsets, gap=2, spacing=0, core=0):
+    """Touch each region of `tags` in one set in turn; from the fifth on, each evicts a finished one."""
+    edge = start
+    for tag in tags:
+        edge = stimulus.records(edge, region_touches(tag, set_index, offsets, core), gap)
+        edge += spacing
+    return edge
+
+
+def interleave(*sequences):
+    merged = []
+    iterators = [iter(sequence) for sequence in sequences]
+    while iterators:
+        alive = []
+        for iterator in iterators:
+            item = next(iterator, None)
+            if item is not None:
+                merged.append(item)
+                alive.append(iterator)
+        iterators = alive
+    return merged
+
+
+# running a case through the model
+
+class Variant:
+    """One crossing delay, with or without the writes that an apb reset interrupts."""
+
+    def __init__(self, delay, drop_interrupted):
+        self.delay = delay
+        self.drop_interrupted = drop_interrupted
+
+    def transfers(self, lines, operations):
+        if self.drop_interrupted:
+            operations = [operation for operation in operations
+                          if not interrupted(operation, operations)]
+        return model.config_transfers(lines, operations, self.delay)
+
+
+def interrupted(operation, operations):
+    """A write whose transfer may still be crossing when an apb reset starts."""
+    start, kind, _, _ = operation
+    return kind == model.APB_WRITE and any(
+        other_kind == model.APB_RESET and start <= other_start <= start + 60
+        for other_start, other_kind, _, _ in operations)
+
+
+def quiet_after(lines, transfers):
+    """Idle lines needed after `lines` until the core is quiescent."""
+    core = model.Model()
+    pending = collections.deque(sorted(transfers, key=lambda item: item[0]))
+    tail = (0, lines[-1][1], 0, 0, 0, 0, 0, 0, 0, 0, 1)
+    count = 0
+    for line in lines:
+        core.step(line)
+        while pending and pending[0][0] < core.edge:
+            core.receive_config(pending.popleft()[1])
+    while pending or not core.quiescent():
+        if count > QUIET_LIMIT:
+            raise RuntimeError("core does not settle")
+        core.step(tail)
+        count += 1
+        while pending and pending[0][0] < core.edge:
+            core.receive_config(pending.popleft()[1])
+    return count
+
+
+def outcome(result):
+    return ([address | level << 46 for _, address, level in result.requests], list(result.counters))
+
+
+def difference(first, second):
+    counters = ["%s %d/%d" % (counter_name, one, other) for counter_name, one, other
+                in zip(model.COUNTER_NAMES, first.counters, second.counters) if one != other]
+    for index, (one, other) in enumerate(zip(first.requests, second.requests)):
+        if one[1:] != other[1:]:
+            counters.append("request %d at edge %d/%d" % (index, one[0], other[0]))
+            break
+    return ", ".join(counters)
+
+
+def operation_cycles(kind, register, data):
+    """Core cycles that an apb operation keeps the port busy, with margin."""
+    if kind == model.APB_RESET:
+        return model.apb_reset_cycles(data & 0xFF) + 40
+    if register >= model.REGISTER_COUNTER and kind in (model.APB_READ, model.APB_COUNTER_READ,
+                                                      model.APB_READ_ANY):
+        return 100
+    return 40
+
+
+def check_spacing(name, ops):
+    """Every operation must start at its own cycle, or share the cycle of the one before."""
+    busy_until = 0
+    previous = None
+    for cycle, kind, register, data in ops:
+        if cycle < busy_until and cycle != previous:
+            raise RuntimeError("%s: apb operation at cycle %d starts late" % (name, cycle))
+        busy_until = max(busy_until, cycle) + operation_cycles(kind, register, data or 0)
+        previous = cycle
+
+
+def finish(name, stimulus, operations, snapshot_reads=()):
+    lines = [tuple(line) for line in stimulus.lines]
+    ops = sorted((tuple(item) for item in operations.items), key=lambda item: item[0])
+    check_spacing(name, ops)
+    variants = [Variant(delay, False) for delay in DELAYS]
+    if any(kind == model.APB_RESET for _, kind, _, _ in ops):
+        variants += [Variant(delay, True) for delay in DELAYS]
+
+    extra = max(quiet_after(lines, variant.transfers(lines, ops)) for variant in variants)
+    tail = (0, lines[-1][1], 0, 0, 0, 0, 0, 0, 0, 0, 1)
+    lines += [tail] * (extra + QUIET_MARGIN)
+
+    last = len(lines) - 1
+    watched = {last}
+    for cycle in snapshot_reads:
+        watched.update((cycle, cycle + 200))
+    results = []
+    for variant in variants:
+        result = model.run(lines, variant.transfers(lines, ops), extra=HOLD_CHECK,
+                           snapshots=watched)
+        counters, request_count = result.snapshots[last]
+        if counters != result.counters or request_count != len(result.requests):
+            raise RuntimeError("%s: core still active after the last line" % name)
+        results.append(result)
+    for variant, other in zip(variants[1:], results[1:]):
+        if outcome(other) != outcome(results[0]):
+            raise RuntimeError("%s: outcome differs at crossing delay %d%s: %s" % (
+                name, variant.delay, " without interrupted writes" * variant.drop_interrupted,
+                difference(results[0], other)))
+    result = results[0]
+
+    # read values: counters while the core is quiet, registers as the apb side holds them
+    resolved = []
+    registers = model.Config()
+    for cycle, kind, register, data in ops:
+        if data is None and register >= model.REGISTER_COUNTER:
+            number = (register - model.REGISTER_COUNTER) // 4
+            values = {variant_result.snapshots[edge][0][number]
+                      for variant_result in results for edge in (cycle, cycle + 200)}
+            if len(values) != 1:
+                raise RuntimeError("%s: counter %d changes around cycle %d" % (name, number, cycle))
+            data = values.pop()
+        elif data is None:
+            data = registers.registers()[register & 0xFFC]
+        if kind == model.APB_WRITE:
+            registers.write_register(register, data)
+        elif kind in (model.APB_RESET, model.APB_POWER_UP):
+            registers = model.Config()
+        resolved.append((cycle, kind, register, data))
+    return lines, resolved, result
+
+
+def write_case(folder, lines, operations, result):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
+        for line in lines:
+            handle.write("%026x\n" % model.pack_stimulus(line))
+    with open(os.path.join(folder, "apb.hex"), "w") as handle:
+        for cycle, kind, register, data in operations:
+            handle.write("%08x%x%03x%08x\n" % (cycle, kind, register, data))
+        handle.write("F" * 20 + "\n")
+    requests, counters = outcome(result)
+    with open(os.path.join(folder, "expected.hex"), "w") as handle:
+        for value in requests:
+            handle.write("%012x\n" % value)
+        handle.write("F" * 12 + "\n")
+    with open(os.path.join(folder, "counters.hex"), "w") as handle:
+        for value in counters:
+            handle.write("%08x\n" % (value & 0xFFFFFFFF))
+
+
+# cases
+
+def case_latency(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+
+    # four evictions train offsets 0 to 15 of set 10 to confidence 4
+    tags = [0x1000 + number for number in range(8)]
+    edge = train_in_set(stimulus, 320, 10, tags, range(16), gap=4, spacing=80)
+
+    even_probe = edge + 400 + (edge & 1)
+    stimulus.train(even_probe, address(0x2A5F3, 33, 0))
+    stimulus.probe(even_probe)
+    odd_probe = even_probe + 301
+    stimulus.train(odd_probe, address(0x2A5F4, 34, 0))
+    stimulus.probe(odd_probe)
+    stimulus.line(odd_probe + 100)
+
+    def check(lines, result):
+        latencies = model.probe_latencies(lines, result)
+        if latencies != [9, 10]:
+            raise RuntimeError("latency case gives %s" % latencies)
+        return "probe latencies %s" % latencies
+
+    return stimulus, operations, check
+
+
+PATTERNS = (
+    tuple(range(64)),
+    tuple(range(32)),
+    tuple(range(32, 64)),
+    tuple(range(0, 64, 2)),
+    tuple(offset for base in (0, 16, 32, 48) for offset in range(base, base + 4)),
+    tuple(offset for base in range(0, 64, 8) for offset in (base, base + 2, base + 3)),
+    tuple(range(8, 40)),
+)
+
+
+class CoreProgram:
+    """One core walking regions with patterns from `patterns`, one touch a call."""
+
+    def __init__(self, rng, core, sets, tags, patterns, hit_rate=0.3, pf_hit_rate=0.1):
+        self.rng = rng
+        self.core = core
+        self.sets = sets
+        self.tags = tags
+        self.patterns = patterns
+        self.hit_rate = hit_rate
+        self.pf_hit_rate = pf_hit_rate
+        self.pending = collections.deque()
+        self.region = None
+
+    def next(self):
+        if not self.pending:
+            tag = self.rng.choice(self.tags)
+            set_index = self.rng.choice(self.sets)
+            self.region = tag << 6 | set_index
+            self.pending.extend(self.rng.choice(self.patterns))
+        offset = self.pending.popleft()
+        hit = int(self.rng.random() < self.hit_rate)
+        pf_hit = int(hit and self.rng.random() < self.pf_hit_rate / self.hit_rate)
+        return (self.region << 6 | offset, self.core, hit, pf_hit)
+
+
+def useful_feedback(stimulus, rng, records, start, end, rate, used_rate, lead=(8, 24),
+                    delay=(60, 200)):
+    """Feedback for lines a little ahead of earlier touches, mostly used."""
+    for edge in range(start, end):
+        if rng.random() >= rate:
+            continue
+        source = records[rng.randrange(len(records))]
+        target = edge + rng.randint(*delay)
+        if target >= end or stimulus.line(target)[7]:
+            continue
+        line_address = (source[0] & ~0x3F) | ((source[0] + rng.randint(*lead)) & 0x3F)
+        stimulus.feedback(target, line_address, int(rng.random() < used_rate))
+
+
+def ready_gaps(stimulus, rng, start, end, every, length):
+    edge = start + rng.randint(0, every)
+    while edge < end:
+        gap = rng.randint(*length)
+        stimulus.ready(edge, min(edge + gap, end), 0)
+        edge += gap + rng.randint(every // 2, every * 3 // 2)
+
+
+def case_workload(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+
+    sets = rng.sample(range(64), 24)
+    tags = [rng.getrandbits(34) for _ in range(40)]
+    programs = [CoreProgram(rng, core, sets, tags, PATTERNS) for core in range(4)]
+    start = 320
+    count = 10000
+    records = [programs[number % 4].next() for number in range(count)]
+    end = stimulus.records(start, records, gap=2)
+
+    useful_feedback(stimulus, rng, records, start, end, 0.2, 0.85)
+    ready_gaps(stimulus, rng, start, end, 400, (4, 40))
+    return stimulus, operations, None
+
+
+def case_burst(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+
+    pattern = tuple(range(24))
+    tags = [0x3000 + number for number in range(10)]
+    edge = train_in_set(stimulus, 320, 3, tags, pattern, gap=4, spacing=60)
+
+    # bursts of one record a cycle from two or three regions at once
+    edge += 300
+    tag = 0x51000
+    for length in (6, 9, 16, 24, 40, 64):
+        regions = [(tag + number, rng.choice([set_index for set_index in range(64)
+                                              if set_index != 3])) for number in range(3)]
+        tag += 3
+        touches = interleave(*[region_touches(region_tag, set_index, pattern,
+                                              core=number % 4)
+                               for number, (region_tag, set_index) in enumerate(regions)])
+        records = []
+        for record in touches[:length]:
+            hit = int(rng.random() < 0.4)
+            records.append((record[0], record[1], hit, int(hit and rng.random() < 0.3)))
+        edge = stimulus.records(edge, records, gap=1)
+        edge += 2 * length + 120
+
+    # one line twice in a row, then a burst to one set
+    repeated = address(0x61234, 9, 5)
+    edge = stimulus.records(edge, [repeated, repeated, repeated + 1, repeated], gap=1)
+    edge += 60
+    records = [address(0x62000 + number, 12, number) for number in range(20)]
+    edge = stimulus.records(edge, records, gap=1)
+    stimulus.line(edge + 200)
+
+    def check(lines, result):
+        if not result.counters[model.TRAIN_DROPPED]:
+            raise RuntimeError("burst case drops no record")
+        return ""
+
+    return stimulus, operations, check
+
+
+def case_stall(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+
+    # stream pattern to confidence 8, lookahead patterns for the mark buffer section
+    stream = tuple(range(32))
+    edge = train_in_set(stimulus, 320, 7, [0x7000 + number for number in range(12)], stream,
+                        gap=4, spacing=60)
+    edge = train_in_set(stimulus, edge + 100, 1, [0x7100 + number for number in range(5)],
+                        tuple(range(1, 56, 8)), gap=4, spacing=20)
+    edge = train_in_set(stimulus, edge + 100, 2, [0x7200 + number for number in range(5)],
+                        (57, 61), gap=4, spacing=20)
+
+    # long stall while streams run: queue, enqueue stage and mask fifo fill
+    edge += 600
+    stall_start = edge
+    streams = [region_touches(0x71000 + number, 16 + number, stream, core=number)
+               for number in range(4)]
+    edge = stimulus.records(edge, interleave(*streams), gap=2)
+    stimulus.ready(stall_start + 20, stall_start + 420, 0)
+
+    # a queued region is evicted and touched again while its lines wait
+    edge += 600
+    stimulus.ready(edge, edge + 160, 0)
+    victim = address(0x72000, 24, 0)
+    edge = stimulus.records(edge + 2, [victim + offset for offset in range(3)], gap=2)
+    edge = stimulus.records(edge, [address(0x72001 + number, 24, 44) for number in range(4)],
+                            gap=2)
+    edge = stimulus.records(edge, [victim], gap=2)
+
+    # requests held by a mostly low pf_ready
+    edge += 400
+    held_start = edge
+    streams = [region_touches(0x73000 + number, 30 + number, stream) for number in range(2)]
+    edge = stimulus.records(edge, interleave(*streams), gap=2)
+    for cycle in range(held_start, edge + 200, 4):
+        stimulus.ready(cycle + 1, cycle + 4, 0)
+
+    # lookahead of one line a step: three chains keep the oldest mark entry busy
+    edge += 600
+    operations.write(edge - 400, THRESHOLDS, thresholds(pf=1, l2=8, la=1, depth=4))
+    edge += 300
+    chains = [address(0x74000 + number, 50 + number, 1) for number in range(3)]
+    fresh = [address(0x75000 + number, (53 + number) % 64, 57) for number in range(14)]
+    edge = stimulus.records(edge, chains + fresh, gap=2)
+    stimulus.line(edge + 300)
+
+    def check(lines, result):
+        events = result.events
+        if not events["mask_dropped_mark"] or not events["mask_dropped_fifo"]:
+            raise RuntimeError("stall case misses a mask drop: %s" % dict(events))
+        if not result.counters[model.DUPLICATES]:
+            raise RuntimeError("stall case removes no duplicate")
+        if not events["expander_wait"] or not events["request_held"]:
+            raise RuntimeError("stall case never fills the issue queue")
+        return ""
+
+    return stimulus, operations, check
+
+
+def feedback_run(stimulus, start, targets, count, gap=1):
+    """`count` feedback records from `start`, `gap` apart, cycling through (address, used) targets."""
+    edge = start
+    for number in range(count):
+        line_address, used = targets[number % len(targets)]
+        stimulus.feedback(edge, line_address, used)
+        edge += gap
+    return edge
+
+
+def case_feedback(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+    operations.write(80, SWEEP, 0)
+    operations.write(160, FILTER, filter_value(drop_rate=12))
+
+    stream = tuple(range(32))
+    edge = train_in_set(stimulus, 480, 5, [0x5000 + number for number in range(8)], stream,
+                        gap=4, spacing=60)
+
+    # regions that stay allocated; their trigger patterns are those of offsets 15 and 9
+    strong = address(0x5A000, 20, 0)
+    weak = address(0x5A001, 21, 0)
+    edge = stimulus.records(edge + 200, [strong + offset for offset in range(16)], gap=2)
+    edge = stimulus.records(edge + 20, [weak + offset for offset in range(10)], gap=2)
+    absent = address(0x5B000, 22, 30)
+    edge += 300
+
+    # highest rate, count up to 255 and down to 0
+    edge = feedback_run(stimulus, edge, [(strong + 16, 1)], 600)
+    edge += 100
+    for number in range(6):
+        edge = stimulus.records(edge, [address(0x5D000 + number, 40 + number, offset)
+                                       for offset in range(8, 17)], gap=2)
+    edge = feedback_run(stimulus, edge + 100, [(strong + 16, 0)], 700)
+    edge = feedback_run(stimulus, edge + 40, [(weak + 10, 0)], 300)
+
+    # a count crossing 31 and 32 at every record fills the rewrite queue
+    edge = feedback_run(stimulus, edge + 40, [(strong + 16, 1)], 32, gap=2)
+    edge = feedback_run(stimulus, edge, [(strong + 16, 0), (strong + 16, 1)], 40, gap=2)
+    edge = feedback_run(stimulus, edge + 20, [(strong + 16, 1)], 28, gap=4)
+
+    # global usefulness back above its threshold through misses
+    edge = feedback_run(stimulus, edge + 40, [(absent, 1)], 120, gap=2)
+    edge = feedback_run(stimulus, edge + 20, [(strong + 17, 1), (strong + 40, 0), (weak + 3, 1)],
+                        30, gap=3)
+
+    # lookahead from offset 7 reaches the grade 1 pattern of offset 15
+    edge += 200
+    tag = 0x5C000
+    for number in range(40):
+        set_index = 24 + number % 36
+        edge = stimulus.records(edge, [address(tag + number, set_index, offset)
+                                       for offset in range(8)], gap=2)
+        edge += 6
+    # the grade 0 pattern of offset 9 is reached by lookups at offset 1
+    for number in range(12):
+        set_index = 24 + number % 36
+        edge = stimulus.records(edge, [address(tag + 100 + number, set_index, offset)
+                                       for offset in range(2)], gap=2)
+        edge += 6
+
+    # grade 2 acts as grade 1 while the global usefulness is below the threshold
+    edge += 200
+    operations.write(edge, FILTER, filter_value(drop_rate=12, global_threshold=250))
+    edge += 200
+    for number in range(20):
+        set_index = 24 + number % 36
+        edge = stimulus.records(edge, [address(tag + 200 + number, set_index, offset)
+                                       for offset in range(0, 12)], gap=2)
+        edge += 6
+    stimulus.line(edge + 200)
+
+    def check(lines, result):
+        events = result.events
+        counters = result.counters
+        for number in (model.FB_DROPPED, model.REWRITES_DROPPED, model.MASKS_FILTERED):
+            if not counters[number]:
+                raise RuntimeError("feedback case: %s is 0" % model.COUNTER_NAMES[number])
+        for name in ("filtered_grade0", "filtered_grade1", "word_grade3", "grade2_as_grade1",
+                     "sampler_held_at_0", "sampler_held_at_255"):
+            if not events[name]:
+                raise RuntimeError("feedback case: no %s" % name)
+        return ""
+
+    return stimulus, operations, check
+
+
+def traffic_block(stimulus, rng, start, count, sets, tags, patterns, cores=(0, 1, 2, 3), gap=2,
+                  hit_rate=0.3):
+    programs = [CoreProgram(rng, core, sets, tags, patterns, hit_rate=hit_rate) for core in cores]
+    records = [programs[number % len(programs)].next() for number in range(count)]
+    return stimulus.records(start, records, gap=gap), records
+
+
+def case_apb(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+
+    # defaults while the core is still in reset
+    operations.read(100, STATUS, 0x1)
+    for number, register in enumerate(model.CONFIG_REGISTERS):
+        operations.read(140 + 40 * number, register)
+    operations.write(300, SWEEP, 0)
+    operations.read(700, STATUS, 0x0)
+    operations.read(740, 0x003)
+
+    # traffic with counter reads and error responses
+    sets = list(range(32, 48))
+    tags = [rng.getrandbits(34) for _ in range(24)]
+    edge = train_in_set(stimulus, 800, 31, [0x3100 + number for number in range(8)],
+                        tuple(range(40)), gap=2, spacing=60)
+    traffic_start = edge
+    edge, _ = traffic_block(stimulus, rng, edge, 2400, sets, tags, PATTERNS)
+    cycle = traffic_start + 100
+    for kind, register in ((model.APB_COUNTER_READ, counter_address(0)),
+                           (model.APB_READ_ERROR, 0x014),
+                           (model.APB_COUNTER_READ, counter_address(17)),
+                           (model.APB_WRITE_ERROR, STATUS),
+                           (model.APB_COUNTER_READ, 0x105),
+                           (model.APB_READ_ERROR, 0x0FC),
+                           (model.APB_WRITE_ERROR, counter_address(3)),
+                           (model.APB_READ_ERROR, 0x14C),
+                           (model.APB_WRITE_ERROR, 0x020),
+                           (model.APB_COUNTER_READ, counter_address(18)),
+                           (model.APB_READ_ERROR, 0xFFC),
+                           (model.APB_WRITE_ERROR, 0x800),
+                           (model.APB_COUNTER_READ, counter_address(11))):
+        operations.add(cycle, kind, register, 0xA5A5A5A5 if kind == model.APB_WRITE_ERROR else 0)
+        cycle += 120
+
+    # rewriting the current values during traffic changes nothing, back to back
+    operations.write(cycle, CTRL, ctrl())
+    operations.write(cycle, THRESHOLDS, thresholds())
+    operations.read(cycle + 100, THRESHOLDS)
+    cycle += 200
+    for number in range(0, 19, 3):
+        operations.add(cycle, model.APB_COUNTER_READ, counter_address(number))
+        cycle += 100
+
+    # counters and readback once the core is quiet
+    edge += 400
+    for number in (0, 7, 10, 17, 18):
+        operations.read(edge, counter_address(number))
+        edge += 120
+    edge += 100
+    operations.write(edge, CTRL, 0xFFFFFFC0 | ctrl(core_enable=0b0101))
+    operations.write(edge, THRESHOLDS, 0x0000F7A3)
+    operations.write(edge, FILTER, 0xFFFFFFFF)
+    operations.write(edge, SWEEP, 0xFFFFF000)
+    edge += 200
+    for register in model.CONFIG_REGISTERS:
+        operations.read(edge, register)
+        edge += 40
+    operations.read(edge, 0x002)
+
+    # cores 1 and 3 are filtered, no region trains, grade 2 acts as grade 1
+    edge += 200
+    edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
+    edge += 400
+    operations.write(edge, THRESHOLDS, thresholds(pf=1, l2=4, la=2, depth=5))
+    operations.write(edge + 60, CTRL, ctrl())
+    operations.write(edge + 120, FILTER, filter_value(drop_rate=4, global_threshold=100))
+    operations.read(edge + 240, THRESHOLDS)
+    edge += 400
+    edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
+    edge += 400
+    operations.read(edge, counter_address(2))
+    operations.read(edge + 120, counter_address(13))
+    stimulus.line(edge + 200)
+    return stimulus, operations, None
+
+
+def core_reset_window(stimulus, operations, start, length=300):
+    """Core reset in mid-traffic with a counter read waiting as it starts."""
+    operations.add(start - 15, model.APB_READ_ANY, counter_address(0))
+    stimulus.reset(start, length)
+    operations.add(start + 100, model.APB_READ_ERROR, counter_address(7))
+    operations.read(start + 160, STATUS, 0x1)
+    operations.read(start + 220, CTRL)
+    return start + length
+
+
+def first_records_after_reset(stimulus, release, tag, set_index):
+    """Records at the release line and the next two; only the third edge at which rst_n is high
+    takes its record."""
+    for number in range(3):
+        stimulus.train(release + number, address(tag, set_index, number))
+
+
+def case_reset_core(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+    operations.write(100, CTRL, ctrl(core_enable=0b1101))
+
+    sets = list(range(40, 56))
+    tags = [rng.getrandbits(34) for _ in range(20)]
+    stream = tuple(range(32))
+
+    # traffic, then a reset after one configuration write
+    edge = train_in_set(stimulus, 500, 8, [0x8000 + number for number in range(8)], stream,
+                        gap=2, spacing=40)
+    edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
+    release = core_reset_window(stimulus, operations, edge - 200)
+    first_records_after_reset(stimulus, release, 0x8F00, 60)
+    operations.write(release + 400, THRESHOLDS, thresholds(pf=1, l2=6))
+    operations.read(release + 500, counter_address(0))
+    operations.read(release + 620, counter_address(18))
+
+    # core 1 stays filtered after the resend; a reset after two writes
+    edge = train_in_set(stimulus, release + 700, 8, [0x8100 + number for number in range(8)],
+                        stream, gap=2, spacing=40)
+    edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
+    release = core_reset_window(stimulus, operations, edge - 150)
+    first_records_after_reset(stimulus, release, 0x8F01, 61)
+    operations.write(release + 400, FILTER, filter_value(drop_rate=10))
+    operations.add(release + 500, model.APB_COUNTER_READ, counter_address(2))
+
+    edge = train_in_set(stimulus, release + 700, 8, [0x8200 + number for number in range(8)],
+                        stream, gap=2, spacing=40)
+    edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
+    stimulus.line(edge + 300)
+
+    def check(lines, result):
+        if not result.counters[model.TRAIN_FILTERED]:
+            raise RuntimeError("reset_core case filters nothing after the resend")
+        return ""
+
+    return stimulus, operations, check
+
+
+def case_reset_apb(rng):
+    stimulus = Stimulus(power_up=400)
+    operations = Operations()
+
+    # apb released first, then a write while the core is still in reset
+    operations.add(30, model.APB_POWER_UP, 0)
+    operations.read(30, CTRL)
+    operations.write(120, CTRL, ctrl(core_enable=0b0111))
+    operations.read(200, STATUS, 0x1)
+    operations.read(260, CTRL)
+
+    sets = list(range(8, 24))
+    tags = [rng.getrandbits(34) for _ in range(20)]
+    stream = tuple(range(32))
+    edge = train_in_set(stimulus, 650, 30, [0x9000 + number for number in range(8)], stream,
+                        gap=2, spacing=40)
+    edge, _ = traffic_block(stimulus, rng, edge, 800, sets, tags, PATTERNS)
+
+    # apb reset in mid-traffic; core 3 is left out until the defaults have arrived
+    reset_cycle = edge
+    operations.add(reset_cycle, model.APB_RESET, 0, 12)
+    operations.read(reset_cycle, CTRL)
+    edge, _ = traffic_block(stimulus, rng, edge, 500, sets, tags, PATTERNS, cores=(0, 1, 2))
+    operations.add(edge - 300, model.APB_COUNTER_READ, counter_address(17))
+    edge, _ = traffic_block(stimulus, rng, edge + 100, 600, sets, tags, PATTERNS)
+
+    # apb reset while a configuration transfer is in flight
+    edge += 300
+    operations.write(edge, THRESHOLDS, thresholds(pf=3, l2=5))
+    operations.add(edge, model.APB_RESET, 0, 20)
+    operations.read(edge, THRESHOLDS)
+    for number in range(200):
+        stimulus.feedback(edge + 3 * number, address(tags[number % 20], sets[number % 16], 20),
+                          number % 3 != 0)
+    edge += 700
+    edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
+    stimulus.line(edge + 300)
+
+    def check(lines, result):
+        if not result.counters[model.TRAIN_FILTERED]:
+            raise RuntimeError("reset_apb case filters nothing after power-up")
+        return ""
+
+    return stimulus, operations, check
+
+
+def lull(operations, edge, writes):
+    """Configuration writes between two traffic phases."""
+    edge += 150
+    for number, (register, value) in enumerate(writes):
+        operations.write(edge + 60 * number, register, value)
+    return edge + 60 * len(writes) + 250
+
+
+def case_config(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+
+    sets = list(range(16, 40))
+    tags = [rng.getrandbits(34) for _ in range(30)]
+    stream = tuple(range(32))
+    blocks = PATTERNS[4]
+
+    def phase(edge, count, feedback_rate=0.1, used_rate=0.8):
+        start = edge
+        edge, records = traffic_block(stimulus, rng, edge, count, sets, tags, PATTERNS,
+                                      hit_rate=0.5)
+        useful_feedback(stimulus, rng, records, start, edge, feedback_rate, used_rate)
+        return edge
+
+    edge = train_in_set(stimulus, 500, 8, [0xC000 + number for number in range(8)], stream,
+                        gap=2, spacing=40)
+    edge = train_in_set(stimulus, edge, 9, [0xC100 + number for number in range(8)], blocks,
+                        gap=2, spacing=40)
+    edge = phase(edge, 800)
+
+    edge = lull(operations, edge, [(THRESHOLDS, thresholds(pf=1, l2=3, la=2, depth=2))])
+    edge = phase(edge, 800)
+    edge = lull(operations, edge, [(FILTER, filter_value(drop_rate=15, global_threshold=200,
+                                                         train_min_count=4))])
+    edge = phase(edge, 800, feedback_rate=0.3, used_rate=0.1)
+    edge = lull(operations, edge, [(CTRL, ctrl(core_enable=0b1010, train_on_hits=0))])
+    edge = phase(edge, 800)
+    edge = lull(operations, edge, [(CTRL, ctrl(enable=0))])
+    edge = phase(edge, 300, feedback_rate=0.3)
+    edge = lull(operations, edge, [(CTRL, ctrl()), (THRESHOLDS, thresholds(depth=0)),
+                                   (FILTER, filter_value(drop_rate=0, global_threshold=0,
+                                                         train_min_count=1))])
+    edge = phase(edge, 800)
+    edge = lull(operations, edge, [(THRESHOLDS, thresholds(pf=4, l2=12, la=3, depth=6))])
+    edge = phase(edge, 800)
+    stimulus.line(edge + 300)
+    return stimulus, operations, None
+
+
+def unit_start(edge, release=POWER_UP_LINES):
+    """First edge from `edge` on whose cycle starts a time unit."""
+    cycle = edge - release - 1
+    return edge + (-cycle) % 64
+
+
+def case_streams(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+    operations.write(100, THRESHOLDS, thresholds(pf=1, l2=3, la=2))
+
+    stream = tuple(range(64))
+    edge = train_in_set(stimulus, 480, 20, [0xE000 + number for number in range(7)], stream,
+                        gap=2, spacing=260)
+
+    # one stream at the sustained rate reaches depth four
+    edge += 300
+    edge = stimulus.records(edge, region_touches(0xE100, 30, stream), gap=2)
+
+    # two cores touch each line six cycles apart, then two cycles apart
+    edge += 300
+    for spacing, tag, set_index in ((6, 0xE200, 31), (2, 0xE201, 32)):
+        for offset in stream:
+            stimulus.train(edge + 4 * offset, address(tag, set_index, offset), core=0)
+            stimulus.train(edge + 4 * offset + spacing, address(tag, set_index, offset), core=1)
+        edge += 4 * len(stream) + 300
+
+    # two streams in ways 0 and 1 of one set share a prefetched-bitmap macro
+    edge = stimulus.records(edge, interleave(region_touches(0xE300, 33, stream, core=2),
+                                             region_touches(0xE301, 33, stream, core=3)), gap=2)
+
+    # a row is reallocated while its marks wait: all ages are equal, so way 0 is the victim
+    edge = unit_start(edge + 300)
+    first = region_touches(0xE400, 34, range(12), core=0)
+    second = region_touches(0xE401, 34, range(12), core=1)
+    records = [first[0], second[0]]
+    records += region_touches(0xE402, 34, [40]) + region_touches(0xE403, 34, [40])
+    records += interleave(first[1:], second[1:])
+    records += region_touches(0xE404, 34, [0])
+    edge = stimulus.records(edge, records, gap=2)
+
+    # four cores streaming at once
+    edge += 300
+    streams = [region_touches(0xE500 + core, 36 + core, stream, core=core) for core in range(4)]
+    edge = stimulus.records(edge, interleave(*streams), gap=2)
+    stimulus.line(edge + 300)
+
+    def check(lines, result):
+        events = result.events
+        for name in ("mark_killed", "chain_step4_end"):
+            if not events[name]:
+                raise RuntimeError("streams case: no %s" % name)
+        return ""
+
+    return stimulus, operations, check
+
+
+def sweep_slot(set_index, round_number, release=POWER_UP_LINES):
+    """Core cycle, as an edge-numbered cycle, of the sweep tag read of `set_index`."""
+    return release + 1 + 16 * (64 * round_number + set_index) + 15
+
+
+def case_idle(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+    timeout = 8
+    operations.write(100, SWEEP, timeout)
+
+    unique = (2, 5, 11, 13, 19, 22, 30)
+
+    # a few regions, touched again and again, keep the trainer free
+    sets = list(range(0, 8))
+    tags = [rng.getrandbits(34) for _ in range(2)]
+
+    # background traffic on other sets for the whole case
+    start = 480
+    count = 5600
+    programs = [CoreProgram(rng, core, sets, tags, PATTERNS) for core in range(4)]
+    background = [programs[number % 4].next() for number in range(count)]
+    end = start + 2 * count
+
+    # the idle regions and the raced region
+    first_idle = 700
+    race_slot = sweep_slot(43, 3)
+    race_edge = race_slot - 2
+    reserved = {}
+    for number, set_index in enumerate((40, 41)):
+        for position, offset in enumerate(unique):
+            reserved[first_idle + 40 * number + 4 * position] = (
+                address(0xF000 + number, set_index, offset), 0, 0, 0)
+    for position, offset in enumerate(unique):
+        reserved[race_slot - 1000 + 4 * position] = (address(0xF100, 43, offset), 1, 0, 0)
+    reserved[race_edge] = (address(0xF100, 43, 40), 1, 0, 0)
+    probe_edge = 4000
+    for position, offset in enumerate(unique):
+        reserved[probe_edge + 4 * position] = (address(0xF200, 42, offset), 2, 0, 0)
+
+    # one record every second cycle, so the raced record meets an empty fifo
+    records = iter(background)
+    for edge in range(start, end, 2):
+        stimulus.train(edge, *reserved.get(edge, next(records)))
+    useful_feedback(stimulus, rng, background, start, end, 0.15, 0.8)
+    stimulus.line(end + 300)
+
+    def check(lines, result):
+        bound = (timeout + 2) * 64 + 1024 + 8
+        last_touch = first_idle + 40 + 4 * len(unique)
+        idle = [settle for settle in result.settles if settle[1] == "idle" and settle[2] in (40, 41)
+                and settle[0] < probe_edge]
+        if len(idle) != 2 or max(settle[0] for settle in idle) - last_touch > bound:
+            raise RuntimeError("idle case: regions do not settle within %d cycles" % bound)
+        raced = [settle for settle in result.settles if settle[2] == 43 and settle[1] == "idle"
+                 and settle[4] >> 40 & 1]
+        if not raced or not result.events["lookup_killed"]:
+            raise RuntimeError("idle case: the raced region does not settle with its access")
+        probe_region = address(0xF200, 42) >> 6
+        if not any(request[1] >> 6 == probe_region for request in result.requests):
+            raise RuntimeError("idle case: the idle regions trained nothing")
+        return "idle settles at %s" % [settle[0] for settle in idle]
+
+    return stimulus, operations, check
+
+
+def random_pattern(rng):
+    shape = rng.random()
+    if shape < 0.3:
+        first = rng.randrange(0, 40)
+        return tuple(range(first, min(64, first + rng.randint(8, 40))))
+    if shape < 0.5:
+        stride = rng.choice((2, 3, 4, 8))
+        first = rng.randrange(stride)
+        return tuple(range(first, 64, stride))
+    return tuple(sorted(rng.sample(range(64), rng.randint(3, 24))))
+
+
+def random_writes(rng):
+    writes = []
+    if rng.random() < 0.6:
+        writes.append((THRESHOLDS, thresholds(pf=rng.randint(1, 3), l2=rng.randint(3, 10),
+                                              la=rng.randint(1, 5), depth=rng.randint(0, 7))))
+    if rng.random() < 0.5:
+        writes.append((CTRL, ctrl(core_enable=rng.randint(1, 15),
+                                  train_on_hits=rng.randint(0, 1))))
+    if rng.random() < 0.4:
+        writes.append((FILTER, filter_value(drop_rate=rng.randint(0, 15),
+                                            global_threshold=rng.randint(0, 200))))
+    return writes or [(CTRL, ctrl())]
+
+
+def case_random(rng):
+    stimulus = Stimulus()
+    operations = Operations()
+    for number, (register, value) in enumerate(random_writes(rng)):
+        operations.write(60 + 60 * number, register, value)
+
+    sets = rng.sample(range(64), 20)
+    tags = [rng.getrandbits(34) for _ in range(16)]
+    patterns = [random_pattern(rng) for _ in range(6)] + list(PATTERNS[:3])
+    edge = 480
+    for number in range(3):
+        edge = train_in_set(stimulus, edge, sets[number], [rng.getrandbits(34) for _ in range(8)],
+                            patterns[number], gap=2, spacing=40)
+
+    segment = 0
+    core_reset_at = 7
+    apb_reset_at = 11
+    while edge < 20000:
+        segment += 1
+        kind = rng.choice(("sustained", "sustained", "burst", "sparse", "stall", "storm"))
+        start = edge
+        if kind == "burst":
+            count = rng.randint(10, 40)
+            edge, records = traffic_block(stimulus, rng, edge, count, sets, tags, patterns, gap=1)
+            edge += 2 * count
+        elif kind == "sparse":
+            records = []
+            programs = [CoreProgram(rng, core, sets, tags, patterns) for core in range(4)]
+            for number in range(rng.randint(50, 150)):
+                record = programs[number % 4].next()
+                stimulus.train(edge, *record)
+                records.append(record)
+                edge += rng.randint(2, 20)
+        else:
+            edge, records = traffic_block(stimulus, rng, edge, rng.randint(200, 700), sets, tags,
+                                          patterns)
+        if kind == "stall":
+            stall = rng.randint(start, edge)
+            stimulus.ready(stall, stall + rng.randint(60, 300), 0)
+        if kind == "storm":
+            storm = rng.randint(start, edge)
+            for cycle in range(storm, storm + rng.randint(50, 200)):
+                source = rng.choice(records)[0]
+                stimulus.feedback(cycle, source ^ rng.randint(1, 15), rng.randint(0, 1))
+        else:
+            useful_feedback(stimulus, rng, records, start, edge, 0.15, rng.random())
+        ready_gaps(stimulus, rng, start, edge, 300, (2, 30))
+        if rng.random() < 0.5:
+            operations.add(rng.randint(start, max(start, edge - 200)), model.APB_COUNTER_READ,
+                           counter_address(rng.randrange(19)))
+
+        if segment == core_reset_at:
+            edge = core_reset_window(stimulus, operations, edge + 20, rng.randint(200, 400))
+            edge += 250
+        elif segment == apb_reset_at:
+            edge += 200
+            operations.add(edge, model.APB_RESET, 0, rng.randint(4, 30))
+            operations.read(edge, THRESHOLDS)
+            edge += 700
+        elif rng.random() < 0.4:
+            edge = lull(operations, edge, random_writes(rng))
+        else:
+            edge += rng.randint(0, 60)
+
+    stimulus.line(edge + 300)
+    return stimulus, operations, None
+
+
+CASE_BUILDERS = collections.OrderedDict([
+    ("workload", case_workload),
+    ("latency", case_latency),
+    ("burst", case_burst),
+    ("stall", case_stall),
+    ("feedback", case_feedback),
+    ("apb", case_apb),
+    ("reset_core", case_reset_core),
+    ("reset_apb", case_reset_apb),
+    ("config", case_config),
+    ("streams", case_streams),
+    ("idle", case_idle),
+    ("random", case_random),
+])
+
+
+def build(name):
+    rng = random.Random("l2pf-" + name)
+    stimulus, operations, check = CASE_BUILDERS[name](rng)
+    lines, resolved, result = finish(name, stimulus, operations,
+                                     [item[0] for item in operations.items
+                                      if item[3] is None and item[2] >= model.REGISTER_COUNTER])
+    note = check(lines, result) if check else ""
+    return lines, resolved, result, note
+
+
+def summary(name, lines, result, note):
+    records = sum(line[2] for line in lines)
+    text = ["%s: %d cycles, %d records, %d requests %s" % (name, len(lines), records,
+                                                           len(result.requests), note)]
+    text.append("  " + " ".join("%s=%d" % (counter_name, value) for counter_name, value
+                                in zip(model.COUNTER_NAMES, result.counters)))
+    text.append("  " + " ".join("%s=%d" % item for item in sorted(result.events.items())))
+    return "\n".join(text)
+
+
+COVERED_EVENTS = ("mark_killed", "chain_killed", "lookup_killed", "mask_dropped_mark",
+                  "mask_dropped_fifo", "filtered_grade0", "filtered_grade1", "word_grade0",
+                  "word_grade1", "word_grade2", "word_grade3", "grade2_as_grade1",
+                  "sampler_held_at_0", "sampler_held_at_255", "confidence_halving",
+                  "access_count_held_at_127", "chain_step4_end", "expander_wait",
+                  "request_held")
+
+
+def generate(target, names, verbose):
+    counters = [0] * len(model.COUNTER_NAMES)
+    events = collections.Counter()
+    for name in names:
+        lines, operations, result, note = build(name)
+        write_case(os.path.join(target, name), lines, operations, result)
+        counters = [max(total, value) for total, value in zip(counters, result.counters)]
+        events.update(result.events)
+        if verbose:
+            print(summary(name, lines, result, note))
+
+    # every counter and corner case is reached by some case
+    if set(names) == set(CASE_BUILDERS):
+        missing = [counter_name for counter_name, value in zip(model.COUNTER_NAMES, counters)
+                   if not value]
+        missing += [event for event in COVERED_EVENTS if not events[event]]
+        if missing:
+            raise RuntimeError("no case reaches %s" % ", ".join(missing))
+
+
+def check(names):
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(scratch, names, False)
+        differences = []
+        for name in names:
+            for file_name in CASE_FILES:
+                committed = os.path.join(CASES_DIR, name, file_name)
+                fresh = os.path.join(scratch, name, file_name)
+                if not os.path.exists(committed) or not filecmp.cmp(committed, fresh, shallow=False):
+                    differences.append(os.path.relpath(committed, ROOT))
+    for path in differences:
+        print("differs from a fresh generation: %s" % path)
+    return 1 if differences else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="generate the test cases from the model")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with tests/cases")
+    parser.add_argument("--case", action="append", choices=list(CASE_BUILDERS),
+                        help="only this case (repeatable)")
+    parser.add_argument("--quiet", action="store_true", help="print no summary")
+    arguments = parser.parse_args()
+    names = arguments.case or list(CASE_BUILDERS)
+    if arguments.check:
+        return check(names)
+    generate(CASES_DIR, names, not arguments.quiet)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
