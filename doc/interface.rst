@@ -128,7 +128,7 @@ field                 bits               default  meaning
 ``train_min_count``   FILTER[18:12]      2        fewest accesses for a settled region to train
 ``idle_timeout``      SWEEP[10:0]        32       idle time before a region settles, in units of 64 cycles (0 disables the idle settles)
 ``core_reset``        STATUS[0]          1        the APB side sees the core in reset
-``config_busy``       STATUS[1]          0        a configuration transfer is in flight
+``config_busy``       STATUS[1]          1        a configuration transfer is in flight or due, as during a core reset
 ====================  =================  =======  ======================================================================================
 
 Event counters

@@ -69,6 +69,9 @@ unit                    contents
 Memories and word formats
 -------------------------
 
+Every FIFO and queue in the block refuses a push when it is full at the start of the cycle. An
+entry that leaves in the same cycle makes no room until the next one.
+
 Every macro access is registered. The address, enables and write data are presented during a
 cycle and taken at the clock edge that ends it, and read data is valid during the next cycle. A
 read returns the contents including every write presented in the same cycle or earlier, so the
@@ -221,7 +224,7 @@ Settle or allocation of a way kills its set and way. An allocation kills in T3 o
 lookup (an even cycle) and an idle settle kills in ``s + 2`` (an odd cycle), so there is at most
 one kill a cycle. A kill in a cycle ends, in that same cycle, every other lookup and every chain
 of that set and way. Their masks of that cycle and later are discarded, and those chains make no
-further bank request. The mark buffer entry of that set and way is freed without a write.
+further bank request. A lookup killed in T4 makes no bank request. The mark buffer entry of that set and way is freed without a write.
 
 Pattern table
 -------------
@@ -231,15 +234,15 @@ Lookup and lookahead use of a word
 
 A word read at offset ``t`` (the access offset for a lookup, ``t + 8k`` for lookahead step ``k``)
 is used only if its entry's valid bit was set in the cycle of the read. Its effective grade is its
-grade, except that grade 2 counts as 1 while the global usefulness is below
-``global_threshold``.
+grade, except that grade 2 counts as 1 while the global usefulness, as it stands at the start of
+the cycle, is below ``global_threshold``.
 
 * The L2 mask is the OR of the predictions whose confidence is at least ``l2_threshold``. The LLC
   mask is the OR of the predictions whose confidence is at least ``pf_threshold`` and below
   ``l2_threshold``, less the L2 mask. Bits for lines above 63 are cleared.
 * Grade 0 drops both masks. Grade 1 takes a decision from the LFSR and drops both masks when it
   says so. A decision is taken only when one of the masks is not zero. MASKS_FILTERED counts
-  dropped non-zero masks.
+  one for each word whose non-zero masks are dropped.
 * Lookahead continues from this word to step ``k + 1`` when all of these hold: the effective
   grade is 2 or 3, confidence 0 is at least ``la_threshold``, prediction 0 is not zero,
   ``k + 1 <= depth``, and ``t + 8 <= 62``. The next window is prediction 0 and the next offset
@@ -276,7 +279,8 @@ Training the table
 The trainer walks the head region of its queue from offset 0 upward. For every offset ``t`` whose
 access bit is set it makes one pair: the window at ``t`` and the observed prediction, whose bit
 ``i`` is access bit ``t + 1 + i`` (0 above line 63). After the last pair, the region leaves the
-queue. The engine updates the entry at ``hash(window, t)`` with the observed prediction ``P``:
+queue. The next set bit is found in one cycle, and a region pushed into an empty queue presents
+its first pair in the next cycle. The engine updates the entry at ``hash(window, t)`` with the observed prediction ``P``:
 
 * Entry invalid: it is allocated. Slot 0 gets ``P`` with confidence 1, the other slots are
   empty, the grade is 2, the sampler byte is written to 128 and the valid bit is set.
@@ -291,7 +295,8 @@ kept. Each write counts PATTERN_UPDATES.
 Read-modify-write engine
 """"""""""""""""""""""""
 
-The engine does one operation at a time. Grade rewrites go ahead of trainer pairs. An operation
+The engine does one operation at a time. Grade rewrites go ahead of trainer pairs, decided when
+an operation starts. An update keeps the grade of the word that it read. An operation
 samples the entry's valid bit when it starts.
 
 * Update of a valid entry and grade rewrite: a bank read request until granted (cycle ``r``),
@@ -324,7 +329,8 @@ c + 2
   falls by one otherwise (saturating at 0). FB_USED counts records with ``fb_used``. On a region
   hit, the trigger offset ``t`` is the highest accessed offset among the eight lines below the
   feedback's offset ``o`` (``o - 8`` to ``o - 1``, not below 0). If there is one, the pattern is
-  ``hash(window at t, t)``. If that entry is valid at ``c + 2``, its sampler byte is read.
+  ``hash(window at t, t)``. If that entry's valid bit is set at the start of ``c + 2``, its
+  sampler byte is read.
 c + 3
   The count rises by one on ``fb_used`` (saturating at 255) and falls by one otherwise
   (saturating at 0), and is written back. If its grade changes, a rewrite of the entry's grade is
@@ -365,7 +371,7 @@ Each entry holds a set, a way and the 64 lines not yet written to the prefetched
 cycle, for each prefetched bitmap macro whose write port is not taken by an allocation, the oldest
 entry of that macro is written with a masked write and freed, unless lines were merged into it in
 the same cycle, in which case only those new lines remain. A kill of its set and way frees an
-entry without a write.
+entry without a write, and the next oldest entry of that macro is written in its place.
 
 Line expander
 """""""""""""
@@ -373,7 +379,7 @@ Line expander
 The expander takes the mask at the head of the mask FIFO and sends its lines one a cycle to the
 enqueue stage, lowest line first, each at level 0 if it is in the L2 mask and 1 otherwise. The mask
 leaves the FIFO in the cycle that sends its last line. A line equal to a line in the issue queue,
-the enqueue stage or the output register is not sent and counts DUPLICATES, using its cycle. The
+the enqueue stage or the output register (while ``pf_valid`` is high) is not sent and counts DUPLICATES, using its cycle. The
 expander waits while the enqueue stage holds a line and the issue queue is full at the start of
 the cycle.
 
@@ -383,7 +389,8 @@ Issue queue
 The issue queue holds ``QUEUE_ENTRIES`` lines in order, ahead of an enqueue stage register and
 behind the output register that drives ``pf_valid``, ``pf_addr`` and ``pf_level``. In each cycle:
 
-* The output register is free when it is empty or ``pf_ready`` is high. A free output register
+* The output register is free when it is empty or ``pf_ready`` is high. A core reset empties it
+  at the edge that ends the first reset cycle. A free output register
   loads the oldest queue line, else the enqueue stage line when the queue is empty, else it
   empties. PREFETCHES_ISSUED counts cycles with ``pf_valid`` and ``pf_ready`` high.
 * An enqueue stage line not taken by the output register moves into the queue when the queue is

@@ -591,7 +591,7 @@ def case_apb(rng):
     operations = Operations()
 
     # defaults while the core is still in reset
-    operations.read(100, STATUS, 0x1)
+    operations.read(100, STATUS, 0x3)
     for number, register in enumerate(model.CONFIG_REGISTERS):
         operations.read(140 + 40 * number, register)
     operations.write(300, SWEEP, 0)
@@ -669,7 +669,7 @@ def core_reset_window(stimulus, operations, start, length=300):
     operations.add(start - 15, model.APB_READ_ANY, counter_address(0))
     stimulus.reset(start, length)
     operations.add(start + 100, model.APB_READ_ERROR, counter_address(7))
-    operations.read(start + 160, STATUS, 0x1)
+    operations.read(start + 160, STATUS, 0x3)
     operations.read(start + 220, CTRL)
     return start + length
 
@@ -730,7 +730,7 @@ def case_reset_apb(rng):
     operations.add(30, model.APB_POWER_UP, 0)
     operations.read(30, CTRL)
     operations.write(120, CTRL, ctrl(core_enable=0b0111))
-    operations.read(200, STATUS, 0x1)
+    operations.read(200, STATUS, 0x3)
     operations.read(260, CTRL)
 
     sets = list(range(8, 24))

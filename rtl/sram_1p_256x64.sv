@@ -7,4 +7,13 @@ module sram_1p_256x64 (
     output logic [63:0] read_data
 );
 
+    fakeram_256x64 macro (
+        .rd_out  (read_data),
+        .wd_in   (write_data),
+        .addr_in (addr),
+        .we_in   (write_enable),
+        .ce_in   (enable),
+        .clk     (clk)
+    );
+
 endmodule

@@ -9,4 +9,16 @@ module sram_2p_64x64 (
     input  logic [63:0] write_data
 );
 
+    fakeregfile_64x64 macro (
+        .rdata_out (read_data),
+        .wdata_in  (write_data),
+        .raddr_in  (read_addr),
+        .waddr_in  (write_addr),
+        .wmask_in  (write_mask),
+        .wen_in    (write_enable),
+        .ren_in    (read_enable),
+        .wclk      (clk),
+        .rclk      (clk)
+    );
+
 endmodule

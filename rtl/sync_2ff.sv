@@ -4,4 +4,11 @@ module sync_2ff (
     output logic q
 );
 
+    logic first;
+
+    always_ff @(posedge clk) begin
+        first <= d;
+        q <= first;
+    end
+
 endmodule
