@@ -20,24 +20,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "l2pf_tb",
-    "files": ["tb/l2pf_tb.sv"],
+    "files": [
+      "tb/l2pf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=burst",
+      "+test=stall",
+      "+test=feedback",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=config",
+      "+test=streams",
+      "+test=idle",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/l2pf_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_train_rate_mps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["SPPAM: Signature Pattern Prediction and Access-Map Prefetcher (Merrell, Wang, Kalafatis and Gratz, Texas A&M University)"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_train_rate_mps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "SPPAM: Signature Pattern Prediction and Access-Map Prefetcher (Merrell, Wang, Kalafatis and Gratz, Texas A&M University)"
+    ]
+  }
 }
