@@ -12,4 +12,192 @@ module region_trainer (
     output logic        event_settled_dropped
 );
 
+    // lowest group first, then the lowest bit inside each group, so no or chain runs across all 64 bits
+    function automatic logic [63:0] lowest_bit(input logic [63:0] bits);
+        logic [7:0]  group_any;
+        logic [7:0]  group_bits;
+        logic [7:0]  lower;
+        logic [63:0] one_hot;
+        for (int group = 0; group < 8; group++) begin
+            group_any[group] = |bits[8*group +: 8];
+        end
+        for (int position = 0; position < 64; position++) begin
+            group_bits = bits[8*(position/8) +: 8];
+            lower = (8'd1 << (position % 8)) - 8'd1;
+            one_hot[position] = bits[position]
+                             && !(|(group_any & ((8'd1 << (position / 8)) - 8'd1)))
+                             && !(|(group_bits & lower));
+        end
+        return one_hot;
+    endfunction
+
+    function automatic logic [5:0] encode(input logic [63:0] one_hot);
+        logic [63:0] positions;
+        logic [5:0]  offset;
+        for (int bit_index = 0; bit_index < 6; bit_index++) begin
+            for (int position = 0; position < 64; position++) begin
+                positions[position] = position[bit_index];
+            end
+            offset[bit_index] = |(one_hot & positions);
+        end
+        return offset;
+    endfunction
+
+    // eight lines from line (offset - 7 + first), with lines outside the region read as 0
+    function automatic logic [7:0] lines_at(input logic [63:0] map, input logic [63:0] one_hot, input int first);
+        logic [78:0] padded;
+        logic [7:0]  lines;
+        padded = {8'd0, map, 7'd0};
+        for (int line = 0; line < 8; line++) begin
+            lines[line] = |(one_hot & padded[first + line +: 64]);
+        end
+        return lines;
+    endfunction
+
+    function automatic logic at_most_one(input logic [63:0] bits);
+        logic [63:0] any;
+        logic [63:0] many;
+        any = bits;
+        many = 64'd0;
+        for (int width = 32; width >= 1; width = width / 2) begin
+            for (int pair = 0; pair < width; pair++) begin
+                many[pair] = many[2*pair] | many[2*pair+1] | (any[2*pair] & any[2*pair+1]);
+                any[pair] = any[2*pair] | any[2*pair+1];
+            end
+        end
+        return !many[0];
+    endfunction
+
+    function automatic logic [9:0] pattern_index(input logic [7:0] window, input logic [5:0] offset);
+        return {window ^ {offset[3:0], offset[5:2]}, offset[1:0]};
+    endfunction
+
+    logic [63:0] queue_map [4];
+    logic [9:0]  queue_index [4];
+    logic [7:0]  queue_prediction [4];
+    logic [5:0]  queue_offset [4];
+    logic        queue_last [4];
+    logic [1:0]  queue_head;
+    logic [2:0]  queue_count;
+    logic [1:0]  queue_tail;
+    logic [1:0]  queue_second;
+    logic        settle_trains;
+    logic        push;
+    logic        pop;
+
+    logic [63:0] remaining;
+    logic        pair_last;
+    logic        walk_next;
+    logic        walk_second;
+    logic        walk_incoming;
+
+    logic [63:0] incoming_one_hot;
+    logic [5:0]  incoming_offset;
+    logic [7:0]  incoming_prediction;
+    logic [9:0]  incoming_index;
+    logic        incoming_last;
+
+    logic [63:0] head_map;
+    logic [63:0] next_one_hot;
+    logic [5:0]  next_offset;
+    logic [7:0]  next_window;
+    logic [7:0]  next_prediction;
+    logic [63:0] next_remaining;
+    logic [63:0] second_map;
+    logic [63:0] second_remaining;
+    logic [63:0] incoming_remaining;
+
+    // settled region queue
+    assign settle_trains = settle_valid && settle_count >= cfg_train_min_count;
+    assign push = settle_trains && !queue_count[2];
+    assign event_settled_dropped = settle_trains && queue_count[2];
+    assign pop = pair_take && pair_last;
+    assign queue_tail = queue_head + queue_count[1:0];
+    assign queue_second = queue_head + 2'd1;
+
+    // first pair of an incoming region
+    // no access bit lies below the first offset, so its window is always 8'h80
+    assign incoming_one_hot = lowest_bit(settle_access_map);
+    assign incoming_offset = encode(incoming_one_hot);
+    assign incoming_prediction = lines_at(settle_access_map, incoming_one_hot, 8);
+    assign incoming_index = pattern_index(8'h80, incoming_offset);
+    assign incoming_remaining = settle_access_map & ~incoming_one_hot;
+    assign incoming_last = at_most_one(settle_access_map);
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            queue_map[queue_tail] <= settle_access_map;
+            queue_index[queue_tail] <= incoming_index;
+            queue_prediction[queue_tail] <= incoming_prediction;
+            queue_offset[queue_tail] <= incoming_offset;
+            queue_last[queue_tail] <= incoming_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            queue_head <= 2'd0;
+            queue_count <= 3'd0;
+        end
+        else begin
+            queue_head <= queue_head + {1'b0, pop};
+            queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+        end
+    end
+
+    // next pair of the head region
+    assign head_map = queue_map[queue_head];
+    assign next_one_hot = lowest_bit(remaining);
+    assign next_offset = encode(next_one_hot);
+    assign next_window = lines_at(head_map, next_one_hot, 0);
+    assign next_prediction = lines_at(head_map, next_one_hot, 8);
+    assign next_remaining = remaining & ~next_one_hot;
+
+    assign second_map = queue_map[queue_second];
+    assign second_remaining = second_map & ~(64'd1 << queue_offset[queue_second]);
+
+    // pair register
+    assign walk_next = pair_take && !pair_last;
+    assign walk_second = pop && queue_count > 3'd1;
+    assign walk_incoming = push && (queue_count == 3'd0 || (pop && queue_count == 3'd1));
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pair_valid <= 1'b0;
+            pair_last <= 1'b0;
+            remaining <= 64'd0;
+        end
+        else if (walk_next) begin
+            pair_last <= next_remaining == 64'd0;
+            remaining <= next_remaining;
+        end
+        else if (walk_second) begin
+            pair_last <= queue_last[queue_second];
+            remaining <= second_remaining;
+        end
+        else if (walk_incoming) begin
+            pair_valid <= 1'b1;
+            pair_last <= incoming_last;
+            remaining <= incoming_remaining;
+        end
+        else if (pair_take) begin
+            pair_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (walk_next) begin
+            pair_index <= pattern_index(next_window, next_offset);
+            pair_prediction <= next_prediction;
+        end
+        else if (walk_second) begin
+            pair_index <= queue_index[queue_second];
+            pair_prediction <= queue_prediction[queue_second];
+        end
+        else if (walk_incoming) begin
+            pair_index <= incoming_index;
+            pair_prediction <= incoming_prediction;
+        end
+    end
+
 endmodule
