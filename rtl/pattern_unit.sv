@@ -106,7 +106,7 @@ module pattern_unit (
     logic [5:0]    lookup_read_set;
     logic [1:0]    lookup_read_way;
     logic [5:0]    lookup_read_offset;
-    logic [9:0]    lookup_read_index;
+    logic [1:0]    lookup_read_bank;
     logic          lookup_read_killed;
     logic          lookup_read_entry_valid;
     logic [5:0]    start_offset;
@@ -224,7 +224,6 @@ module pattern_unit (
         end
     endgenerate
 
-
     // pattern banks
     sram_1p_256x64 u_pattern_bank0 (
         .clk          (clk),
@@ -285,14 +284,14 @@ module pattern_unit (
         lookup_read_set <= lookup_set;
         lookup_read_way <= lookup_way;
         lookup_read_offset <= lookup_offset;
-        lookup_read_index <= lookup_index;
+        lookup_read_bank <= lookup_index[1:0];
         lookup_read_entry_valid <= valid_at(entry_valid, lookup_index);
     end
 
     assign probe_valid = valid_at(entry_valid, probe_index);
 
     // lookup word in T5
-    assign lookup_word = bank_data[lookup_read_index[1:0]];
+    assign lookup_word = bank_data[lookup_read_bank];
     assign lookup_read_killed = kill_valid && kill_set == lookup_read_set && kill_way == lookup_read_way;
     assign lookup_word_valid = lookup_read_valid && lookup_read_entry_valid && !lookup_read_killed;
 

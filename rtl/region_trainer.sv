@@ -43,13 +43,13 @@ module region_trainer (
         return offset;
     endfunction
 
-    // eight lines from line (offset - 7 + first), with lines outside the region read as 0
-    function automatic logic [7:0] lines_at(input logic [63:0] map, input logic [63:0] one_hot, input int first);
-        logic [78:0] padded;
+    // the eight lines above the marked offset, with lines above 63 read as 0
+    function automatic logic [7:0] lines_above(input logic [63:0] map, input logic [63:0] one_hot);
+        logic [71:0] padded;
         logic [7:0]  lines;
-        padded = {8'd0, map, 7'd0};
+        padded = {8'd0, map};
         for (int line = 0; line < 8; line++) begin
-            lines[line] = |(one_hot & padded[first + line +: 64]);
+            lines[line] = |(one_hot & padded[line + 1 +: 64]);
         end
         return lines;
     endfunction
@@ -100,8 +100,8 @@ module region_trainer (
     logic [63:0] head_map;
     logic [63:0] next_one_hot;
     logic [5:0]  next_offset;
-    logic [7:0]  next_window;
-    logic [7:0]  next_prediction;
+    logic [78:0] padded_head_map;
+    logic [15:0] next_lines;
     logic [63:0] next_remaining;
     logic [63:0] second_map;
     logic [63:0] second_remaining;
@@ -119,11 +119,12 @@ module region_trainer (
     // no access bit lies below the first offset, so its window is always 8'h80
     assign incoming_one_hot = lowest_bit(settle_access_map);
     assign incoming_offset = encode(incoming_one_hot);
-    assign incoming_prediction = lines_at(settle_access_map, incoming_one_hot, 8);
+    assign incoming_prediction = lines_above(settle_access_map, incoming_one_hot);
     assign incoming_index = pattern_index(8'h80, incoming_offset);
     assign incoming_remaining = settle_access_map & ~incoming_one_hot;
     assign incoming_last = at_most_one(settle_access_map);
 
+    // every entry keeps its first pair, so the walk moves on to the next region without a search
     always_ff @(posedge clk) begin
         if (push) begin
             queue_map[queue_tail] <= settle_access_map;
@@ -149,8 +150,8 @@ module region_trainer (
     assign head_map = queue_map[queue_head];
     assign next_one_hot = lowest_bit(remaining);
     assign next_offset = encode(next_one_hot);
-    assign next_window = lines_at(head_map, next_one_hot, 0);
-    assign next_prediction = lines_at(head_map, next_one_hot, 8);
+    assign padded_head_map = {8'd0, head_map, 7'd0};
+    assign next_lines = padded_head_map[{1'b0, next_offset} +: 16];
     assign next_remaining = remaining & ~next_one_hot;
 
     assign second_map = queue_map[queue_second];
@@ -187,8 +188,8 @@ module region_trainer (
 
     always_ff @(posedge clk) begin
         if (walk_next) begin
-            pair_index <= pattern_index(next_window, next_offset);
-            pair_prediction <= next_prediction;
+            pair_index <= pattern_index(next_lines[7:0], next_offset);
+            pair_prediction <= next_lines[15:8];
         end
         else if (walk_second) begin
             pair_index <= queue_index[queue_second];
