@@ -443,6 +443,10 @@ def case_stall(rng):
                         tuple(range(1, 56, 8)), gap=4, spacing=20)
     edge = train_in_set(stimulus, edge + 100, 2, [0x7200 + number for number in range(5)],
                         (57, 61), gap=4, spacing=20)
+    for first, set_index in ((2, 3), (3, 4)):
+        edge = train_in_set(stimulus, edge + 100, set_index,
+                            [0x7200 + 16 * first + number for number in range(5)],
+                            tuple(range(first, 56, 8)), gap=4, spacing=20)
 
     # long stall while streams run: queue, enqueue stage and mask fifo fill
     edge += 600
@@ -476,6 +480,27 @@ def case_stall(rng):
     chains = [address(0x74000 + number, 50 + number, 1) for number in range(3)]
     fresh = [address(0x75000 + number, (53 + number) % 64, 57) for number in range(14)]
     edge = stimulus.records(edge, chains + fresh, gap=2)
+
+    # banks 1, 2 and 3 grant a chain step each in one cycle while older marks wait, later all eight
+    # mark entries fill with regions whose set has bit 4 clear, and every region touched again
+    # finds its predicted lines marked
+    sets = [5, 6] + list(range(8, 16)) + list(range(32, 39))
+    first = (1, 1, 57, 57, 1, 2, 3)
+    second = (1, 1, 1) + (57,) * 7
+    touches = [address(0x76000 + number, set_index, offset)
+               for number, (set_index, offset) in enumerate(zip(sets, first + second))]
+    edge = stimulus.records(edge + 300, touches[:len(first)], gap=2)
+    edge = stimulus.records(edge + 300, touches[len(first):], gap=2)
+    edge = stimulus.records(edge + 300, touches, gap=2)
+
+    # the same three steps again, the youngest now from the offset 3 region touched again at
+    # offset 35, so its first new line (51) finds no mark entry waiting and offset 43 later finds
+    # it marked
+    again = touches[len(first) - 1] + 32
+    fresh = [address(0x76100 + number, 43 + number, offset)
+             for number, offset in enumerate(first[:-1])]
+    edge = stimulus.records(edge + 300, fresh + [again], gap=2)
+    edge = stimulus.records(edge + 300, [again + 8], gap=2)
     stimulus.line(edge + 300)
 
     def check(lines, result):
@@ -562,6 +587,22 @@ def case_feedback(rng):
         edge = stimulus.records(edge, [address(tag + 200 + number, set_index, offset)
                                        for offset in range(0, 12)], gap=2)
         edge += 6
+
+    # the trigger pattern at offset 13 saturates at 255, then 28 unused records from each of the
+    # eight lines above it bring the count to 31, so its lookups drop their masks at drop rate 0
+    edge += 200
+    operations.write(edge, FILTER, filter_value(drop_rate=0))
+    edge += 200
+    trigger = address(0x5E000, 23, 0)
+    edge = stimulus.records(edge, [trigger + offset for offset in range(14)], gap=2)
+    edge = feedback_run(stimulus, edge + 100, [(trigger + 14, 1)], 130, gap=3)
+    above = [(trigger + 13 + distance, 0) for distance in range(1, 9)]
+    edge = feedback_run(stimulus, edge, above, 224, gap=3)
+    edge += 100
+    for number in range(12):
+        edge = stimulus.records(edge, [address(tag + 300 + number, 24 + number, offset)
+                                       for offset in range(6, 14)], gap=2)
+        edge += 6
     stimulus.line(edge + 200)
 
     def check(lines, result):
@@ -574,6 +615,9 @@ def case_feedback(rng):
                      "sampler_held_at_0", "sampler_held_at_255"):
             if not events[name]:
                 raise RuntimeError("feedback case: no %s" % name)
+        count = result.sampler[model.pattern_index(0xFF, 13)]
+        if count != 31:
+            raise RuntimeError("feedback case: the pattern at offset 13 ends at count %d" % count)
         return ""
 
     return stimulus, operations, check
@@ -832,6 +876,12 @@ def case_streams(rng):
     edge = train_in_set(stimulus, 480, 20, [0xE000 + number for number in range(7)], stream,
                         gap=2, spacing=260)
 
+    # a region first touched at offset 5 predicts lines 7, 9, 12 and 13, the window of the
+    # lookahead step at offset 13
+    shape = (5, 7, 9, 12, 13)
+    edge = train_in_set(stimulus, edge, 21, [0xE080 + number for number in range(6)], shape,
+                        gap=2, spacing=40)
+
     # one stream at the sustained rate reaches depth four
     edge += 300
     edge = stimulus.records(edge, region_touches(0xE100, 30, stream), gap=2)
@@ -862,6 +912,12 @@ def case_streams(rng):
     edge += 300
     streams = [region_touches(0xE500 + core, 36 + core, stream, core=core) for core in range(4)]
     edge = stimulus.records(edge, interleave(*streams), gap=2)
+
+    # three streams keep up to three chains in flight while fresh regions start theirs at offset 5
+    edge += 300
+    streams = [region_touches(0xE600 + core, 40 + core, stream, core=core) for core in range(3)]
+    fresh = [(address(0xE700 + number, 44 + number, 5), 3, 0, 0) for number in range(16)]
+    edge = stimulus.records(edge, interleave(*streams, fresh), gap=2)
     stimulus.line(edge + 300)
 
     def check(lines, result):
@@ -914,6 +970,10 @@ def case_idle(rng):
     for position, offset in enumerate(unique):
         reserved[probe_edge + 4 * position] = (address(0xF200, 42, offset), 2, 0, 0)
 
+    # a region whose only line is touched twice settles with one access bit and trains one pair
+    reserved[1500] = (address(0xF300, 44, 9), 3, 0, 0)
+    reserved[1504] = (address(0xF300, 44, 9), 3, 1, 0)
+
     # one record every second cycle, so the raced record meets an empty fifo
     records = iter(background)
     for edge in range(start, end, 2):
@@ -935,6 +995,8 @@ def case_idle(rng):
         probe_region = address(0xF200, 42) >> 6
         if not any(request[1] >> 6 == probe_region for request in result.requests):
             raise RuntimeError("idle case: the idle regions trained nothing")
+        if not any(settle[2] == 44 and settle[4] == 1 << 9 for settle in result.settles):
+            raise RuntimeError("idle case: the one-line region does not settle")
         return "idle settles at %s" % [settle[0] for settle in idle]
 
     return stimulus, operations, check
@@ -980,10 +1042,20 @@ def case_random(rng):
         edge = train_in_set(stimulus, edge, sets[number], [rng.getrandbits(34) for _ in range(8)],
                             patterns[number], gap=2, spacing=40)
 
+    # the pairs at offset 11 of these shapes have indices 355 and 291, equal in the low five bits,
+    # and only they predict line 19
+    spare = [set_index for set_index in range(64) if set_index not in sets]
+    shapes = ((5, 7, 9, 10, 11, 19), (5, 7, 8, 9, 10, 11, 19))
+    for number, shape in enumerate(shapes):
+        edge = train_in_set(stimulus, edge, spare[number],
+                            [0x9A00 + 8 * number + tag for tag in range(8)], shape,
+                            gap=2, spacing=40)
+
     segment = 0
     core_reset_at = 7
     apb_reset_at = 11
-    while edge < 20000:
+    traffic_end = edge + 17700
+    while edge < traffic_end:
         segment += 1
         kind = rng.choice(("sustained", "sustained", "burst", "sparse", "stall", "storm"))
         start = edge
