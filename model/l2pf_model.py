@@ -5,7 +5,7 @@ import math
 import os
 import sys
 
-QUEUE_ENTRIES = 48
+QUEUE_ENTRIES = 32
 TRAIN_FIFO_DEPTH = 8
 FB_FIFO_DEPTH = 8
 TRAINER_QUEUE_DEPTH = 4

@@ -1,5 +1,5 @@
 module issue_queue #(
-    parameter int QUEUE_ENTRIES = 48
+    parameter int QUEUE_ENTRIES = 32
 ) (
     input  logic        clk,
     input  logic        reset,
