@@ -89,7 +89,7 @@ module issue_queue #(
     end
 
     // queue entries
-    // the tail entry is written whenever the stage line moves; it only becomes valid if the
+    // the tail entry is written whenever the stage line moves and becomes valid only if the
     // output register does not take the line, which keeps pf_ready out of the write enables
     logic tail_write;
 
