@@ -10,14 +10,24 @@ module event_counters (
 
     localparam int COUNTERS = 18;
 
+    logic [53:0] increments_held;
     logic [31:0] counts [COUNTERS];
+
+    // the events come late from deep logic, so each count adds them one cycle later
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            increments_held <= 54'd0;
+        end else begin
+            increments_held <= increments;
+        end
+    end
 
     for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
         logic [2:0]  increment;
         logic        count_clk;
         logic [31:0] count;
 
-        assign increment = increments[3*n +: 3];
+        assign increment = increments_held[3*n +: 3];
 
         clock_gate u_gate (
             .clk         (clk),

@@ -31,9 +31,13 @@ module usefulness_sampler (
         return 2'd3;
     endfunction
 
-    logic        update_pending;
+    logic        update_found;
     logic        update_used;
     logic [9:0]  update_index;
+    logic        allocation_seen;
+    logic [9:0]  allocation_index;
+    logic        just_allocated;
+    logic        update_pending;
     logic [63:0] sampler_data;
     logic [7:0]  old_count;
     logic [7:0]  new_count;
@@ -59,14 +63,14 @@ module usefulness_sampler (
     assign event_fb_used = feedback_valid && feedback_used;
 
     // pattern count read at c+2
-    assign probe_index = feedback_index;
-
     always_ff @(posedge clk) begin
         if (reset) begin
-            update_pending <= 1'b0;
+            update_found <= 1'b0;
+            allocation_seen <= 1'b0;
         end
         else begin
-            update_pending <= feedback_valid && feedback_found && probe_valid;
+            update_found <= feedback_valid && feedback_found;
+            allocation_seen <= sampler_init_valid;
         end
     end
 
@@ -76,6 +80,17 @@ module usefulness_sampler (
             update_index <= feedback_index;
         end
     end
+
+    always_ff @(posedge clk) begin
+        allocation_index <= sampler_init_index;
+    end
+
+    // valid check at c+3
+    // the valid bit is read in c+3 because feedback_index settles late in c+2, and an allocation of the
+    // same entry in c+2 is masked so that the result is the bit at the start of c+2
+    assign probe_index = update_index;
+    assign just_allocated = allocation_seen && allocation_index == update_index;
+    assign update_pending = update_found && probe_valid && !just_allocated;
 
     // count update at c+3
     assign old_count = sampler_data[8*update_index[2:0] +: 8];
@@ -94,9 +109,10 @@ module usefulness_sampler (
     assign rewrite_grade = count_grade(new_count);
 
     // allocations write in odd cycles and count updates in even ones
-    assign write_index = sampler_init_valid ? sampler_init_index : update_index;
+    // the write port is steered by the registered update flag because sampler_init_valid arrives late
+    assign write_index = update_found ? update_index : sampler_init_index;
     assign write_mask = 64'hff << {write_index[2:0], 3'd0};
-    assign write_data = {8{sampler_init_valid ? COUNT_INITIAL : new_count}};
+    assign write_data = {8{update_found ? new_count : COUNT_INITIAL}};
 
     sram_2p_128x64 u_sampler (
         .clk          (clk),
