@@ -16,7 +16,6 @@ lib_files = $(foreach group,$(VT_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_SS
 export SS_LIBS := $(call lib_files,LVT) $(call lib_files,RVT) $(call lib_files,SLVT)
 export SYNTH_LIBS := $(call lib_files,$(SYNTH_VT))
 export SEQ_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_$(SYNTH_VT)_SS.lib
-export SYNTH_PARAMS := $(if $(QUEUE_ENTRIES),QUEUE_ENTRIES=$(QUEUE_ENTRIES))
 export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_SOURCES := $(SYNTH_DIR)/sources.f
 export NETLIST := $(SYNTH_DIR)/l2pf.v
@@ -37,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all tech synth floorplan pdn place ci-flow check-floorplan check-grid clean FORCE
+.PHONY: all tech synth floorplan pdn place ir-drop ci-flow check-floorplan check-constraints check-grid signoff-early clean FORCE
 all: place
 
 $(BUILD)/stamps/tech: FORCE
@@ -57,42 +56,59 @@ $(LIB_DIR)/.done: $(BUILD)/stamps/lib
 
 $(SYNTH_SOURCES): FORCE
 	@mkdir -p $(dir $@)
-	@python3 flow/design_sources.py $(DESIGN_JSON) $(DESIGN_TOP) > $@.new
+	@python3 flow/design_sources.py $(DESIGN_JSON) $(DESIGN_TOP) $(if $(QUEUE_ENTRIES),--override QUEUE_ENTRIES=$(QUEUE_ENTRIES) --copies $(SYNTH_DIR)/override) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD)/stamps/synth: $(SYNTH_SOURCES) $(BUILD)/stamps/lib FORCE
-	$(call stamp,flow/synth.tcl $(SYNTH_SOURCES) $(DESIGN_JSON) $$(grep -v '^-' $(SYNTH_SOURCES)) $(BUILD)/stamps/lib $(MACRO_LIBS),$(SYNTH_PARAMS) $(SYNTH_VT) $(CLOCK_PERIOD_PS))
-$(NETLIST): $(BUILD)/stamps/synth $(LIB_DIR)/.done
+	$(call stamp,flow/synth.tcl $(SYNTH_SOURCES) $(DESIGN_JSON) $$(grep -v '^-' $(SYNTH_SOURCES)) $(BUILD)/stamps/lib $(MACRO_LIBS),$(SYNTH_VT) $(CLOCK_PERIOD_PS))
+$(NETLIST): $(BUILD)/stamps/synth | $(LIB_DIR)/.done
 	yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
 	python3 flow/cell_count.py $(SYNTH_DIR)/stat.json $(QUEUE_ENTRIES) | tee $(SYNTH_DIR)/cell_count.txt
 synth: $(NETLIST)
 
-$(BUILD)/stamps/floorplan: FORCE
-	$(call stamp,$(NETLIST) $(TECH_LEF) flow/floorplan.py flow/scan_replace.py flow/macros.py flow/pins.py flow/settings.mk,$(CORE_UTILIZATION) $(DIE_ASPECT))
-$(FLOORPLAN_ODB): $(BUILD)/stamps/floorplan $(NETLIST) $(TECH_LEF)
+$(BUILD)/stamps/floorplan: $(NETLIST) $(TECH_LEF) FORCE
+	$(call stamp,$(NETLIST) $(TECH_LEF) flow/floorplan.py flow/scan_replace.py flow/macros.py flow/pins.py,$(FLOORPLAN_SETTINGS))
+$(FLOORPLAN_ODB): $(BUILD)/stamps/floorplan
 	@mkdir -p $(REPORTS)
 	$(OPENROAD_PYTHON) -log $(BUILD)/floorplan.log flow/floorplan.py
 floorplan: $(FLOORPLAN_ODB)
 
-$(BUILD)/stamps/pdn: FORCE
-	$(call stamp,$(FLOORPLAN_ODB) flow/pdn.tcl flow/common.tcl flow/settings.mk)
-$(PDN_ODB): $(BUILD)/stamps/pdn $(FLOORPLAN_ODB)
+$(BUILD)/stamps/pdn: $(FLOORPLAN_ODB) FORCE
+	$(call stamp,$(FLOORPLAN_ODB) flow/pdn.tcl flow/grid_share.py,$(GRID_SETTINGS))
+$(PDN_ODB): $(BUILD)/stamps/pdn
 	$(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
 	$(OPENROAD_PYTHON) flow/grid_share.py $@ | tee $(REPORTS)/grid_share.txt
 pdn: $(PDN_ODB)
 
-$(BUILD)/stamps/place: FORCE
-	$(call stamp,$(PDN_ODB) flow/place.tcl flow/common.tcl flow/settings.mk constraints/func.sdc)
-$(PLACE_ODB): $(BUILD)/stamps/place $(PDN_ODB)
+$(BUILD)/stamps/place: $(PDN_ODB) FORCE
+	$(call stamp,$(PDN_ODB) flow/place.tcl flow/common.tcl $(FLOW_SDC),$(PLACE_SETTINGS))
+$(PLACE_ODB): $(BUILD)/stamps/place
 	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 place: $(PLACE_ODB)
+
+ir-drop: $(PLACE_ODB)
+	$(OPENROAD_PYTHON) -log $(REPORTS)/ir_drop.log flow/ir_drop.py | tee $(REPORTS)/ir_drop.txt
 
 check-floorplan: $(PLACE_ODB)
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(PLACE_ODB)
 
-ci-flow: $(PLACE_ODB)
-	$(OPENROAD_PYTHON) flow/check_floorplan.py $(PLACE_ODB)
+# constraints in every mode on the placed netlist
+# a pattern that matches nothing is only a warning in OpenSTA, so the log is searched for it
+check-constraints: $(PLACE_ODB)
+	for mode in func shift; do \
+	  MODE=$$mode $(OPENROAD) -log $(REPORTS)/check_constraints_$$mode.log flow/check_constraints.tcl > /dev/null \
+	    || { tail -20 $(REPORTS)/check_constraints_$$mode.log; exit 1; }; \
+	  if grep -E 'STA-(035[0-9]|036[0-9]|0471)' $(REPORTS)/check_constraints_$$mode.log; then \
+	    echo "constraints: a constraint of mode $$mode matches nothing"; exit 1; fi; \
+	  tail -1 $(REPORTS)/check_constraints_$$mode.log; \
+	done
+
+check-grid: $(PDN_ODB)
 	$(OPENROAD_PYTHON) flow/grid_share.py $(PDN_ODB)
-	$(OPENROAD) flow/check_place.tcl
+
+ci-flow: check-constraints check-floorplan check-grid
+
+signoff-early: $(PLACE_ODB)
+	signoff run signoff/l2pf.toml --early $(PLACE_ODB) --out build/signoff/early
 
 clean:
 	rm -rf $(BUILD)

@@ -15,6 +15,7 @@ export TAP_CELL := TAPCELL_ASAP7_75t_R
 export CLOCK_PERIOD_PS := 1111
 export SYNTH_VT := LVT
 export ABC_DRIVER := BUFx2_ASAP7_75t_L
+# about four buffer inputs on each output of a mapped gate
 export ABC_LOAD_FF := 3.9
 export TIEHI_CELL := TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL := TIELOx1_ASAP7_75t_L L
@@ -23,19 +24,32 @@ export FEEDTHROUGH_BUFFER := BUFx2_ASAP7_75t_L A Y
 # floorplan
 export CORE_UTILIZATION := 52
 export DIE_ASPECT := 1.5
+# eight rows, and a multiple of the 0.048 um M4 pitch, so macros flush with the core keep their pins on tracks
 export CORE_MARGIN_UM := 2.16
 export MACRO_HALO_UM := 1.08
+# rows stop further from a macro's pin edge, so that cells do not crowd the pin access on M2 to M4
 export PIN_EDGE_KEEPOUT_UM := 2.16
+# checkerboard taps 25 um apart leave every cell well inside the 30 um tap rule
 export TAP_DISTANCE_UM := 25
 export PIN_LAYER_HORIZONTAL := M4
 export PIN_LAYER_VERTICAL := M5
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
+FLOORPLAN_SETTINGS = $(foreach name,CORE_UTILIZATION DIE_ASPECT CORE_MARGIN_UM MACRO_HALO_UM PIN_EDGE_KEEPOUT_UM TAP_DISTANCE_UM TAP_CELL PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL,$(name)=$($(name)))
 
 # power grid
+export GRID_M5_PITCH := 5.4
+export GRID_M6_WIDTH := 0.288
+export GRID_M6_PITCH := 5.4
+export GRID_M7_WIDTH := 0.416
+export GRID_M7_PITCH := 5.4
 export GRID_M6_SHARE_MAX := 25
 export GRID_M7_SHARE_MAX := 35
+# toggle rate of the inputs for the drop estimate, until the workload's activity is used
+export IR_INPUT_ACTIVITY := 0.2
+GRID_SETTINGS = $(foreach name,GRID_M5_PITCH GRID_M6_WIDTH GRID_M6_PITCH GRID_M7_WIDTH GRID_M7_PITCH GRID_M6_SHARE_MAX GRID_M7_SHARE_MAX,$(name)=$($(name)))
 
 # placement
 export PLACE_DENSITY := 0.62
 export SETUP_SLACK_MARGIN_PS := 0
+PLACE_SETTINGS = $(foreach name,PLACE_DENSITY SETUP_SLACK_MARGIN_PS,$(name)=$($(name)))

@@ -9,11 +9,7 @@ foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
 }
 
 # elaborate
-set slang_args [list -f $::env(SYNTH_SOURCES) --top $::env(DESIGN_TOP) --ignore-assertions]
-foreach param $::env(SYNTH_PARAMS) {
-    lappend slang_args -G $param
-}
-read_slang {*}$slang_args
+read_slang -f $::env(SYNTH_SOURCES) --top $::env(DESIGN_TOP) --ignore-assertions
 hierarchy -check -top $::env(DESIGN_TOP)
 
 # coarse synthesis, flat
@@ -27,7 +23,7 @@ splitnets
 yosys rename -wire {t:$_*DFF*}
 
 # flops
-# every flop maps to a QN cell whose SDFH twin has the same pins, so scan replacement swaps masters only
+# flops map to QN cells, whose SDFH scan twins have the same output, so scan replacement needs no inverters
 set dff_args {}
 foreach cell $dont_use {
     lappend dff_args -dont_use $cell
