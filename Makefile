@@ -114,3 +114,13 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# layout picture of the placed design, registers coloured by unit
+picture: $(PLACE_ODB)
+	$(OPENROAD_PYTHON) runs/images/dump_boxes.py $(PLACE_ODB) $(BUILD)/place_boxes.txt
+	klayout -zz -rd pic_boxes=$(BUILD)/place_boxes.txt -rd pic_gds=$(BUILD)/place_boxes.gds -rd pic_png=runs/images/place.png -r runs/images/draw_units.py
+
+# the test command of the project
+ci:
+	bash tests/ci.sh
+.PHONY: picture ci

@@ -1,0 +1,25 @@
+import sys
+
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+# one line per instance: unit, box in um
+# combinational cells of the flat netlist carry no unit prefix and count as "top"
+with open(sys.argv[2], "w") as out:
+    die = block.getDieArea()
+    out.write(f"die {die.xMin() / dbu} {die.yMin() / dbu} {die.xMax() / dbu} {die.yMax() / dbu}\n")
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName().startswith("TAPCELL"):
+            continue
+        if master.isBlock():
+            kind = "macro"
+        else:
+            name = inst.getName()
+            kind = name.split(".")[0] if "." in name else "top"
+        box = inst.getBBox()
+        out.write(f"{kind} {box.xMin() / dbu} {box.yMin() / dbu} {box.xMax() / dbu} {box.yMax() / dbu}\n")
