@@ -467,6 +467,61 @@ Scan is full scan with ASAP7 ``SDFH`` flops, stitched by location after placemen
 chains: seven core chains of balanced length and one APB chain. No chain mixes clocks or ends on
 a synchronizer's first stage. Clock gates are ``ICGx*`` cells whose ``SE`` pin is ``scan_en``.
 
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle with its long edge north, sized for 52% utilization of the
+cells and macros after scan replacement. The synthesis at 32 queue entries gives
+8,225 um2 of cells with scan flops and 5,150 um2 of macros, so the core needs 25,720 um2. With a
+2.16 um margin all round and the height stepped to whole pairs of 0.27 um rows, the die is
+202.5 by 135.0 um and the core 198.2 by 130.7 um, at 51.6% utilization. This outline is fixed at
+RTL freeze.
+
+=======================  ===========================================================
+placement                reason
+=======================  ===========================================================
+tag macros, west         two facing stacks of two next to the training pins, with the
+                         tag compare in the channel between them
+bitmap macros            two facing stacks of two east of the tag macros, with the bitmap
+                         stage in their channel, next to the candidate generator
+pattern banks, east      two columns, the eastern unmirrored and the western mirrored, so
+                         that both pin edges face the channel of the lookahead loop
+sampler                  beside the western bank column, since it is read with the banks
+issue queue              under the north edge, where the ``pf_*`` pins are
+=======================  ===========================================================
+
+All macro pins are on M4 at the macro's west edge, so a facing pair shares one channel. A
+channel is as wide as the larger of two needs: escape routing for both pin edges (210 pins each,
+on half of the M3 and M5 tracks, 17.3 um) and a row of 14 um, the narrowest that keeps its taps,
+plus a 2.16 um keep-out over each pin edge and end caps (19.3 um). Macros have a 1.08 um halo,
+and the rows beside a stack are at least 14 um wide or removed. The tallest stack holds two
+128x64 macros, 67.2 um plus halos, well under the core height.
+
+Pins are placed by interface: ``clk``, ``rst_n``, ``train_*`` and ``fb_*`` on the west edge,
+``pf_*`` on the north edge over the issue queue, and ``apb_*`` and ``scan_*`` on the south edge,
+on M4 and M5.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the rows, M5 straps 0.12 um wide, M6 straps 0.288 um wide
+and M7 straps 0.416 um wide, each pair of VDD and VSS straps at a 5.4 um pitch. The M5 straps
+cross the macros and reach their M4 supply pins. Every M7 strap is a block pin along its whole
+length, and nothing is drawn on V7 or above. The grid takes 16.0% of the M6 tracks and 20.5%
+of the M7 tracks, under the limits of 25% and 35%. The M6 to M7 vias are placed 78 nm apart,
+because the generator's default of 34 nm breaks the V6 spacing rule. The static drop limit is
+3% of 0.63 V on each rail at the slow-corner workload power, with 1.2 mW for each 64x64 or
+128x64 macro and 1.8 mW for each 256x64 bank.
+
+Clocking
+--------
+
+Both clocks enter on their own pins: ``clk`` on the west edge and ``apb_clk`` on the south edge.
+The macros' clock pins belong to the register tree of ``clk``, so a macro and the registers that
+feed it see the same insertion delay. Clock gates sit at the root of each register group that
+they serve. Port delays count from the mean clock arrival at the registers, so the port
+registers are kept near that mean.
+
 Module boundaries
 -----------------
 
