@@ -472,10 +472,10 @@ Floorplan
 
 The outline is a 1.5:1 rectangle with its long edge north, sized for 52% utilization of the
 cells and macros after scan replacement. The synthesis at 32 queue entries gives
-8,225 um2 of cells with scan flops and 5,150 um2 of macros, so the core needs 25,720 um2. With a
+7,768 um2 of cells with scan flops and 5,150 um2 of macros, so the core needs 24,842 um2. With a
 2.16 um margin all round and the height stepped to whole pairs of 0.27 um rows, the die is
-202.5 by 135.0 um and the core 198.2 by 130.7 um, at 51.6% utilization. This outline is fixed at
-RTL freeze.
+198.45 by 132.30 um and the core 194.13 by 127.98 um, at 52.0% utilization. This outline is
+fixed at RTL freeze.
 
 =======================  ===========================================================
 placement                reason
@@ -507,7 +507,7 @@ Power grid
 The grid has M1 and M2 rails along the rows, M5 straps 0.12 um wide, M6 straps 0.288 um wide
 and M7 straps 0.416 um wide, each pair of VDD and VSS straps at a 5.4 um pitch. The M5 straps
 cross the macros and reach their M4 supply pins. Every M7 strap is a block pin along its whole
-length, and nothing is drawn on V7 or above. The grid takes 16.0% of the M6 tracks and 20.5%
+length, and nothing is drawn on V7 or above. The grid takes 15.6% of the M6 tracks and 20.3%
 of the M7 tracks, under the limits of 25% and 35%. The M6 to M7 vias are placed 78 nm apart,
 because the generator's default of 34 nm breaks the V6 spacing rule. The static drop limit is
 3% of 0.63 V on each rail at the slow-corner workload power, with 1.2 mW for each 64x64 or

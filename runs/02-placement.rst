@@ -64,9 +64,11 @@ failing endpoints        2,620       8
 SLVT share of cells      6.0%        4.8%
 =======================  ==========  ==========
 
-The die is 202.5 by 135.0 um with a core of 198.2 by 130.7 um at 51.6% utilization of cells and
-macros after scan replacement. The grid takes 16.0% of the M6 tracks and 20.5% of the M7
-tracks. ``signoff run --early`` on the placed database passes its tap, constraint, exception
+The die is 198.45 by 132.30 um with a core of 194.13 by 127.98 um at 52.0% utilization of cells
+and macros after scan replacement, and 55% after placement, with buffers, resized cells and taps.
+The grid takes 15.6% of the M6 tracks and 20.3% of the M7 tracks. The flow's own estimate of the
+static drop (``make ir-drop``, inputs toggling at 0.2 and the specification's macro powers) is
+2.07% on VDD and 1.82% on VSS. It is not the sign-off figure. ``signoff run --early`` on the placed database passes its tap, constraint, exception
 and SDC checks.
 
 The remaining misses are a few picoseconds and lie in the candidate generator's staged marks
