@@ -501,6 +501,33 @@ def case_stall(rng):
              for number, offset in enumerate(first[:-1])]
     edge = stimulus.records(edge + 300, fresh + [again], gap=2)
     edge = stimulus.records(edge + 300, [again + 8], gap=2)
+
+    # a lookup and three chain steps in one cycle, where the lookup and the oldest and youngest
+    # steps take new mark entries; a chain ahead of them on bank 1 delays the oldest one so that
+    # the steps meet, and the three regions touched again find their lines marked
+    edge += 400
+    regions = [address(0x77000 + number, set_index)
+               for number, set_index in enumerate((20, 21, 22, 23, 25))]
+    ahead, oldest, middle, youngest, lookup = regions
+
+    # the earlier lines of two chains, in an order whose windows match no trained pattern
+    held = [oldest + offset for offset in (8, 9, 16, 17, 24, 25)]
+    held += [youngest + offset for offset in (8, 11, 18, 19)]
+    edge = stimulus.records(edge, held, gap=4)
+    starts = [ahead + 1, oldest + 1, middle + 2, youngest + 3, lookup]
+    edge = stimulus.records(edge + 160, starts, gap=2)
+    again = [(region, 1, 1, 0) for region in starts[1:4]]
+    edge = stimulus.records(edge + 300, again, gap=40)
+
+    # a chain in way 2 keeps merging into its mark entry after the first write, next to a chain of
+    # way 0, and the buffer then fills as in the one-line steps above
+    edge += 300
+    third_way = address(0x77100, 41)
+    stimulus.records(edge, [address(0x77101, 41, 63), address(0x77102, 41, 63)], gap=2)
+    stimulus.records(edge + 40, [address(0x77103, 40, 1), third_way + 1], gap=2)
+    chains = [address(0x77200 + number, 42 + number, 1) for number in range(3)]
+    fresh = [address(0x77300 + number, 45 + number, 57) for number in range(14)]
+    edge = stimulus.records(edge + 300, chains + fresh, gap=2)
     stimulus.line(edge + 300)
 
     def check(lines, result):
@@ -524,6 +551,12 @@ def feedback_run(stimulus, start, targets, count, gap=1):
         stimulus.feedback(edge, line_address, used)
         edge += gap
     return edge
+
+
+def fill_set(stimulus, start, tag, set_index, count, core=2):
+    """`count` regions of `set_index` from `start`, 4 apart, each touching line 62."""
+    regions = [address(tag + number, set_index, 62) for number in range(count)]
+    return stimulus.records(start, regions, gap=4, core=core)
 
 
 def case_feedback(rng):
@@ -603,6 +636,46 @@ def case_feedback(rng):
         edge = stimulus.records(edge, [address(tag + 300 + number, 24 + number, offset)
                                        for offset in range(6, 14)], gap=2)
         edge += 6
+
+    # a region is pushed to the trainer one cycle before the head region leaves it; an earlier
+    # region of the head's shape trained its patterns, so the head is walked by updates
+    edge += 300
+    head = tuple(range(0, 30, 2))
+    pushed = (40, 43, 47)
+    stimulus.records(edge, [address(0x5F000, 16, offset) for offset in head], gap=2)
+    fill_set(stimulus, edge + 100, 0x5F010, 16, 4)
+    stimulus.records(edge + 300, [address(0x5F001, 14, offset) for offset in head], gap=2)
+    stimulus.records(edge + 340, [address(0x5F002, 15, offset) for offset in pushed], gap=4,
+                     core=1)
+    fill_set(stimulus, edge + 400, 0x5F020, 14, 3)
+    fill_set(stimulus, edge + 402, 0x5F030, 15, 3)
+    stimulus.train(edge + 600, address(0x5F040, 14, 62), core=3)
+    stimulus.train(edge + 642, address(0x5F041, 15, 62), core=3)
+
+    # a second region of the pushed shape, then a lookup at offset 43 that needs both trainings
+    stimulus.records(edge + 700, [address(0x5F003, 17, offset) for offset in pushed], gap=4)
+    fill_set(stimulus, edge + 720, 0x5F050, 17, 4)
+    pushed_probe = address(0x5F004, 18)
+    stimulus.records(edge + 1000, [pushed_probe + 40, pushed_probe + 43], gap=20)
+
+    # feedback whose trigger pattern is allocated in its c+2 cycle leaves the count at 128, and 32
+    # used records then bring it to 160, so that the lookup at offset 13 keeps its mask at grade 3
+    # while grade 2 acts as grade 1 and drops nearly every mask
+    edge += 1300
+    shape = (10, 13, 20)
+    sampled = address(0x5F100, 11)
+    stimulus.records(edge, [address(0x5F101, 10, offset) for offset in shape], gap=4)
+    stimulus.records(edge + 20, [sampled + offset for offset in shape], gap=4, core=1)
+    fill_set(stimulus, edge + 100, 0x5F110, 10, 3)
+    stimulus.train(edge + 300, address(0x5F120, 10, 62), core=2)
+    stimulus.feedback(edge + 305, sampled + 20, 0)
+    stimulus.records(edge + 400, [address(0x5F102, 13, offset) for offset in shape], gap=4)
+    fill_set(stimulus, edge + 420, 0x5F130, 13, 4)
+    operations.write(edge + 500, FILTER, filter_value(drop_rate=15, global_threshold=200))
+    edge = feedback_run(stimulus, edge + 600, [(sampled + 20, 1)], 32, gap=3)
+    allocated = model.pattern_index(0x90, 13)
+    sampled_probe = address(0x5F103, 12)
+    edge = stimulus.records(edge + 100, [sampled_probe + 10, sampled_probe + 13], gap=20)
     stimulus.line(edge + 200)
 
     def check(lines, result):
@@ -618,6 +691,12 @@ def case_feedback(rng):
         count = result.sampler[model.pattern_index(0xFF, 13)]
         if count != 31:
             raise RuntimeError("feedback case: the pattern at offset 13 ends at count %d" % count)
+        count = result.sampler[allocated]
+        if count != 160:
+            raise RuntimeError("feedback case: the allocated pattern ends at count %d" % count)
+        requested = {request[1] for request in result.requests}
+        if pushed_probe + 47 not in requested or sampled_probe + 20 not in requested:
+            raise RuntimeError("feedback case: a probe of the trained patterns has no request")
         return ""
 
     return stimulus, operations, check
@@ -802,11 +881,25 @@ def case_reset_apb(rng):
                           number % 3 != 0)
     edge += 700
     edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
-    stimulus.line(edge + 300)
+
+    # a single write, then a long apb reset: the core keeps the written value, so core 3 stays
+    # filtered until the defaults arrive at the end of the reset
+    edge += 300
+    operations.write(edge, CTRL, ctrl(core_enable=0b0111))
+    edge += 300
+    operations.add(edge, model.APB_RESET, 0, 40)
+    operations.read(edge, CTRL)
+    records = [(address(0x9E00 + number % 7, 50 + number % 5, number % 64), 3, 0, 0)
+               for number in range(120)]
+    stimulus.records(edge + 20, records, gap=2)
+    filtered_tags = {record[0] >> 12 for record in records}
+    stimulus.line(edge + 900)
 
     def check(lines, result):
         if not result.counters[model.TRAIN_FILTERED]:
             raise RuntimeError("reset_apb case filters nothing after power-up")
+        if any(request[1] >> 12 in filtered_tags for request in result.requests):
+            raise RuntimeError("reset_apb case trains core 3 during the apb reset")
         return ""
 
     return stimulus, operations, check
