@@ -456,7 +456,8 @@ side sends the configuration again. ``rst_n`` must stay low for at least six ``a
 for the status to be seen.
 
 An APB reset alone returns the configuration registers to their defaults and sends them to the
-core when it ends, while the core keeps running.
+core when it ends, while the core keeps running. The request toggle keeps its value through an
+APB reset alone, so the core sees no transfer before the defaults are sent.
 
 Configuration crosses to the core as held data, qualified by a toggle that passes a two-flop
 synchronizer. The core copies the data and returns the toggle through another synchronizer. A

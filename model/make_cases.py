@@ -895,6 +895,21 @@ def case_reset_apb(rng):
     filtered_tags = {record[0] >> 12 for record in records}
     stimulus.line(edge + 900)
 
+    # the same with two writes, so that the request toggle is high when the apb reset starts
+    edge += 1200
+    edge, _ = traffic_block(stimulus, rng, edge, 300, sets, tags, PATTERNS)
+    edge += 300
+    operations.write(edge, CTRL, ctrl(core_enable=0b0111))
+    operations.write(edge + 60, CTRL, ctrl(core_enable=0b0111))
+    edge += 360
+    operations.add(edge, model.APB_RESET, 0, 40)
+    operations.read(edge, CTRL)
+    records = [(address(0x9F00 + number % 7, 50 + number % 5, number % 64), 3, 0, 0)
+               for number in range(120)]
+    stimulus.records(edge + 20, records, gap=2)
+    filtered_tags |= {record[0] >> 12 for record in records}
+    stimulus.line(edge + 900)
+
     def check(lines, result):
         if not result.counters[model.TRAIN_FILTERED]:
             raise RuntimeError("reset_apb case filters nothing after power-up")

@@ -249,9 +249,13 @@ module apb_regs (
     // configuration transfer, apb side
     // hold the request at 0 while the core is in reset, because the core's receiver restarts at 0,
     // and send the configuration again when the reset ends
+    // an apb reset alone keeps the request, because clearing it would make the core load the
+    // registers as the reset clears them, before the reset ends
     always_ff @(posedge apb_clk) begin
-        if (apb_reset | core_in_reset) begin
+        if (core_in_reset) begin
             config_request <= 1'b0;
+            send_pending <= 1'b1;
+        end else if (apb_reset) begin
             send_pending <= 1'b1;
         end else begin
             config_request <= config_request ^ config_start;
