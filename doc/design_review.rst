@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and were given only
 the requirements and the plan. Each finding below comes with the case that fails, worked by hand.
-The plan was changed as stated, and the specification carries the fix. Findings DR-12 onward came
-up while the plan was turned into the cycle-level specification, and were worked the same way.
+The plan was changed as stated, and the specification carries the fix. Findings DR-12 to DR-17 came
+up while the plan was turned into the cycle-level specification, and DR-18 in a directed test
+of the RTL. They were worked the same way.
 
 Bench runs are named by their case (``+test=NAME``).
 
@@ -102,6 +103,11 @@ Bench runs are named by their case (``+test=NAME``).
      - Training lookups in even cycles only put a record that reaches the FIFO head in an odd cycle one cycle later: 10 cycles instead of 9.
      - None needed. The bound of 11 still holds, and the slot plan keeps the training rate.
      - bench ``latency``
+   * - DR-18
+     - serious
+     - An APB reset alone that starts while the configuration request toggle is high (after every resend) clears the toggle, and the core takes that as a transfer of the registers, which the same reset has just returned to their defaults. The core then runs on the defaults during the reset instead of after it.
+     - The request toggle keeps its value through an APB reset alone, and is still held at 0 while the core is in reset.
+     - bench ``reset_apb`` (toggle high and toggle low at the reset)
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,
