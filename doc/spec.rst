@@ -473,9 +473,9 @@ Floorplan
 
 The outline is a 1.5:1 rectangle with its long edge north, sized for 52% utilization of the
 cells and macros after scan replacement. The synthesis at 32 queue entries gives
-7,768 um2 of cells with scan flops and 5,150 um2 of macros, so the core needs 24,842 um2. With a
+7,753 um2 of cells with scan flops and 5,150 um2 of macros, so the core needs 24,813 um2. With a
 2.16 um margin all round and the height stepped to whole pairs of 0.27 um rows, the die is
-198.45 by 132.30 um and the core 194.13 by 127.98 um, at 52.0% utilization. This outline is
+198.45 by 132.30 um and the core 194.13 by 127.98 um, at 51.9% utilization. This outline is
 fixed at RTL freeze.
 
 =======================  ===========================================================

@@ -71,7 +71,21 @@ static drop (``make ir-drop``, inputs toggling at 0.2 and the specification's ma
 2.07% on VDD and 1.82% on VSS. It is not the sign-off figure. ``signoff run --early`` on the placed database passes its tap, constraint, exception
 and SDC checks.
 
-The remaining misses are a few picoseconds and lie in the candidate generator's staged marks
-and the counter increments that it drives. They are left to repair after the clock tree, where
-the timing changes anyway. Clock tree, routing, hold, the fast corner, IR drop and the layer
+The fix of design review DR-18 (commit ``b865f4d``) changed only the APB registers, but the
+netlist and so the placement differ. From a clean clone that commit places at -26.8 ps WNS and
+-145.9 ps TNS with 5.6% SLVT, still within the target of -55 ps::
+
+    unit                         wns_ps     tns_ps  failing  endpoint
+    u_event_counters              -26.8      -72.4        4  u_event_counters.g_counter[14].increment[1]$_SDFF_PN0_/D
+    u_candidate_gen               -22.8      -67.5        9  u_candidate_gen.g_staged[3].l2_held[5]$_DFF_P_/D
+    u_issue_queue                  -4.0       -4.0        1  u_issue_queue.u_stage_gate.icg/ENA
+    top                            -2.0       -2.0        1  pair_prediction[0]$_DFFE_PP_/D
+
+The variation between the two runs is in the same two paths: the candidate generator's staged
+marks, and the mask counts that it sends to the event counters. Both start late in the cycle at
+the bank outputs. The counts can be registered inside the candidate generator if the clock tree
+does not leave enough room.
+
+The remaining misses are a few tens of picoseconds at most and lie in those two paths. They are
+left to repair after the clock tree, where the timing changes anyway. Clock tree, routing, hold, the fast corner, IR drop and the layer
 check of the GDS were not run.

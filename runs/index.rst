@@ -14,4 +14,5 @@ run                                commit       stage      WNS (ps)  TNS (ps)  h
 queue sizing (01)                  ``4ee0d8a``  synthesis                                           11,788
 first placement (02)               ``4ee0d8a``  placement  -479.3    -510,477
 placement after RTL changes (02)   ``31877c7``  placement  -4.1      -16.9                          13,745
+placement after DR-18 fix (02)     ``b865f4d``  placement  -26.8     -145.9                         13,726
 =================================  ===========  =========  ========  ========  ====  ========  ===  ===========

@@ -9,7 +9,7 @@ built in ASAP7 with the metal stack cut to M7, at 900 MHz, with about 50,000 cel
 macros.
 
 **Status: not signed off.** The design is placed at full size. Clock tree, routing, GDS and the
-whole sign-off run are not done yet. Figures below come from commit `d41919b` (the flow and RTL of that commit; the documents changed after it).
+whole sign-off run are not done yet. Figures below come from commit `b865f4d` (its RTL and flow, run from a clean clone; later commits change only documents).
 
 ![placed design, registers coloured by unit, macros outlined](runs/images/place.png)
 
@@ -25,12 +25,12 @@ orange, trainer purple, training and feedback inputs cyan, counters pink, APB ye
 | bench against the reference model, 12 runs | all pass | all pass | `signoff --only bench` |
 | sustained training rate | at least 450 M/s | 450.05 M/s | bench `workload` |
 | training input to first request | at most 11 cycles | 10 (9 or 10 by slot parity) | bench `latency` |
-| mutants caught, all / control | 85% / 70% | 90% / 85% (27 of 30, 17 of 20) | `signoff --only mutants` |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90% (29 of 30, 18 of 20) | `signoff --only mutants` |
 | line / branch coverage | 90% / 90% | 100% / 99.8% | `signoff --only coverage` |
-| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die, 52.0% | floorplan stage |
-| setup at SS, func, placed with ideal clocks | within 5% of the period (-55 ps) | -4.1 ps WNS, -16.9 ps TNS | placement stage |
+| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die, 51.9% | floorplan stage |
+| setup at SS, func, placed with ideal clocks | within 5% of the period (-55 ps) | -26.8 ps WNS, -145.9 ps TNS | placement stage |
 | setup and hold, both modes, SS and FF, routed | 0 ps | not run | open |
-| SLVT share of cells | at most 35% | 4.8% at placement | placement stage |
+| SLVT share of cells | at most 35% | 5.6% at placement | placement stage |
 | grid share of M6 / M7 tracks | at most 25% / 35% | 15.6% / 20.3% | `flow/grid_share.py` |
 | static IR drop per rail | at most 3% | 2.07% VDD, 1.82% VSS, the flow's estimate at placement; not run at sign-off | `make ir-drop` |
 | nothing on V7, M8 or above | none | reduced technology has no such layer; GDS not built | open |
