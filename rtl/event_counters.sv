@@ -1,4 +1,6 @@
-module event_counters (
+module event_counters #(
+    parameter logic [17:0] REGISTERED = '0
+) (
     input  logic        clk,
     input  logic        reset,
     input  logic        scan_en,
@@ -14,6 +16,7 @@ module event_counters (
     logic [31:0] counts [COUNTERS];
 
     // the events come late from deep logic, so each count adds them one cycle later
+    // a counter marked in REGISTERED takes its increment from a register at the source
     always_ff @(posedge clk) begin
         if (reset) begin
             increments_held <= 54'd0;
@@ -27,7 +30,7 @@ module event_counters (
         logic        count_clk;
         logic [31:0] count;
 
-        assign increment = increments_held[3*n +: 3];
+        assign increment = REGISTERED[n] ? increments[3*n +: 3] : increments_held[3*n +: 3];
 
         clock_gate u_gate (
             .clk         (clk),

@@ -72,9 +72,15 @@ module issue_queue #(
 
     assign stage_load = line_valid && !line_duplicate && enqueue_ready;
 
+    // the gate opens whenever the stage may change, which keeps the duplicate check off the gate's
+    // enable, and a line written without stage_load is never read, since the stage is then invalid
+    logic stage_open;
+
+    assign stage_open = line_valid && enqueue_ready;
+
     clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (reset | stage_load),
+        .enable      (reset | stage_open),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
     );

@@ -465,9 +465,15 @@ module region_table (
         assign set_bits = group_set ? 32'(1) << {update_set[2:0], update_way} : 32'd0;
         assign clear_bits = group_clear ? 32'(1) << {compare_set[2:0], idle_way} : 32'd0;
 
+        // the gate opens on every sweep of the group, because the idle decision comes from the tag read
+        // late in the cycle, and the clear bits decide the outcome
+        logic group_swept;
+
+        assign group_swept = compare_sweep & (compare_set[5:3] == 3'(group));
+
         clock_gate u_valid_gate (
             .clk         (clk),
-            .enable      (reset | group_set | group_clear),
+            .enable      (reset | group_set | group_swept),
             .test_enable (scan_en),
             .gated_clk   (group_clk)
         );
