@@ -686,19 +686,7 @@ module candidate_gen (
         end
     end
 
-    // the drops are registered here, at the end of the acceptance chain, and counted without a
-    // second register in the counters, so they still reach the counter one cycle after they happen
-    logic [WORDS-1:0] dropped_held;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            dropped_held <= '0;
-        end else begin
-            dropped_held <= dropped;
-        end
-    end
-
-    assign event_masks_dropped = count_ones(dropped_held);
+    assign event_masks_dropped = count_ones(dropped);
 
     // accepted masks are staged for one cycle and merged from the registers in the next one,
     // which keeps the 64-line merges and the fifo write off the acceptance path

@@ -1,6 +1,4 @@
-module event_counters #(
-    parameter logic [17:0] REGISTERED = '0
-) (
+module event_counters (
     input  logic        clk,
     input  logic        reset,
     input  logic        scan_en,
@@ -16,7 +14,6 @@ module event_counters #(
     logic [31:0] counts [COUNTERS];
 
     // the events come late from deep logic, so each count adds them one cycle later
-    // a counter marked in REGISTERED takes its increment from a register at the source
     always_ff @(posedge clk) begin
         if (reset) begin
             increments_held <= 54'd0;
@@ -30,7 +27,7 @@ module event_counters #(
         logic        count_clk;
         logic [31:0] count;
 
-        assign increment = REGISTERED[n] ? increments[3*n +: 3] : increments_held[3*n +: 3];
+        assign increment = increments_held[3*n +: 3];
 
         clock_gate u_gate (
             .clk         (clk),

@@ -415,9 +415,7 @@ module l2pf (
         2'b00, event_train_accepted
     };
 
-    event_counters #(
-        .REGISTERED (18'(1) << 14)
-    ) u_event_counters (
+    event_counters u_event_counters (
         .clk               (clk),
         .reset             (reset),
         .scan_en           (scan_en),

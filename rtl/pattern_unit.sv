@@ -212,7 +212,9 @@ module pattern_unit (
             logic        group_clock;
             logic [63:0] group_bits;
 
-            assign group_enable = reset || (allocation_done && request_index[9:6] == group);
+            // the gate opens for a pending allocation, since the bank grant comes late, and the
+            // grant decides the bit
+            assign group_enable = reset || (allocating && request_index[9:6] == group);
 
             clock_gate u_clock_gate (
                 .clk         (clk),
@@ -226,7 +228,7 @@ module pattern_unit (
                     group_bits <= '0;
                 end
                 else begin
-                    group_bits <= group_bits | (64'd1 << request_index[5:0]);
+                    group_bits <= group_bits | (allocation_done ? 64'd1 << request_index[5:0] : 64'd0);
                 end
             end
 
