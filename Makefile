@@ -174,7 +174,7 @@ scan-shift: $(SCAN_ODB)
 	python3 tests/checks/scan_shift/run.py $(if $(wildcard $(FINAL_VERILOG)),$(FINAL_VERILOG),$(SCAN_ODB))
 
 signoff-early: $(PLACE_ODB)
-	signoff run signoff/l2pf.toml --early $(PLACE_ODB) --out build/signoff/early
+	signoff run signoff/l2pf.toml -D flow=$(BUILD) --early $(PLACE_ODB) --out build/signoff/early
 
 include flow/views.mk
 include tests/checks/checks.mk
@@ -184,7 +184,7 @@ include tests/checks/checks.mk
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory gds views || failed=$$((failed + 1)); \
-	signoff run signoff/l2pf.toml --out build/signoff/l2pf | tee $(REPORTS)/signoff.txt || failed=$$((failed + 1)); \
+	signoff run signoff/l2pf.toml -D flow=$(BUILD) --out build/signoff/l2pf | tee $(REPORTS)/signoff.txt || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-grid ir-drop || failed=$$((failed + 1)); \

@@ -5,7 +5,7 @@ source $::env(BUILD)/tech/set_rc.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
-# the platform's clock wire is a blend of layers, while the tree is routed on M5 and above
+# clock wire estimate
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set ::flow_scan_free 1
@@ -14,6 +14,96 @@ read_sdc $::env(FLOW_SDC)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL* TAPCELL* FILLER* DECAP* TIE*}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 lassign [logic_cells] cells_before area_before
+
+# clock gates in the tree's flavour
+# synthesis maps them to RVT, whose enable setup is 17 ps longer than LVT's at the slow corner
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx[0-9]+_ASAP7_75t)_R$} [[$inst getMaster] getName] -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_L]
+    }
+}
+
+# clock gate clones
+# a gate above many registers sits a subtree ahead of them, and its enable is timed against that earlier clock,
+# so each gate is split by location into clones of at most CTS_GATE_FANOUT registers, placed among them
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [list $iterm $x]
+        lappend ys [list $iterm $y]
+    }
+    set xs [lsort -integer -index 1 $xs]
+    set ys [lsort -integer -index 1 $ys]
+    set width [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
+    set height [expr {[lindex $ys end 1] - [lindex $ys 0 1]}]
+    set sorted [expr {$width >= $height ? $xs : $ys}]
+    set half [expr {[llength $sorted] / 2}]
+    set lower {}
+    set upper {}
+    foreach pair [lrange $sorted 0 [expr {$half - 1}]] {
+        lappend lower [lindex $pair 0]
+    }
+    foreach pair [lrange $sorted $half end] {
+        lappend upper [lindex $pair 0]
+    }
+    return [concat [split_sinks $lower $limit] [split_sinks $upper $limit]]
+}
+
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clones 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set groups [split_sinks $sinks $::env(CTS_GATE_FANOUT)]
+    lassign [centroid [lindex $groups 0]] x y
+    $gate setLocation $x $y
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
+        set net [odb::dbNet_create $block [$gated getName]_clone$index]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [centroid $group] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+puts "cts: [llength $gates] clock gates, $clones clones"
 
 # macro clock pins
 # the tree builder puts macros on a tree of their own, which leaves them clocked well before their registers,
@@ -177,7 +267,7 @@ read_sdc $::env(FLOW_SDC)
 report_corner_slack $reports/cts_pre_repair_slack.txt
 
 # setup and hold at both corners
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 set instances [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set hold_buffers [expr {[llength [$block getInsts]] - $instances}]
@@ -188,10 +278,10 @@ estimate_parasitics -placement
 
 # reports
 report_corner_slack $reports/cts_slack.txt
-foreach clock {clk apb_clk} {
-    report_clock_latency -clocks $clock > $reports/cts_latency_$clock.txt
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner > $reports/cts_latency_$corner.txt
+    report_clock_skew -setup -scenes $corner > $reports/cts_skew_$corner.txt
 }
-report_clock_skew -setup > $reports/cts_skew.txt
 report_port_registers $reports/cts_port_registers.txt $::env(PORT_REGISTER_OFFSET_PS)
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_paths_setup.txt

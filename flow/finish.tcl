@@ -44,10 +44,10 @@ read_sdc $::env(FLOW_SDC)
 
 # reports
 report_corner_slack $reports/final_slack.txt
-foreach clock {clk apb_clk} {
-    report_clock_latency -clocks $clock > $reports/final_latency_$clock.txt
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner > $reports/final_latency_$corner.txt
+    report_clock_skew -setup -scenes $corner > $reports/final_skew_$corner.txt
 }
-report_clock_skew -setup > $reports/final_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_paths_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_paths_hold.txt

@@ -23,7 +23,7 @@ report_corner_slack $reports/grt_pre_repair_slack.txt
 # repair on the routed wires
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 set instances [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $instances}]

@@ -39,6 +39,7 @@ FLOORPLAN_SETTINGS = $(foreach name,CORE_UTILIZATION DIE_ASPECT CORE_MARGIN_UM M
 
 # power grid
 export GRID_M5_PITCH := 5.4
+export GRID_MACRO_M5_PITCH := 2.16
 export GRID_M6_WIDTH := 0.288
 export GRID_M6_PITCH := 5.4
 export GRID_M7_WIDTH := 0.416
@@ -51,7 +52,7 @@ export GRID_M6_SHARE_MAX := 25
 export GRID_M7_SHARE_MAX := 35
 # toggle rate of the inputs for the drop estimate, until the workload's activity is used
 export IR_INPUT_ACTIVITY := 0.2
-GRID_SETTINGS = $(foreach name,GRID_M5_PITCH GRID_M6_WIDTH GRID_M6_PITCH GRID_M7_WIDTH GRID_M7_PITCH GRID_FEED_PITCH_UM GRID_PIN_LENGTH_UM GRID_M6_SHARE_MAX GRID_M7_SHARE_MAX,$(name)=$($(name)))
+GRID_SETTINGS = $(foreach name,GRID_M5_PITCH GRID_MACRO_M5_PITCH GRID_M6_WIDTH GRID_M6_PITCH GRID_M7_WIDTH GRID_M7_PITCH GRID_FEED_PITCH_UM GRID_PIN_LENGTH_UM GRID_M6_SHARE_MAX GRID_M7_SHARE_MAX,$(name)=$($(name)))
 
 # placement
 export PLACE_DENSITY := 0.62
@@ -59,28 +60,32 @@ export SETUP_SLACK_MARGIN_PS := 0
 PLACE_SETTINGS = $(foreach name,PLACE_DENSITY SETUP_SLACK_MARGIN_PS,$(name)=$($(name)))
 
 # clock tree
-# clock wires are estimated on M5, where the tree is routed, in place of the platform's blend of layers
+# the tree is sized with M5's 19 ohm/um in place of the platform's clock wire of 51 ohm/um
 export CTS_WIRE_LAYER := M5
 export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS := BUFx12f_ASAP7_75t_L
 # delay ahead of an early clock gate, and the slow-corner delay of one such buffer
 export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 export CTS_DELAY_STEP_PS := 14
+export CTS_GATE_FANOUT := 16
 export MIN_CLOCK_ROUTING_LAYER := M4
 export HOLD_SLACK_MARGIN_PS := 10
-# share of the failing endpoints that setup repair works on after placement, where each move costs a second or more
-export SETUP_REPAIR_TNS_PERCENT := 30
+# setup repair after the tree is bounded, because each move costs seconds on the two corners, and past the
+# 445th move on clock gate enables 750 more left the worst slack at -145.2 ps
+export SETUP_REPAIR_TNS_PERCENT := 0
+export SETUP_REPAIR_PASSES := 20
+export SETUP_REPAIR_ITERATIONS := 600
 export HOLD_BUFFER_PERCENT := 20
 # the tighter of sign-off's two bounds on a port register's distance from the mean arrival
 export PORT_REGISTER_OFFSET_PS := 30
-CTS_SETTINGS = $(foreach name,CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT PORT_REGISTER_OFFSET_PS,$(name)=$($(name)))
+CTS_SETTINGS = $(foreach name,CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_GATE_FANOUT CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT PORT_REGISTER_OFFSET_PS,$(name)=$($(name)))
 
 # routing
 # with the platform's 0.25 on every layer, M2 and M3 carried 63% of the demand at 49% and 41% use while M5 to M7
-# stayed under 20%, and the router's first pass left 40,000 markers, most of them end-of-line keep-outs on M2
+# stayed under 20%, and the router's first pass left 40,000 markers, a third of them end-of-line keep-outs on M2
 export GRT_LAYER_ADJUSTMENTS := M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export DRT_END_ITERATION := 64
-GRT_SETTINGS = $(foreach name,GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT,$(name)=$($(name)))
+GRT_SETTINGS = $(foreach name,GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT,$(name)=$($(name)))
 ROUTE_SETTINGS = $(foreach name,DRT_END_ITERATION,$(name)=$($(name)))
 
 # finishing

@@ -2,12 +2,13 @@ include = "signoff/l2pf.limits.toml"
 design = "design.json"
 
 [vars]
+flow = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/synth/l2pf.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/l2pf.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 # power from the sustained training run, in the functional mode
 [power]
@@ -24,7 +25,7 @@ sdc = ["constraints/shift.sdc"]
 
 [platform]
 lef = [
-    "build/flow/tech/asap7_tech_m7.lef",
+    "$flow/tech/asap7_tech_m7.lef",
     "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
     "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
