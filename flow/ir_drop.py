@@ -41,12 +41,15 @@ estimate_parasitics -placement
 """)
 
 # activity
-# the workload's activity is not known at this stage, so the inputs get a fixed toggle rate and the macros the specification's power
+# the workload's activity is not known at this stage, so the inputs get a fixed toggle rate
+# each macro draws the specification's power on top of its Liberty power, as sign-off counts it
 design.evalTclString(f"set_power_activity -input -activity {env['IR_INPUT_ACTIVITY']}")
 for inst in block.getInsts():
     master = inst.getMaster().getName()
     if master in macro_mw:
-        design.evalTclString(f"set_pdnsim_inst_power -inst {{{inst.getName()}}} -power {macro_mw[master] / 1000}")
+        name = inst.getName()
+        liberty = float(design.evalTclString(f"lindex [sta::instance_power [sta::find_instance {{{name}}}] [sta::cmd_scene]] 3"))
+        design.evalTclString(f"set_pdnsim_inst_power -inst {{{name}}} -power {liberty + macro_mw[master] / 1000}")
 
 reports = env["REPORTS"]
 design.evalTclString(f"report_power > {reports}/ir_power.txt")
@@ -74,13 +77,14 @@ for net in nets:
         box = missed[0]
         sys.exit(f"{net}: {len(missed)} of {len(pins[net])} pins hold no node of the solver, the first at ({box.xMin() / units}, {box.yMin() / units}) um")
     with open(nodes) as handle:
-        levels = [float(row["Voltage"]) for row in csv.DictReader(handle)]
-    if not levels:
+        rows = list(csv.DictReader(handle))
+    if not rows:
         sys.exit(f"{net}: the solver wrote no voltages")
-    drop = voltage - min(levels) if net == "VDD" else max(levels)
+    worst = (min if net == "VDD" else max)(rows, key=lambda row: float(row["Voltage"]))
+    drop = voltage - float(worst["Voltage"]) if net == "VDD" else float(worst["Voltage"])
     percent = 100 * drop / voltage
     failed |= percent > drop_limit_pct
     verdict = "pass" if percent <= drop_limit_pct else "FAIL"
-    print(f"{net} static drop {1000 * drop:.2f} mV, {percent:.2f}% of {voltage:.2f} V, fed at {len(pins[net])} pins, limit {drop_limit_pct}%: {verdict}")
+    print(f"{net} static drop {1000 * drop:.2f} mV, {percent:.2f}% of {voltage:.2f} V, fed at {len(pins[net])} pins, worst at {worst['Instance']} ({worst['X location']}, {worst['Y location']}) um, limit {drop_limit_pct}%: {verdict}")
 
 sys.exit(1 if failed else 0)

@@ -23,9 +23,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # macros
-# their supply pins are M4 bars inside the outline, reached by the M5 straps that cross them
+# their supply pins are M4 bars inside the outline, which the core's M5 straps cross only once or twice, so the
+# macros get denser M5 straps of their own, starting 0.576 um inside the outline to keep the signal pins there free
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACROS) -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(GRID_MACRO_M5_PITCH) -offset 0.576
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen -dont_add_pins
 
