@@ -585,8 +585,11 @@ Clocking
 Both clocks enter on their own pins: ``clk`` on the west edge and ``apb_clk`` on the south edge.
 The macros' clock pins belong to the register tree of ``clk``, so a macro and the registers that
 feed it see the same insertion delay. Clock gates sit at the root of each register group that
-they serve. Port delays count from the mean clock arrival at the registers, so the port
-registers are kept near that mean.
+they serve. A gate that serves more than 16 registers is split by location into copies before the
+tree is built, each copy placed among its registers. A gate samples its enable at its own clock
+pin, so a short branch below the gate keeps that sample close to the registers' arrival. Port
+delays count from the mean clock arrival at the registers, so the port registers are kept near
+that mean.
 
 Module boundaries
 -----------------

@@ -1,5 +1,7 @@
 include = "signoff/l2pf.limits.toml"
 design = "design.json"
+# the routed block has 55,000 cells and 13 macros, and the stock time-outs are set for smaller ones
+patience = 4
 
 [vars]
 flow = "build/flow"
