@@ -25,7 +25,8 @@ foreach inst [$block getInsts] {
 
 # clock gate clones
 # a gate above many registers sits a subtree ahead of them, and its enable is timed against that earlier clock,
-# so each gate is split by location into clones of at most CTS_GATE_FANOUT registers, placed among them
+# so each gate is split by location into clones of at most CTS_GATE_FANOUT registers, placed among them and
+# sized to drive them without a tree of their own
 proc split_sinks {sinks limit} {
     if {[llength $sinks] <= $limit} {
         return [list $sinks]
@@ -81,12 +82,15 @@ foreach gate $gates {
         }
     }
     set groups [split_sinks $sinks $::env(CTS_GATE_FANOUT)]
+    set master [[ord::get_db] findMaster [expr {[llength [lindex $groups 0]] > 8 ? $::env(CTS_GATE_LARGE) : $::env(CTS_GATE_SMALL)}]]
+    $gate swapMaster $master
     lassign [centroid [lindex $groups 0]] x y
     $gate setLocation $x $y
     set index 0
     foreach group [lrange $groups 1 end] {
         incr index
-        set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
+        set master [[ord::get_db] findMaster [expr {[llength $group] > 8 ? $::env(CTS_GATE_LARGE) : $::env(CTS_GATE_SMALL)}]]
+        set clone [odb::dbInst_create $block $master [$gate getName]_clone$index]
         set net [odb::dbNet_create $block [$gated getName]_clone$index]
         $net setSigType CLOCK
         foreach pin {CLK ENA SE} {
@@ -124,8 +128,14 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 
 # tree
+# only the two port clocks get a tree, since a tree below a clock gate put three buffer levels between the
+# gate and its 16 registers, and the gate then saw the clock 150 ps ahead of them
+set roots {}
+foreach port {clk apb_clk} {
+    lappend roots [[[$block findBTerm $port] getNet] getName]
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -clk_nets $roots
 
 # macro leaves
 # each macro gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest register leaf,
