@@ -19,4 +19,13 @@ placement after DR-18 fix (02)    ``b865f4d``  placement  -26.8     -145.9      
 sampler RTL (04)                  ``2d7f27a``  placement  -59.3     -1,311.8                                 13,772
 clock tree trial (05)             ``d41919b``  route      -235.2    -98,517.5   -87.1      0         17,398  13,936
 clock tree, gates balanced (05)   ``2d7f27a``  cts        -120.5    -118,301.5
+gate clones with subtrees (06)    ``2d7f27a``  grt        -178.8    -34,947.4   12.6       0                 14,770
+frozen RTL (06)                   ``06019b9``  placement  -5.2      -30.5                                    13,699
+frozen RTL (06)                   ``06019b9``  cts        -84.0     -2,422.2    11.8                         14,085
+frozen RTL (06)                   ``06019b9``  grt        -103.7    -4,916.9    15.0       0                 14,116
+frozen RTL, sign-off (06)         ``06019b9``  signoff    -83.6     -1,225.0    -10.3      0         0       14,116
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
+
+The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
+Areas after the tree are standard cells without taps and fill, plus the macros. The sign-off row is from extracted parasitics, with DRC
+the sign-off deck's judged markers.

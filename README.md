@@ -8,50 +8,64 @@ prediction scheme follows "SPPAM: Signature Pattern Prediction and Access-Map Pr
 built in ASAP7 with the metal stack cut to M7, at 900 MHz, with about 50,000 cells and 13 SRAM
 macros.
 
-**Status: not signed off. RTL freeze is not declared yet.** The design is placed, stitched for
-scan and has a clock tree at full size. Routing, the GDS and the whole sign-off run are not done
-yet. Function figures come from commit `67e6296` (a clean clone, `make ci`); layout
-figures from the runs named in the table, whose records are in `runs/`.
+**Status: not signed off. RTL freeze is declared at commit `06019b9`.** The whole flow has run
+from a clean build to a routed GDS, and one `make signoff` has run every check at full size on it
+(RTL `06019b9`, flow `352463e`, records in `runs/06-first-routed-pass.rst`). Sign-off leaves
+three checks open: setup and hold slack, clock slew and pin slew. Function figures come from the
+same sign-off run and match the clean-clone `make ci` of `352463e`.
 
 ![placed design, registers coloured by unit, macros outlined](runs/images/place.png)
 
-Placed design: the tag macros (two facing stacks of two) and the bitmap macros (two facing
-stacks of two) at the west, the four pattern banks and the sampler at the east. Registers are
-coloured by unit: region table blue, pattern unit red, candidate generator green, issue queue
-orange, trainer purple, training and feedback inputs cyan, counters pink, APB yellow.
+Placed design of the frozen RTL: the tag macros (two facing stacks of two) and the bitmap macros
+(two facing stacks of two) at the west, the four pattern banks and the sampler at the east.
+Registers are coloured by unit: region table blue, pattern unit red, candidate generator green,
+issue queue orange, trainer purple, training and feedback inputs cyan, counters pink, APB yellow.
 
 ## Targets
 
+Figures are from the `make signoff` run on RTL `06019b9` and flow `352463e` unless the table
+says otherwise.
+
 | target | limit | measured | where |
 |---|---|---|---|
-| bench against the reference model, 12 runs | all pass | all pass (16 of 16 items) | `signoff --only bench` |
+| bench against the reference model, 12 runs | all pass | all pass (16 of 16 items), RTL and routed netlist | `signoff` bench, gatesim |
 | sustained training rate | at least 450 M/s | 450.05 M/s | bench `workload` |
 | training input to first request | at most 11 cycles | 10 (9 or 10 by slot parity) | bench `latency` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20) | `signoff --only mutants` |
-| line / branch coverage | 90% / 90% | 100% / 99.76% | `signoff --only coverage` |
+| mutants caught, all / control | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20) | `signoff` mutants |
+| line / branch coverage | 90% / 90% | 100% / 99.76% | `signoff` coverage, also in CI |
 | no control output unknown after reset (four-state, Icarus) | none | pass | `tests/checks/four_state_reset` |
-| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), 51.85% | floorplan stage, `2d7f27a` |
-| setup at SS, func, placed with ideal clocks | within 5% of the period (-55 ps) | -59.3 ps WNS, -1,311.8 ps TNS | placement stage, `2d7f27a` |
-| setup and hold, both modes, SS and FF, routed | 0 ps | not run; -120.5 ps of setup at SS after the clock tree, where repair stalled | open, runs/05 |
-| SLVT share of cells | at most 35% | 8.3% at placement | placement stage, `2d7f27a` |
-| grid share of M6 / M7 tracks | at most 25% / 35% | 15.6% / 20.3% | `flow/grid_share.py`, `2d7f27a` |
-| static IR drop per rail | at most 3% | 2.45% VDD, 2.17% VSS, the flow's estimate at placement with feeds every 12.6 um; about 4.4% with the macros' Liberty power added; not run at sign-off | `make ir-drop`, runs/04 |
-| nothing on V7, M8 or above | none | the reduced technology has no such layer; GDS not built | open |
-| scan: eight chains, none mixing clocks | 8 chains | 7 x 1,158 to 1,159 flops on `clk`, 102 on `apb_clk`; shift simulation passes on the stitched placement of `2d7f27a` | `make check-scan`, `make scan-shift` |
+| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), 51.87% at the floorplan, 56.82% routed | floorplan stage, `tests/checks/utilization.py` |
+| setup at SS, func, placed with ideal clocks | within 5% of the period (-55 ps) | -5.2 ps WNS, -30.5 ps TNS | placement stage |
+| setup, both modes, SS, TT and FF, routed | 0 ps | -83.6 ps at SS in func (116 endpoints); +89.4 ps at TT, +140.5 ps at FF; shift +4.4 ns | `signoff` slack, open |
+| hold, both modes, SS, TT and FF, routed | 0 ps | -10.3 ps at SS, -6.4 ps at TT, -5.5 ps at FF, one scan input endpoint | `signoff` slack, open |
+| clock slew | at most 60 ps | 79.3 ps at TT at 186 register clock pins | `signoff` clocks, open |
+| pin slew | at most 320 ps | 358.9 ps at 29 clock gate SE pins | `signoff` electrical, open |
+| port register skew | within the port budget | 36.1 ps against 55.6 ps (`clk`), 4.2 ps against 500 ps (`apb_clk`) | `signoff` clocks |
+| SLVT share of cells | at most 35% | 6.8% | `tests/checks/slvt_share.py` |
+| grid share of M6 / M7 tracks | at most 25% / 35% | 15.7% / 20.3% | `flow/grid_share.py` |
+| static IR drop per rail | at most 3% | 1.17% VDD (7.35 mV), 1.08% VSS (6.81 mV), at the tag macros; an estimate, since the macros' power is Liberty plus the specification's figure | `signoff` ir |
+| nothing on V7, M8 or above | none | pass (M7 is the top layer drawn) | `tests/checks/layer_check.py` |
+| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers, 0 router markers, LVS and antenna checks pass | `signoff` drc, lvs, antenna |
+| equivalence, RTL to netlists | equal | pass (with `scan_en` low) | `signoff` equiv, rtl |
+| scan: eight chains, none mixing clocks | 8 chains | 7 x 1,157 to 1,160 flops on `clk`, 102 on `apb_clk`; shift simulation on the routed netlist passes (every chain returns its pattern after exactly its length) | `make check-scan`, `make scan-shift` |
+| power, sustained workload | none set | 83.5 mW at SS, 73.1 mW of it in the macros; an estimate for the same reason | `signoff` power |
 
 ## Open items
 
-Detailed routing, the GDS, the hand-off views of the routed design and the whole sign-off run
-(timing at both corners with extracted parasitics, power, IR drop, DRC, LVS, equivalence,
-gate-level simulation) are not done. After the clock tree, setup at SS misses by 120.5 ps,
-mostly at clock gate enables, whose gates see the clock earlier than their registers, and at the
-candidate generator's staged marks and the mask-drop counter. These call for RTL changes ahead of
-the freeze. The static drop with sign-off's macro power is about 4.4% at the tag macros, which
-draw their current through one or two M5 straps each. `signoff/pending` lists each open check.
+Setup at SS misses by 83.6 ps on paths from the candidate generator's lookup context and staged
+masks to the mask-drop counter's increment, the staged masks and the issue queue's stage. Hold
+misses by 10.3 ps on one scan input. The split clock gates drive up to 16 registers each, which
+breaks the clock slew limit at 186 register pins, and their SE pins lengthen the scan enable net
+beyond the pin slew limit at 29 pins. `signoff/pending` lists each open check with its figure,
+and runs/06 gives the paths.
 
-Four mutants survive. `candidate_gen.sv:252` (two mutants of the staged-kill term) is not
-reached observably by the cases. `region_trainer.sv:199` is believed equivalent, but the tool did
-not decide it. `apb_regs.sv:268` only adds wait states, and the documents give no bound on those.
+Four mutants survive. The two at `candidate_gen.sv:252` (the staged-kill term) each reach one
+mark entry and one word, and change only the cycle in which a new entry is written. A case that
+shows them needs the mark buffer full on one port when the entry is allocated, and none of the
+directed or 2,300 random model sequences tried reached it. `region_trainer.sv:199` is believed
+equivalent by a written argument (the rewritten field always repeats its stored value), but the
+tool did not decide it. `apb_regs.sv:268` only adds one wait state to a counter read in the first
+APB cycle after a core reset ends, and the documents give no bound on those.
 
 ## Use
 
@@ -62,7 +76,8 @@ with its constraint, floorplan, scan chain and grid checks, and runs `signoff --
 placed database. It ends with a line `N passed, N failed`.
 
 `make` builds the flow stages (`synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`,
-`route`, `final`, `gds`), each saved as a database under `build/flow/`. A stage is redone when the
+`route`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
+`BUILD` names). A stage is redone when the
 content of its inputs changes. `make views` writes the hand-off views (abstract, Liberty and SPEF
 at SS and FF, netlist, SDC of both modes) under `build/flow/views/`. `make signoff` builds
 everything, runs `signoff run signoff/l2pf.toml` and the project's own checks (`make
