@@ -143,6 +143,14 @@ their Liberty figure plus the specification's. The DRC deck ran on 56 of the die
 as sign-off draws them. The scan shift simulation ran on the routed netlist (``final.v``) with
 the kit's cell models.
 
+A second whole run on the same database with the pending list brought up to date, and with
+``--record``, ended::
+
+    SIGNOFF OPEN l2pf (not signed off): 25 passed; open: slack, clocks, electrical; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote its main figures to ``runs/signoff.csv``.
+
 What was not done
 -----------------
 

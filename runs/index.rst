@@ -6,6 +6,9 @@ the ``func`` mode with OCV and uncertainty, on the placement wire estimate and i
 unless a record says otherwise; after the clock tree the clocks are propagated. Hold is the SS
 worst hold slack in ps, and DRC the router's marker count when it stopped.
 
+``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the
+sign-off run of record (runs/06), against which later runs are compared.
+
 The layout pictures in ``images/`` are drawn by ``make picture`` with the two scripts beside
 them. Areas include the macros.
 

@@ -10,8 +10,9 @@ macros.
 
 **Status: not signed off. RTL freeze is declared at commit `06019b9`.** The whole flow has run
 from a clean build to a routed GDS, and one `make signoff` has run every check at full size on it
-(RTL `06019b9`, flow `352463e`, records in `runs/06-first-routed-pass.rst`). Sign-off leaves
-three checks open: setup and hold slack, clock slew and pin slew. Function figures come from the
+(RTL `06019b9`, flow `352463e`, records in `runs/06-first-routed-pass.rst`). With the pending
+list brought up to date, a second whole run on the same database gave `SIGNOFF OPEN`: 25 checks
+pass, and slack, clock slew and pin slew stay open. Function figures come from the
 same sign-off run and match the clean-clone `make ci` of `352463e`.
 
 ![placed design, registers coloured by unit, macros outlined](runs/images/place.png)
