@@ -9,8 +9,8 @@ built in ASAP7 with the metal stack cut to M7, at 900 MHz, with about 50,000 cel
 macros.
 
 **Status: not signed off. RTL freeze is declared at commit `06019b9`.** The whole flow has run
-from a clean build to a routed GDS, and one `make signoff` has run every check at full size on it
-(RTL `06019b9`, flow `352463e`, records in `runs/06-first-routed-pass.rst`). With the pending
+under make in a new build folder to a routed GDS, and `make signoff` then found every stage
+current and ran every check at full size on it (RTL `06019b9`, flow `352463e`, records in `runs/06-first-routed-pass.rst`). With the pending
 list brought up to date, a second whole run on the same database gave `SIGNOFF OPEN`: 25 checks
 pass, and slack, clock slew and pin slew stay open. Function figures come from the
 same sign-off run and match the clean-clone `make ci` of `352463e`.
