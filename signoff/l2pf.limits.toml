@@ -80,3 +80,9 @@ min = 450
 [[goal]]
 figure = "bench_first_prefetch_cycles"
 max = 11
+
+# outline fixed at RTL freeze: 198.45 x 132.30 um die, 1.5:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26254
+max = 26256
