@@ -141,8 +141,9 @@ Event counters
 --------------
 
 Counters are 32 bits, wrap, and are cleared by a core reset only. Where several events of one kind
-happen in a cycle, the counter adds them all. Events reach a counter one cycle after they happen,
-because the increments are registered ahead of the adders. A read returns the value at the start
+happen in a cycle, the counter adds them all. An event reaches its counter two cycles after the
+cycle in which it happens, because the events are registered near their source and the sums again
+ahead of the adders. A read returns the value at the start
 of the cycle in which the core copies it.
 
 ===  =====================  ===========================================================

@@ -23,6 +23,8 @@ MAP_MASK = (1 << 64) - 1
 LINE_ADDRESS_MASK = (1 << 46) - 1
 
 CORE_PERIOD_NS = 1.111
+# an event reaches its counter two edges after the cycle in which it happens
+COUNTER_LAG = 2
 APB_PERIOD_NS = 10.0
 
 COUNTER_NAMES = (
@@ -292,6 +294,7 @@ class Model:
     def reset(self):
         self.config = Config()
         self.counters = [0] * len(COUNTER_NAMES)
+        self.counter_history = collections.deque(maxlen=COUNTER_LAG)
         self.cycle = 0
         self.now = 0
         self.lfsr = LFSR_RESET
@@ -366,6 +369,14 @@ class Model:
         self.sync2 = self.sync1
         self.sync1 = reset_pin
         self.edge += 1
+
+    def counted(self):
+        """Counter values as a read sees them after the last edge, events of the last cycles not yet added."""
+        visible = list(self.counters)
+        if self.counter_history:
+            visible[:GLOBAL_USEFULNESS] = self.counter_history[0][:GLOBAL_USEFULNESS]
+        self.counter_history.append(list(self.counters))
+        return visible
 
     def take_request(self):
         self.requests.append((self.edge, self.out_addr, self.out_level))
@@ -1116,8 +1127,9 @@ def run(stimulus, transfers, queue_entries=QUEUE_ENTRIES, extra=0, snapshots=())
         model.step(line)
         while pending and pending[0][0] < model.edge:
             model.receive_config(pending.popleft()[1])
+        counted = model.counted()
         if model.edge - 1 in snapshots:
-            model.snapshots[model.edge - 1] = (list(model.counters), len(model.requests))
+            model.snapshots[model.edge - 1] = (counted, len(model.requests))
     model.pending_transfers = len(pending)
     return model
 

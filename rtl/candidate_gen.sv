@@ -57,8 +57,8 @@ module candidate_gen (
     input  logic        line_duplicate,
     input  logic        enqueue_ready,
 
-    output logic [2:0]  event_masks_filtered,
-    output logic [2:0]  event_masks_dropped
+    output logic [3:0]  event_masks_filtered,
+    output logic [3:0]  event_masks_dropped
 );
 
     localparam int CONTEXTS = 4;
@@ -547,7 +547,7 @@ module candidate_gen (
         decision_count = count_ones(decision);
     end
 
-    assign event_masks_filtered = count_ones(filtered);
+    assign event_masks_filtered = filtered;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -686,7 +686,7 @@ module candidate_gen (
         end
     end
 
-    assign event_masks_dropped = count_ones(dropped);
+    assign event_masks_dropped = dropped;
 
     // accepted masks are staged for one cycle and merged from the registers in the next one,
     // which keeps the 64-line merges and the fifo write off the acceptance path

@@ -2,7 +2,7 @@ module event_counters (
     input  logic        clk,
     input  logic        reset,
     input  logic        scan_en,
-    input  logic [53:0] increments,
+    input  logic [71:0] events,
     input  logic [7:0]  global_usefulness,
     input  logic [4:0]  counter_select,
     output logic [31:0] counter_value
@@ -10,10 +10,27 @@ module event_counters (
 
     localparam int COUNTERS = 18;
 
+    logic [71:0] events_held;
+    logic [53:0] increments;
     logic [53:0] increments_held;
     logic [31:0] counts [COUNTERS];
 
-    // the events come late from deep logic, so each count adds them one cycle later
+    // the events come late from deep logic and the counters sit far from most of it, so the events are
+    // registered near where they are made, summed, and registered again ahead of the adders
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            events_held <= 72'd0;
+        end else begin
+            events_held <= events;
+        end
+    end
+
+    always_comb begin
+        for (int n = 0; n < COUNTERS; n++) begin
+            increments[3*n +: 3] = 3'(events_held[4*n]) + 3'(events_held[4*n+1]) + 3'(events_held[4*n+2]) + 3'(events_held[4*n+3]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             increments_held <= 54'd0;

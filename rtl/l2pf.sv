@@ -156,14 +156,14 @@ module l2pf (
     logic       event_settled;
     logic       event_settled_dropped;
     logic       event_pattern_update;
-    logic [1:0] event_lookahead_steps;
+    logic [2:0] event_lookahead_steps;
     logic       event_chain_ended;
-    logic [2:0] event_masks_filtered;
-    logic [2:0] event_masks_dropped;
+    logic [3:0] event_masks_filtered;
+    logic [3:0] event_masks_dropped;
     logic       event_update_dropped;
     logic       event_duplicate;
     logic       event_issued;
-    logic [53:0] increments;
+    logic [71:0] events;
 
     train_in u_train_in (
         .clk               (clk),
@@ -392,34 +392,34 @@ module l2pf (
         .event_issued    (event_issued)
     );
 
-    // event counter increments, three bits each, in counter order
-    assign increments = {
-        2'b00, event_issued,
-        2'b00, event_duplicate,
-        2'b00, event_update_dropped,
+    // events of each counter, up to four in a cycle, in counter order
+    assign events = {
+        3'b000, event_issued,
+        3'b000, event_duplicate,
+        3'b000, event_update_dropped,
         event_masks_dropped,
         event_masks_filtered,
-        2'b00, event_chain_ended,
+        3'b000, event_chain_ended,
         1'b0, event_lookahead_steps,
-        2'b00, event_pattern_update,
-        2'b00, event_settled_dropped,
-        2'b00, event_settled,
-        2'b00, event_allocation,
-        2'b00, event_fb_used,
+        3'b000, event_pattern_update,
+        3'b000, event_settled_dropped,
+        3'b000, event_settled,
+        3'b000, event_allocation,
+        3'b000, event_fb_used,
         // FB_DROPPED never counts, because the feedback stage takes a record in every cycle
-        3'b000,
-        2'b00, event_fb_accepted,
-        2'b00, event_train_pf_hit,
-        2'b00, event_train_filtered,
-        2'b00, event_train_dropped,
-        2'b00, event_train_accepted
+        4'b0000,
+        3'b000, event_fb_accepted,
+        3'b000, event_train_pf_hit,
+        3'b000, event_train_filtered,
+        3'b000, event_train_dropped,
+        3'b000, event_train_accepted
     };
 
     event_counters u_event_counters (
         .clk               (clk),
         .reset             (reset),
         .scan_en           (scan_en),
-        .increments        (increments),
+        .events            (events),
         .global_usefulness (global_usefulness),
         .counter_select    (counter_select),
         .counter_value     (counter_value)

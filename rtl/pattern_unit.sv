@@ -46,7 +46,7 @@ module pattern_unit (
     output logic [63:0] step_word2,
 
     output logic        event_pattern_update,
-    output logic [1:0]  event_lookahead_steps,
+    output logic [2:0]  event_lookahead_steps,
     output logic        event_chain_ended
 );
 
@@ -550,7 +550,7 @@ module pattern_unit (
     assign step_word0 = step_word[0];
     assign step_word1 = step_word[1];
     assign step_word2 = step_word[2];
-    assign event_lookahead_steps = {1'b0, step_valid[0]} + {1'b0, step_valid[1]} + {1'b0, step_valid[2]};
+    assign event_lookahead_steps = step_valid[2:0];
 
     // count update queue
     // the tail entry is loaded in every cycle that the queue has room, which keeps the feedback
