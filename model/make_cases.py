@@ -528,12 +528,26 @@ def case_stall(rng):
     chains = [address(0x77200 + number, 42 + number, 1) for number in range(3)]
     fresh = [address(0x77300 + number, 45 + number, 57) for number in range(14)]
     edge = stimulus.records(edge + 300, chains + fresh, gap=2)
+
+    # the same fill with the seventh fresh region in way 2 of set 0, whose mark goes to the other
+    # bitmap macro and, with no older entry there, is written in the cycle that it is merged, so the
+    # next lookup takes its entry while the buffer is otherwise full
+    edge += 300
+    stimulus.records(edge, [address(0x78001, 0, 63), address(0x78002, 0, 63)], gap=2)
+    chains = [address(0x78200 + number, 1 + number, 1) for number in range(3)]
+    fresh = [address(0x78300 + number, 26 + number, 57) for number in range(14)]
+    fresh[6] = address(0x78100, 0, 57)
+    edge = stimulus.records(edge + 300, chains + fresh, gap=2)
     stimulus.line(edge + 300)
 
     def check(lines, result):
         events = result.events
         if not events["mask_dropped_mark"] or not events["mask_dropped_fifo"]:
             raise RuntimeError("stall case misses a mask drop: %s" % dict(events))
+        requested = {request[1] for request in result.requests}
+        shown = [fresh[number] + 4 in requested for number in (7, 8)]
+        if shown != [True, False]:
+            raise RuntimeError("stall case: the fill after the way 2 mark shows %s" % shown)
         if not result.counters[model.DUPLICATES]:
             raise RuntimeError("stall case removes no duplicate")
         if not events["expander_wait"] or not events["request_held"]:
