@@ -86,22 +86,37 @@ cycle (``apb_sel`` high, ``apb_enable`` low) followed by access cycles (``apb_en
 ``apb_ready`` is high. ``apb_addr[1:0]`` is ignored. ``apb_rdata`` is valid only in the cycle in
 which a read completes and is 0 otherwise.
 
-=====================================================  ============================================
+=====================================================  ==================================================
 access                                                 completion
-=====================================================  ============================================
+=====================================================  ==================================================
 read of a configuration or status register             first access cycle
 write of a configuration register, no transfer busy    first access cycle
-write of a configuration register, transfer busy       when the earlier transfer has completed
-read of a counter                                      when the core returns the value
+write of a configuration register, transfer busy       fourth ``apb_clk`` edge after the earlier write
+                                                       completed, or its own first access cycle if later
+read of a counter                                      fourth access cycle (three wait states)
 read of a counter while the core is in reset           first access cycle, with ``apb_slverr``
-read of a counter when the core enters reset           when the status is seen, with ``apb_slverr``
+read of a counter when the core enters reset           when the status is seen, with ``apb_slverr``, and
+                                                       never after the fourth access cycle
 write of a read-only register or unmapped address      first access cycle, with ``apb_slverr``
 read of an unmapped address                            first access cycle, with ``apb_slverr``
-=====================================================  ============================================
+=====================================================  ==================================================
 
 A write that completes with an error changes nothing. A write of a configuration register
 completes with the new value in the register, and starts a transfer of all configuration registers
-to the core. The core uses the new value a few core cycles after the write completes.
+to the core at the ``apb_clk`` edge at which it completes. The core copies the registers at the
+third ``clk`` edge after that edge, or at the fourth when the first stage of the synchronizer misses
+the change, and uses the new values from the cycle that this edge starts. At 900 MHz the copy is
+at most 4.4 ns after the write completes, before the next ``apb_clk`` edge. The core returns the
+toggle at the same edge, and the APB side sees it at the second ``apb_clk`` edge after the write
+completed. ``STATUS.config_busy`` reads 1 until then, and 0 in a read whose setup cycle starts at
+that edge or later.
+
+A counter read sends its request at the end of its setup cycle. The core copies the counter into
+its holding register and returns the toggle at the fourth ``clk`` edge after the request, or the
+fifth when the first stage misses it, which is at most 5.6 ns later. The APB side sees the return
+at the second ``apb_clk`` edge after the request and raises ``apb_ready`` one edge later. The
+completion times in the table hold exactly whether or not a first stage misses its change, because
+five ``clk`` periods and the synchronizer setup time fit in one ``apb_clk`` period.
 
 Registers
 ---------
@@ -198,8 +213,8 @@ trainer and feedback on one pattern entry    the updates are done one after the 
                                              read-modify-write engine, so neither is lost
 idle sweep and training on one region        a region accessed in the cycle after the sweep's
                                              tag read can settle, with the access included
-configuration write during traffic           records use the old or new value by stage; the
-                                             order is free within a few core cycles
+configuration write during traffic           records use the old or new value by stage until
+                                             the core copies the registers (see APB)
 counter read during traffic                  the value at the start of the copy cycle
 two APB writes in a row                      the second waits for the first transfer
 ===========================================  ================================================

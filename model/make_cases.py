@@ -209,10 +209,16 @@ def check_spacing(name, ops):
     """Every operation must start at its own cycle, or share the cycle of the one before."""
     busy_until = 0
     previous = None
-    for cycle, kind, register, data in ops:
+    for position, (cycle, kind, register, data) in enumerate(ops):
         if cycle < busy_until and cycle != previous:
             raise RuntimeError("%s: apb operation at cycle %d starts late" % (name, cycle))
         busy_until = max(busy_until, cycle) + operation_cycles(kind, register, data or 0)
+
+        # the testbench reads STATUS after a write to see the core's acknowledge, unless the next
+        # operation shares the cycle
+        following = ops[position + 1][0] if position + 1 < len(ops) else None
+        if kind == model.APB_WRITE and following != cycle:
+            busy_until += 40
         previous = cycle
 
 
@@ -913,7 +919,7 @@ def case_apb(rng):
     # rewriting the current values during traffic changes nothing, back to back
     operations.write(cycle, CTRL, ctrl())
     operations.write(cycle, THRESHOLDS, thresholds())
-    operations.read(cycle + 100, THRESHOLDS)
+    operations.read(cycle + 160, THRESHOLDS)
     cycle += 200
     for number in range(0, 19, 3):
         operations.add(cycle, model.APB_COUNTER_READ, counter_address(number))
@@ -940,8 +946,8 @@ def case_apb(rng):
     edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
     edge += 400
     operations.write(edge, THRESHOLDS, thresholds(pf=1, l2=4, la=2, depth=5))
-    operations.write(edge + 60, CTRL, ctrl())
-    operations.write(edge + 120, FILTER, filter_value(drop_rate=4, global_threshold=100))
+    operations.write(edge + 80, CTRL, ctrl())
+    operations.write(edge + 160, FILTER, filter_value(drop_rate=4, global_threshold=100))
     operations.read(edge + 240, THRESHOLDS)
     edge += 400
     edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
@@ -974,13 +980,24 @@ def case_reset_core(rng):
     operations = Operations()
     operations.write(100, CTRL, ctrl(core_enable=0b1101))
 
+    # nine short resets, each released one core cycle later against the APB clock than the one
+    # before (118 cycles is thirteen APB cycles and one core cycle), so that for some of them the
+    # counter read after the release starts in the first APB cycle that sees it, and the read
+    # before them leaves the request toggle high for each reset to clear
+    operations.read(400, counter_address(0))
+    release = 560
+    for _ in range(9):
+        stimulus.reset(release - 60, 60)
+        operations.add(release + 3, model.APB_READ_ANY, counter_address(7))
+        release += 118
+
     sets = list(range(40, 56))
     tags = [rng.getrandbits(34) for _ in range(20)]
     stream = tuple(range(32))
 
     # traffic, then a reset after one configuration write
-    edge = train_in_set(stimulus, 500, 8, [0x8000 + number for number in range(8)], stream,
-                        gap=2, spacing=40)
+    edge = train_in_set(stimulus, release + 200, 8, [0x8000 + number for number in range(8)],
+                        stream, gap=2, spacing=40)
     edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
     release = core_reset_window(stimulus, operations, edge - 200)
     first_records_after_reset(stimulus, release, 0x8F00, 60)
@@ -1065,7 +1082,7 @@ def case_reset_apb(rng):
     edge, _ = traffic_block(stimulus, rng, edge, 300, sets, tags, PATTERNS)
     edge += 300
     operations.write(edge, CTRL, ctrl(core_enable=0b0111))
-    operations.write(edge + 60, CTRL, ctrl(core_enable=0b0111))
+    operations.write(edge + 80, CTRL, ctrl(core_enable=0b0111))
     edge += 360
     operations.add(edge, model.APB_RESET, 0, 40)
     operations.read(edge, CTRL)
@@ -1089,8 +1106,8 @@ def lull(operations, edge, writes):
     """Configuration writes between two traffic phases."""
     edge += 150
     for number, (register, value) in enumerate(writes):
-        operations.write(edge + 60 * number, register, value)
-    return edge + 60 * len(writes) + 250
+        operations.write(edge + 80 * number, register, value)
+    return edge + 80 * len(writes) + 250
 
 
 def case_config(rng):
@@ -1326,7 +1343,7 @@ def case_random(rng):
     stimulus = Stimulus()
     operations = Operations()
     for number, (register, value) in enumerate(random_writes(rng)):
-        operations.write(60 + 60 * number, register, value)
+        operations.write(80 + 80 * number, register, value)
 
     sets = rng.sample(range(64), 20)
     tags = [rng.getrandbits(34) for _ in range(16)]

@@ -16,6 +16,10 @@ module l2pf_tb;
     localparam real ApbDriveNs = 2.0;
     localparam int ApbResetCycles = 5;
     localparam int TransferTimeout = 200;
+    localparam int CounterWaitStates = 3;
+    localparam int ConfigAckCycles = 2;
+    localparam int ResendCoreCycles = 100;
+    localparam int ResendApbCycles = 8;
     localparam int DrainCycles = 50;
 
     localparam logic [3:0] OpWrite = 4'd1;
@@ -135,6 +139,15 @@ module l2pf_tb;
     int     apb_high_run;
     bit     apb_reset_seen;
     logic [31:0] counter_values [CounterCount];
+    longint apb_edges;
+    longint apb_release_edge;
+    longint setup_edge;
+    longint setup_core_edge;
+    longint done_edge;
+    longint ack_due_edge;
+    int     counter_reads_checked;
+    int     transfers_checked;
+    int     transfers_unchecked;
 
     task automatic report_failure(input string message);
         failures++;
@@ -284,6 +297,7 @@ module l2pf_tb;
         #(ApbFirstEdgeNs);
         forever begin
             apb_clk = 1'b1;
+            apb_edges++;
             #(ApbHalfPeriodNs);
             apb_clk = 1'b0;
             #(ApbHalfPeriodNs);
@@ -437,6 +451,9 @@ module l2pf_tb;
                 apb_low_run++;
                 apb_high_run = 0;
             end else begin
+                if (apb_high_run == 0) begin
+                    apb_release_edge = apb_edges;
+                end
                 apb_low_run = 0;
                 apb_high_run++;
             end
@@ -458,6 +475,8 @@ module l2pf_tb;
         @(posedge apb_clk);
         #(ApbDriveNs);
         settled = apb_high_run >= 4;
+        setup_edge = apb_edges;
+        setup_core_edge = edges_done;
         apb_sel = 1'b1;
         apb_enable = 1'b0;
         apb_write = write;
@@ -485,6 +504,7 @@ module l2pf_tb;
             end
             @(posedge apb_clk);
         end
+        done_edge = apb_edges;
 
         #(ApbDriveNs);
         apb_sel = 1'b0;
@@ -513,6 +533,7 @@ module l2pf_tb;
         wait (edges_done > cycle);
 
         if (op == OpApbReset) begin
+            ack_due_edge = 0;
             @(posedge apb_clk);
             #(ApbDriveNs);
             apb_rst_n = 1'b0;
@@ -568,6 +589,89 @@ module l2pf_tb;
         if (settled && wait_states != 0 && (op == OpWriteError || (op != OpWrite && !is_counter_address(address)))) begin
             report_failure($sformatf("%s: completed after %0d wait states, expected none", place, wait_states));
         end
+
+        if (settled && op != OpWriteError && is_counter_address(address)) begin
+            check_counter_read(place, error, wait_states);
+        end
+        if (op == OpWrite && !error) begin
+            check_config_write(index, place);
+        end
+    endtask
+
+    task automatic check_counter_read(input string place, input logic error, input int wait_states);
+        string response;
+
+        response = "OKAY";
+        if (error) begin
+            response = "SLVERR";
+        end
+        counter_reads_checked++;
+        if (wait_states > CounterWaitStates || (!error && wait_states != CounterWaitStates)) begin
+            report_failure($sformatf("%s: counter read completed with %s after %0d wait states, expected %0d",
+                                     place, response, wait_states, CounterWaitStates));
+        end
+    endtask
+
+    // no configuration resend after a reset can still be in flight at the given edges, and no reset
+    // has come since
+    function automatic bit handshake_quiet(input longint core_edge, input longint apb_edge);
+        return high_run > 0 && release_edge + ResendCoreCycles <= core_edge
+            && apb_high_run > 0 && apb_release_edge + ResendApbCycles <= apb_edge;
+    endfunction
+
+    // the core takes a written value at the same edge as it returns the toggle, so the acknowledge
+    // seen through STATUS bounds the value's first use
+    task automatic check_config_write(input int index, input string place);
+        longint      write_setup_edge;
+        longint      write_core_edge;
+        longint      free_edge;
+        logic [31:0] status;
+        logic        error;
+        int          wait_states;
+        bit          settled;
+
+        write_setup_edge = setup_edge;
+        write_core_edge = setup_core_edge;
+        if (!handshake_quiet(write_core_edge, write_setup_edge)) begin
+            ack_due_edge = 0;
+            transfers_unchecked++;
+            return;
+        end
+
+        // a write that finds a transfer in flight completes two edges after its acknowledge
+        free_edge = write_setup_edge > ack_due_edge ? write_setup_edge : ack_due_edge;
+        if (done_edge > free_edge + 2) begin
+            report_failure($sformatf("%s: write completed %0d APB cycles after its setup, expected %0d",
+                                     place, done_edge - write_setup_edge, free_edge + 2 - write_setup_edge));
+        end
+        ack_due_edge = done_edge + ConfigAckCycles;
+
+        // a write in the same cycle leaves the check to that write, and an apb reset in the same
+        // cycle may cut the transfer short
+        if (index + 1 < apb_count && apb_ops[index + 1][79:48] == apb_ops[index][79:48]) begin
+            if (apb_ops[index + 1][47:44] == OpWrite) begin
+                transfers_checked++;
+            end else begin
+                transfers_unchecked++;
+            end
+            return;
+        end
+
+        while (apb_edges < ack_due_edge - 1) begin
+            @(posedge apb_clk);
+        end
+        apb_transfer(index, 1'b0, 12'h010, 32'h0, status, error, wait_states, settled);
+        if (setup_edge != ack_due_edge) begin
+            abort_run($sformatf("%s: status read started at APB edge %0d, not %0d", place, setup_edge, ack_due_edge));
+        end
+        if (!handshake_quiet(write_core_edge, write_setup_edge)) begin
+            transfers_unchecked++;
+        end else if (error || status[1]) begin
+            report_failure($sformatf("%s: STATUS 0x%08h %0d APB cycles after the write completed, expected config_busy clear",
+                                     place, status, ConfigAckCycles));
+        end else begin
+            transfers_checked++;
+        end
     endtask
 
     task automatic run_apb();
@@ -606,6 +710,9 @@ module l2pf_tb;
             apb_transfer(apb_count + index, 1'b0, 12'h100 + 12'(4 * index), 32'h0, read_data, error,
                          wait_states, settled);
             counter_values[index] = read_data;
+            if (settled) begin
+                check_counter_read($sformatf("cycle %0d: final read of counter %0d", edges_done, index), error, wait_states);
+            end
             if (error) begin
                 report_failure($sformatf("cycle %0d: final read of counter %0d got SLVERR", edges_done, index));
             end else if (read_data != counters[index][31:0]) begin
@@ -651,6 +758,8 @@ module l2pf_tb;
             end
         end
 
+        $display("%0d counter reads within %0d wait states, %0d configuration transfers acknowledged in time, %0d not judged",
+                 counter_reads_checked, CounterWaitStates, transfers_checked, transfers_unchecked);
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -717,6 +826,15 @@ module l2pf_tb;
         apb_low_run = 0;
         apb_high_run = 0;
         apb_reset_seen = 1'b0;
+        apb_edges = 0;
+        apb_release_edge = 0;
+        setup_edge = 0;
+        setup_core_edge = 0;
+        done_edge = 0;
+        ack_due_edge = 0;
+        counter_reads_checked = 0;
+        transfers_checked = 0;
+        transfers_unchecked = 0;
         for (int index = 0; index < CounterCount; index++) begin
             counter_values[index] = 32'h0;
         end
