@@ -544,6 +544,26 @@ def case_stall(rng):
     fresh = [address(0x78300 + number, 26 + number, 57) for number in range(14)]
     fresh[6] = address(0x78100, 0, 57)
     edge = stimulus.records(edge + 300, chains + fresh, gap=2)
+
+    # once the earlier regions have settled, chains with a pattern of their own at offset 5 start
+    # among fresh regions of both macros, in an order found by a search over such fills, until the
+    # lookup of the way 2 region in set 4 takes entry 5 while every other entry waits on the other
+    # macro and the next lookup needs the entry that its write frees
+    edge += 3300
+    edge = train_in_set(stimulus, edge, 60, [0x79200 + number for number in range(5)],
+                        tuple(range(5, 56, 8)), gap=4, spacing=20)
+    edge += 300
+    two_ways = (51, 17, 10, 4, 13, 56, 46)
+    for number, set_index in enumerate(two_ways):
+        stimulus.records(edge + 4 * number, [address(0x79000 + 2 * number, set_index, 63),
+                                             address(0x79001 + 2 * number, set_index, 63)], gap=2)
+    edge += 4 * len(two_ways) + 200
+    touches = ((20, 5), (38, 5), (52, 5), (44, 5), (8, 57), (6, 57), (46, 57), (9, 57), (54, 5),
+               (23, 5), (29, 57), (56, 57), (32, 57), (30, 5), (57, 5), (1, 5), (14, 57), (13, 57),
+               (55, 57), (45, 57), (16, 57), (48, 57), (3, 5), (4, 57), (24, 57))
+    mixed = [address(0x79100 + number, set_index, offset)
+             for number, (set_index, offset) in enumerate(touches)]
+    edge = stimulus.records(edge, mixed, gap=2)
     stimulus.line(edge + 300)
 
     def check(lines, result):
@@ -554,6 +574,9 @@ def case_stall(rng):
         shown = [fresh[number] + 4 in requested for number in (7, 8)]
         if shown != [True, False]:
             raise RuntimeError("stall case: the fill after the way 2 mark shows %s" % shown)
+        taken = collections.Counter(request[1] >> 6 for request in result.requests)
+        if taken[mixed[-1] >> 6] != 1 or taken[mixed[9] >> 6] == 4:
+            raise RuntimeError("stall case: the mixed fill leaves the mark buffer room")
         if not result.counters[model.DUPLICATES]:
             raise RuntimeError("stall case removes no duplicate")
         if not events["expander_wait"] or not events["request_held"]:
