@@ -5,40 +5,78 @@ The RTL is checked by the self-checking testbench against the Python reference m
 sign-off command's coverage and mutant checks, and by directed unit tests of each module that
 are not part of the project (they were run while the modules were written). Figures are from
 ``signoff run signoff/l2pf.toml --only lock,design,bench,coverage,mutants`` on commit
-``b865f4d``.
+``50374bd``. Its lock check fails there because the branch predates the die area goal in the
+limits file, which changes nothing that these checks judge.
 
 ===========================  ===========  ==================================
 check                        bar          result
 ===========================  ===========  ==================================
-bench, 12 runs               all pass     all pass, 15.5 s of simulation
+bench, 12 runs               all pass     all pass, 8.4 s of simulation
 training rate (workload)     450 M/s      450.05 M/s
 first request (latency)      11 cycles    10 (probes at 9 and 10)
 line coverage                90%          100%
 branch coverage              90%          99.8%
 mutants, all draw            85%          96.7% (29 of 30)
-mutants, control draw        70%          90% (18 of 20)
+mutants, control draw        70%          95% (19 of 20)
 ===========================  ===========  ==================================
 
 Every bench run compares the requests, in order, and the 19 counters with the model, and checks
-the port rules that hold in every cycle. The twelve cases come from ``model/make_cases.py`` with
-fixed seeds, and CI regenerates them and compares them with the committed files.
+the port rules that hold in every cycle. It also holds every counter read and every configuration
+write to the completion times of the interface document. A configuration write is judged by its
+acknowledge, through a STATUS read that starts exactly at the bound or through the write that
+waits for it, because no port shows the core's copy itself. Writes that a reset or its resend can
+overlap are counted as not judged (up to two a run). The twelve cases come from
+``model/make_cases.py`` with fixed seeds, and CI regenerates them and compares them with the
+committed files.
 
-Surviving mutants
------------------
+Mutant survivors
+----------------
 
-Three mutants survive. None is hidden by a change to the design.
+The sign-off draws each mutant on one term of the RTL as Yosys unrolls it, so a mutant on a line
+inside a loop acts on one word and one entry only.
 
-* All draw, ``rtl/candidate_gen.sv`` line 244, ``!staged_killed[word]`` stuck at 0. It acts only
-  when the second chain word of a cycle allocates mark buffer entry 7 and is killed, and then
-  keeps that entry one cycle longer. A search of several thousand generated scenarios reached the
-  trigger but never a cycle in which the extra occupancy changes an output. It stays open.
-* Control draw, ``rtl/region_trainer.sv`` line 199, ``push`` stuck at 1 for ``pushed_recent``.
-  Forcing the flag only rewrites the second pair's offset with the value that it already holds,
-  so it is believed equivalent. The sign-off's proof did not decide it.
-* Control draw, ``rtl/apb_regs.sv`` line 268, ``core_in_reset`` stuck at 0 in the counter
-  request toggle. Its only effect is extra wait states on the first counter read after a core
-  reset that interrupted one, and the value returned is still right. The documents give no bound
-  on counter-read latency, so no check was added.
+=========================================  ===========  ===============================================
+mutant                                     commit       result
+=========================================  ===========  ===============================================
+``candidate_gen.sv`` 252, word 0, entry 5  ``50374bd``  caught by the stall run
+``candidate_gen.sv`` 252, word 2, entry 7  ``50374bd``  survives, no stimulus found
+``apb_regs.sv`` 268                        ``e677b40``  caught by the reset_core run
+``region_trainer.sv`` 199                  ``5e66248``  proved equivalent, still listed by the sign-off
+=========================================  ===========  ===============================================
+
+``candidate_gen.sv`` line 252. ``staged_killed[0]`` inverted acts when the lookup's mask takes
+mark entry 5, and ``!staged_killed[word]`` stuck at 0 when the second chain word of a cycle takes
+entry 7. Either mutant writes that new entry one cycle late when no older entry waits on its
+bitmap macro, which changes an output only if the buffer is otherwise full and a mask needs the
+entry in the next cycle. The stall case has two fills for this. In the first, a way 2 region
+among one-line fills of way 0 frees its entry in time for the next lookup, which catches a late
+write of every new entry but neither drawn mutant. The second comes from a search over fills
+of chains and fresh regions on both macros. The lookup of a way 2 region takes entry 5 while every
+other entry waits on the other macro, so the entry 5 mutant drops the next lookup's mask and fails
+(MASKS_DROPPED 203 against 202, and one request missing). Of 400 generated fills with chains on
+all banks, maskless lookups and ``pf_ready`` gaps, none gave the second chain word entry 7 with no
+older entry on its macro. The highest was entry 6, once. A bounded proof from reset was not tried,
+because the condition needs trained patterns, which take hundreds of cycles. This mutant stays
+open.
+
+``apb_regs.sv`` line 268. The interface document now gives the completion of a counter read
+(three wait states) and of the configuration transfer, derived from the two synchronizers at
+900 and 100 MHz. With the mutant, a core reset leaves the counter request toggle high, and a read
+that starts in the first APB cycle after the reset's status clears waits one cycle for the core's
+answer to the old request. The reset_core case now starts with nine short core resets, released
+one core cycle later each against the APB clock, each followed by a counter read. Two of the reads
+start in that cycle. The first finishes after four wait states with the mutant and fails the
+bound.
+
+``region_trainer.sv`` line 199. ``tests/proofs/run.sh`` proves with sby that the design and a copy
+with ``pushed_recent`` set in every cycle after reset have equal outputs from a zero start for
+any inputs, given that a pair is taken only while one is presented. It is a k-induction at depth 2
+with z3, about 70 s, and it holds because the second bit that the queue keeps for every entry is
+the one that the entry's map gives, so the extra rewrites repeat the stored value. The sign-off
+still counts the mutant as a survivor because its own proof is not decided in its time limit. ABC's
+PDR on the same miter was not decided in 30 minutes either. Yices 2.7.0 returns a wrong model for
+the lowest-bit term that the proof uses (``r & ~(r - 1)`` of a 64-bit ``r``), which z3 and ABC
+evaluate correctly, so z3 decides.
 
 Findings from directed tests
 ----------------------------
@@ -67,6 +105,15 @@ check                                   bad input and result
 ``make check-constraints``              ``set_input_delay`` on a port that does not exist, added to
                                         the ``func`` SDC: STA-0366 in the log, which the recipe
                                         turns into a failure
+bench counter-read bound                the bound set to two wait states: BENCH FAIL on the first
+                                        counter read of the apb case
+bench acknowledge bound                 the bound set to one APB cycle: BENCH FAIL on the first
+                                        back-to-back write and on the STATUS read after it
+``tests/proofs/run.sh``                 a copy with ``pushed_recent`` stuck at 0: counterexample
+                                        in the base case at step 1, exit 2
+stall case checks in ``make_cases.py``  the way 2 region moved in the first fill, or the second
+                                        fill without its two-way sets or without chains: each
+                                        raises
 ======================================  ==========================================================
 
 Not run
