@@ -209,10 +209,16 @@ def check_spacing(name, ops):
     """Every operation must start at its own cycle, or share the cycle of the one before."""
     busy_until = 0
     previous = None
-    for cycle, kind, register, data in ops:
+    for position, (cycle, kind, register, data) in enumerate(ops):
         if cycle < busy_until and cycle != previous:
             raise RuntimeError("%s: apb operation at cycle %d starts late" % (name, cycle))
         busy_until = max(busy_until, cycle) + operation_cycles(kind, register, data or 0)
+
+        # the testbench reads STATUS after a write to see the core's acknowledge, unless the next
+        # operation shares the cycle
+        following = ops[position + 1][0] if position + 1 < len(ops) else None
+        if kind == model.APB_WRITE and following != cycle:
+            busy_until += 40
         previous = cycle
 
 
@@ -528,12 +534,49 @@ def case_stall(rng):
     chains = [address(0x77200 + number, 42 + number, 1) for number in range(3)]
     fresh = [address(0x77300 + number, 45 + number, 57) for number in range(14)]
     edge = stimulus.records(edge + 300, chains + fresh, gap=2)
+
+    # the same fill with the seventh fresh region in way 2 of set 0, whose mark goes to the other
+    # bitmap macro and, with no older entry there, is written in the cycle that it is merged, so the
+    # next lookup takes its entry while the buffer is otherwise full
+    edge += 300
+    stimulus.records(edge, [address(0x78001, 0, 63), address(0x78002, 0, 63)], gap=2)
+    chains = [address(0x78200 + number, 1 + number, 1) for number in range(3)]
+    fresh = [address(0x78300 + number, 26 + number, 57) for number in range(14)]
+    fresh[6] = address(0x78100, 0, 57)
+    edge = stimulus.records(edge + 300, chains + fresh, gap=2)
+
+    # once the earlier regions have settled, chains with a pattern of their own at offset 5 start
+    # among fresh regions of both macros, in an order found by a search over such fills, until the
+    # lookup of the way 2 region in set 4 takes entry 5 while every other entry waits on the other
+    # macro and the next lookup needs the entry that its write frees
+    edge += 3300
+    edge = train_in_set(stimulus, edge, 60, [0x79200 + number for number in range(5)],
+                        tuple(range(5, 56, 8)), gap=4, spacing=20)
+    edge += 300
+    two_ways = (51, 17, 10, 4, 13, 56, 46)
+    for number, set_index in enumerate(two_ways):
+        stimulus.records(edge + 4 * number, [address(0x79000 + 2 * number, set_index, 63),
+                                             address(0x79001 + 2 * number, set_index, 63)], gap=2)
+    edge += 4 * len(two_ways) + 200
+    touches = ((20, 5), (38, 5), (52, 5), (44, 5), (8, 57), (6, 57), (46, 57), (9, 57), (54, 5),
+               (23, 5), (29, 57), (56, 57), (32, 57), (30, 5), (57, 5), (1, 5), (14, 57), (13, 57),
+               (55, 57), (45, 57), (16, 57), (48, 57), (3, 5), (4, 57), (24, 57))
+    mixed = [address(0x79100 + number, set_index, offset)
+             for number, (set_index, offset) in enumerate(touches)]
+    edge = stimulus.records(edge, mixed, gap=2)
     stimulus.line(edge + 300)
 
     def check(lines, result):
         events = result.events
         if not events["mask_dropped_mark"] or not events["mask_dropped_fifo"]:
             raise RuntimeError("stall case misses a mask drop: %s" % dict(events))
+        requested = {request[1] for request in result.requests}
+        shown = [fresh[number] + 4 in requested for number in (7, 8)]
+        if shown != [True, False]:
+            raise RuntimeError("stall case: the fill after the way 2 mark shows %s" % shown)
+        taken = collections.Counter(request[1] >> 6 for request in result.requests)
+        if taken[mixed[-1] >> 6] != 1 or taken[mixed[9] >> 6] == 4:
+            raise RuntimeError("stall case: the mixed fill leaves the mark buffer room")
         if not result.counters[model.DUPLICATES]:
             raise RuntimeError("stall case removes no duplicate")
         if not events["expander_wait"] or not events["request_held"]:
@@ -899,7 +942,7 @@ def case_apb(rng):
     # rewriting the current values during traffic changes nothing, back to back
     operations.write(cycle, CTRL, ctrl())
     operations.write(cycle, THRESHOLDS, thresholds())
-    operations.read(cycle + 100, THRESHOLDS)
+    operations.read(cycle + 160, THRESHOLDS)
     cycle += 200
     for number in range(0, 19, 3):
         operations.add(cycle, model.APB_COUNTER_READ, counter_address(number))
@@ -926,8 +969,8 @@ def case_apb(rng):
     edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
     edge += 400
     operations.write(edge, THRESHOLDS, thresholds(pf=1, l2=4, la=2, depth=5))
-    operations.write(edge + 60, CTRL, ctrl())
-    operations.write(edge + 120, FILTER, filter_value(drop_rate=4, global_threshold=100))
+    operations.write(edge + 80, CTRL, ctrl())
+    operations.write(edge + 160, FILTER, filter_value(drop_rate=4, global_threshold=100))
     operations.read(edge + 240, THRESHOLDS)
     edge += 400
     edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
@@ -960,13 +1003,24 @@ def case_reset_core(rng):
     operations = Operations()
     operations.write(100, CTRL, ctrl(core_enable=0b1101))
 
+    # nine short resets, each released one core cycle later against the APB clock than the one
+    # before (118 cycles is thirteen APB cycles and one core cycle), so that for some of them the
+    # counter read after the release starts in the first APB cycle that sees it, and the read
+    # before them leaves the request toggle high for each reset to clear
+    operations.read(400, counter_address(0))
+    release = 560
+    for _ in range(9):
+        stimulus.reset(release - 60, 60)
+        operations.add(release + 3, model.APB_READ_ANY, counter_address(7))
+        release += 118
+
     sets = list(range(40, 56))
     tags = [rng.getrandbits(34) for _ in range(20)]
     stream = tuple(range(32))
 
     # traffic, then a reset after one configuration write
-    edge = train_in_set(stimulus, 500, 8, [0x8000 + number for number in range(8)], stream,
-                        gap=2, spacing=40)
+    edge = train_in_set(stimulus, release + 200, 8, [0x8000 + number for number in range(8)],
+                        stream, gap=2, spacing=40)
     edge, _ = traffic_block(stimulus, rng, edge, 600, sets, tags, PATTERNS)
     release = core_reset_window(stimulus, operations, edge - 200)
     first_records_after_reset(stimulus, release, 0x8F00, 60)
@@ -1051,7 +1105,7 @@ def case_reset_apb(rng):
     edge, _ = traffic_block(stimulus, rng, edge, 300, sets, tags, PATTERNS)
     edge += 300
     operations.write(edge, CTRL, ctrl(core_enable=0b0111))
-    operations.write(edge + 60, CTRL, ctrl(core_enable=0b0111))
+    operations.write(edge + 80, CTRL, ctrl(core_enable=0b0111))
     edge += 360
     operations.add(edge, model.APB_RESET, 0, 40)
     operations.read(edge, CTRL)
@@ -1075,8 +1129,8 @@ def lull(operations, edge, writes):
     """Configuration writes between two traffic phases."""
     edge += 150
     for number, (register, value) in enumerate(writes):
-        operations.write(edge + 60 * number, register, value)
-    return edge + 60 * len(writes) + 250
+        operations.write(edge + 80 * number, register, value)
+    return edge + 80 * len(writes) + 250
 
 
 def case_config(rng):
@@ -1312,7 +1366,7 @@ def case_random(rng):
     stimulus = Stimulus()
     operations = Operations()
     for number, (register, value) in enumerate(random_writes(rng)):
-        operations.write(60 + 60 * number, register, value)
+        operations.write(80 + 80 * number, register, value)
 
     sets = rng.sample(range(64), 20)
     tags = [rng.getrandbits(34) for _ in range(16)]
