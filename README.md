@@ -98,7 +98,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 
 | `tests/cases/` | bench cases written by the case generator |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, placement, scan stitching, clock tree, routing, GDS and view scripts |
-| `tests/checks/` | the project's own checks: scan shift, four-state reset, SLVT share, layers, utilization, clock tree |
+| `tests/checks/` | the project's own checks: scan shift, four-state reset, SLVT share, layers, utilization, clock tree, abstract |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run |
