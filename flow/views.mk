@@ -39,3 +39,21 @@ $(VIEWS_DIR)/l2pf_%.sdc: $(VIEWS_ODB) $(VIEWS_DIR)/l2pf_ss.spef flow/views/modes
 views-sdc: $(VIEWS_DIR)/l2pf_func.sdc $(VIEWS_DIR)/l2pf_shift.sdc
 
 views: views-lef views-lib views-spef views-netlist views-sdc
+
+# read-back of the views in fresh OpenSTA sessions, with the kit's Liberty and no flow script
+STA := sta -no_init -no_splash -threads $(THREADS) -exit
+VIEWS_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
+VIEWS_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
+LIBERTY_CHECKS := $(foreach corner,ss ff,check-views-liberty-$(corner))
+
+.PHONY: check-views $(LIBERTY_CHECKS)
+
+# timing model against a fresh timing of the netlist, the corner's SPEF and the functional SDC
+$(LIBERTY_CHECKS): check-views-liberty-%: $(VIEWS_DIR)/l2pf_%.lib $(VIEWS_DIR)/l2pf_%.spef $(VIEWS_DIR)/l2pf.v $(VIEWS_DIR)/l2pf_func.sdc flow/views/compare_liberty.tcl | $(LIB_DIR)/.done $(LIB_DIR)/.fast
+	@mkdir -p $(VIEWS_DIR)/check
+	VIEWS_NETLIST=$(VIEWS_DIR)/l2pf.v VIEWS_SPEF=$(VIEWS_DIR)/l2pf_$*.spef VIEWS_SDC=$(VIEWS_DIR)/l2pf_func.sdc \
+	  VIEWS_LIB=$(VIEWS_DIR)/l2pf_$*.lib VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_TABLE=$(VIEWS_DIR)/check/liberty_$*.tsv \
+	  $(STA) flow/views/compare_liberty.tcl > $(VIEWS_DIR)/check/liberty_$*.log || { tail -30 $(VIEWS_DIR)/check/liberty_$*.log; exit 1; }
+	sed -n '/^ports /,$$p' $(VIEWS_DIR)/check/liberty_$*.log
+
+check-views: $(LIBERTY_CHECKS)

@@ -4,7 +4,7 @@ CHECK_GDS ?= $(BUILD)/final.gds
 # extracted parasitics for the clock tree where the views have them, else the placement estimate
 CHECK_SPEF ?= $(wildcard $(BUILD)/views/l2pf_ss.spef)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-OWN_CHECKS := check-four-state check-slvt check-layers check-utilization check-clock-tree check-abstract
+OWN_CHECKS := check-four-state check-slvt check-layers check-utilization check-clock-tree check-abstract check-views
 
 .PHONY: own-checks $(OWN_CHECKS)
 
