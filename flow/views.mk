@@ -45,8 +45,9 @@ STA := sta -no_init -no_splash -threads $(THREADS) -exit
 VIEWS_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
 VIEWS_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
 LIBERTY_CHECKS := $(foreach corner,ss ff,check-views-liberty-$(corner))
+SDC_CHECKS := $(foreach mode,func shift,$(foreach corner,ss ff,check-views-sdc-$(mode)-$(corner)))
 
-.PHONY: check-views $(LIBERTY_CHECKS)
+.PHONY: check-views $(LIBERTY_CHECKS) $(SDC_CHECKS)
 
 # timing model against a fresh timing of the netlist, the corner's SPEF and the functional SDC
 $(LIBERTY_CHECKS): check-views-liberty-%: $(VIEWS_DIR)/l2pf_%.lib $(VIEWS_DIR)/l2pf_%.spef $(VIEWS_DIR)/l2pf.v $(VIEWS_DIR)/l2pf_func.sdc flow/views/compare_liberty.tcl | $(LIB_DIR)/.done $(LIB_DIR)/.fast
@@ -56,4 +57,13 @@ $(LIBERTY_CHECKS): check-views-liberty-%: $(VIEWS_DIR)/l2pf_%.lib $(VIEWS_DIR)/l
 	  $(STA) flow/views/compare_liberty.tcl > $(VIEWS_DIR)/check/liberty_$*.log || { tail -30 $(VIEWS_DIR)/check/liberty_$*.log; exit 1; }
 	sed -n '/^ports /,$$p' $(VIEWS_DIR)/check/liberty_$*.log
 
-check-views: $(LIBERTY_CHECKS)
+# each mode's SDC in a session of its own at each corner, as stem MODE-CORNER
+$(SDC_CHECKS): check-views-sdc-%: $(VIEWS_DIR)/l2pf.v $(VIEWS_DIR)/l2pf_ss.spef $(VIEWS_DIR)/l2pf_ff.spef $(VIEWS_DIR)/l2pf_func.sdc $(VIEWS_DIR)/l2pf_shift.sdc flow/views/check_sdc.tcl | $(LIB_DIR)/.done $(LIB_DIR)/.fast
+	@mkdir -p $(VIEWS_DIR)/check
+	VIEWS_NETLIST=$(VIEWS_DIR)/l2pf.v VIEWS_SPEF=$(VIEWS_DIR)/l2pf_$(lastword $(subst -, ,$*)).spef \
+	  VIEWS_SDC=$(VIEWS_DIR)/l2pf_$(firstword $(subst -, ,$*)).sdc VIEWS_LIBS="$(VIEWS_LIBS_$(lastword $(subst -, ,$*)))" \
+	  VIEWS_OUT=$(VIEWS_DIR)/check/sdc_$*.sdc \
+	  $(STA) flow/views/check_sdc.tcl > $(VIEWS_DIR)/check/sdc_$*.log || { tail -30 $(VIEWS_DIR)/check/sdc_$*.log; exit 1; }
+	grep -E '^(sdc:|SDC )' $(VIEWS_DIR)/check/sdc_$*.log
+
+check-views: $(LIBERTY_CHECKS) $(SDC_CHECKS)
