@@ -64,6 +64,6 @@ $(SDC_CHECKS): check-views-sdc-%: $(VIEWS_DIR)/l2pf.v $(VIEWS_DIR)/l2pf_ss.spef 
 	  VIEWS_SDC=$(VIEWS_DIR)/l2pf_$(firstword $(subst -, ,$*)).sdc VIEWS_LIBS="$(VIEWS_LIBS_$(lastword $(subst -, ,$*)))" \
 	  VIEWS_OUT=$(VIEWS_DIR)/check/sdc_$*.sdc \
 	  $(STA) flow/views/check_sdc.tcl > $(VIEWS_DIR)/check/sdc_$*.log || { tail -30 $(VIEWS_DIR)/check/sdc_$*.log; exit 1; }
-	grep -E '^(sdc:|SDC )' $(VIEWS_DIR)/check/sdc_$*.log
+	sed -n '/^sdc: /,$$p' $(VIEWS_DIR)/check/sdc_$*.log
 
 check-views: $(LIBERTY_CHECKS) $(SDC_CHECKS)

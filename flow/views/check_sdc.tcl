@@ -62,11 +62,52 @@ foreach line $after {
     }
 }
 
-# worst slack at this corner, for the record
+# worst slack at this corner and at each interface's ports, for the record
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 set setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
 set hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
 puts "sdc: $::env(VIEWS_SDC), [llength $before] constraints, clocks [join $clocks {, }], setup WNS $setup ps, hold WNS $hold ps"
+
+proc worst_slack {direction ports side} {
+    set found ""
+    foreach end [find_timing_paths -$direction $ports -path_delay $side -group_path_count 1] {
+        set slack [expr {[$end slack] * 1e12}]
+        if {$found eq "" || $slack < $found} {
+            set found $slack
+        }
+    }
+    return [expr {$found eq "" ? "-" : [format %.1f $found]}]
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set taken {}
+puts [format "%-10s %-4s %10s %10s" ports dir "setup ps" "hold ps"]
+foreach {label patterns} {resets {rst_n apb_rst_n} train_* train_* fb_* fb_* pf_* pf_* apb_* apb_* scan_* scan_*} {
+    foreach {direction ports} [list from [all_inputs] to [all_outputs]] {
+        set group {}
+        foreach port $ports {
+            set name [get_full_name $port]
+            if {$name in $clock_ports || $name in $taken} {
+                continue
+            }
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    lappend group $port
+                    lappend taken $name
+                    break
+                }
+            }
+        }
+        if {[llength $group]} {
+            puts [format "%-10s %-4s %10s %10s" $label [expr {$direction eq "from" ? "in" : "out"}] \
+                [worst_slack $direction $group max] [worst_slack $direction $group min]]
+        }
+    }
+}
 
 set failed 0
 foreach line $warnings {
