@@ -1,55 +1,296 @@
 Integration notes
 =================
 
-The l2pf block is hardened as one flat level and delivered as a GDS, a LEF abstract with pins on
-M7 and below, Liberty views at the slow and fast corners, the netlist, SPEF and the SDC of each
-mode. This note lists what the cluster level must provide and what it can rely on.
+The l2pf block is hardened as one flat level in ASAP7 with the metal stack cut at M7, and is
+delivered to the cluster level as a GDS and a set of views.
 
-Clocks and resets
+Figures are from the run of record (RTL ``06019b9``, flow ``352463e``) unless a table says
+otherwise, and each table names the check that prints its figures. They will be refreshed after the
+closure run.
+
+Views
+-----
+
+``make views`` writes the views from the final database into ``build/flow/views/``, and
+``make check-abstract check-views`` reads them back. The GDS is the flow's ``final.gds``.
+
+===========  =====================================  ===========================  ====================================
+view         files                                  written by                   read back by
+===========  =====================================  ===========================  ====================================
+abstract     ``l2pf.lef``                           ``flow/views/abstract.tcl``  ``check-abstract``
+timing       ``l2pf_ss.lib``, ``l2pf_ff.lib``       ``flow/views/liberty.tcl``   ``check-views-liberty-ss``, ``-ff``
+parasitics   ``l2pf_ss.spef``, ``l2pf_ff.spef``     ``flow/views/spef.tcl``      the timing and SDC checks
+netlist      ``l2pf.v``                             ``flow/views/netlist.tcl``   every check above
+constraints  ``l2pf_func.sdc``, ``l2pf_shift.sdc``  ``flow/views/modes.tcl``     ``check-views-sdc-MODE-CORNER``
+layout       ``final.gds``                          ``flow/gds.py``              ``check-layers``, ``check-abstract``
+===========  =====================================  ===========================  ====================================
+
+Each timing view is written in a session of its own with one corner's Liberty, because with both
+corners loaded the fast view takes the slow clock-to-output delays. The functional SDC is read
+without its input drivers, since the model writer would count the driver of every port, the clock
+ports too, into each arc. The views carry no port budgets and no derates, so the cluster level
+applies its own drivers, loads and on-chip variation to the block's arcs as to a cell's. The supply
+pins are pg_pins on the corner's voltage (0.63 V at SS, 0.77 V at FF). The kit has one set of
+extraction rules, so the two SPEF files hold the same extraction.
+
+The netlist leaves out taps, fillers and decaps. The SDC of each mode is the mode's constraints as
+the tool read them on the final database at SS, with every port budget tied to one register's clock
+pin (see Port timing).
+
+Outline and pins
+----------------
+
+The block is a rectangle of 198.45 by 132.30 um with its origin at the lower left corner and its
+long edge north. Signal pins are 0.024 um wide and 0.084 um deep, on a routing track of their
+layer, and touch the die edge. The level above reaches a pin from outside the die on the pin's own
+layer. Run of record, from the abstract, in order from north to south on the west edge and from
+west to east on the others:
+
+=====  =====  ============================================  ====  ========================
+edge   layer  ports                                         pins  centres (um)
+=====  =====  ============================================  ====  ========================
+west   M4     ``train_*``, ``train_addr[0]`` northmost      51    y = 129.804 to 95.244
+west   M4     ``clk``                                       1     y = 94.524
+west   M4     ``rst_n``                                     1     y = 93.852
+west   M4     ``fb_*``                                      48    y = 93.180 to 60.684
+north  M5     ``pf_*``, 0.48 um apart                       49    x = 87.708 to 110.748
+south  M5     ``apb_*``, ``apb_clk`` and ``apb_rst_n``      83    x = 75.996 to 175.116
+south  M5     ``scan_*``                                    17    x = 176.316 to 195.708
+=====  =====  ============================================  ====  ========================
+
+Nothing is placed on the east edge. ``check-abstract`` fails on a pin off its edge, a port of the
+netlist without a pin, or a pin of the abstract that the GDS does not draw in the same place.
+
+Routing blockages
 -----------------
 
-``clk`` is the core clock at 900 MHz and ``apb_clk`` the configuration clock at 100 MHz. The two
-are asynchronous and every crossing inside the block is synchronized. In scan shift both clocks
-run at 100 MHz.
+The abstract obstructs M1 to M7 over the whole die. Around each pin the obstruction leaves an
+opening 0.072 um wide on every side, which is the spacing that the kit asks between a wire and wide
+metal. The kit sets ``USEMINSPACING OBS OFF``, so a router keeps that spacing from the obstruction,
+and a narrower opening would stop a wire from meeting the pin. No metal of another net lies inside
+an opening. Nothing is drawn on V7 or above, so the level above routes over the block on M8 and M9
+without restriction and lands V7 vias only on the supply pins.
 
-``rst_n`` and ``apb_rst_n`` are asynchronous active-low resets, each synchronized inside the
-block by two flops of its own domain. Both clocks must run while a reset is asserted, because
-every flop has a synchronous reset. ``rst_n`` must stay low for at least six ``apb_clk`` periods,
-so that the APB side sees the core reset and sends the configuration again after it. A reset of
-one domain alone is allowed at any time, and its effect is given in the interface document.
+M6 and M7 inside the block carry the power grid and the block's own signal wires, and the
+obstruction leaves none of their tracks to the level above. Run of record, tracks over the core
+from ``flow/grid_share.py`` at the grid stage, and signal wire from ``signoff`` check routing:
 
-Port timing
------------
-
-Port delays count from the mean clock arrival at the block's registers.
-
-=====================  ==========  =========================================================
-interface              delay       note
-=====================  ==========  =========================================================
-``train_*``            445 ps in   registered at once
-``fb_*``               500 ps in   registered at once
-``pf_*``               720 ps      in and out; ``pf_ready`` only selects precomputed states
-``apb_*``              5 ns        in and out, on ``apb_clk``
-``scan_*``             50%         of the clock period
-=====================  ==========  =========================================================
+=====  ======  ==========  ===========  ======================
+layer  tracks  grid share  tracks left  block's signal wire
+=====  ======  ==========  ===========  ======================
+M6     2,000   15.7%       1,686        71,310 um
+M7     3,033   20.3%       2,417        2,159 um
+=====  ======  ==========  ===========  ======================
 
 Power
 -----
 
-The block is fed on M7 only, and nothing is drawn on V7 or above. The M7 straps are 0.416 um
-wide, a ``VDD`` and ``VSS`` pair every 5.4 um, and run the full height of the die. The block's
-supply pins are M7 shapes 1 um long on these straps, 12.6 um apart along each strap. The
-``VDD`` pins are counted from the south die edge and the ``VSS`` pins from the north edge, so
-every strap has a pin at one end and the pins of the two nets interleave. The cluster level must
-land a feed on every pin, since the block's drop analysis holds each of them at the supply.
+The block is fed on M7 only. Its M7 straps are 0.416 um wide, a ``VDD`` and a ``VSS`` strap in
+every 5.4 um, and run the full height of the die. The supply pins are pieces of the straps 1 um
+long, 11 on every strap and 396 for each net. The ``VDD`` pins are counted from the south edge
+and the ``VSS`` pins from the north edge, so the pins of the two nets interleave and no point of a
+strap is more than 6.3 um from a pin of its net. Run of record, from the abstract:
 
-The static drop inside the block is budgeted at 3% of 0.63 V per rail at the slow-corner workload
-power. A drop at the cluster level adds to it, so the cluster's budget must allow for the block's
-share.
+====  ======  ===============================  ===================================================
+net   straps  strap centres (um)               pin centres (um)
+====  ======  ===============================  ===================================================
+VDD   36      x = 3.672 + 5.4 k, k = 0 to 35   y = 0.5, and y = 12.6 k for k = 1 to 10
+VSS   36      x = 3.160 + 5.4 k, k = 0 to 35   y = 131.8, and y = 132.3 - 12.6 k for k = 1 to 10
+====  ======  ===============================  ===================================================
+
+The cluster level must land a feed on every pin, since the block's drop analysis holds each pin at
+the supply. ``check-abstract`` fails on a supply pin that is not on M7, not on a strap, or on a
+strap that carries pins of the other net.
+
+The static drop limit is 3% of 0.63 V (18.9 mV) on each rail, from the cluster's supply to the
+cells, at the slow-corner power of the sustained workload. The block's share is the drop between
+its pins and its cells, and the rest is left to the cluster's grid. Run of record, ``signoff``
+check ir, at 83.5 mW (73.1 mW of it in the macros), which is about 133 mA on each rail:
+
+====  =======  =====  =====================================================  ================
+rail  drop     share  worst at, (x, y) in um                                 left to cluster
+====  =======  =====  =====================================================  ================
+VDD   7.35 mV  1.17%  macro ``u_region_table.u_tag_way2``, (34.042, 45.168)  11.55 mV (1.83%)
+VSS   6.81 mV  1.08%  macro ``u_region_table.u_tag_way0``, (6.340, 45.168)   12.09 mV (1.92%)
+====  =======  =====  =====================================================  ================
+
+Both figures are estimates (see Estimates).
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock at 900 MHz (1.111 ns) and ``apb_clk`` the configuration clock at
+100 MHz. The two are asynchronous, and every crossing inside the block is synchronized. In the
+``shift`` mode both clocks run at 100 MHz. Each clock has a tree of its own from its pin, which
+reaches every register and macro of its domain.
+
+The views time a clock from the block's pin, with no driver and no derate. Sign-off's mean arrival
+at the registers includes the SDC's ``BUFx4`` driver on the clock port and the 5% derates, which
+the views leave to the level above. The port register skew is the largest distance of a register
+on a port path from that mean, and its limit is 5% of the period (55.6 ps for ``clk``, 500 ps for
+``apb_clk``). Run of record, views read back by ``check-views-liberty-ss`` and ``-ff`` (pin
+capacitance and insertion, rising edge) and ``signoff`` check clocks (mean and skew):
+
+=============  ======  =========  ==============  ==============  ==========  ==================
+clock          corner  pin cap    view earliest   view latest     mean        port register skew
+=============  ======  =========  ==============  ==============  ==========  ==================
+``clk``        SS      19.5 fF    162.1 ps        261.7 ps        247.4 ps    36.1 ps
+``clk``        TT                                                 186.4 ps    29.0 ps
+``clk``        FF      20.5 fF    104.8 ps        186.6 ps        154.4 ps    27.9 ps
+``apb_clk``    SS      7.3 fF     50.7 ps         64.0 ps         78.3 ps     4.2 ps
+``apb_clk``    TT                                                 57.0 ps     3.8 ps
+``apb_clk``    FF      7.7 fF     33.2 ps         42.9 ps         46.0 ps     3.7 ps
+=============  ======  =========  ==============  ==============  ==========  ==================
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low and
+asynchronous at the pin, and each passes a two-flop synchronizer of its own domain. Both clocks
+must run while a reset is asserted, because every flop has a synchronous reset. ``rst_n`` must
+stay low for at least six ``apb_clk`` periods, so that the APB side sees the core reset and sends
+the configuration again after it. The first training record taken is the one sampled at the third
+rising edge of ``clk`` at which ``rst_n`` is high. The constraints bound each reset only from its
+pin to the synchronizer's first stage, by one ``clk`` period of the mode and with no hold check, and
+the views give each reset a setup arc to its own clock and no hold arc.
+
+A reset of one domain alone is allowed at any time. A core reset alone clears the prediction
+state, the FIFOs, queues and counters and holds ``pf_valid`` low, while the APB side answers
+counter reads with ``apb_slverr`` and shows ``STATUS.core_reset``. An APB reset alone returns the
+registers to their defaults and sends them to the core when it ends, while the core keeps running
+with its prediction state and counters.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers, and every input and
+output has a minimum delay of 0 against the same reference.
+
+=====================  ===========  ============  ============  ============================================
+ports                  clock        input delay   output delay  note
+=====================  ===========  ============  ============  ============================================
+``train_*``            ``clk``      445 ps                      registered at once
+``fb_*``               ``clk``      500 ps                      registered at once
+``pf_*``               ``clk``      720 ps        720 ps        ``pf_ready`` only selects precomputed states
+``apb_*``              ``apb_clk``  5 ns          5 ns
+``scan_*``             its chain's  50%           50%           of the period
+every port, ``shift``  its domain   50%           50%           of the 10 ns period
+=====================  ===========  ============  ============  ============================================
+
+Every output comes from a register, and every input but ``pf_ready`` goes straight to a port
+register.
+
+The SDC of each mode ties the budgets to the clock pin of the register nearest the mean arrival
+at SS. Sign-off picks that register at each corner, while the written SDC keeps the SS one, so at
+FF the read-back puts the budgets a few picoseconds earlier than sign-off does. Worst slack of each
+interface's ports in the ``func`` mode, run of record, views read back by
+``check-views-sdc-func-ss`` and ``-ff``:
+
+=============  =========  ========  ========  ========  ========
+ports          direction  setup SS  hold SS   setup FF  hold FF
+=============  =========  ========  ========  ========  ========
+resets         in         1,066.8   none      1,087.0   none
+``train_*``    in         380.8     75.3      528.0     2.6
+``fb_*``       in         334.6     58.2      475.6     5.1
+``pf_ready``   in         -4.6      60.4      146.4     9.7
+``pf_*``       out        126.7     103.3     229.7     60.1
+``apb_*``      in         4,417.4   32.5      4,654.2   9.4
+``apb_*``      out        4,771.5   94.8      4,870.9   45.1
+``scan_*``     in         323.5     -10.3     419.8     -9.0
+``scan_*``     out        188.7     127.7     305.5     67.1
+=============  =========  ========  ========  ========  ========
+
+Slacks are in ps. Two budgets are missed and are open in sign-off. ``pf_ready`` misses its setup
+budget by 4.6 ps at SS on its path to ``pf_addr[24]``. ``scan_in[0]`` misses hold by 10.3 ps at SS
+at the first register of chain 0, where sign-off gives -5.5 ps at FF against the read-back's
+-9.0 ps because of the reference register above.
+
+``check-views-liberty-ss`` and ``-ff`` compare every arc of the timing views with a fresh timing
+of the netlist, the SPEF and the functional SDC. The input setup and hold arcs and the clock
+insertion arcs agree to 0.01 ps. The clock-to-output tables read their load axis as the whole net,
+the block's own wire included, and are up to 1.3 ps faster than the fresh timing at the SDC's
+10 fF. A view gives one clock-to-output delay for each output, the latest, so a hold check at the
+level above on a path from the block's outputs is optimistic by up to the difference to the
+earliest. Run of record, latest less earliest clock-to-output at 10 fF, largest of each interface,
+from the tables that ``check-views-liberty-ss`` and ``-ff`` write:
+
+=================  ===============  ===============
+outputs            SS               FF
+=================  ===============  ===============
+``pf_*``           24.0 ps          13.2 ps
+``apb_*``          14.1 ps          6.5 ps
+``scan_out``       27.4 ps          16.8 ps
+=================  ===============  ===============
 
 Scan
 ----
 
-Scan is full scan with eight chains, ``scan_in[n]`` to ``scan_out[n]``, seven in the core domain
-and chain 7 in the APB domain. ``scan_en`` high selects shift in every scan flop and opens every
-clock gate. The chains are stitched after placement, so their order follows the layout.
+Scan is full scan with ``SDFH`` flops in eight chains, from ``scan_in[n]`` to ``scan_out[n]``.
+``scan_en`` high selects the scan input of every scan flop and opens every clock gate. The chains
+are stitched by location after placement, so their order follows the layout and can change with
+each run. A chain never mixes clocks and never ends on a synchronizer's first stage. Run of
+record, scan stitching report of ``flow/scan_stitch.py``, also printed by ``make check-scan``:
+
+=====  ===========  ======
+chain  clock        flops
+=====  ===========  ======
+0      ``clk``      1,160
+1      ``clk``      1,157
+2      ``clk``      1,159
+3      ``clk``      1,159
+4      ``clk``      1,159
+5      ``clk``      1,158
+6      ``clk``      1,159
+7      ``apb_clk``  102
+=====  ===========  ======
+
+A pattern takes 1,160 shift cycles, the length of the longest chain. In the ``shift`` mode OpenSTA
+passes no clock through a clock gate whose test enable is held at 1, so a read-back of the shift
+SDC in OpenSTA times only the registers outside the gates (hold 25.7 ps at SS and 2.4 ps at FF).
+Sign-off times them all and gives the same -10.3 ps hold at SS on ``scan_in[0]`` as in the
+functional mode.
+
+Estimates
+---------
+
+The macros are the kit's ``fakeregfile_64x64`` (4), ``fakeregfile_128x64`` (5) and
+``fakeram_256x64`` (4). Each has a typical Liberty view only and no layout, so these figures are
+estimates.
+
+=====================================  ============================================================
+figure                                 reason
+=====================================  ============================================================
+power and static IR drop               a macro's power is its typical Liberty figure plus the
+                                       specification's 1.2 mW (64x64 and 128x64) or 1.8 mW (256x64)
+SS and FF timing through a macro       the typical Liberty serves every corner, with a 10% derate
+                                       in sign-off and none in the views
+DRC and LVS inside a macro             the GDS holds an empty cell of each macro's name, which
+                                       sign-off treats as a black box
+=====================================  ============================================================
+
+The port arcs of the views do not pass through a macro, since every port is registered. The clock
+insertion includes the macros' clock pins as sinks.
+
+Technology cut at M7
+--------------------
+
+The block's database, DEF and GDS are built on the kit's technology cut at M7 by
+``flow/tech/reduce_tech.py``. The cluster level rebuilds the same files from its own kit install
+with::
+
+    python3 flow/tech/reduce_tech.py --platform KIT/platforms/asap7 --out FOLDER
+
+where ``KIT`` is the folder that holds the kit's ``platforms``. The script writes the technology
+LEF ``asap7_tech_m7.lef``, the KLayout technology ``asap7_m7.lyt`` with that LEF as its own, and
+the layer resistances ``set_rc.tcl``. It copies every other line unchanged, so M1 to M7 and V0 to
+V6 keep the kit's rules, and prints one ``removed`` line for each layer, via and via rule that it
+drops. On the kit of the run of record it removes:
+
+=====================  ===========================================================================
+file                   removed
+=====================  ===========================================================================
+technology LEF         layers V7, M8, V8, M9, V9 and Pad, vias VIA78, VIA89 and VIA9Pad, and via
+                       rules M8_M7, M9_M8 and Pad_M9
+KLayout layer map      M8 and M9 (drawing, label and pin) and V7, V8 and V9
+layer resistances      the via resistances of V7 and V8
+=====================  ===========================================================================
+
+A kit whose printed list differs from the first row differs from the run of record's. The views
+name no layer above M7 and V6, so the cluster level reads them with its full technology LEF.

@@ -80,7 +80,8 @@ placed database. It ends with a line `N passed, N failed`.
 `route`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
 `BUILD` names). A stage is redone when the
 content of its inputs changes. `make views` writes the hand-off views (abstract, Liberty and SPEF
-at SS and FF, netlist, SDC of both modes) under `build/flow/views/`. `make signoff` builds
+at SS and FF, netlist, SDC of both modes) under `build/flow/views/`, and `make check-abstract
+check-views` reads them back as the integration notes describe. `make signoff` builds
 everything, runs `signoff run signoff/l2pf.toml` and the project's own checks (`make
 own-checks`, `make scan-shift`, `make check-grid`, `make ir-drop`), and ends with a count of the
 failed steps.
