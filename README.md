@@ -80,7 +80,8 @@ placed database. It ends with a line `N passed, N failed`.
 `route`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
 `BUILD` names). A stage is redone when the
 content of its inputs changes. `make views` writes the hand-off views (abstract, Liberty and SPEF
-at SS and FF, netlist, SDC of both modes) under `build/flow/views/`. `make signoff` builds
+at SS and FF, netlist, SDC of both modes) under `build/flow/views/`, and `make check-abstract
+check-views` reads them back as the integration notes describe. `make signoff` builds
 everything, runs `signoff run signoff/l2pf.toml` and the project's own checks (`make
 own-checks`, `make scan-shift`, `make check-grid`, `make ir-drop`), and ends with a count of the
 failed steps.
@@ -98,7 +99,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 
 | `tests/cases/` | bench cases written by the case generator |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, placement, scan stitching, clock tree, routing, GDS and view scripts |
-| `tests/checks/` | the project's own checks: scan shift, four-state reset, SLVT share, layers, utilization, clock tree |
+| `tests/checks/` | the project's own checks: scan shift, four-state reset, SLVT share, layers, utilization, clock tree, abstract |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run |
