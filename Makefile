@@ -113,13 +113,13 @@ $(SCAN_ODB): $(BUILD)/stamps/scan
 scan: $(SCAN_ODB)
 
 $(BUILD)/stamps/cts: $(SCAN_ODB) $(BUILD)/stamps/lib_fast FORCE
-	$(call stamp,$(SCAN_ODB) flow/cts.tcl flow/corners.tcl $(FLOW_SDC) $(BUILD)/stamps/lib_fast,$(CTS_SETTINGS))
+	$(call stamp,$(SCAN_ODB) flow/cts.py flow/cts.tcl flow/scan_enable.tcl flow/vt_swap.tcl flow/corners.tcl $(FLOW_SDC) $(BUILD)/stamps/lib_fast,$(CTS_SETTINGS))
 $(CTS_ODB): $(BUILD)/stamps/cts | $(LIB_DIR)/.fast
-	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+	$(OPENROAD_PYTHON) flow/cts.py 2>&1 | tee $(BUILD)/cts.log
 cts: $(CTS_ODB)
 
 $(BUILD)/stamps/grt: $(CTS_ODB) FORCE
-	$(call stamp,$(CTS_ODB) flow/grt.tcl flow/corners.tcl $(FLOW_SDC),$(GRT_SETTINGS))
+	$(call stamp,$(CTS_ODB) flow/grt.tcl flow/vt_swap.tcl flow/corners.tcl $(FLOW_SDC),$(GRT_SETTINGS))
 $(GRT_ODB): $(BUILD)/stamps/grt
 	$(OPENROAD) -log $(BUILD)/grt.log flow/grt.tcl
 	sed -n '/Final congestion report/,/^Total/p' $(BUILD)/grt.log > $(REPORTS)/grt_overflow.txt

@@ -583,13 +583,31 @@ Clocking
 --------
 
 Both clocks enter on their own pins: ``clk`` on the west edge and ``apb_clk`` on the south edge.
-The macros' clock pins belong to the register tree of ``clk``, so a macro and the registers that
-feed it see the same insertion delay. Clock gates sit at the root of each register group that
-they serve. A gate that serves more than 16 registers is split by location into copies before the
-tree is built, each copy placed among its registers. A gate samples its enable at its own clock
-pin, so a short branch below the gate keeps that sample close to the registers' arrival. Port
-delays count from the mean clock arrival at the registers, so the port registers are kept near
-that mean.
+The macros' clock pins belong to the register tree of ``clk``, each on a leaf buffer of its own,
+so a macro and the registers that feed it see the same insertion delay. Clock gates sit at the
+root of each register group that they serve. A gate that serves more than 16 registers, or whose
+registers spread over more than 36 um of half perimeter, is split by location into copies before
+the tree is built, each copy placed among its registers and driving them without a tree of its
+own. A copy over more than four registers is an ``ICGx4``, whose slew at TT stays under the 60 ps
+limit up to about 30 fF, the load of 16 clock pins and 75 um of wire.
+
+The tree is an H-tree with at most six sink clusters at each branch end. With the builder's
+default of 15, each branch end drove a dozen leaf buffers over one long wire, and the leaves
+arrived 65 ps apart on a single branch. After the tree is built, every register group (the
+registers of one leaf buffer or one gate copy) that arrives before the median arrival of its
+clock gets ``BUFx4`` delay buffers ahead of its driver, 14 ps each at SS, up to that median. The
+tree's cells and the gates are then fixed, so that the timing repairs cannot resize them.
+
+The skew target follows from the period and the hold repair. The register clock pins of ``clk``
+should arrive within 45 ps of each other at SS, which is 4% of the 1,111 ps period and about
+25 ps at FF, the clock-to-output and wire delay of a scan shift step between neighbouring flops.
+Scan chains are stitched by location, so most shift steps stay inside one group, whose
+registers arrive within 5 ps. Port delays count from the mean clock arrival at the registers, so
+the port registers are kept near that mean.
+
+Scan enable reaches every scan flop and every gate copy. Its tree is built by location after the
+copies exist: a ``BUFx4`` over at most 24 nearby SE pins, and ``BUFx8`` levels above them, up to
+the port buffer.
 
 Module boundaries
 -----------------

@@ -1,6 +1,5 @@
 set start [clock seconds]
-source flow/corners.tcl
-read_db $::env(SCAN_ODB)
+# flow/cts.py reads the libraries and the database and sets the tree builder's branch limit first
 source $::env(BUILD)/tech/set_rc.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
@@ -25,12 +24,9 @@ foreach inst [$block getInsts] {
 
 # clock gate clones
 # a gate above many registers sits a subtree ahead of them, and its enable is timed against that earlier clock,
-# so each gate is split by location into clones of at most CTS_GATE_FANOUT registers, placed among them and
-# sized to drive them without a tree of their own
-proc split_sinks {sinks limit} {
-    if {[llength $sinks] <= $limit} {
-        return [list $sinks]
-    }
+# so each gate is split by location into clones of at most CTS_GATE_FANOUT registers within a box of
+# CTS_GATE_SPAN_UM half perimeter, placed among them and sized to drive them without a tree of their own
+proc split_sinks {sinks limit {span 0}} {
     set xs {}
     set ys {}
     foreach iterm $sinks {
@@ -42,6 +38,10 @@ proc split_sinks {sinks limit} {
     set ys [lsort -integer -index 1 $ys]
     set width [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
     set height [expr {[lindex $ys end 1] - [lindex $ys 0 1]}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $sinks] <= $limit && ($span == 0 || [llength $sinks] == 1 || $width + $height <= $span * $dbu)} {
+        return [list $sinks]
+    }
     set sorted [expr {$width >= $height ? $xs : $ys}]
     set half [expr {[llength $sorted] / 2}]
     set lower {}
@@ -52,7 +52,7 @@ proc split_sinks {sinks limit} {
     foreach pair [lrange $sorted $half end] {
         lappend upper [lindex $pair 0]
     }
-    return [concat [split_sinks $lower $limit] [split_sinks $upper $limit]]
+    return [concat [split_sinks $lower $limit $span] [split_sinks $upper $limit $span]]
 }
 
 proc centroid {iterms} {
@@ -81,15 +81,15 @@ foreach gate $gates {
             lappend sinks $iterm
         }
     }
-    set groups [split_sinks $sinks $::env(CTS_GATE_FANOUT)]
-    set master [[ord::get_db] findMaster [expr {[llength [lindex $groups 0]] > 8 ? $::env(CTS_GATE_LARGE) : $::env(CTS_GATE_SMALL)}]]
+    set groups [split_sinks $sinks $::env(CTS_GATE_FANOUT) $::env(CTS_GATE_SPAN_UM)]
+    set master [[ord::get_db] findMaster [expr {[llength [lindex $groups 0]] > $::env(CTS_GATE_SMALL_SINKS) ? $::env(CTS_GATE_LARGE) : $::env(CTS_GATE_SMALL)}]]
     $gate swapMaster $master
     lassign [centroid [lindex $groups 0]] x y
     $gate setLocation $x $y
     set index 0
     foreach group [lrange $groups 1 end] {
         incr index
-        set master [[ord::get_db] findMaster [expr {[llength $group] > 8 ? $::env(CTS_GATE_LARGE) : $::env(CTS_GATE_SMALL)}]]
+        set master [[ord::get_db] findMaster [expr {[llength $group] > $::env(CTS_GATE_SMALL_SINKS) ? $::env(CTS_GATE_LARGE) : $::env(CTS_GATE_SMALL)}]]
         set clone [odb::dbInst_create $block $master [$gate getName]_clone$index]
         set net [odb::dbNet_create $block [$gated getName]_clone$index]
         $net setSigType CLOCK
@@ -108,6 +108,8 @@ foreach gate $gates {
     }
 }
 puts "cts: [llength $gates] clock gates, $clones clones"
+
+source flow/scan_enable.tcl
 
 # macro clock pins
 # the tree builder puts macros on a tree of their own, which leaves them clocked well before their registers,
@@ -188,8 +190,8 @@ dict for {macro pins} $macros {
 detailed_placement
 estimate_parasitics -placement
 
-# register groups of a clock, by the pin where a delay for the group goes in, with the registers' slow arrivals
-# a group is the registers behind one clock gate, or those that no gate serves
+# register groups of a clock, by the input pin of the cell that drives their clock pins (a leaf buffer or a
+# clock gate), with the registers' slow arrivals
 proc clock_groups {clock} {
     set groups {}
     foreach pin [all_registers -clock_pins -clock $clock] {
@@ -197,24 +199,16 @@ proc clock_groups {clock} {
         if {$arrival eq "" || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
             continue
         }
-        set current $pin
-        set root ""
-        while 1 {
-            set driver [get_pins -quiet -of_objects [get_nets -of_objects $current] -filter "direction==output"]
-            if {$driver eq ""} {
-                break
-            }
-            set cell [get_cells -of_objects $driver]
-            if {[string match ICG* [get_property $cell ref_name]]} {
-                set root [get_full_name $cell]/CLK
-                break
-            }
-            set current [get_pins -of_objects $cell -filter "direction==input"]
-            set root [get_full_name $current]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {$driver eq ""} {
+            continue
         }
-        if {$root ne ""} {
-            dict lappend groups $root $arrival
+        set cell [get_cells -of_objects $driver]
+        set root [get_pins -of_objects $cell -filter "direction==input"]
+        if {[llength $root] != 1} {
+            set root [get_pins [get_full_name $cell]/CLK]
         }
+        dict lappend groups [get_full_name $root] $arrival
     }
     return $groups
 }
@@ -223,28 +217,28 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# gated groups
-# the tree builder balances the clock gates' inputs but not the trees behind them, which left the groups
-# 140 ps apart, so an early group gets buffers ahead of its gate up to the mean of the ungated registers
+# balance
+# the tree's last stage spreads the leaves by 60 ps, because each branch end drives a dozen leaf buffers
+# over a wide region, and the gate clones add their own delay, so every early group gets buffers ahead of
+# its driver up to a percentile of the clock's register arrivals; groups above it are left as they are
 set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
 set delay_buffers 0
+set targets [dict create]
 foreach round {1 2} {
     foreach clock {clk apb_clk} {
         set groups [clock_groups $clock]
-        set target ""
-        dict for {root arrivals} $groups {
-            if {![string match */CLK $root] && ($target eq "" || [llength $arrivals] > $target_size)} {
-                set target [mean $arrivals]
-                set target_size [llength $arrivals]
-            }
-        }
-        if {$target eq ""} {
+        set arrivals [lsort -real [concat {*}[dict values $groups]]]
+        if {[llength $arrivals] == 0} {
             continue
         }
+        if {![dict exists $targets $clock]} {
+            dict set targets $clock [lindex $arrivals [expr {int(([llength $arrivals] - 1) * $::env(CTS_BALANCE_PERCENTILE) / 100.0)}]]
+        }
+        set target [dict get $targets $clock]
         dict for {root arrivals} $groups {
             set count [expr {int(round(($target - [mean $arrivals]) / $::env(CTS_DELAY_STEP_PS)))}]
-            if {![string match */CLK $root] || $count <= 0} {
+            if {$count <= 0} {
                 continue
             }
             set pin [get_pins $root]
@@ -255,11 +249,12 @@ foreach round {1 2} {
                 incr delay_buffers
             }
         }
+        puts [format "cts: round %d, %s balanced to %.1f ps" $round $clock $target]
     }
     detailed_placement
     estimate_parasitics -placement
 }
-puts "cts: $delay_buffers delay buffers ahead of clock gates"
+puts "cts: $delay_buffers delay buffers ahead of leaves and clock gates"
 
 set handle [open $reports/cts_groups.txt w]
 puts $handle [format "%-8s %-64s %6s %8s %8s %8s" clock root sinks mean_ps min_ps max_ps]
@@ -276,8 +271,22 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 report_corner_slack $reports/cts_pre_repair_slack.txt
 
+# clock network out of the repairs
+# setup repair swapped the tree's top buffers to SLVT and sized its dummy loads up, which moved the
+# arrivals that the tree had balanced by 60 ps, so every cell of the tree and every gate is fixed
+set fixed 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf_|clkload)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr fixed
+    }
+}
+puts "cts: $fixed clock network cells kept out of the repairs"
+
 # setup and hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+source flow/vt_swap.tcl
+set vt_swaps [swap_critical_vt $::env(VT_SWAP_MARGIN_PS) 3 -placement]
 set instances [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set hold_buffers [expr {[llength [$block getInsts]] - $instances}]
@@ -307,6 +316,7 @@ lassign [logic_cells] cells area
 set handle [open $reports/cts_summary.txt w]
 puts $handle "clock buffers     $clock_buffers"
 puts $handle "delay buffers     $delay_buffers"
+puts $handle "cells to SLVT     $vt_swaps"
 puts $handle "hold buffers      $hold_buffers"
 puts $handle "cells             $cells_before -> $cells"
 puts $handle [format "cell area um2     %.1f -> %.1f" $area_before $area]

@@ -24,6 +24,8 @@ report_corner_slack $reports/grt_pre_repair_slack.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+source flow/vt_swap.tcl
+swap_critical_vt $::env(VT_SWAP_MARGIN_PS) 3 -global_routing
 set instances [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $instances}]

@@ -30,7 +30,11 @@ repair_design
 estimate_parasitics -placement
 
 # setup repair at the slow corner
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns 100
+# the landing checks stop at the placed design's constraints and floorplan, so they leave the repairs out
+set repair [expr {$::env(PLACE_REPAIR_TIMING) != 0}]
+if {$repair} {
+    repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_PS) -repair_tns 100
+}
 
 # legal placement
 detailed_placement
@@ -38,8 +42,10 @@ optimize_mirroring
 estimate_parasitics -placement
 
 # setup repair on the legal positions
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns 100
-detailed_placement
+if {$repair} {
+    repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_PS) -repair_tns 100
+    detailed_placement
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -57,21 +57,40 @@ GRID_SETTINGS = $(foreach name,GRID_M5_PITCH GRID_MACRO_M5_PITCH GRID_M6_WIDTH G
 # placement
 export PLACE_DENSITY := 0.62
 export SETUP_SLACK_MARGIN_PS := 0
-PLACE_SETTINGS = $(foreach name,PLACE_DENSITY SETUP_SLACK_MARGIN_PS,$(name)=$($(name)))
+# the placement is repaired 40 ps beyond zero with ideal clocks, because the tree's skew and its 5% variation
+# and the routed wires took 30 to 80 ps from the placed slack, and the SLVT share (6.8% routed) leaves room
+export PLACE_SETUP_MARGIN_PS := 40
+export PLACE_REPAIR_TIMING ?= 1
+PLACE_SETTINGS = $(foreach name,PLACE_DENSITY PLACE_SETUP_MARGIN_PS PLACE_REPAIR_TIMING,$(name)=$($(name)))
 
 # clock tree
 # the tree is sized with M5's 19 ohm/um in place of the platform's clock wire of 51 ohm/um
 export CTS_WIRE_LAYER := M5
 export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS := BUFx12f_ASAP7_75t_L
+# sink clusters at each end of the H-tree
+export CTS_BRANCH_SINKS := 6
 # delay ahead of an early clock gate, and the slow-corner delay of one such buffer
 export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 export CTS_DELAY_STEP_PS := 14
+# register groups below this percentile of their clock's arrivals are delayed up to it
+export CTS_BALANCE_PERCENTILE := 50
 export CTS_GATE_FANOUT := 16
+# an ICGx4 reaches the 60 ps clock slew limit at TT near 30 fF, and 16 register clock pins take about 10 fF,
+# which leaves about 75 um of wire, the Steiner length over 16 pins in a box of about 36 um half perimeter
+export CTS_GATE_SPAN_UM := 36
+# an ICGx2 over 8 registers reached 67 ps of clock slew at SS, so it serves only small groups
 export CTS_GATE_SMALL := ICGx2_ASAP7_75t_L
+export CTS_GATE_SMALL_SINKS := 4
 export CTS_GATE_LARGE := ICGx4_ASAP7_75t_L
 export MIN_CLOCK_ROUTING_LAYER := M4
+# scan enable tree by location, a BUFx4 over at most 24 nearby SE pins and BUFx8 levels above
+export SCAN_ENABLE_FANOUT := 24
+export SCAN_ENABLE_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_BUFFER := BUFx8_ASAP7_75t_L
 export HOLD_SLACK_MARGIN_PS := 10
+# cells on paths within this much of failing go to SLVT after setup repair
+export VT_SWAP_MARGIN_PS := 20
 # setup repair after the tree is bounded, because each move costs seconds on the two corners, and past the
 # 445th move on clock gate enables 750 more left the worst slack at -145.2 ps
 export SETUP_REPAIR_TNS_PERCENT := 0
@@ -80,14 +99,14 @@ export SETUP_REPAIR_ITERATIONS := 600
 export HOLD_BUFFER_PERCENT := 20
 # the tighter of sign-off's two bounds on a port register's distance from the mean arrival
 export PORT_REGISTER_OFFSET_PS := 30
-CTS_SETTINGS = $(foreach name,CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_GATE_FANOUT CTS_GATE_SMALL CTS_GATE_LARGE CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT PORT_REGISTER_OFFSET_PS,$(name)=$($(name)))
+CTS_SETTINGS = $(foreach name,CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BRANCH_SINKS CTS_GATE_FANOUT CTS_GATE_SPAN_UM CTS_BALANCE_PERCENTILE SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_BUFFER CTS_GATE_SMALL CTS_GATE_SMALL_SINKS CTS_GATE_LARGE CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT PORT_REGISTER_OFFSET_PS VT_SWAP_MARGIN_PS,$(name)=$($(name)))
 
 # routing
 # with the platform's 0.25 on every layer, M2 and M3 carried 63% of the demand at 49% and 41% use while M5 to M7
 # stayed under 20%, and the router's first pass left 40,000 markers, a third of them end-of-line keep-outs on M2
 export GRT_LAYER_ADJUSTMENTS := M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export DRT_END_ITERATION := 64
-GRT_SETTINGS = $(foreach name,GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT,$(name)=$($(name)))
+GRT_SETTINGS = $(foreach name,GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT VT_SWAP_MARGIN_PS,$(name)=$($(name)))
 ROUTE_SETTINGS = $(foreach name,DRT_END_ITERATION,$(name)=$($(name)))
 
 # finishing

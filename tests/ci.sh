@@ -38,8 +38,8 @@ signoff_run() {
     record "$name" $status
 }
 
-# the flow runs beside the function checks
-make ci-flow > build/ci/flow.log 2>&1 &
+# the flow runs beside the function checks, through placement without its timing repair
+make ci-flow PLACE_REPAIR_TIMING=0 > build/ci/flow.log 2>&1 &
 flow_job=$!
 
 run model_self_test python3 model/test_model.py
