@@ -304,7 +304,6 @@ module candidate_gen (
     logic [63:0]             context_map_now [CONTEXTS];
     logic [63:0]             context_map_updated [CONTEXTS];
     logic [CONTEXTS-1:0]     context_staged_hit;
-    logic [WORDS-1:0]        context_staged_word [CONTEXTS];
     logic [MARK_ENTRIES-1:0] context_entry [CONTEXTS];
     logic [CONTEXTS-1:0]     context_has_entry;
     logic [CONTEXTS-1:0]     context_access_hit;
@@ -322,13 +321,13 @@ module candidate_gen (
 
         for (int index = 0; index < CONTEXTS; index++) begin
             context_map_now[index] = context_map[index];
+            context_staged_hit[index] = 1'b0;
             for (int word = 0; word < WORDS; word++) begin
-                context_staged_word[index][word] = staged_valid[word] && staged_row[word] == context_row[index];
-                if (context_staged_word[index][word]) begin
+                if (staged_valid[word] && staged_row[word] == context_row[index]) begin
                     context_map_now[index] = context_map_now[index] | staged_placed[word];
+                    context_staged_hit[index] = 1'b1;
                 end
             end
-            context_staged_hit[index] = context_staged_word[index] != '0;
 
             for (int entry = 0; entry < MARK_ENTRIES; entry++) begin
                 context_entry[index][entry] = mark_valid_now[entry] && mark_row_now[entry] == context_row[index];
@@ -460,14 +459,7 @@ module candidate_gen (
 
     always_comb begin
         for (int word = 0; word < WORDS; word++) begin
-            // the staged masks are realigned to the word on their own, which keeps the 64-line merge off the
-            // clearing path, and a word at offset 63 has no candidate lines, so the wrapped frame is harmless
-            word_blocked[word] = lines_above(context_map[word_context[word]], word_offset[word]);
-            for (int staged = 0; staged < WORDS; staged++) begin
-                if (context_staged_word[word_context[word]][staged]) begin
-                    word_blocked[word] = word_blocked[word] | realign(staged_pending[staged], staged_base[staged], word_offset[word] + 6'd1);
-                end
-            end
+            word_blocked[word] = lines_above(context_map_now[word_context[word]], word_offset[word]);
             for (int line = 0; line < 8; line++) begin
                 word_clip[word][line] = {1'b0, word_offset[word]} + 7'(line) < 7'd63;
             end
