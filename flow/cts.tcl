@@ -273,10 +273,11 @@ report_corner_slack $reports/cts_pre_repair_slack.txt
 
 # clock network out of the repairs
 # setup repair swapped the tree's top buffers to SLVT and sized its dummy loads up, which moved the
-# arrivals that the tree had balanced by 60 ps, so every cell of the tree and every gate is fixed
+# arrivals that the tree had balanced by 60 ps, so every cell of the tree is fixed
+# the gates stay free, because the repairs buffer their enables, and no ICG is on their cell list
 set fixed 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf_|clkload)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {[regexp {^(clkbuf_|clkload)} [$inst getName]]} {
         $inst setDoNotTouch 1
         incr fixed
     }
