@@ -83,3 +83,18 @@ proc report_port_registers {file limit_ps} {
     close $handle
     return $outside
 }
+
+# clock network cells, fixed during the repairs or free again
+# setup repair swapped the tree's top buffers to SLVT and sized its dummy loads up, which moved the
+# arrivals that the tree had balanced by 60 ps, and global_connect passes over a fixed cell, so the
+# cells are fixed only around the repairs
+proc fix_clock_network {fixed} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(clkbuf_|clkload)} [$inst getName]]} {
+            $inst setDoNotTouch $fixed
+            incr count
+        }
+    }
+    return $count
+}

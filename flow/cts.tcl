@@ -272,17 +272,8 @@ read_sdc $::env(FLOW_SDC)
 report_corner_slack $reports/cts_pre_repair_slack.txt
 
 # clock network out of the repairs
-# setup repair swapped the tree's top buffers to SLVT and sized its dummy loads up, which moved the
-# arrivals that the tree had balanced by 60 ps, so every cell of the tree is fixed
 # the gates stay free, because the repairs buffer their enables, and no ICG is on their cell list
-set fixed 0
-foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf_|clkload)} [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr fixed
-    }
-}
-puts "cts: $fixed clock network cells kept out of the repairs"
+puts "cts: [fix_clock_network 1] clock network cells kept out of the repairs"
 
 # setup and hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
@@ -293,6 +284,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -max_buffer_percen
 set hold_buffers [expr {[llength [$block getInsts]] - $instances}]
 detailed_placement
 check_placement -verbose
+fix_clock_network 0
 global_connect
 estimate_parasitics -placement
 

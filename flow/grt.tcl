@@ -22,6 +22,7 @@ report_corner_slack $reports/grt_pre_repair_slack.txt
 
 # repair on the routed wires
 global_route -start_incremental
+fix_clock_network 1
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 source flow/vt_swap.tcl
@@ -32,6 +33,7 @@ set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $instances}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose
+fix_clock_network 0
 global_connect
 
 # antennas
