@@ -17,7 +17,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 remove_buffers
 
 # global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_worst_slack -max > $reports/place_global_wns.txt
 

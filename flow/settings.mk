@@ -56,12 +56,15 @@ GRID_SETTINGS = $(foreach name,GRID_M5_PITCH GRID_MACRO_M5_PITCH GRID_M6_WIDTH G
 
 # placement
 export PLACE_DENSITY := 0.62
+# global placement stops at 15% overflow, because on the RTL of 12c7af5 its last 40 iterations, from 14% to
+# 10%, spread the cells and took the wirelength from 406 to 620 mm, in three placements out of three
+export PLACE_OVERFLOW := 0.15
 export SETUP_SLACK_MARGIN_PS := 0
 # the placement is repaired 40 ps beyond zero with ideal clocks, because the tree's skew and its 5% variation
 # and the routed wires took 30 to 80 ps from the placed slack, and the SLVT share (6.8% routed) leaves room
 export PLACE_SETUP_MARGIN_PS := 40
 export PLACE_REPAIR_TIMING ?= 1
-PLACE_SETTINGS = $(foreach name,PLACE_DENSITY PLACE_SETUP_MARGIN_PS PLACE_REPAIR_TIMING,$(name)=$($(name)))
+PLACE_SETTINGS = $(foreach name,PLACE_DENSITY PLACE_OVERFLOW PLACE_SETUP_MARGIN_PS PLACE_REPAIR_TIMING,$(name)=$($(name)))
 
 # clock tree
 # the tree is sized with M5's 19 ohm/um in place of the platform's clock wire of 51 ohm/um
