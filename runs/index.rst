@@ -27,8 +27,20 @@ frozen RTL (06)                   ``06019b9``  placement  -5.2      -30.5       
 frozen RTL (06)                   ``06019b9``  cts        -84.0     -2,422.2    11.8                         14,085
 frozen RTL (06)                   ``06019b9``  grt        -103.7    -4,916.9    15.0       0                 14,116
 frozen RTL, sign-off (06)         ``06019b9``  signoff    -83.6     -1,225.0    -10.3      0         0       14,116
+ECO on the frozen RTL (07)        ``06019b9``  eco        -74.5     -763.0      11.6       0         0       14,118
+event counts (07)                 ``12c7af5``  placement  -53.9     -2,296.4                                 13,753
+event counts, 40 ps margin (07)   ``12c7af5``  placement  -47.1     -1,545.3                                 13,789
+staged realignment (07)           ``0fc479a``  placement  -166.8    -59,491.5                                14,127
+new tree, frozen placement (07)   ``06019b9``  cts        -62.2     -5,450.0    23.4                         14,132
+new tree, event counts (07)       ``12c7af5``  cts        -77.2     -3,584.2    16.2                         14,404
+same, groups to 90% (07)          ``12c7af5``  cts        -89.1     -4,071.4    16.7                         14,543
+same, global route (07)           ``12c7af5``  grt        -341.2    -91,718.3   -42.8      0
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
+In runs/07 the ECO row is the ECO stage on the routed database of runs/06. The tree row on the
+frozen placement uses the tree of ``8427342`` without the SLVT swap, and the other tree rows the
+flow of ``72ed435``. The global route row is before its repair, which was stopped at -154.3 ps
+once the placement's wirelength had been found at fault.
 Areas after the tree are standard cells without taps and fill, plus the macros. The sign-off row is from extracted parasitics, with DRC
 the sign-off deck's judged markers.

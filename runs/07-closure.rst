@@ -1,0 +1,154 @@
+Closure after freeze
+====================
+
+This record covers the changes that the sign-off report of the run of record (runs/06) called
+for after RTL freeze, the runs that judged them, and the closure run. Every RTL change names that
+report as its reason.
+
+Event counts
+------------
+
+The worst setup path of the run of record ended at the mask-drop counter's held increment::
+
+    Startpoint: u_candidate_gen.context_row[24]$_DFFE_PP_
+    Endpoint: u_event_counters.g_counter[14].increment[2]$_SDFF_PN0_
+                                           -0.0836   slack (VIOLATED)
+
+It held the mask clearing, the acceptance chain, the popcount and the wire to the counters in one
+cycle. In ``12c7af5`` each unit sends its per-line event bits, the counters register them,
+sum each kind after that register and keep their own held stage ahead of the 32-bit adders. An
+event is now counted two cycles after it happens, which the interface, the specification and the
+model state. The cases read counters only while the core is quiet, so none of them changed.
+
+Two placements of that RTL were made. The counter paths left the top of the list, and the
+acceptance chain itself became the limit, into the first event register as into the staged masks:
+
+=================================  ==========  ==========  ========  ===============================
+placement                          WNS (ps)    TNS (ps)    SLVT      worst endpoints
+=================================  ==========  ==========  ========  ===============================
+run of record (06019b9)            -5.2        -30.5       4.7%      counters, staged masks
+12c7af5, repair margin 0           -53.9       -2,296.4    8.0%      LFSR, staged masks, events_held
+12c7af5, repair margin 40 ps       -47.1       -1,545.3    8.7%      staged masks, events_held
+=================================  ==========  ==========  ========  ===============================
+
+The spread between the run of record and these two comes from the placement, not from the change:
+the counters' own paths pass in both.
+
+Staged masks
+------------
+
+The staged masks feed back into the next cycle's clearing. ``0fc479a`` realigned each staged mask
+to each word directly instead of merging it into the 64-line context map, and Yosys
+``equiv_induct`` proved the module equal to the previous one at every output and register. Its
+placement with the same settings ended at -166.8 ps WNS and -59,491 ps TNS, because the
+realignment put a subtraction on each word's offset, which arrives late from the pattern unit's
+chain. It was taken back in ``e15bcf7``.
+
+Critical paths in SLVT
+----------------------
+
+On the 40 ps margin placement, setup repair had left LVT cells on failing paths. Swapping every
+cell on the worst path of each endpoint within 40 ps of failing (3,486 cells, then 90 and 41 in two
+more rounds) took TNS from -1,545 to -1,027 ps, but WNS only from -47.1 to -46.5 ps. The worst path
+was then entirely SLVT::
+
+    Startpoint: u_pattern_unit.u_pattern_bank2.macro
+    Endpoint: u_candidate_gen.g_staged[3].valid_held$_SDFF_PN0_
+         239.8  239.8 v u_pattern_unit.u_pattern_bank2.macro/rd_out[8] (fakeram_256x64)
+                  ...   28 SLVT cells: bank select, confidence compares, mask clearing, acceptance
+                1090.8   data arrival time
+                 -46.5   slack (VIOLATED)
+
+The bank read and the acceptance of its masks share one cycle by architecture (lookahead of one
+step a cycle), so this path is the block's limit at the slow corner. The swap is kept after setup
+repair in the tree and global route stages (``VT_SWAP_MARGIN_PS``).
+
+Clock tree
+----------
+
+The run of record spread the register clock pins of ``clk`` from 249 to 336 ps at SS. The spread
+came from the last stage of the H-tree, where each branch end drove a dozen leaf buffers on one
+wire::
+
+    17   65.9   75.9   29.7  203.4 ^ clkbuf_3_6_0_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+               199.8   63.9  267.3 ^ clkbuf_leaf_20_clk_regs/A (BUFx12f_ASAP7_75t_L)
+    20   12.6   25.0   44.5  311.7 ^ clkbuf_leaf_20_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+
+(fanout, cap fF, slew ps, delay ps, time ps). A leaf of the same branch near the branch end
+arrived at 247.6 ps. The tree builder stops dividing the H-tree at 15 sink clusters a branch end,
+a limit that only its Python parameters reach. Trials of the tree alone on the run of record's
+placement, without repair:
+
+=============================================  ======================  ===========
+tree                                           register pins (ps, SS)  5% to 95%
+=============================================  ======================  ===========
+as in the run of record                        249.3 to 341.8          275 to 320
+smaller sink clusters (10, 30 um)              232.9 to 346.3          278 to 322
+buffers every 40 um                            327.2 to 399.6          340 to 375
+three clustering levels, clusters of 30        266.1 to 337.2          285 to 318
+branch limit 4, groups to the median           298.4 to 339.7          304 to 336
+branch limit 6, groups to the median           292.3 to 332.6          297 to 320
+=============================================  ======================  ===========
+
+The branch limit of six was taken, with each register group (a leaf buffer or a gate copy) below
+the median arrival delayed up to it. A first run of the whole tree stage with it gave -77.1 ps
+and -14,934 ps after repair. Its report showed the tree's top buffers in SLVT and its dummy loads
+sized up: setup repair had resized the clock network and undone the balance by up to 60 ps. The
+tree's cells are now fixed before the repairs. On the run of record's placement:
+
+==========================  =================  ======================
+after the tree, SS          run of record      new tree
+==========================  =================  ======================
+setup WNS / TNS             -84.0 / -2,422 ps  -62.2 / -5,450 ps
+hold WNS SS / FF            11.8 / 9.0 ps      23.4 / 9.8 ps
+register clock pins         249 to 336 ps      292 to 333 ps
+delay buffers               30                 299
+hold buffers                3,689              3,088
+cell area                   8,934.9 um2        8,982.1 um2
+==========================  =================  ======================
+
+TNS rose because 469 pattern valid registers, whose groups had been delayed to the ungated mean,
+now sit at the median and miss by up to 21 ps.
+
+The gate copies are now bounded by a 36 um half perimeter as well as 16 registers, and an
+``ICGx4`` drives any copy over four registers: on the trial tree an ``ICGx2`` over eight
+registers reached 67 ps of clock slew at SS. scan_en is rebuilt by location after the copies
+(8,911 SE pins under 512 ``BUFx4``, 32 ``BUFx8`` and 2 ``BUFx8``), in place of the 329 buffers
+that the placement's fanout repair had left.
+
+On the placement of the event-count RTL (40 ps margin) the tree stage gave the following. Delaying
+the early groups to the 90th percentile instead of the median cost more buffers and did not
+tighten the spread, because each inserted buffer also loads the net above it:
+
+==========================  ======================  ======================
+after the tree, SS          groups to the median    groups to 90%
+==========================  ======================  ======================
+setup WNS / TNS             -77.2 / -3,584 ps       -89.1 / -4,071 ps
+hold WNS SS / FF            16.2 / 9.7 ps           16.7 / 10.0 ps
+register clock pins         302 to 344 ps           315 to 368 ps
+delay buffers               477                     1,362
+hold buffers                3,968                   4,640
+cells to SLVT               3,800                   4,494
+cell area                   9,254.1 um2             9,393.3 um2
+==========================  ======================  ======================
+
+The median stays. Before repair the worst endpoints were the enables of the candidate generator's
+context gates (-264.5 ps), whose copies now sit among their registers, away from the enable
+logic, which starts at the pattern bank's read word.
+
+Placement wirelength
+--------------------
+
+Global routing of that database lost 264 ps before its repair (-341.2 ps, against -119.8 ps in
+runs/06), with 965.8 mm of wire against 670.6 mm. The placements of the event-count RTL had
+632 to 846 mm of legalized wirelength against 412 mm for the frozen RTL. In each of them the last
+40 iterations of global placement spread the cells::
+
+          390 |   0.1461 |  4.062136e+05 |   +0.15% |  1.26e-05 |
+          410 |   0.1379 |  4.630084e+05 |   +8.92% |  2.72e-05 |
+          439 |   0.0974 |  6.200245e+05 |          |  8.55e-05 |
+    [INFO GPL-1001] Global placement finished at iteration 439
+
+(iteration, overflow, HPWL in um). Global placement now stops at 15% overflow
+(``PLACE_OVERFLOW``). On the same database it then ended at 402.5 mm and -214.7 ps before repair,
+against -876.9 ps. A lower maximum net weight for timing (1.5) diverged the same way.
