@@ -56,23 +56,23 @@ $(TECH_LEF): $(BUILD)/stamps/tech
 	python3 flow/tech/reduce_tech.py --platform $(PLATFORM_DIR) --out $(BUILD)/tech
 tech: $(TECH_LEF)
 
+# the kit's Liberty of a group, threshold voltage and corner, in the release that the settings name for the group
+kit_lib = $(or $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_$(LIB_RELEASE_$(1)).lib*),$(error no $(1) $(2) $(3) Liberty of release $(LIB_RELEASE_$(1)) in the kit))
+kit_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(VT_GROUPS),$(call kit_lib,$(group),$(vt),$(1))))
+
 $(BUILD)/stamps/lib: FORCE
-	$(call stamp,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_SS_*.lib*))
+	$(call stamp,$(call kit_libs,SS))
 $(LIB_DIR)/.done: $(BUILD)/stamps/lib
 	@mkdir -p $(LIB_DIR)
-	for vt in LVT RVT SLVT; do for group in $(VT_GROUPS); do \
-	  source=$$(ls $(KIT_LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_SS_nldm_*.lib* | head -1); \
-	  zcat -f $$source > $(LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_SS.lib; done; done
+	$(foreach vt,LVT RVT SLVT,$(foreach group,$(VT_GROUPS),zcat -f $(call kit_lib,$(group),$(vt),SS) > $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS.lib;))
 	touch $@
 
 # fast corner, for hold and the two-corner repair after placement
 $(BUILD)/stamps/lib_fast: FORCE
-	$(call stamp,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_FF_*.lib*))
+	$(call stamp,$(call kit_libs,FF))
 $(LIB_DIR)/.fast: $(BUILD)/stamps/lib_fast
 	@mkdir -p $(LIB_DIR)
-	for vt in LVT RVT SLVT; do for group in $(VT_GROUPS); do \
-	  source=$$(ls $(KIT_LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_FF_nldm_*.lib* | head -1); \
-	  zcat -f $$source > $(LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_FF.lib; done; done
+	$(foreach vt,LVT RVT SLVT,$(foreach group,$(VT_GROUPS),zcat -f $(call kit_lib,$(group),$(vt),FF) > $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF.lib;))
 	touch $@
 
 $(SYNTH_SOURCES): FORCE

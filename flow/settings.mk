@@ -8,6 +8,13 @@ export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 export MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+# kit release of each cell group's Liberty, the files that sign-off reads at every corner
+# the kit's SIMPLE RVT FF file of 211120 is a link to its 250407 characterisation
+export LIB_RELEASE_AO := 211120
+export LIB_RELEASE_INVBUF := 220122
+export LIB_RELEASE_OA := 211120
+export LIB_RELEASE_SIMPLE := 211120
+export LIB_RELEASE_SEQ := 220123
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 
