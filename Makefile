@@ -29,6 +29,8 @@ export SCAN_ODB := $(BUILD)/scan.odb
 export CTS_ODB := $(BUILD)/cts.odb
 export GRT_ODB := $(BUILD)/grt.odb
 export ROUTE_ODB := $(BUILD)/route.odb
+export ROUTE_SPEF := $(BUILD)/route.spef
+export ECO_ODB := $(BUILD)/eco.odb
 export FINAL_ODB := $(BUILD)/final.odb
 export FINAL_DEF := $(BUILD)/final.def
 export FINAL_VERILOG := $(BUILD)/final.v
@@ -47,7 +49,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all tech synth floorplan pdn place scan cts grt route final gds ir-drop ci-flow check-floorplan check-constraints check-grid signoff-early clean FORCE
+.PHONY: all tech synth floorplan pdn place scan cts grt route eco final gds ir-drop ci-flow check-floorplan check-constraints check-grid signoff-early clean FORCE
 all: place
 
 $(BUILD)/stamps/tech: FORCE
@@ -132,8 +134,16 @@ $(ROUTE_ODB): $(BUILD)/stamps/route
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 route: $(ROUTE_ODB)
 
-$(BUILD)/stamps/final: $(ROUTE_ODB) FORCE
-	$(call stamp,$(ROUTE_ODB) flow/finish.tcl flow/corners.tcl $(FLOW_SDC),$(FINAL_SETTINGS))
+# timing and slew repair on the extracted routed block, with only the changed nets routed again
+$(BUILD)/stamps/eco: $(ROUTE_ODB) FORCE
+	$(call stamp,$(ROUTE_ODB) flow/extract.tcl flow/eco.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_SETTINGS))
+$(ECO_ODB): $(BUILD)/stamps/eco | $(LIB_DIR)/.done $(LIB_DIR)/.fast
+	$(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
+	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+eco: $(ECO_ODB)
+
+$(BUILD)/stamps/final: $(ECO_ODB) FORCE
+	$(call stamp,$(ECO_ODB) flow/finish.tcl flow/corners.tcl $(FLOW_SDC),$(FINAL_SETTINGS))
 $(FINAL_ODB): $(BUILD)/stamps/final
 	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl
 final: $(FINAL_GDS)

@@ -1,6 +1,6 @@
 set start [clock seconds]
 source flow/corners.tcl
-read_db $::env(ROUTE_ODB)
+read_db $::env(ECO_ODB)
 source $::env(BUILD)/tech/set_rc.tcl
 set reports $::env(REPORTS)
 

@@ -97,6 +97,12 @@ export DRT_END_ITERATION := 64
 GRT_SETTINGS = $(foreach name,GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT,$(name)=$($(name)))
 ROUTE_SETTINGS = $(foreach name,DRT_END_ITERATION,$(name)=$($(name)))
 
+# repair after routing
+# the hold margin covers the 1.8 ps by which the flow's extracted hold slack lay above sign-off's at SS on
+# the routed run, and leaves 3 ps for the nets that the patch routes again
+export ECO_HOLD_MARGIN_PS := 5
+ECO_SETTINGS = $(foreach name,ECO_HOLD_MARGIN_PS SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
+
 # finishing
 # each threshold voltage has its own implant, so the filler next to a cell must be of its flavour
 export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

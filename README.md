@@ -77,7 +77,7 @@ with its constraint, floorplan, scan chain and grid checks, and runs `signoff --
 placed database. It ends with a line `N passed, N failed`.
 
 `make` builds the flow stages (`synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`,
-`route`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
+`route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
 `BUILD` names). A stage is redone when the
 content of its inputs changes. `make views` writes the hand-off views (abstract, Liberty and SPEF
 at SS and FF, netlist, SDC of both modes) under `build/flow/views/`. `make signoff` builds
