@@ -27,8 +27,12 @@ frozen RTL (06)                   ``06019b9``  placement  -5.2      -30.5       
 frozen RTL (06)                   ``06019b9``  cts        -84.0     -2,422.2    11.8                         14,085
 frozen RTL (06)                   ``06019b9``  grt        -103.7    -4,916.9    15.0       0                 14,116
 frozen RTL, sign-off (06)         ``06019b9``  signoff    -83.6     -1,225.0    -10.3      0         0       14,116
+repair after routing (07)         ``06019b9``  eco        -74.5     -763.0      11.6                 0       14,118
+repair after routing, sign-off    ``06019b9``  signoff    -74.5     -747.2      11.6                         14,118
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
-The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
+The frozen RTL rows use the flow of ``352463e``, the repair rows the flow of ``4d403ed`` on run B's routed
+database, and the gate clone row the flow of ``9794ccb``. The repair rows are from extracted parasitics,
+and their sign-off ran the slack, clocks and electrical checks only.
 Areas after the tree are standard cells without taps and fill, plus the macros. The sign-off row is from extracted parasitics, with DRC
 the sign-off deck's judged markers.
