@@ -29,6 +29,8 @@ export SCAN_ODB := $(BUILD)/scan.odb
 export CTS_ODB := $(BUILD)/cts.odb
 export GRT_ODB := $(BUILD)/grt.odb
 export ROUTE_ODB := $(BUILD)/route.odb
+export ROUTE_SPEF := $(BUILD)/route.spef
+export ECO_ODB := $(BUILD)/eco.odb
 export FINAL_ODB := $(BUILD)/final.odb
 export FINAL_DEF := $(BUILD)/final.def
 export FINAL_VERILOG := $(BUILD)/final.v
@@ -47,7 +49,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all tech synth floorplan pdn place scan cts grt route final gds ir-drop ci-flow check-floorplan check-constraints check-grid signoff-early clean FORCE
+.PHONY: all tech synth floorplan pdn place scan cts grt route eco final gds ir-drop ci-flow check-floorplan check-constraints check-grid signoff-early clean FORCE
 all: place
 
 $(BUILD)/stamps/tech: FORCE
@@ -56,23 +58,23 @@ $(TECH_LEF): $(BUILD)/stamps/tech
 	python3 flow/tech/reduce_tech.py --platform $(PLATFORM_DIR) --out $(BUILD)/tech
 tech: $(TECH_LEF)
 
+# the kit's Liberty of a group, threshold voltage and corner, in the release that the settings name for the group
+kit_lib = $(or $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_$(LIB_RELEASE_$(1)).lib*),$(error no $(1) $(2) $(3) Liberty of release $(LIB_RELEASE_$(1)) in the kit))
+kit_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(VT_GROUPS),$(call kit_lib,$(group),$(vt),$(1))))
+
 $(BUILD)/stamps/lib: FORCE
-	$(call stamp,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_SS_*.lib*))
+	$(call stamp,$(call kit_libs,SS))
 $(LIB_DIR)/.done: $(BUILD)/stamps/lib
 	@mkdir -p $(LIB_DIR)
-	for vt in LVT RVT SLVT; do for group in $(VT_GROUPS); do \
-	  source=$$(ls $(KIT_LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_SS_nldm_*.lib* | head -1); \
-	  zcat -f $$source > $(LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_SS.lib; done; done
+	$(foreach vt,LVT RVT SLVT,$(foreach group,$(VT_GROUPS),zcat -f $(call kit_lib,$(group),$(vt),SS) > $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS.lib;))
 	touch $@
 
 # fast corner, for hold and the two-corner repair after placement
 $(BUILD)/stamps/lib_fast: FORCE
-	$(call stamp,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_FF_*.lib*))
+	$(call stamp,$(call kit_libs,FF))
 $(LIB_DIR)/.fast: $(BUILD)/stamps/lib_fast
 	@mkdir -p $(LIB_DIR)
-	for vt in LVT RVT SLVT; do for group in $(VT_GROUPS); do \
-	  source=$$(ls $(KIT_LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_FF_nldm_*.lib* | head -1); \
-	  zcat -f $$source > $(LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_FF.lib; done; done
+	$(foreach vt,LVT RVT SLVT,$(foreach group,$(VT_GROUPS),zcat -f $(call kit_lib,$(group),$(vt),FF) > $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF.lib;))
 	touch $@
 
 $(SYNTH_SOURCES): FORCE
@@ -132,8 +134,16 @@ $(ROUTE_ODB): $(BUILD)/stamps/route
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 route: $(ROUTE_ODB)
 
-$(BUILD)/stamps/final: $(ROUTE_ODB) FORCE
-	$(call stamp,$(ROUTE_ODB) flow/finish.tcl flow/corners.tcl $(FLOW_SDC),$(FINAL_SETTINGS))
+# timing and slew repair on the extracted routed block, with only the changed nets routed again
+$(BUILD)/stamps/eco: $(ROUTE_ODB) FORCE
+	$(call stamp,$(ROUTE_ODB) flow/extract.tcl flow/eco.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_SETTINGS))
+$(ECO_ODB): $(BUILD)/stamps/eco | $(LIB_DIR)/.done $(LIB_DIR)/.fast
+	$(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
+	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+eco: $(ECO_ODB)
+
+$(BUILD)/stamps/final: $(ECO_ODB) FORCE
+	$(call stamp,$(ECO_ODB) flow/finish.tcl flow/corners.tcl $(FLOW_SDC),$(FINAL_SETTINGS))
 $(FINAL_ODB): $(BUILD)/stamps/final
 	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl
 final: $(FINAL_GDS)

@@ -8,6 +8,13 @@ export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 export MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+# kit release of each cell group's Liberty, the files that sign-off reads at every corner
+# the kit's SIMPLE RVT FF file of 211120 is a link to its 250407 characterisation
+export LIB_RELEASE_AO := 211120
+export LIB_RELEASE_INVBUF := 220122
+export LIB_RELEASE_OA := 211120
+export LIB_RELEASE_SIMPLE := 211120
+export LIB_RELEASE_SEQ := 220123
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 
@@ -111,6 +118,12 @@ export GRT_LAYER_ADJUSTMENTS := M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export DRT_END_ITERATION := 64
 GRT_SETTINGS = $(foreach name,GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT VT_SWAP_MARGIN_PS,$(name)=$($(name)))
 ROUTE_SETTINGS = $(foreach name,DRT_END_ITERATION,$(name)=$($(name)))
+
+# repair after routing
+# the hold margin covers the 1.8 ps by which the flow's extracted hold slack lay above sign-off's at SS on
+# the routed run, and leaves 3 ps for the nets that the patch routes again
+export ECO_HOLD_MARGIN_PS := 5
+ECO_SETTINGS = $(foreach name,ECO_HOLD_MARGIN_PS SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
 
 # finishing
 # each threshold voltage has its own implant, so the filler next to a cell must be of its flavour

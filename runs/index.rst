@@ -27,7 +27,8 @@ frozen RTL (06)                   ``06019b9``  placement  -5.2      -30.5       
 frozen RTL (06)                   ``06019b9``  cts        -84.0     -2,422.2    11.8                         14,085
 frozen RTL (06)                   ``06019b9``  grt        -103.7    -4,916.9    15.0       0                 14,116
 frozen RTL, sign-off (06)         ``06019b9``  signoff    -83.6     -1,225.0    -10.3      0         0       14,116
-ECO on the frozen RTL (07)        ``06019b9``  eco        -74.5     -763.0      11.6       0         0       14,118
+repair after routing (08)         ``06019b9``  eco        -74.5     -763.0      11.6                 0       14,118
+repair after routing, sign-off    ``06019b9``  signoff    -74.5     -747.2      11.6                         14,118
 event counts (07)                 ``12c7af5``  placement  -53.9     -2,296.4                                 13,753
 event counts, 40 ps margin (07)   ``12c7af5``  placement  -47.1     -1,545.3                                 13,789
 staged realignment (07)           ``0fc479a``  placement  -166.8    -59,491.5                                14,127
@@ -38,9 +39,10 @@ same, global route (07)           ``12c7af5``  grt        -341.2    -91,718.3   
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
-In runs/07 the ECO row is the ECO stage on the routed database of runs/06. The tree row on the
-frozen placement uses the tree of ``8427342`` without the SLVT swap, and the other tree rows the
-flow of ``72ed435``. The global route row is before its repair, which was stopped at -154.3 ps
-once the placement's wirelength had been found at fault.
+The repair rows use the flow of ``4d403ed`` on the routed database of runs/06. They are from
+extracted parasitics, and their sign-off ran the slack, clocks and electrical checks only. The
+tree row on the frozen placement uses the tree of ``8427342`` without the SLVT swap, and the
+other rows of runs/07 the flow of ``72ed435``. The global route row is before its repair, which
+was stopped at -154.3 ps once the placement's wirelength had been found at fault.
 Areas after the tree are standard cells without taps and fill, plus the macros. The sign-off row is from extracted parasitics, with DRC
 the sign-off deck's judged markers.
