@@ -68,9 +68,12 @@ foreach net [$block getNets] {
 # stops on such a net (RSZ-0074), so the changed nets are not estimated from them
 est::set_parasitics_src placement
 global_route -start_incremental
+fix_clock_network 1
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+fix_clock_network 0
 
 # new and resized cells
 set added {}
