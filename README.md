@@ -8,12 +8,16 @@ prediction scheme follows "SPPAM: Signature Pattern Prediction and Access-Map Pr
 built in ASAP7 with the metal stack cut to M7, at 900 MHz, with about 50,000 cells and 13 SRAM
 macros.
 
-**Status: not signed off. RTL freeze is declared at commit `06019b9`.** The whole flow has run
-under make in a new build folder to a routed GDS, and `make signoff` then found every stage
-current and ran every check at full size on it (RTL `06019b9`, flow `352463e`, records in `runs/06-first-routed-pass.rst`). With the pending
-list brought up to date, a second whole run on the same database gave `SIGNOFF OPEN`: 25 checks
-pass, and slack, clock slew and pin slew stay open. Function figures come from the
-same sign-off run and match the clean-clone `make ci` of `352463e`.
+**Status: not signed off.** RTL freeze was declared at `06019b9`. The last whole sign-off run
+is on that RTL with the flow of `352463e` (`runs/06-first-routed-pass.rst`): `SIGNOFF OPEN`, with
+25 checks passing and setup, clock slew and pin slew open. The ECO stage added since then repaired
+that routed database and cleared hold and pin slew in a sign-off run of the timing checks
+(`runs/08-eco.rst`); setup at SS and clock slew at TT stay open there.
+
+After freeze, the sign-off report called for one RTL change, registered event counts (`12c7af5`),
+which is the RTL of this commit. It has passed the function checks (bench, coverage, mutants,
+four-state reset), and the tree and flow changes of `runs/07-closure.rst` have been run on it up
+to the clock tree. It has not been routed or signed off yet.
 
 ![placed design, registers coloured by unit, macros outlined](runs/images/place.png)
 
@@ -24,57 +28,67 @@ issue queue orange, trainer purple, training and feedback inputs cyan, counters 
 
 ## Targets
 
-Figures are from the `make signoff` run on RTL `06019b9` and flow `352463e` unless the table
-says otherwise.
+Layout figures are from the sign-off run of `runs/06` (RTL `06019b9`, flow `352463e`), and the
+ECO column from the sign-off run of the timing checks on its repaired database (`runs/08`, flow
+`4d403ed`). Function figures are from `signoff run --only lock,design,bench,coverage,mutants` on
+the RTL of `12c7af5` (merge `419c985`).
 
-| target | limit | measured | where |
-|---|---|---|---|
-| bench against the reference model, 12 runs | all pass | all pass (16 of 16 items), RTL and routed netlist | `signoff` bench, gatesim |
-| sustained training rate | at least 450 M/s | 450.05 M/s | bench `workload` |
-| training input to first request | at most 11 cycles | 10 (9 or 10 by slot parity) | bench `latency` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20) | `signoff` mutants |
-| line / branch coverage | 90% / 90% | 100% / 99.76% | `signoff` coverage, also in CI |
-| no control output unknown after reset (four-state, Icarus) | none | pass | `tests/checks/four_state_reset` |
-| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), 51.87% at the floorplan, 56.82% routed | floorplan stage, `tests/checks/utilization.py` |
-| setup at SS, func, placed with ideal clocks | within 5% of the period (-55 ps) | -5.2 ps WNS, -30.5 ps TNS | placement stage |
-| setup, both modes, SS, TT and FF, routed | 0 ps | -83.6 ps at SS in func (116 endpoints); +89.4 ps at TT, +140.5 ps at FF; shift +4.4 ns | `signoff` slack, open |
-| hold, both modes, SS, TT and FF, routed | 0 ps | -10.3 ps at SS, -6.4 ps at TT, -5.5 ps at FF, one scan input endpoint | `signoff` slack, open |
-| clock slew | at most 60 ps | 79.3 ps at TT at 186 register clock pins | `signoff` clocks, open |
-| pin slew | at most 320 ps | 358.9 ps at 29 clock gate SE pins | `signoff` electrical, open |
-| port register skew | within the port budget | 36.1 ps against 55.6 ps (`clk`), 4.2 ps against 500 ps (`apb_clk`) | `signoff` clocks |
-| SLVT share of cells | at most 35% | 6.8% | `tests/checks/slvt_share.py` |
-| grid share of M6 / M7 tracks | at most 25% / 35% | 15.7% / 20.3% | `flow/grid_share.py` |
-| static IR drop per rail | at most 3% | 1.17% VDD (7.35 mV), 1.08% VSS (6.81 mV), at the tag macros; an estimate, since the macros' power is Liberty plus the specification's figure | `signoff` ir |
-| nothing on V7, M8 or above | none | pass (M7 is the top layer drawn) | `tests/checks/layer_check.py` |
-| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers, 0 router markers, LVS and antenna checks pass | `signoff` drc, lvs, antenna |
-| equivalence, RTL to netlists | equal | pass (with `scan_en` low) | `signoff` equiv, rtl |
-| scan: eight chains, none mixing clocks | 8 chains | 7 x 1,157 to 1,160 flops on `clk`, 102 on `apb_clk`; shift simulation on the routed netlist passes (every chain returns its pattern after exactly its length) | `make check-scan`, `make scan-shift` |
-| power, sustained workload | none set | 83.5 mW at SS, 73.1 mW of it in the macros; an estimate for the same reason | `signoff` power |
+| target | limit | measured | after ECO | where |
+|---|---|---|---|---|
+| bench against the reference model, 12 runs | all pass | 16 of 16 items, RTL; routed netlist of `06019b9` | | `signoff` bench, gatesim |
+| sustained training rate | at least 450 M/s | 450.05 M/s | | bench `workload` |
+| training input to first request | at most 11 cycles | 10 | | bench `latency` |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20) | | `signoff` mutants |
+| line / branch coverage | 90% / 90% | 100% / 99.76% | | `signoff` coverage |
+| no control output unknown after reset (four-state, Icarus) | none | pass | | `tests/checks/four_state_reset` |
+| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), 51.87% at the floorplan, 56.82% routed | | floorplan stage, `tests/checks/utilization.py` |
+| setup, both modes, SS, TT and FF, routed | 0 ps | -83.6 ps at SS in func (116 endpoints); +89.4 ps TT, +140.5 ps FF | -74.5 ps at SS (56 endpoints) | `signoff` slack, open |
+| hold, both modes, SS, TT and FF, routed | 0 ps | -10.3 / -6.4 / -5.5 ps, one scan input | +11.6 / +9.3 / +2.5 ps | `signoff` slack |
+| clock slew | at most 60 ps | 79.3 ps at TT, 186 pins | 79.2 ps, 189 pins | `signoff` clocks, open |
+| pin slew | at most 320 ps | 358.9 ps at 29 gate SE pins | 314.5 ps, none over | `signoff` electrical |
+| port register skew | within the port budget | 36.1 ps against 55.6 ps (`clk`), 4.2 ps against 500 ps (`apb_clk`) | | `signoff` clocks |
+| SLVT share of cells | at most 35% | 6.8% | | `tests/checks/slvt_share.py` |
+| grid share of M6 / M7 tracks | at most 25% / 35% | 15.7% / 20.3% | | `flow/grid_share.py` |
+| static IR drop per rail | at most 3% | 1.17% VDD, 1.08% VSS, at the tag macros; an estimate, since the macros' power is Liberty plus the specification's figure | | `signoff` ir |
+| nothing on V7, M8 or above | none | pass | | `tests/checks/layer_check.py` |
+| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers, 0 router markers, LVS and antennas pass | 0 router markers, antennas pass | `signoff` drc, lvs, antenna |
+| equivalence, RTL to netlists | equal | pass | | `signoff` equiv, rtl |
+| scan: eight chains, none mixing clocks | 8 chains | 7 x 1,157 to 1,160 flops on `clk`, 102 on `apb_clk`; shift simulation on the routed netlist passes | | `make check-scan`, `make scan-shift` |
+| power, sustained workload | none set | 83.5 mW at SS, 73.1 mW in the macros; an estimate | | `signoff` power |
 
 ## Open items
 
-Setup at SS misses by 83.6 ps on paths from the candidate generator's lookup context and staged
-masks to the mask-drop counter's increment, the staged masks and the issue queue's stage. Hold
-misses by 10.3 ps on one scan input. The split clock gates drive up to 16 registers each, which
-breaks the clock slew limit at 186 register pins, and their SE pins lengthen the scan enable net
-beyond the pin slew limit at 29 pins. `signoff/pending` lists each open check with its figure,
-and runs/06 gives the paths.
+- **Setup at SS.** The counters' paths were moved off the acceptance chain (`12c7af5`). What
+  remains is the cycle from a pattern bank's read (240 ps clock to output) through the confidence
+  compares, the mask clearing and the acceptance chain into the staged masks, about 1.09 ns
+  with every cell in SLVT on the placement of that RTL (`runs/07`). Lookahead of one step a
+  cycle puts the bank read and the acceptance in one cycle, so closing it needs a pipeline
+  change with its own review. A logic restructuring of the clearing (`0fc479a`) was equivalent
+  but slower, and was taken back.
+- **Clock slew at TT.** The gate copies are now bounded by a 36 um half perimeter as well as 16
+  registers, and an `ICGx4` drives any copy over four registers; this has not yet been measured
+  by sign-off on a routed database.
+- **Closure run of the current RTL.** The placement of `12c7af5` first spread its cells in the
+  last iterations of global placement (632 to 846 mm of wire against 412 mm); global placement now
+  stops at 15% overflow (`be44aad`). The run of that RTL with the current flow has not been routed.
+- **Mutant survivors.** `candidate_gen.sv:252` (mutant 22, the second chain word taking mark
+  entry 7) has no stimulus found and no bounded proof. `region_trainer.sv:199` (mutant 109) is
+  proved equivalent by the project's own k-induction (`tests/proofs/`), but sign-off's proof did
+  not decide it, so it stays a listed survivor.
+- **Counter read at core reset entry.** Reading the RTL shows that a counter read whose core
+  reset lands between the second and third APB edges after its request can complete without an
+  error and return 0, where the interface document gives `apb_slverr`. It has not been simulated.
 
-Four mutants survive. The two at `candidate_gen.sv:252` (the staged-kill term) each reach one
-mark entry and one word, and change only the cycle in which a new entry is written. A case that
-shows them needs the mark buffer full on one port when the entry is allocated, and none of the
-directed or 2,300 random model sequences tried reached it. `region_trainer.sv:199` is believed
-equivalent by a written argument (the rewritten field always repeats its stored value), but the
-tool did not decide it. `apb_regs.sv:268` only adds one wait state to a counter read in the first
-APB cycle after a core reset ends, and the documents give no bound on those.
+`signoff/pending` lists each check that the last whole sign-off run left open, with its figure.
 
 ## Use
 
 The test command is `make ci`. It runs the model's self-test, the four-state reset simulation,
 checks that the committed bench cases match the model, runs `signoff` on the function checks
-(lock, design, bench, coverage, mutants), takes the flow through placement and scan stitching
-with its constraint, floorplan, scan chain and grid checks, and runs `signoff --early` on the
-placed database. It ends with a line `N passed, N failed`.
+(lock, design, bench, coverage, mutants), takes the flow through placement (without its timing
+repair) and scan stitching with its constraint, floorplan, scan chain and grid checks, and runs
+`signoff --early` on the placed database. It ends with a line `N passed, N failed`. On a clean
+clone of `e15bcf7` it gave `6 passed, 0 failed` in 16 minutes.
 
 `make` builds the flow stages (`synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
@@ -100,6 +114,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, placement, scan stitching, clock tree, routing, GDS and view scripts |
 | `tests/checks/` | the project's own checks: scan shift, four-state reset, SLVT share, layers, utilization, clock tree, abstract |
+| `tests/proofs/` | the k-induction proof of the region trainer survivor |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run |
