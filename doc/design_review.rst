@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the requirements and the plan. Each finding below comes with the case that fails, worked by hand.
 The plan was changed as stated, and the specification carries the fix. Findings DR-12 to DR-17 came
 up while the plan was turned into the cycle-level specification, DR-18 in a directed test
-of the RTL, and DR-19 to DR-21 in a second review of the plan. They were worked the same way.
+of the RTL, DR-19 to DR-21 in a second review of the plan, and DR-22 in the review of a change
+after RTL freeze, by a reviewer given only the requirements, the specification and the change.
+They were worked the same way.
 
 Bench runs are named by their case (``+test=NAME``).
 
@@ -123,6 +125,11 @@ Bench runs are named by their case (``+test=NAME``).
      - Access B reads the prefetched bitmap in cycle 4, access A forms a mask with line 24 in cycle 5, and A's mark is written and leaves the mark buffer in cycle 6. B's second lookahead mask in cycle 8 covers lines 21 to 28, and line 24 has left the output register by the queue check in cycle 9, so a bitmap copy taken before the mark would request line 24 twice.
      - None needed. The specification already clears each mask of the lines in the bitmaps as they stand at the start of its cycle: a context takes the marks of every mask formed for its row, and a lookup context takes the mark buffer's lines when it is loaded.
      - bench ``streams`` (the access pair at the case's timing, line 24 requested once)
+   * - DR-22
+     - minor
+     - Registered event counts (``12c7af5``). An event in cycle c is added to its counter at the end of c+2, and every case reads its counters while they are quiet, so cases written with a lag of 0, 1, 2 or 3 are identical and the bench cannot tell them apart. No case gives four events of one kind in a cycle (mask drops reach three, filtered masks one), so a two-bit sum would pass. The documents stated the lag twice, in words that allow the copy in c+2 to see the event.
+     - The interface document states the lag once, as the edge of the copy that first includes the event. Cases that read a counter while it changes every cycle, and that reach four mask drops in one cycle, are added to the bench.
+     - the model's two-stage history checked against a reference cleared at reset; the bench cases for the lag and the four events where runs/03 lists them
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,

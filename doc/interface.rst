@@ -156,10 +156,10 @@ Event counters
 --------------
 
 Counters are 32 bits, wrap, and are cleared by a core reset only. Where several events of one kind
-happen in a cycle, the counter adds them all. An event reaches its counter two cycles after the
-cycle in which it happens, because the events are registered near their source and the sums again
-ahead of the adders. A read returns the value at the start
-of the cycle in which the core copies it.
+happen in a cycle, the counter adds them all. A read includes an event when the core copies the
+counter at the third ``clk`` edge after the end of the event's cycle or later, and never earlier.
+The copy comes at least four edges after the read request reaches the core, so every event before
+the request is included.
 
 ===  =====================  ===========================================================
 n    name                   counts

@@ -616,7 +616,7 @@ The RTL follows the units above. The signals between them are given here with th
 they are valid. Configuration fields reach every unit from ``apb_regs`` as plain vectors, and
 every unit sends its events to ``event_counters``, up to four of a kind in a cycle, in the cycle
 in which they happen. The counters register them, sum each kind and register the sums before
-adding, so an event is counted two cycles after it happens.
+adding, which gives the counting lag that the interface document states.
 
 ``region_table`` to ``candidate_gen`` (lookup context, registered at the end of T3, used in T4):
 valid, region address, set, way, offset, index, access bitmap and prefetched bitmap including
