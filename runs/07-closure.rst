@@ -59,9 +59,9 @@ was then entirely SLVT::
                 1090.8   data arrival time
                  -46.5   slack (VIOLATED)
 
-The bank read and the acceptance of its masks share one cycle by architecture (lookahead of one
-step a cycle), so this path is the block's limit at the slow corner. The swap is kept after setup
-repair in the tree and global route stages (``VT_SWAP_MARGIN_PS``).
+This placement turned out to be spread (see Placement wirelength below), and its wires, not the
+logic, made up the miss. The swap is kept after setup repair in the tree and global route stages
+(``VT_SWAP_MARGIN_PS``).
 
 Clock tree
 ----------
@@ -152,3 +152,18 @@ runs/06), with 965.8 mm of wire against 670.6 mm. The placements of the event-co
 (iteration, overflow, HPWL in um). Global placement now stops at 15% overflow
 (``PLACE_OVERFLOW``). On the same database it then ended at 402.5 mm and -214.7 ps before repair,
 against -876.9 ps. A lower maximum net weight for timing (1.5) diverged the same way.
+
+The closure run (``be44aad``, build of the RTL of ``12c7af5`` with the 40 ps margin) then placed
+as follows:
+
+=====================  ======================  ======================
+placement              spread (margin 40)      stopped at 15%
+=====================  ======================  ======================
+legalized wirelength   634.4 mm                415.3 mm
+setup WNS / TNS        -47.1 / -1,545.3 ps     +2.8 / 0 ps
+SLVT share             8.7%                    5.9%
+design area            13,789 um2              13,643 um2
+=====================  ======================  ======================
+
+Every unit meets timing there with ideal clocks, the candidate generator by the least (+2.8 ps
+on a staged mask).

@@ -21,7 +21,7 @@ to the clock tree. It has not been routed or signed off yet.
 
 ![placed design, registers coloured by unit, macros outlined](runs/images/place.png)
 
-Placed design of the frozen RTL: the tag macros (two facing stacks of two) and the bitmap macros
+Placed design of the RTL of `12c7af5` (runs/07): the tag macros (two facing stacks of two) and the bitmap macros
 (two facing stacks of two) at the west, the four pattern banks and the sampler at the east.
 Registers are coloured by unit: region table blue, pattern unit red, candidate generator green,
 issue queue orange, trainer purple, training and feedback inputs cyan, counters pink, APB yellow.
