@@ -26,6 +26,7 @@ CORE_PERIOD_NS = 1.111
 # an event reaches its counter two edges after the cycle in which it happens
 COUNTER_LAG = 2
 APB_PERIOD_NS = 10.0
+APB_FIRST_EDGE_NS = 3.3
 
 COUNTER_NAMES = (
     "TRAIN_ACCEPTED",
@@ -267,8 +268,9 @@ ENGINE_IDLE, ENGINE_READ, ENGINE_FORM, ENGINE_WRITE, ENGINE_ALLOCATE = range(5)
 
 
 class Model:
-    def __init__(self, queue_entries=QUEUE_ENTRIES):
+    def __init__(self, queue_entries=QUEUE_ENTRIES, counter_lag=COUNTER_LAG):
         self.queue_entries = queue_entries
+        self.counter_lag = counter_lag
         self.edge = 0
         self.sync1 = 0
         self.sync2 = 0
@@ -279,6 +281,10 @@ class Model:
         self.snapshots = {}
         self.next_epoch = 1
         self.requested = set()
+
+        # most events of each kind in one cycle, and the first edge that reaches it
+        self.peaks = [0] * GLOBAL_USEFULNESS
+        self.peak_edges = [None] * GLOBAL_USEFULNESS
 
         # macro contents survive a reset
         self.tag_value = [[0] * WAYS for _ in range(SETS)]
@@ -294,7 +300,7 @@ class Model:
     def reset(self):
         self.config = Config()
         self.counters = [0] * len(COUNTER_NAMES)
-        self.counter_history = collections.deque(maxlen=COUNTER_LAG)
+        self.counter_history = collections.deque(maxlen=self.counter_lag)
         self.cycle = 0
         self.now = 0
         self.lfsr = LFSR_RESET
@@ -419,6 +425,7 @@ class Model:
 
     def begin_cycle(self):
         self.odd = self.cycle & 1
+        self.counters_before = list(self.counters)
 
         # an allocation kills in t3, an idle settle in s+2
         self.kill = None
@@ -1028,6 +1035,11 @@ class Model:
         if (self.cycle & 63) == 63:
             self.now = (self.now + 1) & 0xFFF
         self.cycle += 1
+        for number in range(GLOBAL_USEFULNESS):
+            added = self.counters[number] - self.counters_before[number]
+            if added > self.peaks[number]:
+                self.peaks[number] = added
+                self.peak_edges[number] = self.edge
         self.counters[GLOBAL_USEFULNESS] = self.global_usefulness
 
 
@@ -1117,9 +1129,36 @@ def config_transfers(stimulus, operations, delay):
     return transfers
 
 
-def run(stimulus, transfers, queue_entries=QUEUE_ENTRIES, extra=0, snapshots=()):
+# counter reads
+
+def counter_copy_edge(cycle, margin_ps=100):
+    """Core edge at which the core copies the counter for a read that the testbench starts after
+    core edge `cycle`, with the testbench's clocks. The read's value is the snapshot of the edge
+    before."""
+    period_ps = round(CORE_PERIOD_NS * 1000)
+    apb_period_ps = round(APB_PERIOD_NS * 1000)
+    apb_first_ps = round(APB_FIRST_EDGE_NS * 1000)
+    core_first_ps = period_ps // 2
+
+    # setup cycle from the first apb edge after the core edge, request toggle at the next
+    start = core_first_ps + cycle * period_ps
+    setup = apb_first_ps + max(0, (start - apb_first_ps) // apb_period_ps + 1) * apb_period_ps
+    request = setup + apb_period_ps
+
+    # two synchronizer flops, the select load and the copy
+    first = (request - core_first_ps) // period_ps + 1
+    nearest = min(setup - start, core_first_ps + first * period_ps - request,
+                  request - core_first_ps - (first - 1) * period_ps)
+    if nearest < margin_ps:
+        raise ValueError("counter read at cycle %d: a core edge is %d ps from an apb edge"
+                         % (cycle, nearest))
+    return first + 3
+
+
+def run(stimulus, transfers, queue_entries=QUEUE_ENTRIES, extra=0, snapshots=(),
+        counter_lag=COUNTER_LAG):
     """Run the stimulus, then `extra` idle lines as the testbench drives them after the last line."""
-    model = Model(queue_entries)
+    model = Model(queue_entries, counter_lag)
     pending = collections.deque(sorted(transfers, key=lambda item: item[0]))
     tail = (0, stimulus[-1][1], 0, 0, 0, 0, 0, 0, 0, 0, 1)
     snapshots = set(snapshots)

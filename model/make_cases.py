@@ -21,6 +21,9 @@ QUIET_MARGIN = 40
 QUIET_LIMIT = 20000
 HOLD_CHECK = 3000
 
+# read data taken from the model at the edge where the core copies the counter
+AT_COPY_EDGE = -1
+
 CTRL = model.REGISTER_CTRL
 THRESHOLDS = model.REGISTER_THRESHOLDS
 FILTER = model.REGISTER_FILTER
@@ -106,6 +109,9 @@ class Operations:
 
     def read(self, cycle, register, data=None):
         self.add(cycle, model.APB_READ, register, data)
+
+    def copy_read(self, cycle, number):
+        self.add(cycle, model.APB_READ, counter_address(number), AT_COPY_EDGE)
 
 
 # shared traffic shapes
@@ -238,6 +244,9 @@ def finish(name, stimulus, operations, snapshot_reads=()):
     watched = {last}
     for cycle in snapshot_reads:
         watched.update((cycle, cycle + 200))
+    copies = {cycle: model.counter_copy_edge(cycle) - 1 for cycle, _, _, data in ops
+              if data == AT_COPY_EDGE}
+    watched.update(copies.values())
     results = []
     for variant in variants:
         result = model.run(lines, variant.transfers(lines, ops), extra=HOLD_CHECK,
@@ -264,6 +273,14 @@ def finish(name, stimulus, operations, snapshot_reads=()):
             if len(values) != 1:
                 raise RuntimeError("%s: counter %d changes around cycle %d" % (name, number, cycle))
             data = values.pop()
+        elif data == AT_COPY_EDGE:
+            number = (register - model.REGISTER_COUNTER) // 4
+            values = {variant_result.snapshots[copies[cycle]][0][number]
+                      for variant_result in results}
+            if len(values) != 1:
+                raise RuntimeError("%s: counter %d read at cycle %d differs between crossing delays"
+                                   % (name, number, cycle))
+            data = values.pop()
         elif data is None:
             data = registers.registers()[register & 0xFFC]
         if kind == model.APB_WRITE:
@@ -271,7 +288,24 @@ def finish(name, stimulus, operations, snapshot_reads=()):
         elif kind in (model.APB_RESET, model.APB_POWER_UP):
             registers = model.Config()
         resolved.append((cycle, kind, register, data))
+    if copies:
+        check_lag(name, lines, variants[0].transfers(lines, ops), ops, copies)
     return lines, resolved, result
+
+
+def check_lag(name, lines, transfers, ops, copies):
+    """Reads taken at the copy edge must tell a counter lag of one, two and three edges apart."""
+    reads = [(cycle, (register - model.REGISTER_COUNTER) // 4) for cycle, _, register, data in ops
+             if data == AT_COPY_EDGE]
+    by_lag = {}
+    for lag in (1, 2, 3):
+        result = model.run(lines, transfers, snapshots=set(copies.values()), counter_lag=lag)
+        by_lag[lag] = [result.snapshots[copies[cycle]][0][number] for cycle, number in reads]
+    for position, (cycle, number) in enumerate(reads):
+        values = [by_lag[lag][position] for lag in (1, 2, 3)]
+        if len(set(values)) != 3:
+            raise RuntimeError("%s: the read of counter %d at cycle %d gives %s for lags 1, 2 and 3"
+                               % (name, number, cycle, values))
 
 
 def write_case(folder, lines, operations, result):
@@ -509,19 +543,8 @@ def case_stall(rng):
     edge = stimulus.records(edge + 300, [again + 8], gap=2)
 
     # a lookup and three chain steps in one cycle, where the lookup and the oldest and youngest
-    # steps take new mark entries; a chain ahead of them on bank 1 delays the oldest one so that
-    # the steps meet, and the three regions touched again find their lines marked
-    edge += 400
-    regions = [address(0x77000 + number, set_index)
-               for number, set_index in enumerate((20, 21, 22, 23, 25))]
-    ahead, oldest, middle, youngest, lookup = regions
-
-    # the earlier lines of two chains, in an order whose windows match no trained pattern
-    held = [oldest + offset for offset in (8, 9, 16, 17, 24, 25)]
-    held += [youngest + offset for offset in (8, 11, 18, 19)]
-    edge = stimulus.records(edge, held, gap=4)
-    starts = [ahead + 1, oldest + 1, middle + 2, youngest + 3, lookup]
-    edge = stimulus.records(edge + 160, starts, gap=2)
+    # steps take new mark entries, and the three regions touched again find their lines marked
+    edge, starts, _ = meeting_steps(stimulus, edge + 400, 0x77000)
     again = [(region, 1, 1, 0) for region in starts[1:4]]
     edge = stimulus.records(edge + 300, again, gap=40)
 
@@ -564,10 +587,47 @@ def case_stall(rng):
     mixed = [address(0x79100 + number, set_index, offset)
              for number, (set_index, offset) in enumerate(touches)]
     edge = stimulus.records(edge, mixed, gap=2)
+
+    # the four words meet again while the issue queue and the mask fifo are full, so that each of
+    # the four masks is dropped; the pattern at offset 1 is trained again first, because the regions
+    # of the first meeting have taught it other lines
+    edge = train_in_set(stimulus, edge + 600, 1, [0x7A100 + number for number in range(9)],
+                        tuple(range(1, 56, 8)), gap=4, spacing=20)
+    edge += 300
+    stall_start = edge
+    streams = [region_touches(0x7A000 + number, 16 + number, stream, core=number)
+               for number in range(4)]
+    edge = stimulus.records(edge, interleave(*streams), gap=2)
+    edge, _, meeting = meeting_steps(stimulus, edge + 200, 0x7B000)
+    stimulus.ready(stall_start, meeting + 40, 0)
+
+    # and once more with every grade 2 word acting as grade 1 in the meeting cycle alone: an unused
+    # feedback takes the global usefulness below the threshold there, and a used one restores it,
+    # so that the chains still continue up to that cycle
+    edge = train_in_set(stimulus, edge + 600, 1, [0x7C100 + number for number in range(9)],
+                        tuple(range(1, 56, 8)), gap=4, spacing=20)
+    edge += 300
+    operations.write(edge, FILTER, filter_value(drop_rate=15, global_threshold=128))
+
+    # the lfsr keeps a mask when its low four bits are 15, so four lookups move it past that value
+    # while the global usefulness is low
+    edge += 400
+    stimulus.feedback(edge, UNREQUESTED, 0)
+    edge = stimulus.records(edge + 10, [address(0x7C200 + number, 56 + number, 1)
+                                        for number in range(4)], gap=2)
+    stimulus.feedback(edge + 20, UNREQUESTED, 1)
+    edge, _, meeting = meeting_steps(stimulus, edge + 400, 0x7C000)
+    stimulus.feedback(meeting - 4, UNREQUESTED, 0)
+    stimulus.feedback(meeting - 3, UNREQUESTED, 1)
     stimulus.line(edge + 300)
 
     def check(lines, result):
         events = result.events
+        # a lookup word and one word from each chain slot
+        peaks = (result.peaks[model.MASKS_DROPPED], result.peaks[model.MASKS_FILTERED])
+        if peaks != (model.CHAIN_SLOTS + 1,) * 2:
+            raise RuntimeError("stall case: at most %d masks dropped and %d filtered in one cycle"
+                               % peaks)
         if not events["mask_dropped_mark"] or not events["mask_dropped_fifo"]:
             raise RuntimeError("stall case misses a mask drop: %s" % dict(events))
         requested = {request[1] for request in result.requests}
@@ -584,6 +644,23 @@ def case_stall(rng):
         return ""
 
     return stimulus, operations, check
+
+
+def meeting_steps(stimulus, edge, tag):
+    """A lookup and three chain steps whose words meet in one cycle, because a chain ahead of them
+    on bank 1 delays the oldest step. Gives the next edge, the start records and the edge that
+    ends the meeting cycle."""
+    regions = [address(tag + number, set_index)
+               for number, set_index in enumerate((20, 21, 22, 23, 25))]
+    ahead, oldest, middle, youngest, lookup = regions
+
+    # the earlier lines of two chains, in an order whose windows match no trained pattern
+    held = [oldest + offset for offset in (8, 9, 16, 17, 24, 25)]
+    held += [youngest + offset for offset in (8, 11, 18, 19)]
+    edge = stimulus.records(edge, held, gap=4) + 160
+    edge += edge % 2
+    starts = [ahead + 1, oldest + 1, middle + 2, youngest + 3, lookup]
+    return stimulus.records(edge, starts, gap=2), starts, edge + 14
 
 
 def feedback_run(stimulus, start, targets, count, gap=1):
@@ -977,7 +1054,26 @@ def case_apb(rng):
     edge += 400
     operations.read(edge, counter_address(2))
     operations.read(edge + 120, counter_address(13))
-    stimulus.line(edge + 200)
+
+    # counter reads copied while the counter moves in every cycle: one record a cycle from a
+    # filtered core, then a full issue queue that drains at one request a cycle
+    edge += 300
+    operations.write(edge, CTRL, ctrl(core_enable=0b0111))
+    edge += 400
+    filtered = [(address(0xA7000 + number % 8, 50 + number % 8, number % 64), 3, 0, 0)
+                for number in range(360)]
+    stimulus.records(edge, filtered, gap=1)
+    for offset in (40, 150, 260):
+        operations.copy_read(edge + offset, model.TRAIN_FILTERED)
+    edge += 600
+
+    stall_start = edge
+    edge = train_in_set(stimulus, edge, 31, [0xA7100 + number for number in range(2)],
+                        tuple(range(40)), gap=2)
+    read_cycle = edge + 60
+    operations.copy_read(read_cycle, model.PREFETCHES_ISSUED)
+    stimulus.ready(stall_start, model.counter_copy_edge(read_cycle) - 10, 0)
+    stimulus.line(edge + 400)
     return stimulus, operations, None
 
 

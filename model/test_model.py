@@ -487,6 +487,30 @@ class MarkRaceTest(unittest.TestCase):
         self.assertEqual(result.events["prefetched_without_mark"], 1)
 
 
+class CounterReadTest(unittest.TestCase):
+    def test_copy_edge(self):
+        # a read started after edge 1000 (1111.555 ns) has its setup edge at 1113.3 ns and its
+        # request at 1123.3 ns, which edge 1011 (1123.776 ns) takes first
+        self.assertEqual(model.counter_copy_edge(1000), 1014)
+        self.assertEqual(model.counter_copy_edge(1002), 1023)
+
+    def test_copy_edge_near_an_apb_edge(self):
+        # the request of a read started after edge 4386 is at 4893.3 ns and edge 4404 at 4893.399 ns
+        with self.assertRaises(ValueError):
+            model.counter_copy_edge(4386)
+
+    def test_lag(self):
+        lines = [train(line_address(0x40 + number, 7, 0), core=number % 4) for number in range(12)]
+        lines += [idle()] * 20
+        watched = edge_of([]) + 8
+        preamble = [idle(0)] * RESET_LINES + [idle()] * SETTLE_LINES
+        seen = [model.run(preamble + lines, [], snapshots=[watched], counter_lag=lag)
+                .snapshots[watched][0][model.TRAIN_ACCEPTED] for lag in (0, 1, 2, 3)]
+
+        # the record sampled at edge e is counted in the cycle after it
+        self.assertEqual(seen, [8, 7, 6, 5])
+
+
 class ConfigTest(unittest.TestCase):
     def test_registers(self):
         config = model.Config()

@@ -90,6 +90,48 @@ Two paths that only the unit tests reached before are now in the ``feedback`` ca
 whose ``c + 2`` meets the allocation of its pattern entry, and a region pushed to the trainer one
 cycle before the head region leaves. Both were seen to fail on RTL copies with the path broken.
 
+Counter lag and event sums
+--------------------------
+
+A design review found two gaps in the counter checks. Every counter read in the cases was taken
+while the counters were quiet, so a model with a counter lag of 0 to 3 edges wrote the same cases.
+And no cycle had more than three events of one kind, so the fourth input of the increment sums was
+never used.
+
+The ``apb`` case now ends with four reads that the core copies while their counter moves in every
+cycle. Three read TRAIN_FILTERED during a run of one record a cycle from a core that CTRL leaves
+out, and one reads PREFETCHES_ISSUED while a full issue queue drains. The reads went into an
+existing case because the sign-off allows twelve bench runs and all twelve are in use. The case
+generator takes each expected value from the model at the copy edge, which it derives from the
+testbench's clock phases as the fourth ``clk`` edge after the APB edge that ends the setup cycle.
+It raises if a ``clk`` edge lies within 100 ps of either APB edge, if the two crossing delays give
+different values, or if counter lags of one, two and three edges do not give three different values
+for every such read. The reads return 350, 467, 575 and 3166 on the RTL, as the model expects.
+
+The ``stall`` case now ends with its meeting of a lookup and three chain steps in one cycle, twice
+more. The first time the issue queue and the mask FIFO are full, so the four masks are dropped. The
+second time FILTER holds a drop rate of 15 and a global threshold of 128, and an unused feedback
+takes the global usefulness to 127 for the meeting cycle only, so the four words act as grade 1 and
+the chains still continue up to that cycle. Four lookups ahead of it move the LFSR past the value
+whose low four bits are 15, which keeps a mask at any drop rate. The pattern at offset 1 is trained
+again before each meeting, because the first meeting's regions teach it other lines. The generator
+raises unless the model reaches four events in one cycle for both counters. Everything before the
+added stimulus is unchanged in both cases.
+
+=====================================  ======================  ======================
+figure                                 before                  after
+=====================================  ======================  ======================
+reads copied while the counter moves   0                       4 (``apb``)
+most MASKS_DROPPED in one cycle        3 (``streams``)         4 (``stall``)
+most MASKS_FILTERED in one cycle       1 (``feedback``)        4 (``stall``)
+``apb`` requests                       3,158                   3,215
+``stall`` requests                     602                     815
+=====================================  ======================  ======================
+
+With ``COUNTER_LAG`` set to 1 or 3 in a copy of the model, the regenerated ``apb`` case fails on
+each of the four reads, one count off (the first TRAIN_FILTERED read returns 350 against 351 and
+349). Coverage, mutants and gate-level simulation were not run again for these cases.
+
 Checks seen to fail on a bad input
 ----------------------------------
 
@@ -114,6 +156,15 @@ bench acknowledge bound                 the bound set to one APB cycle: BENCH FA
 stall case checks in ``make_cases.py``  the way 2 region moved in the first fill, or the second
                                         fill without its two-way sets or without chains: each
                                         raises
+``apb`` reads at the copy edge          ``COUNTER_LAG`` set to 1, and to 3, in a copy of the
+                                        model: BENCH FAIL on each of the four reads
+lag check in ``make_cases.py``          the last TRAIN_FILTERED read moved after the record run:
+                                        raises with 660 for lags 1, 2 and 3
+per-cycle peaks in ``make_cases.py``    the first meeting with ``pf_ready`` high: raises with
+                                        MASKS_DROPPED 2, and the second without the four lookups
+                                        ahead of it: raises with MASKS_FILTERED 3
+``CounterReadTest``                     a copy edge one edge early: 1013 against 1014, and the lag
+                                        argument ignored: 6 for every lag
 ======================================  ==========================================================
 
 Not run
