@@ -93,7 +93,7 @@ cycle before the head region leaves. Both were seen to fail on RTL copies with t
 Counter lag and event sums
 --------------------------
 
-A design review found two gaps in the counter checks. Every counter read in the cases was taken
+The review of the registered event counts (DR-22) found two gaps in the counter checks. Every counter read in the cases was taken
 while the counters were quiet, so a model with a counter lag of 0 to 3 edges wrote the same cases.
 And no cycle had more than three events of one kind, so the fourth input of the increment sums was
 never used.
