@@ -26,7 +26,7 @@ fix_clock_network 1
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 source flow/vt_swap.tcl
-swap_critical_vt $::env(VT_SWAP_MARGIN_PS) 3 -global_routing
+swap_critical_vt $::env(VT_SWAP_MARGIN_PS) 3 ""
 set instances [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $instances}]

@@ -27,7 +27,10 @@ proc swap_critical_vt {margin_ps rounds parasitics} {
                 incr swapped
             }
         }
-        estimate_parasitics $parasitics
+        # in an incremental global route the wires stay as they are, and the cell delays update on their own
+        if {$parasitics ne ""} {
+            estimate_parasitics $parasitics
+        }
         puts [format "vt swap: round %d, %d cells to SLVT, worst slack %.1f ps" $round [dict size $cells] [sta::worst_slack -max]]
     }
     return $swapped
