@@ -167,3 +167,50 @@ design area            13,789 um2              13,643 um2
 
 Every unit meets timing there with ideal clocks, the candidate generator by the least (+2.8 ps
 on a staged mask).
+
+Closure run
+-----------
+
+The closure run builds the RTL of ``12c7af5`` with the flow of ``be44aad`` up to the tree, and
+with the flow of ``9e71ba4`` from global routing on (its SLVT swap in the global route stage
+re-estimated parasitics inside the incremental routing session and stopped with EST-0104 on the
+flow of ``be44aad``). The stages from global routing on were run with ``make -o cts.odb``, since
+the Liberty stamps of the merged ECO stage name the same files in a new form.
+
+=================================  ======================  ======================
+after the tree, SS                 run of record (06)      closure run
+=================================  ======================  ======================
+setup WNS / TNS before repair      -119.0 / -43,630 ps     -247.4 / -23,911 ps
+setup WNS / TNS after repair       -84.0 / -2,422 ps       -60.2 / -1,234 ps
+hold WNS SS / FF                   11.8 / 9.0 ps           21.1 / 9.8 ps
+register clock pins                249 to 336 ps           293 to 334 ps
+gate copies                        504                     672
+delay buffers                      30                      305
+hold buffers                       3,689                   3,481
+cells to SLVT                      none                    2,974
+cell area                          8,934.9 um2             8,946.3 um2
+=================================  ======================  ======================
+
+Before repair the worst endpoints were the enables of the candidate generator's context gates.
+The enable's last gate drives the copies of one gate spread over the context registers::
+
+    10   32.6  152.5   79.5 1214.1 v _93573_/Y (OR4x2_ASAP7_75t_SL)
+               250.2   71.7 1285.8 v u_candidate_gen.g_context[1].u_gate.icg_clone3/ENA (ICGx4_ASAP7_75t_L)
+
+so that 150 ps of the path are the fanout to the copies. Setup repair left it at -60.2 ps.
+
+Global routing had no overflow (M2 at 52.1% and M3 at 46.6% of their resources) and 684.9 mm of
+wire. Setup was -110.5 ps before its repair, -52.3 ps after setup repair and the SLVT swap, and
+-93.8 ps at the end of the stage, after 1,045 hold buffers and the incremental routing. The worst
+endpoints moved to the region table: the access write forwarding into the lookup's prefetched
+bitmap, and the mark writes into the prefetched bitmap macros, whose inputs carry hold buffers.
+
+Detailed routing on 14 threads ended with no violation after its ninth pass, in 22.1 minutes
+(30,191, 7,207, 6,785, 505, 63, 7, 6, 6 and 0 markers).
+
+The ECO stage (14 threads, 14.1 minutes) started from -76.9 ps and -1,202 ps of setup at SS on
+the extracted block and -2.1 ps of hold at FF, with 38 slew and capacitance misses. It resized 242
+cells (241 of them to SLVT) and added 22 (6 for slew, 6 on long wires, 10 for hold), rerouted
+835 nets and ended with 0 router markers, 0 slew misses and no cell moved that it had not
+changed. On the extracted patched block setup is -60.9 ps and -736.9 ps at SS, and hold +17.5 ps
+at SS and +5.2 ps at FF.

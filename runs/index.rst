@@ -36,6 +36,11 @@ new tree, frozen placement (07)   ``06019b9``  cts        -62.2     -5,450.0    
 new tree, event counts (07)       ``12c7af5``  cts        -77.2     -3,584.2    16.2                         14,404
 same, groups to 90% (07)          ``12c7af5``  cts        -89.1     -4,071.4    16.7                         14,543
 same, global route (07)           ``12c7af5``  grt        -341.2    -91,718.3   -42.8      0
+closure run (07)                  ``12c7af5``  placement  +2.8      0                                        13,643
+closure run (07)                  ``12c7af5``  cts        -60.2     -1,234.1    21.1                         14,096
+closure run (07)                  ``12c7af5``  grt        -93.8     -2,770.3    23.7       0                 14,184
+closure run (07)                  ``12c7af5``  route      -93.6     -2,772.2    23.7       0         0       14,184
+closure run (07)                  ``12c7af5``  eco        -60.9     -736.9      17.5       0         0       14,186
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -43,6 +48,8 @@ The repair rows use the flow of ``4d403ed`` on the routed database of runs/06. T
 extracted parasitics, and their sign-off ran the slack, clocks and electrical checks only. The
 tree row on the frozen placement uses the tree of ``8427342`` without the SLVT swap, and the
 other rows of runs/07 the flow of ``72ed435``. The global route row is before its repair, which
-was stopped at -154.3 ps once the placement's wirelength had been found at fault.
+was stopped at -154.3 ps once the placement's wirelength had been found at fault. The closure
+run uses the flow of ``be44aad`` up to the tree and of ``9e71ba4`` from global routing on; its
+route row is on the global routing estimate and its ECO row on extracted parasitics.
 Areas after the tree are standard cells without taps and fill, plus the macros. The sign-off row is from extracted parasitics, with DRC
 the sign-off deck's judged markers.
