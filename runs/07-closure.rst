@@ -214,3 +214,44 @@ cells (241 of them to SLVT) and added 22 (6 for slew, 6 on long wires, 10 for ho
 835 nets and ended with 0 router markers, 0 slew misses and no cell moved that it had not
 changed. On the extracted patched block setup is -60.9 ps and -736.9 ps at SS, and hold +17.5 ps
 at SS and +5.2 ps at FF.
+
+Sign-off
+--------
+
+The whole sign-off run on the closure run's database passed 25 checks::
+
+    OPEN  slack        35 of 36 items passed
+      fail setup/func/SS: -0.060884 ns (at least 0), access_write_set[5]$_DFF_P_/QN to
+           lookup_prefetch_map[55]$_SDFF_PN0_/D; 51 of 18342 endpoints miss, by 0.7369 ns in all
+    OPEN  clocks       14 of 16 items passed
+      fail slew/func/TT: 87.92 ps (at most 60), u_candidate_gen.g_mark[2].lines[63]$_SDFF_PP0_/CLK;
+           9 of 8237 pins over
+    FAIL  electrical   13 of 14 items passed
+      fail pending/*: nothing fails under the pending row l2pf:electrical: remove the row
+
+so the scan enable tree and the ECO stage cleared the pin slew, and hold passes at every corner in
+both modes. The verdict was ``SIGNOFF FAIL`` for the stale pending row alone; the row was removed
+and the run repeated on the same database.
+
+==============================  =====================  =====================
+check or figure                 runs/06                closure run
+==============================  =====================  =====================
+setup WNS, SS / TT / FF         -83.6 / +89.4 / +140.5  -60.9 / +128.4 / +173.7 ps
+failing setup endpoints         116 (1.225 ns)         51 (0.737 ns)
+hold WNS, SS / TT / FF          -10.3 / -6.4 / -5.5    +17.5 / +12.9 / +5.2 ps
+clock slew at TT                79.3 ps, 186 pins      87.9 ps, 9 pins
+pin slew                        358.9 ps, 29 pins      none over
+register clock pins, SS         86.2 ps of skew        75.7 ps of skew
+port register skew              36.1 ps                26.5 ps
+SLVT share                      6.8%                   13.3%
+utilization                     56.82%                 57.10%
+power, sustained workload       83.5 mW               85.5 mW
+static IR drop                  1.17%                  1.17%
+DRC / router markers            0 / 0                  0 / 0
+==============================  =====================  =====================
+
+The skew figures are from ``tests/checks/clock_tree.tcl`` on the extracted views; the tree
+stage's estimate had put the register clock pins within 42 ps. The scan shift simulation on the
+routed netlist passed on all eight chains, and the own checks (four-state reset, SLVT share, layers,
+utilization, clock tree, abstract, views) passed. The flow's own IR estimate was not run on this
+database.

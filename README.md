@@ -8,16 +8,13 @@ prediction scheme follows "SPPAM: Signature Pattern Prediction and Access-Map Pr
 built in ASAP7 with the metal stack cut to M7, at 900 MHz, with about 50,000 cells and 13 SRAM
 macros.
 
-**Status: not signed off.** RTL freeze was declared at `06019b9`. The last whole sign-off run
-is on that RTL with the flow of `352463e` (`runs/06-first-routed-pass.rst`): `SIGNOFF OPEN`, with
-25 checks passing and setup, clock slew and pin slew open. The ECO stage added since then repaired
-that routed database and cleared hold and pin slew in a sign-off run of the timing checks
-(`runs/08-eco.rst`); setup at SS and clock slew at TT stay open there.
-
-After freeze, the sign-off report called for one RTL change, registered event counts (`12c7af5`),
-which is the RTL of this commit. It has passed the function checks (bench, coverage, mutants,
-four-state reset), and the tree and flow changes of `runs/07-closure.rst` have been run on it up
-to the clock tree. It has not been routed or signed off yet.
+**Status: not signed off.** RTL freeze was declared at `06019b9`. After freeze, the sign-off
+report called for registered event counts (`12c7af5`), which is the RTL of this commit. The
+closure run built that RTL to a routed and repaired GDS (`runs/07-closure.rst`, flow of `be44aad`
+up to the tree and of `9e71ba4` from global routing on), and a whole sign-off run on it passed 25
+checks with setup and clock slew open. Its verdict was `SIGNOFF FAIL` only because the pending
+list still held the pin slew row, which that run cleared; the row was removed and the run repeated
+(see Open items for its verdict).
 
 ![placed design, registers coloured by unit, macros outlined](runs/images/place.png)
 
@@ -28,49 +25,46 @@ issue queue orange, trainer purple, training and feedback inputs cyan, counters 
 
 ## Targets
 
-Layout figures are from the sign-off run of `runs/06` (RTL `06019b9`, flow `352463e`), and the
-ECO column from the sign-off run of the timing checks on its repaired database (`runs/08`, flow
-`4d403ed`). Function figures are from `signoff run --only lock,design,bench,coverage,mutants` on
-the RTL of `12c7af5` (merge `419c985`).
+Figures are from the whole sign-off run on the closure run's database (RTL `12c7af5`, runs/07),
+and its own checks on the same database.
 
-| target | limit | measured | after ECO | where |
-|---|---|---|---|---|
-| bench against the reference model, 12 runs | all pass | 16 of 16 items, RTL; routed netlist of `06019b9` | | `signoff` bench, gatesim |
-| sustained training rate | at least 450 M/s | 450.05 M/s | | bench `workload` |
-| training input to first request | at most 11 cycles | 10 | | bench `latency` |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20) | | `signoff` mutants |
-| line / branch coverage | 90% / 90% | 100% / 99.76% | | `signoff` coverage |
-| no control output unknown after reset (four-state, Icarus) | none | pass | | `tests/checks/four_state_reset` |
-| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), 51.87% at the floorplan, 56.82% routed | | floorplan stage, `tests/checks/utilization.py` |
-| setup, both modes, SS, TT and FF, routed | 0 ps | -83.6 ps at SS in func (116 endpoints); +89.4 ps TT, +140.5 ps FF | -74.5 ps at SS (56 endpoints) | `signoff` slack, open |
-| hold, both modes, SS, TT and FF, routed | 0 ps | -10.3 / -6.4 / -5.5 ps, one scan input | +11.6 / +9.3 / +2.5 ps | `signoff` slack |
-| clock slew | at most 60 ps | 79.3 ps at TT, 186 pins | 79.2 ps, 189 pins | `signoff` clocks, open |
-| pin slew | at most 320 ps | 358.9 ps at 29 gate SE pins | 314.5 ps, none over | `signoff` electrical |
-| port register skew | within the port budget | 36.1 ps against 55.6 ps (`clk`), 4.2 ps against 500 ps (`apb_clk`) | | `signoff` clocks |
-| SLVT share of cells | at most 35% | 6.8% | | `tests/checks/slvt_share.py` |
-| grid share of M6 / M7 tracks | at most 25% / 35% | 15.7% / 20.3% | | `flow/grid_share.py` |
-| static IR drop per rail | at most 3% | 1.17% VDD, 1.08% VSS, at the tag macros; an estimate, since the macros' power is Liberty plus the specification's figure | | `signoff` ir |
-| nothing on V7, M8 or above | none | pass | | `tests/checks/layer_check.py` |
-| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers, 0 router markers, LVS and antennas pass | 0 router markers, antennas pass | `signoff` drc, lvs, antenna |
-| equivalence, RTL to netlists | equal | pass | | `signoff` equiv, rtl |
-| scan: eight chains, none mixing clocks | 8 chains | 7 x 1,157 to 1,160 flops on `clk`, 102 on `apb_clk`; shift simulation on the routed netlist passes | | `make check-scan`, `make scan-shift` |
-| power, sustained workload | none set | 83.5 mW at SS, 73.1 mW in the macros; an estimate | | `signoff` power |
+| target | limit | measured | where |
+|---|---|---|---|
+| bench against the reference model, 12 runs | all pass | 16 of 16 items on the RTL, 24 of 24 on the routed netlist | `signoff` bench, gatesim |
+| sustained training rate | at least 450 M/s | 450.05 M/s | bench `workload` |
+| training input to first request | at most 11 cycles | 10 | bench `latency` |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20) | `signoff` mutants |
+| line / branch coverage | 90% / 90% | 100% / 99.76% | `signoff` coverage |
+| no control output unknown after reset (four-state, Icarus) | none | pass | `tests/checks/four_state_reset` |
+| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), 51.87% at the floorplan, 57.10% routed | floorplan stage, `tests/checks/utilization.py`, `signoff` goals |
+| setup, both modes, SS, TT and FF, routed | 0 ps | -60.9 ps at SS in func (51 endpoints, 0.737 ns); +128.4 ps TT, +173.7 ps FF; shift +4.42 ns | `signoff` slack, open |
+| hold, both modes, SS, TT and FF, routed | 0 ps | +17.5 / +12.9 / +5.2 ps | `signoff` slack |
+| clock slew | at most 60 ps | 87.9 ps at TT at 9 of 8,237 register clock pins | `signoff` clocks, open |
+| pin slew | at most 320 ps | none over | `signoff` electrical |
+| port register skew | within the port budget | 26.5 ps | `signoff` clocks |
+| SLVT share of cells | at most 35% | 13.3% | `tests/checks/slvt_share.py` |
+| grid share of M6 / M7 tracks | at most 25% / 35% | 15.7% / 20.3% | `flow/grid_share.py` |
+| static IR drop per rail | at most 3% | 1.17% (7.35 mV), at the tag macros; an estimate, since the macros' power is Liberty plus the specification's figure | `signoff` ir |
+| nothing on V7, M8 or above | none | pass | `tests/checks/layer_check.py` |
+| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers (28,401 in rules that stock blocks break), 0 router markers, LVS passes | `signoff` drc, lvs |
+| equivalence, RTL to netlists | equal | pass | `signoff` equiv, rtl |
+| scan: eight chains, none mixing clocks | 8 chains | 7 x 1,162 to 1,163 flops on `clk`, 102 on `apb_clk`; shift simulation on the routed netlist passes | `make check-scan`, `make scan-shift` |
+| power, sustained workload | none set | 85.5 mW at SS, 73.1 mW in the macros; an estimate | `signoff` power |
 
 ## Open items
 
-- **Setup at SS.** The counters' paths were moved off the acceptance chain (`12c7af5`). What
-  remains is the cycle from a pattern bank's read (240 ps clock to output) through the confidence
-  compares, the mask clearing and the acceptance chain into the staged masks, about 1.09 ns
-  with every cell in SLVT on the placement of that RTL (`runs/07`). Lookahead of one step a
-  cycle puts the bank read and the acceptance in one cycle, so closing it needs a pipeline
-  change with its own review. A logic restructuring of the clearing (`0fc479a`) was equivalent
-  but slower, and was taken back.
-- **Clock slew at TT.** The gate copies are now bounded by a 36 um half perimeter as well as 16
-  registers, and an `ICGx4` drives any copy over four registers; this has not yet been measured
-  by sign-off on a routed database.
-- **Closure run of the current RTL.** The placement of `12c7af5` first spread its cells in the
-  last iterations of global placement (632 to 846 mm of wire against 412 mm); global placement now
-  stops at 15% overflow (`be44aad`). The run of that RTL with the current flow has not been routed.
+- **Setup at SS** misses by 60.9 ps at 51 endpoints (runs/07). The worst paths are the region
+  table's access write forwarding into the lookup's prefetched bitmap, the staged entries into
+  the prefetched bitmap macros, whose inputs carry hold buffers, and the pattern banks' read words
+  into the staged masks. The enables of the candidate generator's context gates, which fan out
+  to the gate copies on one net, were the worst endpoints after the tree. The run of record of
+  runs/06 missed by 83.6 ps.
+- **Clock slew at TT** reaches 87.9 ps at 9 register clock pins behind the copies of one mark
+  entry's gate (186 pins at 79.3 ps in runs/06). The register clock pins of `clk` spread 75.7 ps
+  at SS on extracted parasitics (86.2 ps in runs/06), wider than the 45 ps target of the
+  specification, although the tree stage's estimate had them within 42 ps.
+- **Hold buffers.** The tree, global route and ECO stages added 4,536 hold buffers, against 4,004
+  in runs/06, most of the increase at global routing.
 - **Mutant survivors.** `candidate_gen.sv:252` (mutant 22, the second chain word taking mark
   entry 7) has no stimulus found and no bounded proof. `region_trainer.sv:199` (mutant 109) is
   proved equivalent by the project's own k-induction (`tests/proofs/`), but sign-off's proof did
@@ -78,6 +72,7 @@ the RTL of `12c7af5` (merge `419c985`).
 - **Counter read at core reset entry.** Reading the RTL shows that a counter read whose core
   reset lands between the second and third APB edges after its request can complete without an
   error and return 0, where the interface document gives `apb_slverr`. It has not been simulated.
+- **Release 1.0** has not been made, and the integration notes still give the figures of runs/06.
 
 `signoff/pending` lists each check that the last whole sign-off run left open, with its figure.
 
@@ -88,7 +83,7 @@ checks that the committed bench cases match the model, runs `signoff` on the fun
 (lock, design, bench, coverage, mutants), takes the flow through placement (without its timing
 repair) and scan stitching with its constraint, floorplan, scan chain and grid checks, and runs
 `signoff --early` on the placed database. It ends with a line `N passed, N failed`. On a clean
-clone of `e15bcf7` it gave `6 passed, 0 failed` in 16 minutes.
+clone of `de069e3` it gave `6 passed, 0 failed` in 13.7 minutes.
 
 `make` builds the flow stages (`synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
