@@ -233,22 +233,22 @@ so the scan enable tree and the ECO stage cleared the pin slew, and hold passes 
 both modes. The verdict was ``SIGNOFF FAIL`` for the stale pending row alone; the row was removed
 and the run repeated on the same database.
 
-==============================  =====================  =====================
-check or figure                 runs/06                closure run
-==============================  =====================  =====================
-setup WNS, SS / TT / FF         -83.6 / +89.4 / +140.5  -60.9 / +128.4 / +173.7 ps
-failing setup endpoints         116 (1.225 ns)         51 (0.737 ns)
-hold WNS, SS / TT / FF          -10.3 / -6.4 / -5.5    +17.5 / +12.9 / +5.2 ps
-clock slew at TT                79.3 ps, 186 pins      87.9 ps, 9 pins
-pin slew                        358.9 ps, 29 pins      none over
-register clock pins, SS         86.2 ps of skew        75.7 ps of skew
-port register skew              36.1 ps                26.5 ps
-SLVT share                      6.8%                   13.3%
-utilization                     56.82%                 57.10%
-power, sustained workload       83.5 mW               85.5 mW
-static IR drop                  1.17%                  1.17%
-DRC / router markers            0 / 0                  0 / 0
-==============================  =====================  =====================
+=========================  ======================  ==========================
+check or figure            runs/06                 closure run
+=========================  ======================  ==========================
+setup WNS, SS / TT / FF    -83.6 / +89.4 / +140.5  -60.9 / +128.4 / +173.7 ps
+failing setup endpoints    116 (1.225 ns)          51 (0.737 ns)
+hold WNS, SS / TT / FF     -10.3 / -6.4 / -5.5     +17.5 / +12.9 / +5.2 ps
+clock slew at TT           79.3 ps, 186 pins       87.9 ps, 9 pins
+pin slew                   358.9 ps, 29 pins       none over
+register clock pins, SS    86.2 ps of skew         75.7 ps of skew
+port register skew         36.1 ps                 26.5 ps
+SLVT share                 6.8%                    13.3%
+utilization                56.82%                  57.10%
+power, sustained workload  83.5 mW                 85.5 mW
+static IR drop             1.17%                   1.17%
+DRC / router markers       0 / 0                   0 / 0
+=========================  ======================  ==========================
 
 The skew figures are from ``tests/checks/clock_tree.tcl`` on the extracted views; the tree
 stage's estimate had put the register clock pins within 42 ps. The scan shift simulation on the
