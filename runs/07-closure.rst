@@ -231,7 +231,10 @@ The whole sign-off run on the closure run's database passed 25 checks::
 
 so the scan enable tree and the ECO stage cleared the pin slew, and hold passes at every corner in
 both modes. The verdict was ``SIGNOFF FAIL`` for the stale pending row alone; the row was removed
-and the run repeated on the same database.
+and the run repeated on the same database with ``--record``, which wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN l2pf (not signed off): 26 passed; open: slack, clocks; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
 
 =========================  ======================  ==========================
 check or figure            runs/06                 closure run

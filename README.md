@@ -12,9 +12,9 @@ macros.
 report called for registered event counts (`12c7af5`), which is the RTL of this commit. The
 closure run built that RTL to a routed and repaired GDS (`runs/07-closure.rst`, flow of `be44aad`
 up to the tree and of `9e71ba4` from global routing on), and a whole sign-off run on it passed 25
-checks with setup and clock slew open. Its verdict was `SIGNOFF FAIL` only because the pending
-list still held the pin slew row, which that run cleared; the row was removed and the run repeated
-(see Open items for its verdict).
+checks with setup and clock slew open. With the pin slew row, which that run cleared, removed
+from the pending list, the repeated run ended `SIGNOFF OPEN l2pf (not signed off): 26 passed;
+open: slack, clocks`, and its figures are in `runs/signoff.csv`.
 
 ![placed design, registers coloured by unit, macros outlined](runs/images/place.png)
 
