@@ -382,9 +382,12 @@ module candidate_gen (
             assign map_in = context_map_updated[0];
         end
 
+        // a chain slot's gate opens on every looked-up word, since a chain starts only from one, and a slot that
+        // does not load keeps its contents when its gate opens; the chain start decision itself comes too late
+        // in the cycle for the gate's enable
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (reset | load | context_access_hit[index] | context_staged_hit[index]),
+            .enable      (reset | (index == 0 ? load : lookup_word_valid) | context_access_hit[index] | context_staged_hit[index]),
             .test_enable (scan_en),
             .gated_clk   (context_clk)
         );
