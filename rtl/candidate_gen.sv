@@ -362,6 +362,7 @@ module candidate_gen (
     // a chain slot copies the lookup context in the cycle its chain starts
     for (genvar index = 0; index < CONTEXTS; index++) begin : g_context
         logic        load;
+        logic        load_possible;
         logic [39:0] region_in;
         logic [1:0]  way_in;
         logic [63:0] map_in;
@@ -372,11 +373,13 @@ module candidate_gen (
 
         if (index == 0) begin : g_lookup
             assign load = lookup_valid;
+            assign load_possible = lookup_valid;
             assign region_in = lookup_region;
             assign way_in = lookup_way;
             assign map_in = lookup_map_in;
         end else begin : g_chain
             assign load = chain_start_valid && chain_start_slot == 2'(index - 1);
+            assign load_possible = lookup_word_valid;
             assign region_in = context_region[0];
             assign way_in = context_way[0];
             assign map_in = context_map_updated[0];
@@ -387,7 +390,7 @@ module candidate_gen (
         // in the cycle for the gate's enable
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (reset | (index == 0 ? load : lookup_word_valid) | context_access_hit[index] | context_staged_hit[index]),
+            .enable      (reset | load_possible | context_access_hit[index] | context_staged_hit[index]),
             .test_enable (scan_en),
             .gated_clk   (context_clk)
         );
