@@ -40,6 +40,56 @@ proc violations {file} {
     return $count
 }
 
+# hold buffers of the flow's hold repair on the worst path of each endpoint that misses setup by more than the margin
+proc hold_buffers_on_failing_paths {margin_ps} {
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin_ps] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[regexp {^hold[0-9]+$} $cell]} {
+                dict set names $cell 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+# clock gates whose worst register clock pin slew at the slow corner lies above the limit, swapped to the
+# next drive strength of the same threshold voltage
+proc upsize_clock_gates {limit_ps} {
+    set next {ICGx1 ICGx2 ICGx2 ICGx4 ICGx3 ICGx4 ICGx4 ICGx5}
+    set upsized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(.*)$} $master -> size vt] || ![dict exists $next $size]} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    # in the user time unit of the constraints, ps
+                    set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+        }
+        if {$worst > $limit_ps} {
+            set cell [get_cells [$inst getName]]
+            replace_cell $cell [lindex [get_lib_cells */[dict get $next $size]_ASAP7_75t_$vt] 0]
+            lappend upsized [format "%s:%.0f" [$inst getName] $worst]
+        }
+    }
+    return $upsized
+}
+
 proc read_text {file} {
     set handle [open $file]
     set text [read $handle]
@@ -61,6 +111,27 @@ foreach net [$block getNets] {
     }
 }
 
+# hold buffers on failing setup paths
+# hold repair before routing put buffers for the prefetched bitmap macros' input hold on the shared part of
+# nets that also feed the lookup's bitmap and the mark registers, so those registers' setup paths carry up to
+# four hold buffers (100 ps); they are removed, and hold repair below puts delay only where setup allows it
+set relocated [hold_buffers_on_failing_paths $::env(ECO_SETUP_MARGIN_PS)]
+if {[llength $relocated] > 0} {
+    remove_buffers {*}[get_cells $relocated]
+}
+puts "eco: [llength $relocated] hold buffers removed from failing setup paths"
+
+# clock gates whose registers see a slow clock edge take the next drive strength
+set upsized [upsize_clock_gates $::env(ECO_CLOCK_GATE_SLEW_PS)]
+puts "eco: [llength $upsized] clock gates upsized: [join $upsized]"
+
+# an incremental global route merges the routes of a removed buffer's two nets, and stops where the buffer's
+# pin lies off them (GRT-0703), so the buffers go first and the whole block is routed globally again; only
+# the nets that lose their wires below are routed in detail from the new guides
+if {[llength $relocated] > 0 || [llength $upsized] > 0} {
+    global_route -congestion_report_file $reports/eco_congestion_pre.rpt
+}
+
 # repair
 # a net that the repair changes is estimated from its Steiner tree, and every other net keeps its extracted
 # parasitics, because estimate_parasitics would replace them all
@@ -69,9 +140,12 @@ foreach net [$block getNets] {
 est::set_parasitics_src placement
 global_route -start_incremental
 fix_clock_network 1
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_design -slew_margin $::env(ECO_DRV_MARGIN_PERCENT) -cap_margin $::env(ECO_DRV_MARGIN_PERCENT)
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(ECO_SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+# hold repair keeps the setup margin too, since with none it spent the whole setup slack of the relocated
+# buffers' paths again, on the estimate, and left them 26 ps short once extracted
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 fix_clock_network 0
 
@@ -202,6 +276,8 @@ dict for {kind count} $kinds {
     puts $handle [format "  %-15s %d" $kind $count]
 }
 puts $handle "removed cells     $removed"
+puts $handle "  hold on failing setup paths [llength $relocated]"
+puts $handle "upsized gates     [llength $upsized] [join $upsized]"
 puts $handle "moved cells       0 of [expr {[dict size $placed] - $removed - [llength $resized]}] unchanged"
 puts $handle "rerouted nets     [dict size $changed]"
 puts $handle "unblocked nets    [llength $unblocked] [join $unblocked]"

@@ -123,7 +123,19 @@ ROUTE_SETTINGS = $(foreach name,DRT_END_ITERATION,$(name)=$($(name)))
 # the hold margin covers the 1.8 ps by which the flow's extracted hold slack lay above sign-off's at SS on
 # the routed run, and leaves 3 ps for the nets that the patch routes again
 export ECO_HOLD_MARGIN_PS := 5
-ECO_SETTINGS = $(foreach name,ECO_HOLD_MARGIN_PS SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
+# the repair estimates the nets that it changes from their Steiner trees, and on the closure run the extracted
+# slack after the patch lay 18 ps below the repair's last estimate, so setup is repaired with that margin,
+# at every failing endpoint
+export ECO_SETUP_MARGIN_PS := 20
+export ECO_SETUP_REPAIR_TNS_PERCENT := 100
+# sign-off bounds clock slew at 60 ps at TT; on the closure run the worst gated clock pin read 125.3 ps at SS
+# in the flow and 87.9 ps at TT in sign-off, so 60 ps at TT is about 86 ps at SS, and gates above 75 ps at SS
+# take the next drive strength
+export ECO_CLOCK_GATE_SLEW_PS := 75
+# slew and load repair on the Steiner estimate keeps this share of each limit free, since a rerouted clock
+# gate enable read 320.06 ps against the 320 ps limit once extracted
+export ECO_DRV_MARGIN_PERCENT := 10
+ECO_SETTINGS = $(foreach name,ECO_HOLD_MARGIN_PS ECO_CLOCK_GATE_SLEW_PS ECO_DRV_MARGIN_PERCENT ECO_SETUP_MARGIN_PS ECO_SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
 
 # finishing
 # each threshold voltage has its own implant, so the filler next to a cell must be of its flavour
