@@ -206,10 +206,13 @@ clean:
 
 FORCE:
 
-# layout picture of the placed design, registers coloured by unit
-picture: $(PLACE_ODB)
-	$(OPENROAD_PYTHON) runs/images/dump_boxes.py $(PLACE_ODB) $(BUILD)/place_boxes.txt
-	klayout -zz -rd pic_boxes=$(BUILD)/place_boxes.txt -rd pic_gds=$(BUILD)/place_boxes.gds -rd pic_png=runs/images/place.png -r runs/images/draw_units.py
+# layout picture, registers coloured by unit, with the macros and the M7 straps; of the placed design unless
+# told otherwise, e.g. make picture PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/final.png
+PICTURE_ODB ?= $(PLACE_ODB)
+PICTURE_PNG ?= runs/images/place.png
+picture: $(PICTURE_ODB)
+	$(OPENROAD_PYTHON) runs/images/dump_boxes.py $(PICTURE_ODB) $(BUILD)/picture_boxes.txt
+	klayout -zz -rd pic_boxes=$(BUILD)/picture_boxes.txt -rd pic_gds=$(BUILD)/picture_boxes.gds -rd pic_png=$(PICTURE_PNG) -r runs/images/draw_units.py
 
 # the test command of the project
 ci:

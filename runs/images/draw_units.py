@@ -1,7 +1,7 @@
 import pya
 
 order = ["top", "u_region_table", "u_pattern_unit", "u_candidate_gen", "u_issue_queue", "u_region_trainer",
-         "u_usefulness_sampler", "u_train_in", "u_fb_in", "u_event_counters", "u_apb_regs", "macro", "die"]
+         "u_usefulness_sampler", "u_train_in", "u_fb_in", "u_event_counters", "u_apb_regs", "macro", "grid", "die"]
 colors = {
     "top": 0xd0d0d0,
     "u_region_table": 0x1f77b4,
@@ -15,6 +15,7 @@ colors = {
     "u_event_counters": 0xe377c2,
     "u_apb_regs": 0xbcbd22,
     "macro": 0x404040,
+    "grid": 0x9a9a9a,
     "die": 0x000000,
 }
 

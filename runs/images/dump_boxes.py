@@ -23,3 +23,12 @@ with open(sys.argv[2], "w") as out:
             kind = name.split(".")[0] if "." in name else "top"
         box = inst.getBBox()
         out.write(f"{kind} {box.xMin() / dbu} {box.yMin() / dbu} {box.xMax() / dbu} {box.yMax() / dbu}\n")
+    # the power grid's M7 straps, which carry the block's supply pins
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if wire.isVia() or wire.getTechLayer().getName() != "M7":
+                    continue
+                out.write(f"grid {wire.xMin() / dbu} {wire.yMin() / dbu} {wire.xMax() / dbu} {wire.yMax() / dbu}\n")
