@@ -90,6 +90,61 @@ proc upsize_clock_gates {limit_ps} {
     return $upsized
 }
 
+# register groups that miss setup while every path out of them has slack: the clock of each group, below a
+# clock gate copy or a leaf buffer, is delayed by delay buffers ahead of that driver's clock input, one
+# step for each CTS_DELAY_STEP_PS of the miss and the margin, while the group's worst path out keeps the margin
+proc delay_register_groups {margin_ps} {
+    set step $::env(CTS_DELAY_STEP_PS)
+    set cell [lindex [get_lib_cells */$::env(CTS_DELAY_BUFFER)] 0]
+    set misses [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set register [get_cells -of_objects [get_property $path endpoint]]
+        set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+        if {$clock_pin eq "" || ![string match *DFF* [get_property $register ref_name]] && ![string match SDF* [get_property $register ref_name]]} {
+            continue
+        }
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+        set name [get_full_name $driver]
+        if {![string match ICG* [get_property $driver ref_name]] && ![string match clkbuf_leaf_* $name]} {
+            continue
+        }
+        set slack [get_property $path slack]
+        if {![dict exists $misses $name] || [dict get $misses $name] > $slack} {
+            dict set misses $name $slack
+        }
+    }
+    set delayed {}
+    dict for {name miss} $misses {
+        set driver [get_cells $name]
+        set output [get_pins -of_objects $driver -filter "direction == output"]
+        set registers {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            lappend registers [get_cells -of_objects $pin]
+        }
+        set out_slack 1e9
+        foreach path [find_timing_paths -from $registers -path_delay max -group_path_count 1] {
+            set out_slack [get_property $path slack]
+        }
+        set steps [expr {int(ceil((-$miss + 5.0) / $step))}]
+        if {$steps * $step > $out_slack - $margin_ps} {
+            continue
+        }
+        # the clock input: CLK of a gate, A of a buffer
+        set input [get_pins -of_objects $driver -filter "name == CLK"]
+        if {$input eq ""} {
+            set input [get_pins -of_objects $driver -filter "name == A"]
+        }
+        set location [[sta::sta_to_db_inst $driver] getLocation]
+        for {set index 0} {$index < $steps} {incr index} {
+            set net [get_nets -of_objects $input]
+            insert_buffer -buffer_cell $cell -net $net -load_pins $input -location [lmap coordinate $location {ord::dbu_to_microns $coordinate}] \
+                -buffer_name clkbuf_skew_[llength $delayed]_$index -net_name clknet_skew_[llength $delayed]_$index
+        }
+        lappend delayed [format "%s:%.1f:%d" $name $miss $steps]
+    }
+    return $delayed
+}
+
 proc read_text {file} {
     set handle [open $file]
     set text [read $handle]
@@ -125,10 +180,14 @@ puts "eco: [llength $relocated] hold buffers removed from failing setup paths"
 set upsized [upsize_clock_gates $::env(ECO_CLOCK_GATE_SLEW_PS)]
 puts "eco: [llength $upsized] clock gates upsized: [join $upsized]"
 
+# register groups clocked later where their own paths out allow it
+set delayed [delay_register_groups $::env(ECO_SETUP_MARGIN_PS)]
+puts "eco: [llength $delayed] register groups delayed: [join $delayed]"
+
 # an incremental global route merges the routes of a removed buffer's two nets, and stops where the buffer's
 # pin lies off them (GRT-0703), so the buffers go first and the whole block is routed globally again; only
 # the nets that lose their wires below are routed in detail from the new guides
-if {[llength $relocated] > 0 || [llength $upsized] > 0} {
+if {[llength $relocated] > 0 || [llength $upsized] > 0 || [llength $delayed] > 0} {
     global_route -congestion_report_file $reports/eco_congestion_pre.rpt
 }
 
@@ -278,6 +337,7 @@ dict for {kind count} $kinds {
 puts $handle "removed cells     $removed"
 puts $handle "  hold on failing setup paths [llength $relocated]"
 puts $handle "upsized gates     [llength $upsized] [join $upsized]"
+puts $handle "delayed groups    [llength $delayed] [join $delayed]"
 puts $handle "moved cells       0 of [expr {[dict size $placed] - $removed - [llength $resized]}] unchanged"
 puts $handle "rerouted nets     [dict size $changed]"
 puts $handle "unblocked nets    [llength $unblocked] [join $unblocked]"
