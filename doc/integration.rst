@@ -4,9 +4,10 @@ Integration notes
 The l2pf block is hardened as one flat level in ASAP7 with the metal stack cut at M7, and is
 delivered to the cluster level as a GDS and a set of views.
 
-Figures are from the run of record (RTL ``06019b9``, flow ``352463e``) unless a table says
-otherwise, and each table names the check that prints its figures. They will be refreshed after the
-closure run.
+Figures are from the release 1.0 build (RTL ``a3972d8``, release commit ``0fd44b0``, runs/09)
+unless a table says otherwise, and each table names the check that prints its figures. The block
+is not signed off: setup at SS misses by 14.6 ps inside the block (see the README). The figures
+below are those of the block as released.
 
 Views
 -----
@@ -43,7 +44,7 @@ Outline and pins
 The block is a rectangle of 198.45 by 132.30 um with its origin at the lower left corner and its
 long edge north. Signal pins are 0.024 um wide and 0.084 um deep, on a routing track of their
 layer, and touch the die edge. The level above reaches a pin from outside the die on the pin's own
-layer. Run of record, from the abstract, in order from north to south on the west edge and from
+layer. Release build, from the abstract (the same as in the runs before), in order from north to south on the west edge and from
 west to east on the others:
 
 =====  =====  ============================================  ====  ========================
@@ -72,14 +73,14 @@ an opening. Nothing is drawn on V7 or above, so the level above routes over the 
 without restriction and lands V7 vias only on the supply pins.
 
 M6 and M7 inside the block carry the power grid and the block's own signal wires, and the
-obstruction leaves none of their tracks to the level above. Run of record, tracks over the core
+obstruction leaves none of their tracks to the level above. Release build, tracks over the core
 from ``flow/grid_share.py`` at the grid stage, and signal wire from ``signoff`` check routing:
 
 =====  ======  ==========  ===========  ======================
 layer  tracks  grid share  tracks left  block's signal wire
 =====  ======  ==========  ===========  ======================
-M6     2,000   15.7%       1,686        71,310 um
-M7     3,033   20.3%       2,417        2,159 um
+M6     2,000   15.7%       1,686        65,687 um
+M7     3,033   20.3%       2,417        2,826 um
 =====  ======  ==========  ===========  ======================
 
 Power
@@ -89,7 +90,7 @@ The block is fed on M7 only. Its M7 straps are 0.416 um wide, a ``VDD`` and a ``
 every 5.4 um, and run the full height of the die. The supply pins are pieces of the straps 1 um
 long, 11 on every strap and 396 for each net. The ``VDD`` pins are counted from the south edge
 and the ``VSS`` pins from the north edge, so the pins of the two nets interleave and no point of a
-strap is more than 6.3 um from a pin of its net. Run of record, from the abstract:
+strap is more than 6.3 um from a pin of its net. Release build, from the abstract:
 
 ====  ======  ===============================  ===================================================
 net   straps  strap centres (um)               pin centres (um)
@@ -104,8 +105,8 @@ strap that carries pins of the other net.
 
 The static drop limit is 3% of 0.63 V (18.9 mV) on each rail, from the cluster's supply to the
 cells, at the slow-corner power of the sustained workload. The block's share is the drop between
-its pins and its cells, and the rest is left to the cluster's grid. Run of record, ``signoff``
-check ir, at 83.5 mW (73.1 mW of it in the macros), which is about 133 mA on each rail:
+its pins and its cells, and the rest is left to the cluster's grid. Release build, ``signoff``
+check ir, at 85.0 mW, which is about 135 mA on each rail:
 
 ====  =======  =====  =====================================================  ================
 rail  drop     share  worst at, (x, y) in um                                 left to cluster
@@ -128,19 +129,23 @@ The views time a clock from the block's pin, with no driver and no derate. Sign-
 at the registers includes the SDC's ``BUFx4`` driver on the clock port and the 5% derates, which
 the views leave to the level above. The port register skew is the largest distance of a register
 on a port path from that mean, and its limit is 5% of the period (55.6 ps for ``clk``, 500 ps for
-``apb_clk``). Run of record, views read back by ``check-views-liberty-ss`` and ``-ff`` (pin
+``apb_clk``). Release build, views read back by ``check-views-liberty-ss`` and ``-ff`` (pin
 capacitance and insertion, rising edge) and ``signoff`` check clocks (mean and skew):
 
 =============  ======  =========  ==============  ==============  ==========  ==================
 clock          corner  pin cap    view earliest   view latest     mean        port register skew
 =============  ======  =========  ==============  ==============  ==========  ==================
-``clk``        SS      19.5 fF    162.1 ps        261.7 ps        247.4 ps    36.1 ps
-``clk``        TT                                                 186.4 ps    29.0 ps
-``clk``        FF      20.5 fF    104.8 ps        186.6 ps        154.4 ps    27.9 ps
-``apb_clk``    SS      7.3 fF     50.7 ps         64.0 ps         78.3 ps     4.2 ps
-``apb_clk``    TT                                                 57.0 ps     3.8 ps
-``apb_clk``    FF      7.7 fF     33.2 ps         42.9 ps         46.0 ps     3.7 ps
+``clk``        SS      18.9 fF    188.3 ps        304.4 ps        244.6 ps    15.8 ps
+``clk``        TT                                                 183.3 ps    12.5 ps
+``clk``        FF      19.9 fF    124.3 ps        193.4 ps        150.7 ps    10.6 ps
+``apb_clk``    SS      5.5 fF     67.0 ps         76.8 ps         89.3 ps     2.2 ps
+``apb_clk``    TT                                                 65.7 ps     2.0 ps
+``apb_clk``    FF      5.9 fF     42.8 ps         48.9 ps         52.9 ps     2.0 ps
 =============  ======  =========  ==============  ==============  ==========  ==================
+
+The latest ``clk`` insertion belongs to four register groups of the candidate generator whose clock
+the ECO stage delays by 28 to 42 ps at SS for setup inside the block (runs/09); no port register
+is among them, so the port register skew does not include that delay.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low and
 asynchronous at the pin, and each passes a two-flop synchronizer of its own domain. Both clocks
@@ -180,27 +185,25 @@ register.
 The SDC of each mode ties the budgets to the clock pin of the register nearest the mean arrival
 at SS. Sign-off picks that register at each corner, while the written SDC keeps the SS one, so at
 FF the read-back puts the budgets a few picoseconds earlier than sign-off does. Worst slack of each
-interface's ports in the ``func`` mode, run of record, views read back by
+interface's ports in the ``func`` mode, release build, views read back by
 ``check-views-sdc-func-ss`` and ``-ff``:
 
 =============  =========  ========  ========  ========  ========
 ports          direction  setup SS  hold SS   setup FF  hold FF
 =============  =========  ========  ========  ========  ========
-resets         in         1,066.8   none      1,087.0   none
-``train_*``    in         380.8     75.3      528.0     2.6
-``fb_*``       in         334.6     58.2      475.6     5.1
-``pf_ready``   in         -4.6      60.4      146.4     9.7
-``pf_*``       out        126.7     103.3     229.7     60.1
-``apb_*``      in         4,417.4   32.5      4,654.2   9.4
-``apb_*``      out        4,771.5   94.8      4,870.9   45.1
-``scan_*``     in         323.5     -10.3     419.8     -9.0
-``scan_*``     out        188.7     127.7     305.5     67.1
+resets         in         1,059.9   none      1,083.6   none
+``train_*``    in         405.1     42.9      523.8     13.6
+``fb_*``       in         362.8     27.9      472.7     8.5
+``pf_ready``   in         20.6      53.9      162.5     15.7
+``pf_*``       out        90.7      104.5     222.5     54.2
+``apb_*``      in         4,425.2   35.3      4,669.4   11.5
+``apb_*``      out        4,771.4   94.0      4,871.0   45.6
+``scan_*``     in         307.5     11.1      410.0     8.9
+``scan_*``     out        191.0     154.1     336.6     76.9
 =============  =========  ========  ========  ========  ========
 
-Slacks are in ps. Two budgets are missed and are open in sign-off. ``pf_ready`` misses its setup
-budget by 4.6 ps at SS on its path to ``pf_addr[24]``. ``scan_in[0]`` misses hold by 10.3 ps at SS
-at the first register of chain 0, where sign-off gives -5.5 ps at FF against the read-back's
--9.0 ps because of the reference register above.
+Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (20.6 ps at SS)
+and the scan inputs' hold (11.1 ps at SS, 8.9 ps at FF, at the first registers of the chains).
 
 ``check-views-liberty-ss`` and ``-ff`` compare every arc of the timing views with a fresh timing
 of the netlist, the SPEF and the functional SDC. The input setup and hold arcs and the clock
@@ -208,15 +211,15 @@ insertion arcs agree to 0.01 ps. The clock-to-output tables read their load axis
 the block's own wire included, and are up to 1.3 ps faster than the fresh timing at the SDC's
 10 fF. A view gives one clock-to-output delay for each output, the latest, so a hold check at the
 level above on a path from the block's outputs is optimistic by up to the difference to the
-earliest. Run of record, latest less earliest clock-to-output at 10 fF, largest of each interface,
+earliest. Release build, latest less earliest clock-to-output at 10 fF, largest of each interface,
 from the tables that ``check-views-liberty-ss`` and ``-ff`` write:
 
 =================  ===============  ===============
 outputs            SS               FF
 =================  ===============  ===============
-``pf_*``           24.0 ps          13.2 ps
-``apb_*``          14.1 ps          6.5 ps
-``scan_out``       27.4 ps          16.8 ps
+``pf_*``           21.9 ps          11.2 ps
+``apb_*``          15.1 ps          7.3 ps
+``scan_out``       30.0 ps          16.2 ps
 =================  ===============  ===============
 
 Scan
@@ -225,27 +228,29 @@ Scan
 Scan is full scan with ``SDFH`` flops in eight chains, from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_en`` high selects the scan input of every scan flop and opens every clock gate. The chains
 are stitched by location after placement, so their order follows the layout and can change with
-each run. A chain never mixes clocks and never ends on a synchronizer's first stage. Run of
-record, scan stitching report of ``flow/scan_stitch.py``, also printed by ``make check-scan``:
+each run. A chain never mixes clocks and never ends on a synchronizer's first stage. Release
+build, scan stitching report of ``flow/scan_stitch.py``, also printed by ``make check-scan``:
 
 =====  ===========  ======
 chain  clock        flops
 =====  ===========  ======
-0      ``clk``      1,160
-1      ``clk``      1,157
-2      ``clk``      1,159
-3      ``clk``      1,159
-4      ``clk``      1,159
-5      ``clk``      1,158
-6      ``clk``      1,159
+0      ``clk``      1,162
+1      ``clk``      1,162
+2      ``clk``      1,162
+3      ``clk``      1,163
+4      ``clk``      1,162
+5      ``clk``      1,162
+6      ``clk``      1,162
 7      ``apb_clk``  102
 =====  ===========  ======
 
-A pattern takes 1,160 shift cycles, the length of the longest chain. In the ``shift`` mode OpenSTA
+A pattern takes 1,163 shift cycles, the length of the longest chain. The chains start where the
+stitching's order by location puts them, not next to their ports on the south edge, so
+``scan_in`` and ``scan_out`` wires cross the block; their timing is in the table above. In the ``shift`` mode OpenSTA
 passes no clock through a clock gate whose test enable is held at 1, so a read-back of the shift
-SDC in OpenSTA times only the registers outside the gates (hold 25.7 ps at SS and 2.4 ps at FF).
-Sign-off times them all and gives the same -10.3 ps hold at SS on ``scan_in[0]`` as in the
-functional mode.
+SDC in OpenSTA times only the registers outside the gates (hold 24.7 ps at SS and 6.2 ps at FF).
+Sign-off times them all and gives the same hold in the shift mode as in the functional mode
+(+11.1 ps at SS, at ``scan_in[2]``, and +0.2 ps at FF, inside the block).
 
 Estimates
 ---------
@@ -281,7 +286,7 @@ where ``KIT`` is the folder that holds the kit's ``platforms``. The script write
 LEF ``asap7_tech_m7.lef``, the KLayout technology ``asap7_m7.lyt`` with that LEF as its own, and
 the layer resistances ``set_rc.tcl``. It copies every other line unchanged, so M1 to M7 and V0 to
 V6 keep the kit's rules, and prints one ``removed`` line for each layer, via and via rule that it
-drops. On the kit of the run of record it removes:
+drops. On the kit of the release build it removes:
 
 =====================  ===========================================================================
 file                   removed
@@ -292,5 +297,5 @@ KLayout layer map      M8 and M9 (drawing, label and pin) and V7, V8 and V9
 layer resistances      the via resistances of V7 and V8
 =====================  ===========================================================================
 
-A kit whose printed list differs from the first row differs from the run of record's. The views
+A kit whose printed list differs from the first row differs from the release build's. The views
 name no layer above M7 and V6, so the cluster level reads them with its full technology LEF.

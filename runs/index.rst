@@ -7,10 +7,11 @@ unless a record says otherwise; after the clock tree the clocks are propagated. 
 worst hold slack in ps, and DRC the router's marker count when it stopped.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the
-sign-off run of record (runs/06), against which later runs are compared.
+release build's sign-off run (runs/09), against which later runs are compared.
 
 The layout pictures in ``images/`` are drawn by ``make picture`` with the two scripts beside
-them. Areas include the macros.
+them: ``place.png`` from the closure run's placement (runs/07), and ``release.png`` from the release
+build's routed database (runs/09) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``. Areas include the macros.
 
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 run                               commit       stage      WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     area (um2)
@@ -41,6 +42,14 @@ closure run (07)                  ``12c7af5``  cts        -60.2     -1,234.1    
 closure run (07)                  ``12c7af5``  grt        -93.8     -2,770.3    23.7       0                 14,184
 closure run (07)                  ``12c7af5``  route      -93.6     -2,772.2    23.7       0         0       14,184
 closure run (07)                  ``12c7af5``  eco        -60.9     -736.9      17.5       0         0       14,186
+ECO trial, closure database (09)  ``aff68f1``  eco        -46.3     -458.7      21.8       0         0       14,202
+release build (09)                ``a3972d8``  placement  +13.1     0                                        13,665
+release build (09)                ``a3972d8``  cts        -41.8     -3,549.1    14.5                         14,113
+release build (09)                ``a3972d8``  grt        -60.1     -2,131.3    24.3       0                 14,142
+release build (09)                ``a3972d8``  route      -60.0     -2,125.2    25.0       0         0       14,142
+release build A (09)              ``bebe6ba``  eco        -31.0     -442.8      10.8       0         0       14,147
+release build B (09)              ``2a4164b``  eco        -14.6     -65.1       11.1       0         0       14,153
+release build B, sign-off (09)    ``0fd44b0``  signoff    -14.6     -65.1       11.1                 0       14,153
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -51,5 +60,10 @@ other rows of runs/07 the flow of ``72ed435``. The global route row is before it
 was stopped at -154.3 ps once the placement's wirelength had been found at fault. The closure
 run uses the flow of ``be44aad`` up to the tree and of ``9e71ba4`` from global routing on; its
 route row is on the global routing estimate and its ECO row on extracted parasitics.
-Areas after the tree are standard cells without taps and fill, plus the macros. The sign-off row is from extracted parasitics, with DRC
+The release build's rows use the RTL of ``a3972d8`` built from an empty folder; its
+stages up to routing ran at ``a3972d8``, build A's ECO stage at ``bebe6ba`` and build B's at
+``2a4164b`` (runs/09). The ECO trial row is the second trial of runs/09 on the closure run's routed
+database, with the stage of ``aff68f1`` less its slew and load margin. Areas after the tree are
+standard cells without taps and fill, plus the macros. The sign-off rows are from extracted
+parasitics, with DRC
 the sign-off deck's judged markers.

@@ -8,63 +8,75 @@ prediction scheme follows "SPPAM: Signature Pattern Prediction and Access-Map Pr
 built in ASAP7 with the metal stack cut to M7, at 900 MHz, with about 50,000 cells and 13 SRAM
 macros.
 
-**Status: not signed off.** RTL freeze was declared at `06019b9`. After freeze, the sign-off
-report called for registered event counts (`12c7af5`), which is the RTL of this commit. The
-closure run built that RTL to a routed and repaired GDS (`runs/07-closure.rst`, flow of `be44aad`
-up to the tree and of `9e71ba4` from global routing on), and a whole sign-off run on it passed 25
-checks with setup and clock slew open. With the pin slew row, which that run cleared, removed
-from the pending list, the repeated run ended `SIGNOFF OPEN l2pf (not signed off): 26 passed;
-open: slack, clocks`, and its figures are in `runs/signoff.csv`.
+![routed layout, registers coloured by unit, macros outlined, M7 straps grey](runs/images/release.png)
 
-![placed design, registers coloured by unit, macros outlined](runs/images/place.png)
+Routed layout of release 1.0: the tag macros (two facing stacks of two) and the bitmap macros (two
+facing stacks of two) at the west, the four pattern banks and the sampler at the east, and the
+M7 straps of the power grid (grey). Registers are coloured by unit: region table blue, pattern unit
+red, candidate generator green, issue queue orange, trainer purple, training and feedback inputs
+cyan, counters pink, APB yellow; other cells are light grey.
 
-Placed design of the RTL of `12c7af5` (runs/07): the tag macros (two facing stacks of two) and the bitmap macros
-(two facing stacks of two) at the west, the four pattern banks and the sampler at the east.
-Registers are coloured by unit: region table blue, pattern unit red, candidate generator green,
-issue queue orange, trainer purple, training and feedback inputs cyan, counters pink, APB yellow.
+**Release 1.0 is commit `0fd44b0`. Status: not signed off.** Its sign-off run ends `SIGNOFF
+OPEN l2pf (not signed off): 27 passed; open: slack`: every check passes but setup at SS in the
+`func` mode, which misses by 14.6 ps at 7 of 18,277 endpoints (runs/09). The release run
+on the same build, `signoff run signoff/l2pf.toml --release`, ends `SIGNOFF FAIL l2pf (not signed
+off): 28 passed; failed: slack`, since the release bars fail an open item.
+
+RTL freeze was declared at `06019b9`. After freeze, the sign-off reports called for registered
+event counts (`12c7af5`) and for context gates that open on every looked-up word (`a3972d8`), which
+is the RTL of the release. The release build was made from a clean clone with an empty build
+folder: `make route` at `a3972d8`, then `make signoff` at `bebe6ba` and again at `2a4164b`. Of the
+flow, `2a4164b` changed only the ECO stage's script, so that stage and the ones after it were
+redone and no stage before it, since each stage is redone when the content of its inputs changes. `0fd44b0` differs from
+`2a4164b` only in the pending list's text and the recorded figures. A single `make signoff` from an empty folder at the
+release commit has not been run.
 
 ## Targets
 
-Figures are from the whole sign-off run on the closure run's database (RTL `12c7af5`, runs/07),
-and its own checks on the same database.
+Figures are from the sign-off run of the release build (runs/09) and the project's own checks on
+the same database, run by `make signoff`.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bench against the reference model, 12 runs | all pass | 16 of 16 items on the RTL, 24 of 24 on the routed netlist | `signoff` bench, gatesim |
+| bench against the reference model, 12 runs | all pass | 16 of 16 items on the RTL, 24 of 24 on the synthesised and routed netlists | `signoff` bench, gatesim |
 | sustained training rate | at least 450 M/s | 450.05 M/s | bench `workload` |
 | training input to first request | at most 11 cycles | 10 | bench `latency` |
 | mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20) | `signoff` mutants |
 | line / branch coverage | 90% / 90% | 100% / 99.76% | `signoff` coverage |
 | no control output unknown after reset (four-state, Icarus) | none | pass | `tests/checks/four_state_reset` |
-| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), 51.87% at the floorplan, 57.10% routed | floorplan stage, `tests/checks/utilization.py`, `signoff` goals |
-| setup, both modes, SS, TT and FF, routed | 0 ps | -60.9 ps at SS in func (51 endpoints, 0.737 ns); +128.4 ps TT, +173.7 ps FF; shift +4.42 ns | `signoff` slack, open |
-| hold, both modes, SS, TT and FF, routed | 0 ps | +17.5 / +12.9 / +5.2 ps | `signoff` slack |
-| clock slew | at most 60 ps | 87.9 ps at TT at 9 of 8,237 register clock pins | `signoff` clocks, open |
-| pin slew | at most 320 ps | none over | `signoff` electrical |
-| port register skew | within the port budget | 26.5 ps | `signoff` clocks |
-| SLVT share of cells | at most 35% | 13.3% | `tests/checks/slvt_share.py` |
+| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), 52% at the floorplan, 56.97% routed | floorplan stage, `tests/checks/utilization.py`, `signoff` goals |
+| cells and macros | about 50,000 cells, 13 macros | 52,744 cells synthesised; routed, 46,977 without buffers and ties and 63,789 standard cells in all; 13 macros | `signoff` size, `tests/checks/slvt_share.py` |
+| setup, both modes, SS, TT and FF, routed | 0 ps | **-14.6 ps** at SS in func (7 endpoints, 65.1 ps in all); +113.5 ps TT, +161.8 ps FF; shift +4.43 ns | `signoff` slack, open |
+| hold, both modes, SS, TT and FF, routed | 0 ps | +11.1 / +8.7 / +0.2 ps | `signoff` slack |
+| clock slew | at most 60 ps | 47.0 ps at TT | `signoff` clocks |
+| register clock pin skew of `clk` | 45 ps (specification) | 102.6 ps at SS, extracted, with four groups delayed for setup (62.1 ps before the delay, build A) | `tests/checks/clock_tree.tcl`, missed |
+| pin slew | at most 320 ps | 280.4 ps at SS | `signoff` electrical |
+| port register skew | within 55.6 ps | 15.8 ps | `signoff` clocks |
+| SLVT share of cells | at most 35% | 16.0% | `tests/checks/slvt_share.py` |
 | grid share of M6 / M7 tracks | at most 25% / 35% | 15.7% / 20.3% | `flow/grid_share.py` |
-| static IR drop per rail | at most 3% | 1.17% (7.35 mV), at the tag macros; an estimate, since the macros' power is Liberty plus the specification's figure | `signoff` ir |
+| static IR drop per rail | at most 3% | 1.17% (7.35 mV) VDD, 1.08% VSS, at the tag macros; an estimate, since the macros' power is Liberty plus the specification's figure | `signoff` ir |
 | nothing on V7, M8 or above | none | pass | `tests/checks/layer_check.py` |
-| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers (28,401 in rules that stock blocks break), 0 router markers, LVS passes | `signoff` drc, lvs |
+| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers (28,703 in rules that stock blocks break), 0 router markers, LVS passes | `signoff` drc, lvs |
 | equivalence, RTL to netlists | equal | pass | `signoff` equiv, rtl |
 | scan: eight chains, none mixing clocks | 8 chains | 7 x 1,162 to 1,163 flops on `clk`, 102 on `apb_clk`; shift simulation on the routed netlist passes | `make check-scan`, `make scan-shift` |
-| power, sustained workload | none set | 85.5 mW at SS, 73.1 mW in the macros; an estimate | `signoff` power |
+| power, sustained workload | none set | 85.0 mW at SS; an estimate | `signoff` power |
 
 ## Open items
 
-- **Setup at SS** misses by 60.9 ps at 51 endpoints (runs/07). The worst paths are the region
-  table's access write forwarding into the lookup's prefetched bitmap, the staged entries into
-  the prefetched bitmap macros, whose inputs carry hold buffers, and the pattern banks' read words
-  into the staged masks. The enables of the candidate generator's context gates, which fan out
-  to the gate copies on one net, were the worst endpoints after the tree. The run of record of
-  runs/06 missed by 83.6 ps.
-- **Clock slew at TT** reaches 87.9 ps at 9 register clock pins behind the copies of one mark
-  entry's gate (186 pins at 79.3 ps in runs/06). The register clock pins of `clk` spread 75.7 ps
-  at SS on extracted parasitics (86.2 ps in runs/06), wider than the 45 ps target of the
-  specification, although the tree stage's estimate had them within 42 ps.
-- **Hold buffers.** The tree, global route and ECO stages added 4,536 hold buffers, against 4,004
-  in runs/06, most of the increase at global routing.
+- **Setup at SS** misses by 14.6 ps at 7 endpoints, all target registers of the candidate
+  generator's staged entries (six of the fourth, one of the third), on paths from the pattern
+  banks' read words through the chain step and the candidate choice. The same registers launch
+  the staged masks' feedback, so the ECO stage's clock delay, which closed the entry's other
+  groups, cannot serve them, and setup repair stops there. Three changes attacked the class at its
+  cause since runs/06: registered event counts, early context gate enables, and the ECO stage's
+  hold buffer relocation and clock delay (runs/07 to 09): -83.6, -60.9 and now -14.6 ps. It stays
+  in `signoff/pending`.
+- **Hold at FF** passes with 0.2 ps, at the event register behind the leaf whose group the ECO
+  stage delayed; the ECO stage's own extraction gave the same.
+- **Clock skew.** The register clock pins of `clk` spread 62.1 ps at SS on extracted parasitics
+  before the ECO stage's clock delay and 102.6 ps after it, against the specification's 45 ps
+  target. The stages added 4,432 hold buffers (4,101 at the tree), against 4,536 in runs/07.
+- **Scan chain starts** are not moved toward their ports on the south edge.
 - **Mutant survivors.** `candidate_gen.sv:252` (mutant 22, the second chain word taking mark
   entry 7) has no stimulus found and no bounded proof. `region_trainer.sv:199` (mutant 109) is
   proved equivalent by the project's own k-induction (`tests/proofs/`), but sign-off's proof did
@@ -72,7 +84,9 @@ and its own checks on the same database.
 - **Counter read at core reset entry.** Reading the RTL shows that a counter read whose core
   reset lands between the second and third APB edges after its request can complete without an
   error and return 0, where the interface document gives `apb_slverr`. It has not been simulated.
-- **Release 1.0** has not been made, and the integration notes still give the figures of runs/06.
+- **The tree stage sizes a clock gate copy by its register count alone**, so a copy of few
+  registers spread over 30 um got an `ICGx2`; the ECO stage upsizes such gates (none in the
+  release build).
 
 `signoff/pending` lists each check that the last whole sign-off run left open, with its figure.
 
@@ -83,7 +97,7 @@ checks that the committed bench cases match the model, runs `signoff` on the fun
 (lock, design, bench, coverage, mutants), takes the flow through placement (without its timing
 repair) and scan stitching with its constraint, floorplan, scan chain and grid checks, and runs
 `signoff --early` on the placed database. It ends with a line `N passed, N failed`. On a clean
-clone of `de069e3` it gave `6 passed, 0 failed` in 13.7 minutes.
+clone of `bebe6ba` it gave `6 passed, 0 failed` in 13.7 minutes.
 
 `make` builds the flow stages (`synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
