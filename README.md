@@ -27,9 +27,9 @@ event counts (`12c7af5`) and for context gates that open on every looked-up word
 is the RTL of the release. The release build was made from a clean clone with an empty build
 folder: `make route` at `a3972d8`, then `make signoff` at `bebe6ba` and again at `2a4164b`. Of the
 flow, `2a4164b` changed only the ECO stage's script, so that stage and the ones after it were
-redone and no stage before it, since each stage is redone when the content of its inputs changes. `0fd44b0` differs from
-`2a4164b` only in the pending list's text and the recorded figures. A single `make signoff` from an empty folder at the
-release commit has not been run.
+redone and no stage before it, since each stage is redone when the content of its inputs changes.
+`0fd44b0` differs from `2a4164b` only in the pending list's text and the recorded figures. A
+single `make signoff` from an empty folder at the release commit has not been run.
 
 ## Targets
 
