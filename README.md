@@ -33,8 +33,10 @@ single `make signoff` from an empty folder at the release commit has not been ru
 
 ## Targets
 
-Figures are from the sign-off run of the release build (runs/09) and the project's own checks on
-the same database, run by `make signoff`.
+Figures are from the `--record` sign-off run of the release build (runs/09; RTL `a3972d8`, ECO stage
+of `2a4164b`, recorded at `3052160` and committed as release `0fd44b0`) and the project's own checks
+on the same database, run by `make signoff` at `2a4164b`. Build A's figures in the rows that name
+it are from the same build's first ECO stage, at `bebe6ba`.
 
 | target | limit | measured | where |
 |---|---|---|---|
