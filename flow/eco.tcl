@@ -121,9 +121,10 @@ proc delay_register_groups {margin_ps} {
         foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
             lappend registers [get_cells -of_objects $pin]
         }
+        # the worst path of each path group that the registers launch into
         set out_slack 1e9
         foreach path [find_timing_paths -from $registers -path_delay max -group_path_count 1] {
-            set out_slack [get_property $path slack]
+            set out_slack [expr {min($out_slack, [get_property $path slack])}]
         }
         set steps [expr {int(ceil((-$miss + 5.0) / $step))}]
         if {$steps * $step > $out_slack - $margin_ps} {
