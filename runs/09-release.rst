@@ -219,3 +219,9 @@ Open
 - The tree stage sizes a gate copy by its register count alone; the ECO stage's upsizing covers it.
 - The scan chains still start where the stitching's order puts them, not next to their ports.
 - A single ``make signoff`` from an empty folder at the release commit has not been run.
+
+After the release, ``6135281`` made the clock delay step take the worst path out of a group over
+every path group (it kept the last one returned) and added the delay settings to the ECO stage's
+stamp. Run on a copy of the release build's routed database, eight threads, the stage delayed the
+same four groups by the same steps as build B and gave the same summary and slack (-14.6 ps,
+hold +0.2 ps at FF). A build at a later commit redoes the ECO stage.
