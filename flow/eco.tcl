@@ -146,6 +146,121 @@ proc delay_register_groups {margin_ps} {
     return $delayed
 }
 
+# macros whose read paths miss setup: each macro's clock buffer takes its clock from the nearby net of the
+# same ungated tree that best balances the macro's worst read path against its worst write and address path,
+# judged by the arrival at that net's nearest load
+proc advance_macro_clocks {radius_um} {
+    set block [ord::get_db_block]
+    set radius [ord::microns_to_dbu $radius_um]
+    set advanced {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set buffer ""
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match clknet_macro_* [$net getName]]} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        set buffer [$driver getInst]
+                    }
+                }
+            } else {
+                lappend inputs [get_pins $name/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {$buffer eq ""} {
+            continue
+        }
+        set out_slack 1e9
+        foreach path [find_timing_paths -from [get_cells $name] -path_delay max -group_path_count 1] {
+            set out_slack [expr {min($out_slack, [get_property $path slack])}]
+        }
+        if {$out_slack >= 0} {
+            continue
+        }
+        set in_slack 1e9
+        foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 1] {
+            set in_slack [expr {min($in_slack, [get_property $path slack])}]
+        }
+
+        # taps: nets driven by buffers of the clock trees, none of them behind a clock gate
+        set buffer_input [$buffer findITerm A]
+        set current [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+        set clock_pin [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/Y]] -filter "direction == input"]
+        set clock_arrival [get_property [lindex $clock_pin 0] arrival_max_rise]
+        lassign [$buffer getLocation] x y
+        set best_score $out_slack
+        set best ""
+        foreach tap [$block getNets] {
+            if {$tap eq [$buffer_input getNet] || [$tap getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver ""
+            set nearest ""
+            foreach iterm [$tap getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                    continue
+                }
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+                if {$distance <= $radius && ($nearest eq "" || $distance < $shortest)} {
+                    set nearest $iterm
+                    set shortest $distance
+                }
+            }
+            if {$driver eq "" || $nearest eq "" || ![regexp {^(clkbuf_|delaybuf_)} [$driver getName]] || [string match clkbuf_macro_* [$driver getName]]} {
+                continue
+            }
+            set arrival [get_property [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]] arrival_max_rise]
+            if {$arrival eq ""} {
+                continue
+            }
+            set advance [expr {$current - $arrival}]
+            set score [expr {min($out_slack + $advance, $in_slack - $advance)}]
+            if {$advance > 0 && $score > $best_score} {
+                set best_score $score
+                set best $tap
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+
+        # the macro's pins join the tap and a new buffer is inserted ahead of them, so that the tap and the new
+        # net are estimated from their Steiner trees, since their extracted parasitics lack the moved pins
+        set master [lindex [get_lib_cells */[[$buffer getMaster] getName]] 0]
+        set location [lmap coordinate [$buffer getLocation] {ord::dbu_to_microns $coordinate}]
+        set clock_net [[$buffer findITerm Y] getNet]
+        set pins {}
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                lappend pins $iterm
+            }
+        }
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $best
+        }
+        set buffer_name [$buffer getName]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $clock_net
+        set load_pins [lmap iterm $pins {get_pins $name/[[$iterm getMTerm] getName]}]
+        insert_buffer -buffer_cell $master -net [get_nets [$best getName]] -load_pins $load_pins -location $location \
+            -buffer_name ${buffer_name}_advanced -net_name clknet_macro_advanced
+        set advance [expr {$clock_arrival - [get_property [lindex $load_pins 0] arrival_max_rise]}]
+        lappend advanced [format "%s:%.1f:%.1f:%s:%.1f" $name $out_slack $in_slack [$best getName] $advance]
+    }
+    return $advanced
+}
+
 proc read_text {file} {
     set handle [open $file]
     set text [read $handle]
@@ -166,6 +281,11 @@ foreach net [$block getNets] {
         dict set connections [$net getName] [net_pins $net]
     }
 }
+
+# macros clocked earlier where their write and address paths allow it, ahead of the hold buffer removal, since
+# an earlier macro clock also leaves its inputs more hold slack
+set advanced [advance_macro_clocks $::env(ECO_MACRO_TAP_RADIUS_UM)]
+puts "eco: [llength $advanced] macro clocks advanced: [join $advanced]"
 
 # hold buffers on failing setup paths
 # hold repair before routing put buffers for the prefetched bitmap macros' input hold on the shared part of
@@ -188,7 +308,7 @@ puts "eco: [llength $delayed] register groups delayed: [join $delayed]"
 # an incremental global route merges the routes of a removed buffer's two nets, and stops where the buffer's
 # pin lies off them (GRT-0703), so the buffers go first and the whole block is routed globally again; only
 # the nets that lose their wires below are routed in detail from the new guides
-if {[llength $relocated] > 0 || [llength $upsized] > 0 || [llength $delayed] > 0} {
+if {[llength $relocated] > 0 || [llength $upsized] > 0 || [llength $advanced] > 0 || [llength $delayed] > 0} {
     global_route -congestion_report_file $reports/eco_congestion_pre.rpt
 }
 
@@ -338,6 +458,7 @@ dict for {kind count} $kinds {
 puts $handle "removed cells     $removed"
 puts $handle "  hold on failing setup paths [llength $relocated]"
 puts $handle "upsized gates     [llength $upsized] [join $upsized]"
+puts $handle "advanced macros   [llength $advanced] [join $advanced]"
 puts $handle "delayed groups    [llength $delayed] [join $delayed]"
 puts $handle "moved cells       0 of [expr {[dict size $placed] - $removed - [llength $resized]}] unchanged"
 puts $handle "rerouted nets     [dict size $changed]"
