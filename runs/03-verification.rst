@@ -132,6 +132,43 @@ With ``COUNTER_LAG`` set to 1 or 3 in a copy of the model, the regenerated ``apb
 each of the four reads, one count off (the first TRAIN_FILTERED read returns 350 against 351 and
 349). Coverage, mutants and gate-level simulation were not run again for these cases.
 
+Counter read at core reset entry
+--------------------------------
+
+A counter read that meets the start of a core reset was judged only by reading the RTL, and the
+``reset_core`` case accepts any response for its reads that wait as a reset starts. The directed
+Icarus check ``tests/checks/counter_reset/run.sh`` (``make check-counter-reset``) drives the
+``l2pf`` top with a fresh TRAIN_ACCEPTED count before every read (11 to 56 records, so that no
+earlier value can pass) and reads it back once without a reset. It then starts the read again and
+lowers ``rst_n`` a quarter core cycle after one of the 46 ``clk`` edges from the start of the setup
+cycle, which is from 8 edges before the request to 37 after it, and holds it for eight
+``apb_clk`` periods. The sweep runs at three phases of ``apb_clk`` against ``clk`` (0, 370 and
+740 ps), and the 138 reads leave no gap wider than 0.71 ns in the reset time. A read passes when
+it completes by the fourth access cycle, with ``apb_slverr`` or with the count.
+
+The fall of ``rst_n`` is given in ``clk`` edges and the synchronized core reset in ns, both from
+the APB edge that ends the setup cycle and sends the request. The synchronized reset starts at the
+second ``clk`` edge after ``rst_n`` falls. Every offset in ``clk`` edges gives the same response at
+all three phases.
+
+===============  ==========================  =====  ===============  ===========
+``rst_n`` falls  synchronized core reset     reads  response         wait states
+===============  ==========================  =====  ===============  ===========
+-8 to -2         -7.6 to -0.4 ns             21     SLVERR           2
+-1 to 7          +0.3 to +9.7 ns             27     SLVERR           3
+8 to 24          +10.0 to +28.7 ns           51     OKAY, 0          3
+25 to 37         +29.0 to +43.3 ns           39     OKAY, the count  3
+===============  ==========================  =====  ===============  ===========
+
+The 51 reads that return 0 without an error break the rule of the interface document's Resets
+section. In each, the synchronized reset starts after the first APB edge after the request, when the
+core has already copied the counter and returned the toggle. The APB side sees the return at the
+second edge and raises ``apb_ready`` at the third, but it sees ``STATUS.core_reset`` only at the
+second edge after the reset starts, and by then the reset has cleared the holding register. The
+window ends one core cycle before the third edge, because a later reset clears the register after
+the read data is taken. It is therefore two APB periods wide (17 core edges at every phase), not
+one. The check fails on the RTL, so it is kept out of ``make ci`` and ``make own-checks``.
+
 Checks seen to fail on a bad input
 ----------------------------------
 
@@ -165,6 +202,8 @@ per-cycle peaks in ``make_cases.py``    the first meeting with ``pf_ready`` high
                                         ahead of it: raises with MASKS_FILTERED 3
 ``CounterReadTest``                     a copy edge one edge early: 1013 against 1014, and the lag
                                         argument ignored: 6 for every lag
+``tests/checks/counter_reset``          every SLVERR taken as a failure, at the first phase: 33
+                                        findings against 17
 ======================================  ==========================================================
 
 Not run

@@ -83,9 +83,11 @@ it are from the same build's first ECO stage, at `bebe6ba`.
   entry 7) has no stimulus found and no bounded proof. `region_trainer.sv:199` (mutant 109) is
   proved equivalent by the project's own k-induction (`tests/proofs/`), but sign-off's proof did
   not decide it, so it stays a listed survivor.
-- **Counter read at core reset entry.** Reading the RTL shows that a counter read whose core
-  reset lands between the second and third APB edges after its request can complete without an
-  error and return 0, where the interface document gives `apb_slverr`. It has not been simulated.
+- **Counter read at core reset entry.** A counter read whose synchronized core reset starts
+  after the first APB edge after its request, and up to one core cycle before the third, completes
+  without an error after three wait states and returns 0, where the interface document gives
+  `apb_slverr`. `make check-counter-reset` shows it for 51 of 138 reads, with `rst_n` falling 8 to
+  24 core edges after the request. The check is kept out of `make ci` while the RTL fails it.
 - **The tree stage sizes a clock gate copy by its register count alone**, so a copy of few
   registers spread over 30 um got an `ICGx2`; the ECO stage upsizes such gates (none in the
   release build).
@@ -125,7 +127,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 
 | `tests/cases/` | bench cases written by the case generator |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, placement, scan stitching, clock tree, routing, GDS and view scripts |
-| `tests/checks/` | the project's own checks: scan shift, four-state reset, SLVT share, layers, utilization, clock tree, abstract |
+| `tests/checks/` | the project's own checks: scan shift, four-state reset, counter read at core reset, SLVT share, layers, utilization, clock tree, abstract |
 | `tests/proofs/` | the k-induction proof of the region trainer survivor |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
