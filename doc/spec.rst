@@ -598,6 +598,16 @@ registers of one leaf buffer or one gate copy) that arrives before the median ar
 clock gets ``BUFx4`` delay buffers ahead of its driver, 14 ps each at SS, up to that median. The
 tree's cells and the gates are then fixed, so that the timing repairs cannot resize them.
 
+The ECO stage on the routed block moves a few clock arrivals where setup needs it. A register
+group that misses setup, while every path out of it keeps 20 ps of slack, gets ``BUFx4`` delay
+steps ahead of its driver. A macro whose read paths miss setup is fed from another net of the
+ungated tree, within 30 um of its leaf buffer, whose earlier arrival best balances the macro's
+worst read path against its worst address and write path. The pattern banks need this, because
+their read words reach the staged target registers of the candidate generator, which are gated
+and arrive up to 90 ps before the banks. An earlier bank clock also eases hold at the bank inputs,
+which need 50 ps at every corner, so the stage takes out hold buffers on those paths where setup
+needs the time.
+
 The skew target follows from the period and the hold repair. The register clock pins of ``clk``
 should arrive within 45 ps of each other at SS, which is 4% of the 1,111 ps period and about
 25 ps at FF, the clock-to-output and wire delay of a scan shift step between neighbouring flops.
