@@ -478,7 +478,9 @@ flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchro
 synchronized reset takes effect at the second clock edge after the pin falls, and is released
 after the second edge at which the pin is high. The port registers capture first at the third
 edge at which ``rst_n`` is high. Every clock gate's enable includes its domain's synchronized
-reset, so that a reset reaches flops behind a gate that would otherwise stay closed.
+reset, so that a reset reaches flops behind a gate that would otherwise stay closed. The one
+exception is the counter holding register, which has no reset and whose gate opens only to load
+it. It must keep its copy through a core reset, and it is read only after a load.
 
 A core reset alone clears every valid bit, FIFO, queue, chain, counter and the configuration copy,
 resets the cycle and time counters, the sweep pointer, the LFSR and the global usefulness, and

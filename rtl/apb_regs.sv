@@ -359,19 +359,16 @@ module apb_regs (
         end
     end
 
+    // no reset here, because a read can still complete with the copy after a core reset has started
     clock_gate u_holding_gate (
         .clk         (clk),
-        .enable      (reset | holding_load),
+        .enable      (holding_load),
         .test_enable (scan_en),
         .gated_clk   (holding_clk)
     );
 
     always_ff @(posedge holding_clk) begin
-        if (reset) begin
-            counter_holding <= 32'd0;
-        end else begin
-            counter_holding <= counter_value;
-        end
+        counter_holding <= counter_value;
     end
 
 endmodule
