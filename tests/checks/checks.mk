@@ -4,12 +4,16 @@ CHECK_GDS ?= $(BUILD)/final.gds
 # extracted parasitics for the clock tree where the views have them, else the placement estimate
 CHECK_SPEF ?= $(wildcard $(BUILD)/views/l2pf_ss.spef)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-OWN_CHECKS := check-four-state check-slvt check-layers check-utilization check-clock-tree check-abstract check-views
+OWN_CHECKS := check-four-state check-counter-reset check-slvt check-layers check-utilization check-clock-tree check-abstract check-views
 
 .PHONY: own-checks $(OWN_CHECKS)
 
 check-four-state:
 	bash tests/checks/four_state_reset/run.sh
+
+# a core reset at every core cycle around a counter read
+check-counter-reset:
+	bash tests/checks/counter_reset/run.sh
 
 check-slvt: $(CHECK_ODB)
 	$(OPENROAD_PYTHON) tests/checks/slvt_share.py $(CHECK_ODB)
@@ -35,8 +39,3 @@ own-checks:
 	done; \
 	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
-
-# a core reset at every core cycle around a counter read, kept out of own-checks while the RTL fails it
-check-counter-reset:
-	bash tests/checks/counter_reset/run.sh
-.PHONY: check-counter-reset

@@ -86,10 +86,12 @@ module counter_reset_tb;
     int     error_count;
     int     count_reads;
     int     wrong_reads;
+    int     early_resets;
 
     // times of the sweep read
     realtime request_time;
     realtime fall_time;
+    realtime reset_start_time;
     realtime core_reset_time;
     longint  request_core_edge;
     longint  fall_core_edge;
@@ -108,8 +110,8 @@ module counter_reset_tb;
             $display("counter-reset: FAIL %0d of %0d reads done", error_count + count_reads + wrong_reads,
                      LastFallEdge - FirstFallEdge + 1);
         end
-        $display("counter-reset: %0d reads with a core reset, %0d SLVERR, %0d OKAY with the count, %0d OKAY with another value",
-                 error_count + count_reads + wrong_reads, error_count, count_reads, wrong_reads);
+        $display("counter-reset: %0d reads with a core reset, %0d of them before the end of the first access cycle, %0d SLVERR, %0d OKAY with the count, %0d OKAY with another value",
+                 error_count + count_reads + wrong_reads, early_resets, error_count, count_reads, wrong_reads);
         if (failures == 0) begin
             $display("COUNTER-RESET PASS");
         end else begin
@@ -147,7 +149,7 @@ module counter_reset_tb;
 
     always @(posedge clk) core_edges++;
 
-    // the synchronized core reset, for the report only
+    // the synchronized core reset, to hold it to the second clk edge after the fall
     always @(posedge dut.reset) core_reset_time = $realtime;
 
     // stimulus
@@ -225,7 +227,10 @@ module counter_reset_tb;
         int          wait_states;
         string       place;
         string       response;
-        bit          good;
+        realtime     first_cycle_end;
+        int          edge_before_reset;
+        int          error_first;
+        int          error_last;
 
         // the reset is counted in core edges from the apb edge that starts the setup cycle
         fork
@@ -237,34 +242,65 @@ module counter_reset_tb;
                 rst_n = 1'b0;
                 fall_time = $realtime;
                 fall_core_edge = core_edges;
-                #(ResetApbCycles * ApbPeriodNs);
+                fork
+                    begin
+                        repeat (2) @(posedge clk);
+                        reset_start_time = $realtime;
+                    end
+                    #(ResetApbCycles * ApbPeriodNs);
+                join
                 rst_n = 1'b1;
             end
         join
 
         place = $sformatf("fall %0d core edges after the request (%+.3f ns), core reset at %+.3f ns",
                           fall_core_edge - request_core_edge, fall_time - request_time,
-                          core_reset_time - request_time);
+                          reset_start_time - request_time);
         response = error ? "SLVERR" : "OKAY";
         $display("counter-reset: %s: %s after %0d wait states, rdata 0x%08h, count %0d",
                  place, response, wait_states, data, count);
 
-        // an error or the count copied before the reset, never later than the fourth access cycle
-        good = 1'b1;
-        if (wait_states > CounterWaitStates) begin
-            good = 1'b0;
-            fail($sformatf("%s: %s after %0d wait states, bound %0d", place, response, wait_states, CounterWaitStates));
+        if (core_reset_time != reset_start_time) begin
+            fail($sformatf("%s: synchronized reset at %+.3f ns, not at the second clk edge after the fall",
+                           place, core_reset_time - request_time));
         end
+
         if (error) begin
             error_count++;
         end else if (data == count) begin
             count_reads++;
-            if (wait_states != CounterWaitStates) begin
+        end else begin
+            wrong_reads++;
+        end
+
+        // a reset before the end of the first access cycle gives SLVERR at the third apb_clk edge after
+        // it, or at the fourth when the status synchronizer misses it, and a later one gives the count
+        if (wait_states > CounterWaitStates) begin
+            fail($sformatf("%s: %s after %0d wait states, bound %0d", place, response, wait_states, CounterWaitStates));
+        end
+        first_cycle_end = request_time + ApbPeriodNs;
+        if (reset_start_time < first_cycle_end) begin
+            early_resets++;
+            edge_before_reset = 0;
+            while (request_time + edge_before_reset * ApbPeriodNs > reset_start_time) begin
+                edge_before_reset--;
+            end
+            error_first = edge_before_reset + 3;
+            error_last = edge_before_reset + 4;
+            if (!error) begin
+                fail($sformatf("%s: OKAY with 0x%08h, expected SLVERR", place, data));
+            end else if (wait_states != error_first && wait_states != error_last) begin
+                fail($sformatf("%s: SLVERR after %0d wait states, expected %0d or %0d", place, wait_states,
+                               error_first, error_last));
+            end
+        end else if (reset_start_time > first_cycle_end) begin
+            if (error || data != count) begin
+                fail($sformatf("%s: %s with 0x%08h, expected OKAY with the count %0d", place, response, data, count));
+            end else if (wait_states != CounterWaitStates) begin
                 fail($sformatf("%s: OKAY after %0d wait states, expected %0d", place, wait_states, CounterWaitStates));
             end
         end else begin
-            wrong_reads++;
-            fail($sformatf("%s: OKAY with 0x%08h, expected SLVERR or the count %0d", place, data, count));
+            fail($sformatf("%s: the reset starts at the apb_clk edge, move the phase", place));
         end
     endtask
 

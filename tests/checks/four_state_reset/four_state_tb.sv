@@ -171,6 +171,9 @@ module four_state_tb;
             if ($isunknown(apb_slverr)) begin
                 fail($sformatf("apb cycle %0d: apb_slverr is %b", apb_edges, apb_slverr));
             end
+            if ($isunknown(apb_rdata)) begin
+                fail($sformatf("apb cycle %0d: apb_rdata is %h", apb_edges, apb_rdata));
+            end
         end
     end
 
