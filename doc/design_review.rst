@@ -7,7 +7,8 @@ The plan was changed as stated, and the specification carries the fix. Findings 
 up while the plan was turned into the cycle-level specification, DR-18 in a directed test
 of the RTL, DR-19 to DR-21 in a second review of the plan, and DR-22 in the review of a change
 after RTL freeze, by a reviewer given only the requirements, the specification and the change.
-They were worked the same way.
+They were worked the same way. DR-23 is a change after the plan's review, found by a directed
+check of the RTL after freeze, and its review is pending.
 
 Bench runs are named by their case (``+test=NAME``).
 
@@ -130,6 +131,11 @@ Bench runs are named by their case (``+test=NAME``).
      - Registered event counts (``12c7af5``). An event in cycle c is added to its counter at the end of c+2, and every case reads its counters while they are quiet, so cases written with a lag of 0, 1, 2 or 3 are identical and the bench cannot tell them apart. No case gives four events of one kind in a cycle (mask drops reach three, filtered masks one), so a two-bit sum would pass. The documents stated the lag twice, in words that allow the copy in c+2 to see the event.
      - The interface document states the lag once, as the edge of the copy that first includes the event. Cases that read a counter while it changes every cycle, and that reach four mask drops in one cycle, are added to the bench.
      - the model's two-stage history checked against a reference cleared at reset; the bench cases for the lag and the four events where runs/03 lists them
+   * - DR-23
+     - serious
+     - A counter read whose synchronized core reset starts after the first ``apb_clk`` edge after the request, and up to one core cycle before the third, completes without an error after three wait states and returns 0. The core has copied the counter and returned the toggle, the reset then clears the holding register through its gate, and the APB side sees ``STATUS.core_reset`` only after it has taken the read data. A reset cannot be seen on the APB side before the fourth access cycle, so the read cannot be turned into an error within the bound.
+     - The holding register has no reset, and its gate opens only on a load, which is the one exception to the rule of DR-4. Such a read now completes with the count copied before the reset, and a read whose core reset starts before the end of its first access cycle still completes with ``apb_slverr``. Review pending.
+     - ``make check-counter-reset`` (a core reset at each of 46 core edges around the request, at three phases of ``apb_clk``); four-state reset simulation (``apb_rdata`` never unknown)
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,

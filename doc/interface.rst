@@ -95,8 +95,11 @@ write of a configuration register, transfer busy       fourth ``apb_clk`` edge a
                                                        completed, or its own first access cycle if later
 read of a counter                                      fourth access cycle (three wait states)
 read of a counter while the core is in reset           first access cycle, with ``apb_slverr``
-read of a counter when the core enters reset           when the status is seen, with ``apb_slverr``, and
-                                                       never after the fourth access cycle
+read of a counter when the core enters reset           by the fourth access cycle with ``apb_slverr``
+                                                       if the core reset starts before the end of the
+                                                       first access cycle, and otherwise in the fourth
+                                                       access cycle with the count copied before the
+                                                       reset (see Resets)
 write of a read-only register or unmapped address      first access cycle, with ``apb_slverr``
 read of an unmapped address                            first access cycle, with ``apb_slverr``
 =====================================================  ==================================================
@@ -228,6 +231,17 @@ and returns the core's configuration copy to the defaults. ``pf_valid`` is low d
 side sees it through ``STATUS.core_reset`` and answers counter reads with ``apb_slverr``. When the
 core reset ends, the APB side sends its configuration again, so the core runs with the values that
 the registers read back. ``rst_n`` must stay low for at least six ``apb_clk`` periods.
+
+The core reset starts at the second rising edge of ``clk`` after ``rst_n`` falls. A counter read
+whose core reset starts before the end of its first access cycle completes with ``apb_slverr`` in
+the ``apb_clk`` cycle that begins at the third edge after the reset starts (the fourth when the
+first stage of the status synchronizer misses the reset), or in its first access cycle if that
+begins later. A counter read whose core reset starts after the end of its first access cycle
+completes without an error in the fourth access cycle. The core has copied the counter by then and
+keeps the copy through the reset, so the read returns the count that it would return without the
+reset. A reset that the status synchronizer misses at the end of the first access cycle, because
+it starts within the setup time of that edge, acts as a later one. No counter read completes after
+its fourth access cycle, and none completes without an error with a value other than that count.
 
 An APB reset alone (``apb_rst_n`` low) returns the registers to their defaults and sends them to
 the core when it ends. The core keeps running and keeps its prediction state and counters.

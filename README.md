@@ -83,11 +83,13 @@ it are from the same build's first ECO stage, at `bebe6ba`.
   entry 7) has no stimulus found and no bounded proof. `region_trainer.sv:199` (mutant 109) is
   proved equivalent by the project's own k-induction (`tests/proofs/`), but sign-off's proof did
   not decide it, so it stays a listed survivor.
-- **Counter read at core reset entry.** A counter read whose synchronized core reset starts
-  after the first APB edge after its request, and up to one core cycle before the third, completes
-  without an error after three wait states and returns 0, where the interface document gives
-  `apb_slverr`. `make check-counter-reset` shows it for 51 of 138 reads, with `rst_n` falling 8 to
-  24 core edges after the request. The check is kept out of `make ci` while the RTL fails it.
+- **Counter read at core reset entry.** A counter read whose synchronized core reset started
+  after the first APB edge after its request, and up to one core cycle before the third, completed
+  without an error after three wait states and returned 0 (51 of the 138 reads of
+  `make check-counter-reset`). The RTL at `bdb29f1` fixes it. The counter holding register keeps
+  its copy through a core reset, so such a read returns the count copied before the reset, as the
+  interface document now gives. The check passes on this RTL and is one of the own checks. The
+  flow and the sign-off have not been run on it yet.
 - **The tree stage sizes a clock gate copy by its register count alone**, so a copy of few
   registers spread over 30 um got an `ICGx2`; the ECO stage upsizes such gates (none in the
   release build).
