@@ -143,31 +143,71 @@ earlier value can pass) and reads it back once without a reset. It then starts t
 lowers ``rst_n`` a quarter core cycle after one of the 46 ``clk`` edges from the start of the setup
 cycle, which is from 8 edges before the request to 37 after it, and holds it for eight
 ``apb_clk`` periods. The sweep runs at three phases of ``apb_clk`` against ``clk`` (0, 370 and
-740 ps), and the 138 reads leave no gap wider than 0.71 ns in the reset time. A read passes when
-it completes by the fourth access cycle, with ``apb_slverr`` or with the count.
+740 ps), and the 138 reads leave no gap wider than 0.71 ns in the reset time.
+
+The check holds every read to the rule of the interface document's Resets section. A read whose
+core reset starts before the end of its first access cycle must complete with ``apb_slverr`` at
+the third or fourth ``apb_clk`` edge after the reset starts, and a read whose reset starts later
+must complete without an error after three wait states with the count. No read may take more than
+three wait states. The check also confirms that the synchronized reset rises at the second ``clk``
+edge after ``rst_n`` falls, which is where the rule counts the start of the reset.
 
 The fall of ``rst_n`` is given in ``clk`` edges and the synchronized core reset in ns, both from
-the APB edge that ends the setup cycle and sends the request. The synchronized reset starts at the
-second ``clk`` edge after ``rst_n`` falls. Every offset in ``clk`` edges gives the same response at
-all three phases.
+the APB edge that ends the setup cycle and sends the request. Every offset in ``clk`` edges gives
+the same response at all three phases. Responses are given with their wait states, for the RTL
+before the fix (``a42bc14``) and after it (``bdb29f1``).
 
-===============  ==========================  =====  ===============  ===========
-``rst_n`` falls  synchronized core reset     reads  response         wait states
-===============  ==========================  =====  ===============  ===========
--8 to -2         -7.6 to -0.4 ns             21     SLVERR           2
--1 to 7          +0.3 to +9.7 ns             27     SLVERR           3
-8 to 24          +10.0 to +28.7 ns           51     OKAY, 0          3
-25 to 37         +29.0 to +43.3 ns           39     OKAY, the count  3
-===============  ==========================  =====  ===============  ===========
+===============  ==========================  =====  ===================  ===================
+``rst_n`` falls  synchronized core reset     reads  ``a42bc14``          ``bdb29f1``
+===============  ==========================  =====  ===================  ===================
+-8 to -2         -7.6 to -0.4 ns             21     SLVERR, 2            SLVERR, 2
+-1 to 7          +0.3 to +9.7 ns             27     SLVERR, 3            SLVERR, 3
+8 to 24          +10.0 to +28.7 ns           51     OKAY, 0, 3           OKAY, the count, 3
+25 to 37         +29.0 to +43.3 ns           39     OKAY, the count, 3   OKAY, the count, 3
+===============  ==========================  =====  ===================  ===================
 
-The 51 reads that return 0 without an error break the rule of the interface document's Resets
-section. In each, the synchronized reset starts after the first APB edge after the request, when the
-core has already copied the counter and returned the toggle. The APB side sees the return at the
-second edge and raises ``apb_ready`` at the third, but it sees ``STATUS.core_reset`` only at the
-second edge after the reset starts, and by then the reset has cleared the holding register. The
-window ends one core cycle before the third edge, because a later reset clears the register after
-the read data is taken. It is therefore two APB periods wide (17 core edges at every phase), not
-one. The check fails on the RTL, so it is kept out of ``make ci`` and ``make own-checks``.
+The 51 reads that returned 0 without an error broke the rule of the interface document. In each,
+the synchronized reset started after the first APB edge after the request, when the core had
+already copied the counter and returned the toggle. The APB side saw the return at the second edge
+and raised ``apb_ready`` at the third, but it saw ``STATUS.core_reset`` only at the second edge
+after the reset started, and by then the reset had cleared the holding register through its clock
+gate. The window ended one core cycle before the third edge, because a later reset cleared the
+register after the read data was taken. It was therefore two APB periods wide (17 core edges at
+every phase), not one. Such a reset cannot reach the APB side in time to end the read with an
+error by the fourth access cycle.
+
+Since ``bdb29f1`` the holding register has no reset, and its clock gate opens only on a load
+(design review DR-23). It keeps its copy through a core reset, so these reads return the count
+copied before the reset, which the interface document now gives. The register is unknown after
+power-up until the first copy, and the four-state reset simulation now checks ``apb_rdata`` in
+every ``apb_clk`` cycle, not only in the cycle in which a read completes. The counter reset check
+is now one of the own checks (``make own-checks``).
+
+The fix was checked with the commands below. The sign-off groups were run one at a time, each with
+its own output folder. Results are unchanged from the release where the release has them.
+
+==========================================================  ===========  ====================================================
+command                                                     commit       result
+==========================================================  ===========  ====================================================
+``signoff run signoff/l2pf.toml --only lock,design,bench``  ``bdb29f1``  PARTIAL, 3 passed: lock 2 of 2, design 14 of 14,
+                                                                         bench 16 of 16 (450.05 M/s, first request in 10
+                                                                         cycles, 8.8 s of simulation)
+``signoff run signoff/l2pf.toml --only coverage``           ``bdb29f1``  PARTIAL, 1 passed: lines 100% (1,249 of 1,249),
+                                                                         branches 99.76% (408 of 409)
+``signoff run signoff/l2pf.toml --only mutants``            ``bdb29f1``  PARTIAL, 1 passed: 96.7% of all (29 of 30), 95% of
+                                                                         control (19 of 20), survivors 22 and 109
+``make check-counter-reset``                                ``781c51b``  pass, 48 SLVERR and 90 with the count
+``make check-four-state``                                   ``781c51b``  pass
+``python3 model/test_model.py``                             ``781c51b``  39 tests pass
+``python3 model/make_cases.py --check``                     ``781c51b``  pass
+``make ci-flow PLACE_REPAIR_TIMING=0 THREADS=4``            ``781c51b``  pass in 10.8 minutes: constraints clean in both
+                                                                         modes, floorplan and scan checks 0 failed, grid
+                                                                         15.7% of M6 and 20.3% of M7, and 52,722 cells
+                                                                         synthesised (52,744 in the release)
+==========================================================  ===========  ====================================================
+
+The early sign-off on the placed database, the gate-level simulation, the equivalence checks and
+the rest of the sign-off were not run on the fix.
 
 Checks seen to fail on a bad input
 ----------------------------------
@@ -204,6 +244,18 @@ per-cycle peaks in ``make_cases.py``    the first meeting with ``pf_ready`` high
                                         argument ignored: 6 for every lag
 ``tests/checks/counter_reset``          every SLVERR taken as a failure, at the first phase: 33
                                         findings against 17
+``tests/checks/counter_reset``          with the rule of the Resets section, the RTL before the
+                                        fix: 51 findings, each a read that returned 0 without an
+                                        error. A copy that answers with ``apb_slverr`` as soon as
+                                        the status synchronizer's first stage has the reset: 75
+                                        findings, 48 errors one edge early and 27 errors where the
+                                        count is due. The earlier rule passed that copy at the
+                                        first phase.
+``tests/checks/four_state_reset``       ``apb_rdata`` checked in every cycle, a copy that drives
+                                        the holding register onto the read data while a counter
+                                        read waits: one finding, at the first counter read. The
+                                        check passed that copy when it looked only at completed
+                                        reads.
 ======================================  ==========================================================
 
 Not run
