@@ -7,8 +7,9 @@ The plan was changed as stated, and the specification carries the fix. Findings 
 up while the plan was turned into the cycle-level specification, DR-18 in a directed test
 of the RTL, DR-19 to DR-21 in a second review of the plan, and DR-22 in the review of a change
 after RTL freeze, by a reviewer given only the requirements, the specification and the change.
-They were worked the same way. DR-23 is a change after the plan's review, found by a directed
-check of the RTL after freeze, and its review is pending.
+They were worked the same way. DR-23 was found by a directed check of the RTL after freeze, and
+its fix was reviewed in the same way as DR-22. That review found no fault in the fix, and found
+DR-24 and DR-25 beside it, both present before it.
 
 Bench runs are named by their case (``+test=NAME``).
 
@@ -134,8 +135,18 @@ Bench runs are named by their case (``+test=NAME``).
    * - DR-23
      - serious
      - A counter read whose synchronized core reset starts after the first ``apb_clk`` edge after the request, and up to one core cycle before the third, completes without an error after three wait states and returns 0. The core has copied the counter and returned the toggle, the reset then clears the holding register through its gate, and the APB side sees ``STATUS.core_reset`` only after it has taken the read data. A reset cannot be seen on the APB side before the fourth access cycle, so the read cannot be turned into an error within the bound.
-     - The holding register has no reset, and its gate opens only on a load, which is the one exception to the rule of DR-4. Such a read now completes with the count copied before the reset, and a read whose core reset starts before the end of its first access cycle still completes with ``apb_slverr``. Review pending.
+     - The holding register has no reset, and its gate opens only on a load, which is the one exception to the rule of DR-4. Such a read now completes with the count copied before the reset, and a read whose core reset starts before the end of its first access cycle still completes with ``apb_slverr``.
      - ``make check-counter-reset`` (a core reset at each of 46 core edges around the request, at three phases of ``apb_clk``); four-state reset simulation (``apb_rdata`` never unknown)
+   * - DR-24
+     - minor
+     - A counter read whose setup cycle begins at the first ``apb_clk`` edge after the core reset ends still sees ``STATUS.core_reset`` and completes in its first access cycle with ``apb_slverr``. The interface document gave no end to that window, so the row for a read outside a reset, three wait states, seemed to apply.
+     - The interface document's Resets section gives the end of the window in ``apb_clk`` edges.
+     - ``reset_core`` (a counter read after each core reset); the review's simulation of reads from the first edge after a reset ends
+   * - DR-25
+     - minor
+     - An APB reset alone clears the counter request toggle but not the core's acknowledge. A read that starts in the cycle after a one-period APB reset with the toggles at 1 waits for the acknowledge to fall and completes in its sixth access cycle, and a read in flight during such a reset, with the master not reset, in its seventh to tenth. With the reset low across one edge and the toggle raised at the next, a new request can complete on the acknowledge of the cleared one, with 4.4 ns from the holding register's load to its use, against at least 14 ns otherwise.
+     - None in the RTL yet. The interface document states the longer completion for reads that meet an APB reset alone, and bounds the fourth access cycle to the other cases. The fix is to keep the request toggle through an APB reset alone, as the configuration toggle is kept, and clear only the sent flag.
+     - open: the review's simulation only; no bench case
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,

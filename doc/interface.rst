@@ -241,7 +241,16 @@ completes without an error in the fourth access cycle. The core has copied the c
 keeps the copy through the reset, so the read returns the count that it would return without the
 reset. A reset that the status synchronizer misses at the end of the first access cycle, because
 it starts within the setup time of that edge, acts as a later one. No counter read completes after
-its fourth access cycle, and none completes without an error with a value other than that count.
+its fourth access cycle, and none completes without an error with a value other than that count,
+unless an APB reset alone meets it as described below.
+
+``STATUS.core_reset`` clears at the second ``apb_clk`` edge after the core reset ends (the third
+when the first stage of its synchronizer misses the release). A counter read whose setup cycle
+begins before that edge completes in its first access cycle with ``apb_slverr``.
 
 An APB reset alone (``apb_rst_n`` low) returns the registers to their defaults and sends them to
 the core when it ends. The core keeps running and keeps its prediction state and counters.
+An APB reset alone clears the counter request toggle but not the core's answer to it. A counter
+read that starts within two ``apb_clk`` cycles after such a reset ends completes by its sixth access
+cycle, and a read that is in flight while ``apb_rst_n`` is low completes by its tenth, with the
+count.
