@@ -44,6 +44,7 @@ flow_job=$!
 
 run model_self_test python3 model/test_model.py
 run four_state_reset bash tests/checks/four_state_reset/run.sh
+run counter_reset bash tests/checks/counter_reset/run.sh
 run cases_current python3 model/make_cases.py --check
 signoff_run function --only lock,design,bench,coverage,mutants --out build/signoff/ci
 

@@ -98,11 +98,11 @@ it are from the same build's first ECO stage, at `bebe6ba`.
 
 ## Use
 
-The test command is `make ci`. It runs the model's self-test, the four-state reset simulation,
-checks that the committed bench cases match the model, runs `signoff` on the function checks
-(lock, design, bench, coverage, mutants), takes the flow through placement (without its timing
-repair) and scan stitching with its constraint, floorplan, scan chain and grid checks, and runs
-`signoff --early` on the placed database. It ends with a line `N passed, N failed`. On a clean
+The test command is `make ci`. It runs the model's self-test, the four-state reset simulation
+and the counter read check at core reset entry, checks that the committed bench cases match the
+model, runs `signoff` on the function checks (lock, design, bench, coverage, mutants), takes the
+flow through placement (without its timing repair) and scan stitching with its constraint,
+floorplan, scan chain and grid checks, and runs `signoff --early` on the placed database. It ends with a line `N passed, N failed`. On a clean
 clone of `bebe6ba` it gave `6 passed, 0 failed` in 13.7 minutes, and on a clean clone of `0fd44b0`,
 beside a sign-off run, in 16.9 minutes.
 
