@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the candidate generator against a copy whose second chain word never makes entry 7 a new write
-# candidate; tasks are ports, requests and prove, all three by default, and anything short of PASS fails
+# candidate, by the directed trace or by the named sby tasks; anything short of PASS fails
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 mkdir -p build/proofs
@@ -26,13 +26,22 @@ if [ "$loops" != "for (int entry for (int macro for (int word " ]; then
     exit 1
 fi
 
-tasks=("$@")
-if [ ${#tasks[@]} -eq 0 ]; then
-    tasks=(ports requests prove)
+if [ $# -eq 0 ]; then
+    echo "usage: $0 trace|ports|requests|reach|drop|prove ..."
+    exit 1
 fi
 
 status=0
-for task in "${tasks[@]}"; do
+for task in "$@"; do
+    if [ "$task" = trace ]; then
+        rm -f build/proofs/candidate_gen_entry7_tb
+        iverilog -g2012 -o build/proofs/candidate_gen_entry7_tb tests/proofs/icg_latch.v rtl/clock_gate.sv \
+            rtl/candidate_gen.sv build/proofs/candidate_gen_mutant.sv tests/proofs/candidate_gen_entry7_tb.sv \
+            2>&1 | grep -v 'sorry: constant selects' || true
+        vvp -n build/proofs/candidate_gen_entry7_tb | tee build/proofs/candidate_gen_entry7_tb.log
+        grep -q '^PASS' build/proofs/candidate_gen_entry7_tb.log || status=1
+        continue
+    fi
     sby -f tests/proofs/candidate_gen_entry7.sby "$task" -d "build/proofs/candidate_gen_entry7_$task" || status=1
     grep -q '^PASS' "build/proofs/candidate_gen_entry7_$task/status" || status=1
 done
