@@ -27,7 +27,7 @@ if [ "$loops" != "for (int entry for (int macro for (int word " ]; then
 fi
 
 if [ $# -eq 0 ]; then
-    echo "usage: $0 trace|ports|requests|reach|drop|prove ..."
+    echo "usage: $0 trace|replay|replay_requests|ports|requests|reach|drop|prove ..."
     exit 1
 fi
 
@@ -36,13 +36,22 @@ for task in "$@"; do
     if [ "$task" = trace ]; then
         rm -f build/proofs/candidate_gen_entry7_tb
         iverilog -g2012 -o build/proofs/candidate_gen_entry7_tb tests/proofs/icg_latch.v rtl/clock_gate.sv \
-            rtl/candidate_gen.sv build/proofs/candidate_gen_mutant.sv tests/proofs/candidate_gen_entry7_tb.sv \
+            rtl/candidate_gen.sv build/proofs/candidate_gen_mutant.sv tests/proofs/candidate_gen_entry7_sequence.sv \
+            tests/proofs/candidate_gen_entry7_tb.sv \
             2>&1 | grep -v 'sorry: constant selects' || true
         vvp -n build/proofs/candidate_gen_entry7_tb | tee build/proofs/candidate_gen_entry7_tb.log
         grep -q '^PASS' build/proofs/candidate_gen_entry7_tb.log || status=1
         continue
     fi
-    sby -f tests/proofs/candidate_gen_entry7.sby "$task" -d "build/proofs/candidate_gen_entry7_$task" || status=1
-    grep -q '^PASS' "build/proofs/candidate_gen_entry7_$task/status" || status=1
+    # the replay tasks pass only when the miter fails on the directed trace
+    expected=PASS
+    if [ "$task" = replay ] || [ "$task" = replay_requests ]; then
+        expected=FAIL
+    fi
+    sby -f tests/proofs/candidate_gen_entry7.sby "$task" -d "build/proofs/candidate_gen_entry7_$task" || true
+    if ! grep -q "^$expected" "build/proofs/candidate_gen_entry7_$task/status"; then
+        echo "$task: $(cat "build/proofs/candidate_gen_entry7_$task/status" 2>/dev/null || echo no status), $expected expected"
+        status=1
+    fi
 done
 exit $status

@@ -199,6 +199,137 @@ module candidate_gen_entry7 (
         end
     end
 
+`ifdef REPLAY
+    // the inputs of the directed trace, to show that the miter fails on it
+    logic        replay_reset;
+    logic [3:0]  replay_cfg_pf_threshold;
+    logic [3:0]  replay_cfg_l2_threshold;
+    logic [3:0]  replay_cfg_drop_rate;
+    logic [7:0]  replay_cfg_global_threshold;
+    logic [7:0]  replay_global_usefulness;
+    logic        replay_lookup_valid;
+    logic [39:0] replay_lookup_region;
+    logic [1:0]  replay_lookup_way;
+    logic [5:0]  replay_lookup_offset;
+    logic [9:0]  replay_lookup_index;
+    logic [63:0] replay_lookup_access_map;
+    logic [63:0] replay_lookup_prefetch_map;
+    logic        replay_access_write_valid;
+    logic [5:0]  replay_access_write_set;
+    logic [1:0]  replay_access_write_way;
+    logic [5:0]  replay_access_write_offset;
+    logic        replay_kill_valid;
+    logic [5:0]  replay_kill_set;
+    logic [1:0]  replay_kill_way;
+    logic        replay_lookup_word_valid;
+    logic [63:0] replay_lookup_word;
+    logic        replay_chain_start_valid;
+    logic [1:0]  replay_chain_start_slot;
+    logic [2:0]  replay_step_valid;
+    logic [1:0]  replay_step_slot0;
+    logic [1:0]  replay_step_slot1;
+    logic [1:0]  replay_step_slot2;
+    logic [5:0]  replay_step_offset0;
+    logic [5:0]  replay_step_offset1;
+    logic [5:0]  replay_step_offset2;
+    logic [9:0]  replay_step_index0;
+    logic [9:0]  replay_step_index1;
+    logic [9:0]  replay_step_index2;
+    logic [63:0] replay_step_word0;
+    logic [63:0] replay_step_word1;
+    logic [63:0] replay_step_word2;
+    logic [1:0]  replay_mark_write_ready;
+    logic        replay_line_duplicate;
+    logic        replay_enqueue_ready;
+
+    candidate_gen_entry7_sequence u_sequence (
+        .clk                  (clk),
+        .reset                (replay_reset),
+        .cfg_pf_threshold     (replay_cfg_pf_threshold),
+        .cfg_l2_threshold     (replay_cfg_l2_threshold),
+        .cfg_drop_rate        (replay_cfg_drop_rate),
+        .cfg_global_threshold (replay_cfg_global_threshold),
+        .global_usefulness    (replay_global_usefulness),
+        .lookup_valid         (replay_lookup_valid),
+        .lookup_region        (replay_lookup_region),
+        .lookup_way           (replay_lookup_way),
+        .lookup_offset        (replay_lookup_offset),
+        .lookup_index         (replay_lookup_index),
+        .lookup_access_map    (replay_lookup_access_map),
+        .lookup_prefetch_map  (replay_lookup_prefetch_map),
+        .access_write_valid   (replay_access_write_valid),
+        .access_write_set     (replay_access_write_set),
+        .access_write_way     (replay_access_write_way),
+        .access_write_offset  (replay_access_write_offset),
+        .kill_valid           (replay_kill_valid),
+        .kill_set             (replay_kill_set),
+        .kill_way             (replay_kill_way),
+        .lookup_word_valid    (replay_lookup_word_valid),
+        .lookup_word          (replay_lookup_word),
+        .chain_start_valid    (replay_chain_start_valid),
+        .chain_start_slot     (replay_chain_start_slot),
+        .step_valid           (replay_step_valid),
+        .step_slot0           (replay_step_slot0),
+        .step_slot1           (replay_step_slot1),
+        .step_slot2           (replay_step_slot2),
+        .step_offset0         (replay_step_offset0),
+        .step_offset1         (replay_step_offset1),
+        .step_offset2         (replay_step_offset2),
+        .step_index0          (replay_step_index0),
+        .step_index1          (replay_step_index1),
+        .step_index2          (replay_step_index2),
+        .step_word0           (replay_step_word0),
+        .step_word1           (replay_step_word1),
+        .step_word2           (replay_step_word2),
+        .mark_write_ready     (replay_mark_write_ready),
+        .line_duplicate       (replay_line_duplicate),
+        .enqueue_ready        (replay_enqueue_ready)
+    );
+
+    always @* begin
+        assume (reset == replay_reset);
+        assume (cfg_pf_threshold == replay_cfg_pf_threshold);
+        assume (cfg_l2_threshold == replay_cfg_l2_threshold);
+        assume (cfg_drop_rate == replay_cfg_drop_rate);
+        assume (cfg_global_threshold == replay_cfg_global_threshold);
+        assume (global_usefulness == replay_global_usefulness);
+        assume (lookup_valid == replay_lookup_valid);
+        assume (lookup_region == replay_lookup_region);
+        assume (lookup_way == replay_lookup_way);
+        assume (lookup_offset == replay_lookup_offset);
+        assume (lookup_index == replay_lookup_index);
+        assume (lookup_access_map == replay_lookup_access_map);
+        assume (lookup_prefetch_map == replay_lookup_prefetch_map);
+        assume (access_write_valid == replay_access_write_valid);
+        assume (access_write_set == replay_access_write_set);
+        assume (access_write_way == replay_access_write_way);
+        assume (access_write_offset == replay_access_write_offset);
+        assume (kill_valid == replay_kill_valid);
+        assume (kill_set == replay_kill_set);
+        assume (kill_way == replay_kill_way);
+        assume (lookup_word_valid == replay_lookup_word_valid);
+        assume (lookup_word == replay_lookup_word);
+        assume (chain_start_valid == replay_chain_start_valid);
+        assume (chain_start_slot == replay_chain_start_slot);
+        assume (step_valid == replay_step_valid);
+        assume (step_slot0 == replay_step_slot0);
+        assume (step_slot1 == replay_step_slot1);
+        assume (step_slot2 == replay_step_slot2);
+        assume (step_offset0 == replay_step_offset0);
+        assume (step_offset1 == replay_step_offset1);
+        assume (step_offset2 == replay_step_offset2);
+        assume (step_index0 == replay_step_index0);
+        assume (step_index1 == replay_step_index1);
+        assume (step_index2 == replay_step_index2);
+        assume (step_word0 == replay_step_word0);
+        assume (step_word1 == replay_step_word1);
+        assume (step_word2 == replay_step_word2);
+        assume (mark_write_ready == replay_mark_write_ready);
+        assume (line_duplicate == replay_line_duplicate);
+        assume (enqueue_ready == replay_enqueue_ready);
+    end
+`endif
+
 `ifdef SHAPED
     // inputs narrowed for the covers, so that a witness is found sooner; a witness found under
     // them is still one for free inputs

@@ -180,108 +180,74 @@ module candidate_gen_entry7_tb;
         .event_masks_dropped  (mutant_event_masks_dropped)
     );
 
-    localparam logic [63:0] WORD = 64'h0003_0000_0000_0101;
-
     initial begin
         clk = 1'b0;
         forever #5 clk = ~clk;
     end
 
-    task automatic lookup(input logic [5:0] set_index, input logic [1:0] way);
-        lookup_valid = 1'b1;
-        lookup_region = {34'd0, set_index};
-        lookup_way = way;
-    endtask
+    candidate_gen_entry7_sequence u_sequence (
+        .clk                  (clk),
+        .reset                (reset),
+        .cfg_pf_threshold     (cfg_pf_threshold),
+        .cfg_l2_threshold     (cfg_l2_threshold),
+        .cfg_drop_rate        (cfg_drop_rate),
+        .cfg_global_threshold (cfg_global_threshold),
+        .global_usefulness    (global_usefulness),
+        .lookup_valid         (lookup_valid),
+        .lookup_region        (lookup_region),
+        .lookup_way           (lookup_way),
+        .lookup_offset        (lookup_offset),
+        .lookup_index         (lookup_index),
+        .lookup_access_map    (lookup_access_map),
+        .lookup_prefetch_map  (lookup_prefetch_map),
+        .access_write_valid   (access_write_valid),
+        .access_write_set     (access_write_set),
+        .access_write_way     (access_write_way),
+        .access_write_offset  (access_write_offset),
+        .kill_valid           (kill_valid),
+        .kill_set             (kill_set),
+        .kill_way             (kill_way),
+        .lookup_word_valid    (lookup_word_valid),
+        .lookup_word          (lookup_word),
+        .chain_start_valid    (chain_start_valid),
+        .chain_start_slot     (chain_start_slot),
+        .step_valid           (step_valid),
+        .step_slot0           (step_slot0),
+        .step_slot1           (step_slot1),
+        .step_slot2           (step_slot2),
+        .step_offset0         (step_offset0),
+        .step_offset1         (step_offset1),
+        .step_offset2         (step_offset2),
+        .step_index0          (step_index0),
+        .step_index1          (step_index1),
+        .step_index2          (step_index2),
+        .step_word0           (step_word0),
+        .step_word1           (step_word1),
+        .step_word2           (step_word2),
+        .mark_write_ready     (mark_write_ready),
+        .line_duplicate       (line_duplicate),
+        .enqueue_ready        (enqueue_ready)
+    );
 
-    int cycle;
-    int port_cycle;
-    int drop_cycle;
+    int port_cycle = 0;
+    int drop_cycle = 0;
 
-    initial begin
-        {cfg_drop_rate, cfg_global_threshold, global_usefulness} = '0;
-        cfg_pf_threshold = 4'd1;
-        cfg_l2_threshold = 4'd15;
-        {lookup_valid, lookup_region, lookup_way, lookup_offset, lookup_index} = '0;
-        {lookup_access_map, lookup_prefetch_map} = '0;
-        {access_write_valid, access_write_set, access_write_way, access_write_offset} = '0;
-        {kill_valid, kill_set, kill_way} = '0;
-        {lookup_word_valid, lookup_word, chain_start_valid, chain_start_slot, step_valid} = '0;
-        {step_slot0, step_slot1, step_slot2, step_offset0, step_offset1, step_offset2} = '0;
-        {step_index0, step_index1, step_index2, step_word0, step_word1, step_word2} = '0;
-        line_duplicate = 1'b0;
-        enqueue_ready = 1'b1;
-        port_cycle = 0;
-        drop_cycle = 0;
-
-        // macro 0 never free, so its entries stay in the buffer
-        mark_write_ready = 2'b10;
-
-        reset = 1'b1;
-        repeat (2) @(negedge clk);
-        reset = 1'b0;
-
-        for (cycle = 1; cycle <= 14; cycle++) begin
-            lookup_valid = 1'b0;
-            lookup_word_valid = 1'b0;
-            lookup_word = '0;
-            chain_start_valid = 1'b0;
-            step_valid = '0;
-            case (cycle)
-                // entries 0 to 4 for way 0 rows of sets 1 to 5
-                1: lookup(6'd1, 2'd0);
-                2, 3, 4, 5, 6: begin
-                    lookup_word_valid = 1'b1;
-                    lookup_word = WORD;
-                    lookup(6'(cycle), 2'd0);
-                end
-
-                // chain slots 0 and 1 take sets 6 (way 0) and 7 (way 2), with maskless lookup words
-                7, 8: begin
-                    lookup_word_valid = 1'b1;
-                    chain_start_valid = 1'b1;
-                    chain_start_slot = 2'(cycle - 7);
-                    lookup(cycle == 7 ? 6'd7 : 6'd8, cycle == 7 ? 2'd2 : 2'd0);
-                end
-
-                // the lookup and the two chain words take entries 5, 6 and 7
-                9: begin
-                    lookup_word_valid = 1'b1;
-                    lookup_word = WORD;
-                    lookup(6'd9, 2'd0);
-                    step_valid = 3'b011;
-                    step_slot0 = 2'd0;
-                    step_slot1 = 2'd1;
-                    step_offset0 = 6'd8;
-                    step_offset1 = 6'd8;
-                    step_word0 = WORD;
-                    step_word1 = WORD;
-                end
-
-                // the next lookup word needs the entry that the write of entry 7 frees
-                11: begin
-                    lookup_word_valid = 1'b1;
-                    lookup_word = WORD;
-                end
-                default: ;
-            endcase
-
-            #1;
-            if (design_mark_write_valid != mutant_mark_write_valid && port_cycle == 0) begin
-                port_cycle = cycle;
-            end
-            if (design_event_masks_dropped != mutant_event_masks_dropped && drop_cycle == 0) begin
-                drop_cycle = cycle;
-            end
-            @(negedge clk);
+    always @(negedge clk) begin
+        if (design_mark_write_valid != mutant_mark_write_valid && port_cycle == 0) begin
+            port_cycle = u_sequence.cycle;
         end
-
-        $display("mark write differs in cycle %0d, dropped masks in cycle %0d", port_cycle, drop_cycle);
-        if (port_cycle != 10 || drop_cycle != 11) begin
-            $display("FAIL");
-            $fatal(1);
+        if (design_event_masks_dropped != mutant_event_masks_dropped && drop_cycle == 0) begin
+            drop_cycle = u_sequence.cycle;
         end
-        $display("PASS");
-        $finish;
+        if (u_sequence.cycle == 5'd15) begin
+            $display("mark write differs in cycle %0d, dropped masks in cycle %0d", port_cycle, drop_cycle);
+            if (port_cycle != 10 || drop_cycle != 11) begin
+                $display("FAIL");
+                $fatal(1);
+            end
+            $display("PASS");
+            $finish;
+        end
     end
 
 endmodule

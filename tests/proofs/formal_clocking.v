@@ -1,6 +1,6 @@
 // read with read_verilog -formal, because the SystemVerilog frontend takes no global clock
 
-// clk alternates from low, and reset is held up to the first rising edge
+// clk alternates from low, and reset is high in the step that the first rising edge samples
 module formal_clocking (
     input clk,
     input reset
@@ -8,11 +8,11 @@ module formal_clocking (
 
     (* gclk *) reg formal_clock;
     reg clk_last = 1'b1;
-    reg started = 1'b0;
+    reg first = 1'b1;
 
     always @(posedge formal_clock) begin
         clk_last <= clk;
-        started <= started | clk;
+        first <= 1'b0;
     end
 
     always @* begin
@@ -20,7 +20,7 @@ module formal_clocking (
     end
 
     always @* begin
-        if (!started) begin
+        if (first) begin
             assume (reset);
         end
     end
