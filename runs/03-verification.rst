@@ -39,7 +39,7 @@ inside a loop acts on one word and one entry only.
 mutant                                     commit       result
 =========================================  ===========  ===============================================
 ``candidate_gen.sv`` 252, word 0, entry 5  ``50374bd``  caught by the stall run
-``candidate_gen.sv`` 252, word 2, entry 7  ``50374bd``  survives, no stimulus found
+``candidate_gen.sv`` 252, word 2, entry 7  ``ebdb2bc``  survives, differs at the unit level
 ``apb_regs.sv`` 268                        ``e677b40``  caught by the reset_core run
 ``region_trainer.sv`` 199                  ``5e66248``  proved equivalent, still listed by the sign-off
 =========================================  ===========  ===============================================
@@ -55,9 +55,79 @@ of chains and fresh regions on both macros. The lookup of a way 2 region takes e
 other entry waits on the other macro, so the entry 5 mutant drops the next lookup's mask and fails
 (MASKS_DROPPED 203 against 202, and one request missing). Of 400 generated fills with chains on
 all banks, maskless lookups and ``pf_ready`` gaps, none gave the second chain word entry 7 with no
-older entry on its macro. The highest was entry 6, once. A bounded proof from reset was not tried,
-because the condition needs trained patterns, which take hundreds of cycles. This mutant stays
-open.
+older entry on its macro. The highest was entry 6, once. This mutant stays open, and the unit-level
+checks below give the condition that a top-level case has to meet.
+
+The entry 7 mutant was checked at the unit level by ``tests/proofs/candidate_gen_entry7.sh``, which
+makes the mutant copy with sed by replacing the right-hand side of line 252 with
+``(word == 2 && entry == 7) ? 1'b0 : !staged_killed[word]``. The script stops unless the copy
+differs from the design in that line and the module name alone, and unless the loops around the
+line are still entry, macro and word. The miter drives both copies from the same free inputs, with
+``scan_en`` low and reset high at the first edge, and compares the mark write row and bits while
+the write is valid, the expander line while it is valid, and both event outputs. Every register
+of the unit is behind a clock gate, so the gate cell is modelled as a latch and sby runs with
+multiclock on, which takes two steps a cycle (the edge of cycle n is step 2n - 1). Each task is
+named on the command line. The script fails unless every named task reports PASS, or FAIL for the
+two replay tasks, which must find the miter failing.
+
+============================  ============  ==========  ==============================================  =========
+task                          engine        depth       result                                          run time
+============================  ============  ==========  ==============================================  =========
+ports, bmc                    smtbmc yices  24 steps    undecided, stopped in step 3                    16 min
+ports, bmc                    abc bmc3      24 steps    undecided, stopped in frame 3                   30 min
+reach, cover                  smtbmc yices  24 steps    no write of entry 7 up to step 11, stopped in   9 min
+                                                        step 12
+drop, cover                   smtbmc yices  24 steps    no dropped mask up to step 13, stopped in       9 min
+                                                        step 14
+reach, cover, shaped          smtbmc yices  40 steps    no write of entry 7 up to step 12, stopped in   31 min
+                                                        step 13
+drop, cover, shaped           smtbmc yices  40 steps    no dropped mask up to step 14, stopped in       31 min
+                                                        step 15
+requests, bmc and prove       none          none        not run                                         none
+trace                         Icarus        14 cycles   PASS, mark write differs in cycle 10, mask      under 1 s
+                                                        dropped by the mutant in cycle 11
+replay, bmc                   smtbmc yices  40 steps    FAIL as required, mark write at step 19         25 s
+replay_requests, bmc          smtbmc yices  40 steps    FAIL as required, MASKS_DROPPED at step 21      25 s
+============================  ============  ==========  ==============================================  =========
+
+The bounded checks stall in the first cycles because each step must show the two copies equal,
+and the solvers get the two copies of the 64-line merge and clearing logic as separate terms. The
+covers start from the design's own write of entry 7, which the directed trace below reaches at
+step 19, and did not get that far, with free inputs or with the word, map and region inputs
+narrowed (``SHAPED``, which the covers now use). The rows above the trace were run with reset also
+held in step 1, which changes no sampled value.
+
+The directed trace decides the unit-level question instead. Its inputs come from a sequence module
+that the trace bench and the replay tasks share. Five lookups of way 0 rows take entries 0 to 4,
+and macro 0's write port is held busy throughout. Two maskless lookup words start
+chain slots 0 and 1 on a way 0 row and a way 2 row. In cycle 9 the lookup word and the first two
+chain steps, all on fresh rows, take entries 5, 6 and 7. In cycle 10 the design writes entry 7 to
+macro 1 and the mutant does not, and in cycle 11 the design gives the next lookup's mask entry 7
+while the mutant drops it. The bench reports PASS on exactly these two cycles and FAIL with an
+unmutated copy, and the replay tasks find the miter failing in the same two cycles. The unit is
+therefore not equivalent on its line and event outputs, no unit-level proof can exist, and prove
+was not run. Only top-level traffic can decide the mutant.
+
+A top-level case has to give the candidate generator the following, with T the cycle in which
+the second chain word is accepted and macro m the one of its row.
+
+==========  ==============================================================================
+cycle       inputs of the candidate generator
+==========  ==============================================================================
+T           the lookup word and the first two chain steps accepted on rows without an
+            entry, with enough entries valid that the second chain word takes entry 7, and
+            every other entry that stays valid into T + 1 on the other macro
+T + 1       no entry on macro m but entry 7, and no allocation on macro m, so that its
+            mark write is ready
+T + 2       more masks needing a new entry, over T + 1 and T + 2, than entries that the
+            other macro's writes free in T and T + 1
+==========  ==============================================================================
+
+At the top, a macro's mark write is not ready only in the cycle after a training miss that
+allocates in it, and training lookups start in even cycles only. The other macro therefore writes
+its oldest entry in T or in T + 1, which the trace avoids by holding that port busy, so a top-level
+case needs at least two masks for fresh rows in T + 1 and T + 2 together. No top-level case was
+built in this run.
 
 ``apb_regs.sv`` line 268. The interface document now gives the completion of a counter read
 (three wait states) and of the configuration transfer, derived from the two synchronizers at
@@ -165,6 +235,12 @@ per-cycle peaks in ``make_cases.py``    the first meeting with ``pf_ready`` high
                                         ahead of it: raises with MASKS_FILTERED 3
 ``CounterReadTest``                     a copy edge one edge early: 1013 against 1014, and the lag
                                         argument ignored: 6 for every lag
+``candidate_gen_entry7.sh`` copy check  a scratch copy of the RTL with ``~`` for ``!`` in line 252:
+                                        the mutant copy is not made, exit 1, and with the inner loop
+                                        variable renamed: the loops have changed, exit 1
+entry 7 directed trace                  an unmutated copy in place of the mutant: FAIL, exit 1
+entry 7 replay tasks                    an unmutated copy in place of the mutant: sby PASS, which
+                                        the script reports as a failure
 ======================================  ==========================================================
 
 Not run

@@ -80,7 +80,9 @@ it are from the same build's first ECO stage, at `bebe6ba`.
   target. The stages added 4,432 hold buffers (4,101 at the tree), against 4,536 in runs/07.
 - **Scan chain starts** are not moved toward their ports on the south edge.
 - **Mutant survivors.** `candidate_gen.sv:252` (mutant 22, the second chain word taking mark
-  entry 7) has no stimulus found and no bounded proof. `region_trainer.sv:199` (mutant 109) is
+  entry 7) changes the candidate generator's outputs in a directed unit-level trace, which a miter
+  of the two copies replays (`tests/proofs/`), so it has no unit-level proof, and no top-level
+  stimulus has been found. `region_trainer.sv:199` (mutant 109) is
   proved equivalent by the project's own k-induction (`tests/proofs/`), but sign-off's proof did
   not decide it, so it stays a listed survivor.
 - **Counter read at core reset entry.** Reading the RTL shows that a counter read whose core
@@ -126,7 +128,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, placement, scan stitching, clock tree, routing, GDS and view scripts |
 | `tests/checks/` | the project's own checks: scan shift, four-state reset, SLVT share, layers, utilization, clock tree, abstract |
-| `tests/proofs/` | the k-induction proof of the region trainer survivor |
+| `tests/proofs/` | the k-induction proof of the region trainer survivor, and the miter and directed trace of the candidate generator survivor |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run |
