@@ -39,7 +39,7 @@ inside a loop acts on one word and one entry only.
 mutant                                     commit       result
 =========================================  ===========  ===============================================
 ``candidate_gen.sv`` 252, word 0, entry 5  ``50374bd``  caught by the stall run
-``candidate_gen.sv`` 252, word 2, entry 7  ``ebdb2bc``  survives, differs at the unit level
+``candidate_gen.sv`` 252, word 2, entry 7  ``9d36a85``  survives, differs at the unit level
 ``apb_regs.sv`` 268                        ``e677b40``  caught by the reset_core run
 ``region_trainer.sv`` 199                  ``5e66248``  proved equivalent, still listed by the sign-off
 =========================================  ===========  ===============================================
