@@ -338,4 +338,6 @@ Not run
 -------
 
 Gate-level simulation, equivalence, the crossings check, the scan shift simulation and the
-four-state reset simulation need the final netlist or scripts that do not exist yet.
+four-state reset simulation were not run for the first form of this record, since they need the
+final netlist. They now run in ``make signoff`` (runs/09 and runs/10), and the four-state reset
+simulation also in ``make ci``.
