@@ -80,14 +80,18 @@ it are from the same build's first ECO stage, at `bebe6ba`.
   target. The stages added 4,432 hold buffers (4,101 at the tree), against 4,536 in runs/07.
 - **Scan chain starts** are not moved toward their ports on the south edge.
 - **Mutant survivors.** `candidate_gen.sv:252` (mutant 22, the second chain word taking mark
-  entry 7) has no stimulus found and no bounded proof. `region_trainer.sv:199` (mutant 109) is
+  entry 7) changes the candidate generator's outputs in a directed unit-level trace, which a miter
+  of the two copies replays (`tests/proofs/`), so it has no unit-level proof, and no top-level
+  stimulus has been found. `region_trainer.sv:199` (mutant 109) is
   proved equivalent by the project's own k-induction (`tests/proofs/`), but sign-off's proof did
   not decide it, so it stays a listed survivor.
-- **Counter read at core reset entry.** A counter read whose synchronized core reset starts
-  after the first APB edge after its request, and up to one core cycle before the third, completes
-  without an error after three wait states and returns 0, where the interface document gives
-  `apb_slverr`. `make check-counter-reset` shows it for 51 of 138 reads, with `rst_n` falling 8 to
-  24 core edges after the request. The check is kept out of `make ci` while the RTL fails it.
+- **Counter read at core reset entry.** A counter read whose synchronized core reset started
+  after the first APB edge after its request, and up to one core cycle before the third, completed
+  without an error after three wait states and returned 0 (51 of the 138 reads of
+  `make check-counter-reset`). The RTL at `bdb29f1` fixes it. The counter holding register keeps
+  its copy through a core reset, so such a read returns the count copied before the reset, as the
+  interface document now gives. The check passes on this RTL and is one of the own checks. The
+  flow and the sign-off have not been run on it yet.
 - **The tree stage sizes a clock gate copy by its register count alone**, so a copy of few
   registers spread over 30 um got an `ICGx2`; the ECO stage upsizes such gates (none in the
   release build).
@@ -96,11 +100,11 @@ it are from the same build's first ECO stage, at `bebe6ba`.
 
 ## Use
 
-The test command is `make ci`. It runs the model's self-test, the four-state reset simulation,
-checks that the committed bench cases match the model, runs `signoff` on the function checks
-(lock, design, bench, coverage, mutants), takes the flow through placement (without its timing
-repair) and scan stitching with its constraint, floorplan, scan chain and grid checks, and runs
-`signoff --early` on the placed database. It ends with a line `N passed, N failed`. On a clean
+The test command is `make ci`. It runs the model's self-test, the four-state reset simulation
+and the counter read check at core reset entry, checks that the committed bench cases match the
+model, runs `signoff` on the function checks (lock, design, bench, coverage, mutants), takes the
+flow through placement (without its timing repair) and scan stitching with its constraint,
+floorplan, scan chain and grid checks, and runs `signoff --early` on the placed database. It ends with a line `N passed, N failed`. On a clean
 clone of `bebe6ba` it gave `6 passed, 0 failed` in 13.7 minutes, and on a clean clone of `0fd44b0`,
 beside a sign-off run, in 16.9 minutes.
 
@@ -128,7 +132,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, placement, scan stitching, clock tree, routing, GDS and view scripts |
 | `tests/checks/` | the project's own checks: scan shift, four-state reset, counter read at core reset, SLVT share, layers, utilization, clock tree, abstract |
-| `tests/proofs/` | the k-induction proof of the region trainer survivor |
+| `tests/proofs/` | the k-induction proof of the region trainer survivor, and the miter and directed trace of the candidate generator survivor |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run |
