@@ -152,7 +152,6 @@ $(BUILD)/stamps/eco_round: $(ECO_ODB) FORCE
 $(ECO_ROUND_ODB): $(BUILD)/stamps/eco_round $(BUILD)/eco_first.spef | $(LIB_DIR)/.done $(LIB_DIR)/.fast
 	@mkdir -p $(REPORTS)/eco_round
 	ROUTE_ODB=$(ECO_ODB) ROUTE_SPEF=$(BUILD)/eco_first.spef ECO_ODB=$@ REPORTS=$(REPORTS)/eco_round \
-	  ECO_SETUP_REPAIR_OPTIONS="$(ECO_ROUND_SETUP_REPAIR_OPTIONS)" \
 	  $(OPENROAD) -log $(BUILD)/eco_round.log flow/eco.tcl
 eco: $(ECO_ROUND_ODB)
 

@@ -307,8 +307,9 @@ puts "eco: [llength $delayed] register groups delayed: [join $delayed]"
 
 # an incremental global route merges the routes of a removed buffer's two nets, and stops where the buffer's
 # pin lies off them (GRT-0703), so the buffers go first and the whole block is routed globally again; only
-# the nets that lose their wires below are routed in detail from the new guides; a second round, which may
-# change nothing above, routes globally too, since the incremental route below starts from these routes
+# the nets that lose their wires below are routed in detail from the new guides
+# the routes rebuilt from a routed database's guides miss pins, and rebuffering stops on them (RSZ-0074),
+# so the block is routed globally even when nothing was changed above, as in a second round
 global_route -congestion_report_file $reports/eco_congestion_pre.rpt
 
 # repair
@@ -321,7 +322,7 @@ global_route -start_incremental
 fix_clock_network 1
 repair_design -slew_margin $::env(ECO_DRV_MARGIN_PERCENT) -cap_margin $::env(ECO_DRV_MARGIN_PERCENT)
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(ECO_SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) {*}$::env(ECO_SETUP_REPAIR_OPTIONS) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(ECO_SETUP_REPAIR_TNS_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 # hold repair keeps the setup margin too, since with none it spent the whole setup slack of the relocated
 # buffers' paths again, on the estimate, and left them 26 ps short once extracted
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

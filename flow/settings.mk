@@ -137,12 +137,7 @@ export ECO_CLOCK_GATE_SLEW_PS := 75
 export ECO_DRV_MARGIN_PERCENT := 10
 # a macro's clock buffer takes its clock from tree nets with a load this near it
 export ECO_MACRO_TAP_RADIUS_UM := 30
-# a second round starts from the first one's database and extraction; its rebuffering stopped on a
-# register output (RSZ-0074, a tree from the global routes that reached one of three pins) even after a
-# new global route, so that round repairs setup by sizing, threshold swaps, pin swaps and cloning
-export ECO_SETUP_REPAIR_OPTIONS :=
-export ECO_ROUND_SETUP_REPAIR_OPTIONS := -skip_buffering
-ECO_SETTINGS = $(foreach name,ECO_SETUP_REPAIR_OPTIONS ECO_ROUND_SETUP_REPAIR_OPTIONS ECO_MACRO_TAP_RADIUS_UM ECO_HOLD_MARGIN_PS ECO_CLOCK_GATE_SLEW_PS ECO_DRV_MARGIN_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS ECO_SETUP_MARGIN_PS ECO_SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
+ECO_SETTINGS = $(foreach name,ECO_MACRO_TAP_RADIUS_UM ECO_HOLD_MARGIN_PS ECO_CLOCK_GATE_SLEW_PS ECO_DRV_MARGIN_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS ECO_SETUP_MARGIN_PS ECO_SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
 
 # finishing
 # each threshold voltage has its own implant, so the filler next to a cell must be of its flavour
