@@ -31,7 +31,6 @@ export GRT_ODB := $(BUILD)/grt.odb
 export ROUTE_ODB := $(BUILD)/route.odb
 export ROUTE_SPEF := $(BUILD)/route.spef
 export ECO_ODB := $(BUILD)/eco.odb
-export ECO_ROUND_ODB := $(BUILD)/eco_round.odb
 export FINAL_ODB := $(BUILD)/final.odb
 export FINAL_DEF := $(BUILD)/final.def
 export FINAL_VERILOG := $(BUILD)/final.v
@@ -141,24 +140,12 @@ $(BUILD)/stamps/eco: $(ROUTE_ODB) FORCE
 $(ECO_ODB): $(BUILD)/stamps/eco | $(LIB_DIR)/.done $(LIB_DIR)/.fast
 	$(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+eco: $(ECO_ODB)
 
-# a second round of the same stage starts from the first round's database and extraction, because the
-# repair's estimate of the nets that it changes can miss the extracted slack by up to 15 ps
-# the stage writes its extraction to eco.spef, so the first round's is kept under a name of its own
-$(BUILD)/eco_first.spef: $(ECO_ODB)
-	cp $(BUILD)/eco.spef $@
-$(BUILD)/stamps/eco_round: $(ECO_ODB) FORCE
-	$(call stamp,$(ECO_ODB) flow/eco.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_SETTINGS))
-$(ECO_ROUND_ODB): $(BUILD)/stamps/eco_round $(BUILD)/eco_first.spef | $(LIB_DIR)/.done $(LIB_DIR)/.fast
-	@mkdir -p $(REPORTS)/eco_round
-	ROUTE_ODB=$(ECO_ODB) ROUTE_SPEF=$(BUILD)/eco_first.spef ECO_ODB=$@ REPORTS=$(REPORTS)/eco_round \
-	  $(OPENROAD) -log $(BUILD)/eco_round.log flow/eco.tcl
-eco: $(ECO_ROUND_ODB)
-
-$(BUILD)/stamps/final: $(ECO_ROUND_ODB) FORCE
-	$(call stamp,$(ECO_ROUND_ODB) flow/finish.tcl flow/corners.tcl $(FLOW_SDC),$(FINAL_SETTINGS))
+$(BUILD)/stamps/final: $(ECO_ODB) FORCE
+	$(call stamp,$(ECO_ODB) flow/finish.tcl flow/corners.tcl $(FLOW_SDC),$(FINAL_SETTINGS))
 $(FINAL_ODB): $(BUILD)/stamps/final
-	ECO_ODB=$(ECO_ROUND_ODB) $(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl
+	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl
 final: $(FINAL_GDS)
 
 $(BUILD)/stamps/gds: $(FINAL_ODB) FORCE

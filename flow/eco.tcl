@@ -308,9 +308,9 @@ puts "eco: [llength $delayed] register groups delayed: [join $delayed]"
 # an incremental global route merges the routes of a removed buffer's two nets, and stops where the buffer's
 # pin lies off them (GRT-0703), so the buffers go first and the whole block is routed globally again; only
 # the nets that lose their wires below are routed in detail from the new guides
-# the routes rebuilt from a routed database's guides miss pins, and rebuffering stops on them (RSZ-0074),
-# so the block is routed globally even when nothing was changed above, as in a second round
-global_route -congestion_report_file $reports/eco_congestion_pre.rpt
+if {[llength $relocated] > 0 || [llength $upsized] > 0 || [llength $advanced] > 0 || [llength $delayed] > 0} {
+    global_route -congestion_report_file $reports/eco_congestion_pre.rpt
+}
 
 # repair
 # a net that the repair changes is estimated from its Steiner tree, and every other net keeps its extracted
