@@ -598,8 +598,7 @@ registers of one leaf buffer or one gate copy) that arrives before the median ar
 clock gets ``BUFx4`` delay buffers ahead of its driver, 14 ps each at SS, up to that median. The
 tree's cells and the gates are then fixed, so that the timing repairs cannot resize them.
 
-The ECO stage on the routed block runs in two rounds, the second on the first one's extracted
-parasitics, and moves a few clock arrivals where setup needs it. A register
+The ECO stage on the routed block moves a few clock arrivals where setup needs it. A register
 group that misses setup, while every path out of it keeps 20 ps of slack, gets ``BUFx4`` delay
 steps ahead of its driver. A macro whose read paths miss setup is fed from another net of the
 ungated tree, within 30 um of its leaf buffer, whose earlier arrival best balances the macro's

@@ -121,8 +121,9 @@ ROUTE_SETTINGS = $(foreach name,DRT_END_ITERATION,$(name)=$($(name)))
 
 # repair after routing
 # the hold margin covers the 1.8 ps by which the flow's extracted hold slack lay above sign-off's at SS on
-# the routed run, and leaves 3 ps for the nets that the patch routes again
-export ECO_HOLD_MARGIN_PS := 5
+# the routed run, and the 7.3 ps by which a scan input behind a delayed leaf lost hold at FF between the
+# repair's estimate and the extraction of the patch in the clean build of runs/10
+export ECO_HOLD_MARGIN_PS := 10
 # the repair estimates the nets that it changes from their Steiner trees, and on the closure run the extracted
 # slack after the patch lay 18 ps below the repair's last estimate, so setup is repaired with that margin,
 # at every failing endpoint
