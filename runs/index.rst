@@ -7,11 +7,11 @@ unless a record says otherwise; after the clock tree the clocks are propagated. 
 worst hold slack in ps, and DRC the router's marker count when it stopped.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the
-release build's sign-off run (runs/09), against which later runs are compared.
+release 1.1 build's sign-off run (runs/10), against which later runs are compared.
 
 The layout pictures in ``images/`` are drawn by ``make picture`` with the two scripts beside
 them: ``place.png`` from the closure run's placement (runs/07), and ``release.png`` from the release
-build's routed database (runs/09) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``. Areas include the macros.
+1.1 build's routed database (runs/10) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``. Areas include the macros.
 
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 run                               commit       stage      WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     area (um2)
@@ -50,6 +50,14 @@ release build (09)                ``a3972d8``  route      -60.0     -2,125.2    
 release build A (09)              ``bebe6ba``  eco        -31.0     -442.8      10.8       0         0       14,147
 release build B (09)              ``2a4164b``  eco        -14.6     -65.1       11.1       0         0       14,153
 release build B, sign-off (09)    ``0fd44b0``  signoff    -14.6     -65.1       11.1                 0       14,153
+bank clock trial (10)             ``03c86d3``  eco        +0.8      0           6.4        0         0       14,154
+clean build (10)                  ``7680565``  placement  +13.1     0                                        13,665
+clean build (10)                  ``7680565``  cts        -41.8     -3,549.1    14.5                         14,113
+clean build (10)                  ``7680565``  grt        -60.1     -2,131.3    24.3       0                 14,142
+clean build (10)                  ``7680565``  route      -60.0     -2,125.2    25.0       0         0       14,142
+clean build (10)                  ``7680565``  eco        -4.3      -6.9        6.0        0         0       14,155
+clean build, hold margin (10)     ``7903a66``  eco        -5.5      -9.4        6.0        0         0       14,168
+release 1.1, sign-off (10)        ``7903a66``  signoff    -5.5      -9.4        6.0                  0       14,168
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -63,7 +71,9 @@ route row is on the global routing estimate and its ECO row on extracted parasit
 The release build's rows use the RTL of ``a3972d8`` built from an empty folder; its
 stages up to routing ran at ``a3972d8``, build A's ECO stage at ``bebe6ba`` and build B's at
 ``2a4164b`` (runs/09). The ECO trial row is the second trial of runs/09 on the closure run's routed
-database, with the stage of ``aff68f1`` less its slew and load margin. Areas after the tree are
+database, with the stage of ``aff68f1`` less its slew and load margin. The bank clock trial row is
+the ECO stage of ``03c86d3`` on a copy of the release build's routed database, and the clean
+build's rows come from an empty folder at ``7680565`` (runs/10). Areas after the tree are
 standard cells without taps and fill, plus the macros. The sign-off rows are from extracted
 parasitics, with DRC
 the sign-off deck's judged markers.
