@@ -57,7 +57,7 @@ clean build (10)                  ``7680565``  grt        -60.1     -2,131.3    
 clean build (10)                  ``7680565``  route      -60.0     -2,125.2    25.0       0         0       14,142
 clean build (10)                  ``7680565``  eco        -4.3      -6.9        6.0        0         0       14,155
 clean build, hold margin (10)     ``7903a66``  eco        -5.5      -9.4        6.0        0         0       14,168
-release 1.1, sign-off (10)        ``7903a66``  signoff    -5.5      -9.4        6.0                  0       14,168
+release 1.1, sign-off (10)        ``64e4697``  signoff    -5.5      -9.4        6.0                  0       14,168
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.

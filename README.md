@@ -16,7 +16,7 @@ M7 straps of the power grid (grey). Registers are coloured by unit: region table
 red, candidate generator green, issue queue orange, trainer purple, training and feedback inputs
 cyan, counters pink, APB yellow; other cells are light grey.
 
-**Release 1.1 is commit `RELEASE_COMMIT`. Status: not signed off.** Its sign-off run ends
+**Release 1.1 is commit `64e4697`. Status: not signed off.** Its sign-off run ends
 `SIGNOFF OPEN l2pf (not signed off): 28 passed; open: slack`: every check passes but setup at SS
 in the `func` mode, which misses by 5.5 ps at 2 of 18,277 endpoints (runs/10). Release 1.0
 (`0fd44b0`, runs/09) missed by 14.6 ps at 7 endpoints.
