@@ -31,6 +31,12 @@ signoff` at `7903a66` then redid the ECO stage and the stages after it in the sa
 each stage is redone when the content of its inputs changes and no earlier stage's inputs had
 changed. A single `make signoff` from an empty folder at the release commit has not been run.
 
+After release 1.1 the RTL changed once: the counter holding register keeps its copy through a core
+reset (`bdb29f1`, DR-23 in the design review), which mends a counter read that met the start of a
+core reset. Bench, coverage, mutants, the four-state reset simulation, the counter read check and
+the flow through placement pass on it, but the full flow and sign-off have not been run on it, so
+the figures below are release 1.1's and do not cover it.
+
 ## Targets
 
 Figures are from the `--record` sign-off run of the release 1.1 build (runs/10; RTL `a3972d8`,
@@ -92,13 +98,18 @@ at `7903a66`.
   stimulus has been found. `region_trainer.sv:199` (mutant 109) is
   proved equivalent by the project's own k-induction (`tests/proofs/`), but sign-off's proof did
   not decide it, so it stays a listed survivor.
-- **Counter read at core reset entry.** A counter read whose synchronized core reset started
-  after the first APB edge after its request, and up to one core cycle before the third, completed
-  without an error after three wait states and returned 0 (51 of the 138 reads of
+- **Counter read at core reset entry.** In release 1.1, a counter read whose synchronized core
+  reset starts after the first APB edge after its request, and up to one core cycle before the
+  third, completes without an error after three wait states and returns 0 (51 of the 138 reads of
   `make check-counter-reset`). The RTL at `bdb29f1` fixes it. The counter holding register keeps
   its copy through a core reset, so such a read returns the count copied before the reset, as the
   interface document now gives. The check passes on this RTL and is one of the own checks. The
   flow and the sign-off have not been run on it yet.
+- **Counter read across an APB reset alone** (DR-25). The request toggle is cleared by an APB
+  reset while the core's answer is not, so such a read completes as late as its tenth access
+  cycle, and in one case on the answer to the cleared request. The interface document states it.
+  The RTL change (keep the toggle through an APB reset alone) is not made, and no bench case
+  covers it.
 - **The tree stage sizes a clock gate copy by its register count alone**, so a copy of few
   registers spread over 30 um got an `ICGx2`; the ECO stage upsizes such gates (none in the
   release build).
