@@ -122,8 +122,9 @@ The test command is `make ci`. It runs the model's self-test, the four-state res
 and the counter read check at core reset entry, checks that the committed bench cases match the
 model, runs `signoff` on the function checks (lock, design, bench, coverage, mutants), takes the
 flow through placement (without its timing repair) and scan stitching with its constraint,
-floorplan, scan chain and grid checks, and runs `signoff --early` on the placed database. It ends with a line `N passed, N failed`. On a clean clone of `328d192` it gave `7 passed, 0 failed`
-in 13.0 minutes, beside an ECO stage run.
+floorplan, scan chain and grid checks, and runs `signoff --early` on the placed database. It ends
+with a line `N passed, N failed`. On a clean clone of `328d192` it gave `7 passed, 0 failed` in
+13.0 minutes, beside an ECO stage run.
 
 `make` builds the flow stages (`synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
