@@ -36,7 +36,7 @@ for task in "$@"; do
     if [ "$task" = trace ]; then
         rm -f build/proofs/candidate_gen_entry7_tb
         iverilog -g2012 -o build/proofs/candidate_gen_entry7_tb tests/proofs/icg_latch.v rtl/clock_gate.sv \
-            rtl/candidate_gen.sv build/proofs/candidate_gen_mutant.sv tests/proofs/candidate_gen_entry7_sequence.sv \
+            rtl/candidate_gen.sv build/proofs/candidate_gen_mutant.sv tests/proofs/candidate_gen_pair.sv tests/proofs/candidate_gen_entry7_sequence.sv \
             tests/proofs/candidate_gen_entry7_tb.sv \
             2>&1 | grep -v 'sorry: constant selects' || true
         vvp -n build/proofs/candidate_gen_entry7_tb | tee build/proofs/candidate_gen_entry7_tb.log

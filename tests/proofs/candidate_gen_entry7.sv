@@ -70,126 +70,15 @@ module candidate_gen_entry7 (
         .reset (reset)
     );
 
-    candidate_gen u_design (
-        .clk                  (clk),
-        .reset                (reset),
-        .scan_en              (1'b0),
-        .cfg_pf_threshold     (cfg_pf_threshold),
-        .cfg_l2_threshold     (cfg_l2_threshold),
-        .cfg_drop_rate        (cfg_drop_rate),
-        .cfg_global_threshold (cfg_global_threshold),
-        .global_usefulness    (global_usefulness),
-        .lookup_valid         (lookup_valid),
-        .lookup_region        (lookup_region),
-        .lookup_way           (lookup_way),
-        .lookup_offset        (lookup_offset),
-        .lookup_index         (lookup_index),
-        .lookup_access_map    (lookup_access_map),
-        .lookup_prefetch_map  (lookup_prefetch_map),
-        .access_write_valid   (access_write_valid),
-        .access_write_set     (access_write_set),
-        .access_write_way     (access_write_way),
-        .access_write_offset  (access_write_offset),
-        .kill_valid           (kill_valid),
-        .kill_set             (kill_set),
-        .kill_way             (kill_way),
-        .lookup_word_valid    (lookup_word_valid),
-        .lookup_word          (lookup_word),
-        .chain_start_valid    (chain_start_valid),
-        .chain_start_slot     (chain_start_slot),
-        .step_valid           (step_valid),
-        .step_slot0           (step_slot0),
-        .step_slot1           (step_slot1),
-        .step_slot2           (step_slot2),
-        .step_offset0         (step_offset0),
-        .step_offset1         (step_offset1),
-        .step_offset2         (step_offset2),
-        .step_index0          (step_index0),
-        .step_index1          (step_index1),
-        .step_index2          (step_index2),
-        .step_word0           (step_word0),
-        .step_word1           (step_word1),
-        .step_word2           (step_word2),
-        .mark_write_valid     (design_mark_write_valid),
-        .mark_write_row0      (design_mark_write_row0),
-        .mark_write_row1      (design_mark_write_row1),
-        .mark_write_bits0     (design_mark_write_bits0),
-        .mark_write_bits1     (design_mark_write_bits1),
-        .mark_write_ready     (mark_write_ready),
-        .line_valid           (design_line_valid),
-        .line_addr            (design_line_addr),
-        .line_level           (design_line_level),
-        .line_index           (design_line_index),
-        .line_duplicate       (line_duplicate),
-        .enqueue_ready        (enqueue_ready),
-        .event_masks_filtered (design_event_masks_filtered),
-        .event_masks_dropped  (design_event_masks_dropped)
-    );
-
-    // entry 7 of the second chain word never a new write candidate
-    candidate_gen_mutant u_mutant (
-        .clk                  (clk),
-        .reset                (reset),
-        .scan_en              (1'b0),
-        .cfg_pf_threshold     (cfg_pf_threshold),
-        .cfg_l2_threshold     (cfg_l2_threshold),
-        .cfg_drop_rate        (cfg_drop_rate),
-        .cfg_global_threshold (cfg_global_threshold),
-        .global_usefulness    (global_usefulness),
-        .lookup_valid         (lookup_valid),
-        .lookup_region        (lookup_region),
-        .lookup_way           (lookup_way),
-        .lookup_offset        (lookup_offset),
-        .lookup_index         (lookup_index),
-        .lookup_access_map    (lookup_access_map),
-        .lookup_prefetch_map  (lookup_prefetch_map),
-        .access_write_valid   (access_write_valid),
-        .access_write_set     (access_write_set),
-        .access_write_way     (access_write_way),
-        .access_write_offset  (access_write_offset),
-        .kill_valid           (kill_valid),
-        .kill_set             (kill_set),
-        .kill_way             (kill_way),
-        .lookup_word_valid    (lookup_word_valid),
-        .lookup_word          (lookup_word),
-        .chain_start_valid    (chain_start_valid),
-        .chain_start_slot     (chain_start_slot),
-        .step_valid           (step_valid),
-        .step_slot0           (step_slot0),
-        .step_slot1           (step_slot1),
-        .step_slot2           (step_slot2),
-        .step_offset0         (step_offset0),
-        .step_offset1         (step_offset1),
-        .step_offset2         (step_offset2),
-        .step_index0          (step_index0),
-        .step_index1          (step_index1),
-        .step_index2          (step_index2),
-        .step_word0           (step_word0),
-        .step_word1           (step_word1),
-        .step_word2           (step_word2),
-        .mark_write_valid     (mutant_mark_write_valid),
-        .mark_write_row0      (mutant_mark_write_row0),
-        .mark_write_row1      (mutant_mark_write_row1),
-        .mark_write_bits0     (mutant_mark_write_bits0),
-        .mark_write_bits1     (mutant_mark_write_bits1),
-        .mark_write_ready     (mark_write_ready),
-        .line_valid           (mutant_line_valid),
-        .line_addr            (mutant_line_addr),
-        .line_level           (mutant_line_level),
-        .line_index           (mutant_line_index),
-        .line_duplicate       (line_duplicate),
-        .enqueue_ready        (enqueue_ready),
-        .event_masks_filtered (mutant_event_masks_filtered),
-        .event_masks_dropped  (mutant_event_masks_dropped)
-    );
+    candidate_gen_pair u_pair (.*);
 
     // the design writes entry 7 in the cycle that the second chain word's allocation of it is
     // merged, which the mutant cannot do
     logic entry7_written;
     logic entry7_seen;
 
-    assign entry7_written = u_design.mark_written[7] && u_design.staged_valid[2]
-        && u_design.staged_allocate[2] && u_design.staged_target[2][7];
+    assign entry7_written = u_pair.u_design.mark_written[7] && u_pair.u_design.staged_valid[2]
+        && u_pair.u_design.staged_allocate[2] && u_pair.u_design.staged_target[2][7];
 
     always_ff @(posedge clk) begin
         if (reset) begin
