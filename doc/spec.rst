@@ -604,7 +604,11 @@ The ECO stage on the routed block moves a few clock arrivals where setup needs i
 group that misses setup, while every path out of it keeps 20 ps of slack, gets ``BUFx4`` delay
 steps ahead of its driver. A macro whose read paths miss setup is fed from another net of the
 ungated tree, within 30 um of its leaf buffer, whose earlier arrival best balances the macro's
-worst read path against its worst address and write path. The pattern banks need this, because
+worst read path against its worst address and write path. A register group below a leaf buffer
+of the ungated tree that launches paths missing setup, while the paths into it have slack, is
+moved the same way, with the gain counted up to the 20 ps margin only, because every picosecond
+of advance is taken from the hold slack of the paths that the group launches. The pattern banks
+need the macro move, because
 their read words reach the staged target registers of the candidate generator, which are gated
 and arrive up to 90 ps before the banks. An earlier bank clock also eases hold at the bank inputs,
 which need 50 ps at every corner, so the stage takes out hold buffers on those paths where setup

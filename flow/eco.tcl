@@ -146,14 +146,104 @@ proc delay_register_groups {margin_ps} {
     return $delayed
 }
 
-# macros whose read paths miss setup: each macro's clock buffer takes its clock from the nearby net of the
-# same ungated tree that best balances the macro's worst read path against its worst write and address path,
-# judged by the arrival at that net's nearest load
-proc advance_macro_clocks {radius_um} {
+# the clock buffer's loads move to the nearby net of the same ungated tree that best balances their worst path
+# out against their worst path in, judged by the arrival at that net's nearest load, with the gain on the path
+# out counted up to the limit; the loads join that net and a new buffer is inserted ahead of them, so that the
+# net and the new one are estimated from their Steiner trees, since their extracted parasitics lack the moved pins
+proc advance_clock_buffer {buffer out_slack in_slack radius_um limit_ps} {
     set block [ord::get_db_block]
     set radius [ord::microns_to_dbu $radius_um]
+    set buffer_input [$buffer findITerm A]
+    set current [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+    set clocks [lsort [lmap clock [get_property [get_pins [$buffer getName]/A] clocks] {get_full_name $clock}]]
+    if {$clocks eq ""} {
+        return ""
+    }
+    set clock_net [[$buffer findITerm Y] getNet]
+    set pins {}
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    set load_arrival [get_property [get_pins [[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]] arrival_max_rise]
+
+    # taps: nets driven by buffers of the clock trees, none of them behind a clock gate
+    lassign [$buffer getLocation] x y
+    set best_score [expr {min($out_slack, $limit_ps)}]
+    set best_advance 0
+    set best ""
+    foreach tap [$block getNets] {
+        if {$tap eq [$buffer_input getNet] || $tap eq $clock_net || [$tap getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set nearest ""
+        foreach iterm [$tap getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$distance <= $radius && ($nearest eq "" || $distance < $shortest)} {
+                set nearest $iterm
+                set shortest $distance
+            }
+        }
+        if {$driver eq "" || $nearest eq "" || ![regexp {^(clkbuf_|delaybuf_)} [$driver getName]] || [string match clkbuf_macro_* [$driver getName]]} {
+            continue
+        }
+        set pin [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || [lsort [lmap clock [get_property $pin clocks] {get_full_name $clock}]] ne $clocks} {
+            continue
+        }
+        set advance [expr {$current - $arrival}]
+        set score [expr {min($out_slack + $advance, $in_slack - $advance, $limit_ps)}]
+        if {$advance > 0 && ($score > $best_score || $score == $best_score && $best ne "" && $advance < $best_advance)} {
+            set best_score $score
+            set best_advance $advance
+            set best $tap
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+
+    set master [lindex [get_lib_cells */[[$buffer getMaster] getName]] 0]
+    set location [lmap coordinate [$buffer getLocation] {ord::dbu_to_microns $coordinate}]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $best
+    }
+    set buffer_name [$buffer getName]
+    set feed [$buffer_input getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $clock_net
+
+    # delay buffers that fed only the old buffer would drive nothing, and are removed
+    while {[llength [$feed getITerms]] == 1 && [llength [$feed getBTerms]] == 0} {
+        set driver [[lindex [$feed getITerms] 0] getInst]
+        if {![regexp {^(clkbuf_|delaybuf_)} [$driver getName]]} {
+            break
+        }
+        set next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $feed
+        set feed $next
+    }
+    set load_pins [lmap iterm $pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $master -net [get_nets [$best getName]] -load_pins $load_pins -location $location \
+        -buffer_name ${buffer_name}_advanced -net_name [string map {clkbuf_ clknet_} $buffer_name]_advanced
+    set advance [expr {$load_arrival - [get_property [lindex $load_pins 0] arrival_max_rise]}]
+    return [format "%s:%.1f" [$best getName] $advance]
+}
+
+# macros whose read paths miss setup, each behind a clock buffer of its own
+proc advance_macro_clocks {radius_um} {
     set advanced {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
@@ -189,74 +279,56 @@ proc advance_macro_clocks {radius_um} {
         foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 1] {
             set in_slack [expr {min($in_slack, [get_property $path slack])}]
         }
-
-        # taps: nets driven by buffers of the clock trees, none of them behind a clock gate
-        set buffer_input [$buffer findITerm A]
-        set current [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
-        set clock_pin [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/Y]] -filter "direction == input"]
-        set clock_arrival [get_property [lindex $clock_pin 0] arrival_max_rise]
-        lassign [$buffer getLocation] x y
-        set best_score $out_slack
-        set best ""
-        foreach tap [$block getNets] {
-            if {$tap eq [$buffer_input getNet] || [$tap getSigType] ne "CLOCK"} {
-                continue
-            }
-            set driver ""
-            set nearest ""
-            foreach iterm [$tap getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                    continue
-                }
-                lassign [[$iterm getInst] getLocation] load_x load_y
-                set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-                if {$distance <= $radius && ($nearest eq "" || $distance < $shortest)} {
-                    set nearest $iterm
-                    set shortest $distance
-                }
-            }
-            if {$driver eq "" || $nearest eq "" || ![regexp {^(clkbuf_|delaybuf_)} [$driver getName]] || [string match clkbuf_macro_* [$driver getName]]} {
-                continue
-            }
-            set arrival [get_property [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]] arrival_max_rise]
-            if {$arrival eq ""} {
-                continue
-            }
-            set advance [expr {$current - $arrival}]
-            set score [expr {min($out_slack + $advance, $in_slack - $advance)}]
-            if {$advance > 0 && $score > $best_score} {
-                set best_score $score
-                set best $tap
-            }
+        set tap [advance_clock_buffer $buffer $out_slack $in_slack $radius_um 1e9]
+        if {$tap ne ""} {
+            lappend advanced [format "%s:%.1f:%.1f:%s" $name $out_slack $in_slack $tap]
         }
-        if {$best eq ""} {
+    }
+    return $advanced
+}
+
+# register groups below a leaf buffer of the ungated tree that launch paths missing setup, while the paths into
+# them have slack; the gain is counted up to the margin, since every picosecond of advance takes hold slack
+# from the paths that they launch
+proc advance_register_groups {radius_um margin_ps} {
+    set misses [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} {
             continue
         }
-
-        # the macro's pins join the tap and a new buffer is inserted ahead of them, so that the tap and the new
-        # net are estimated from their Steiner trees, since their extracted parasitics lack the moved pins
-        set master [lindex [get_lib_cells */[[$buffer getMaster] getName]] 0]
-        set location [lmap coordinate [$buffer getLocation] {ord::dbu_to_microns $coordinate}]
-        set clock_net [[$buffer findITerm Y] getNet]
-        set pins {}
-        foreach iterm [$clock_net getITerms] {
-            if {[$iterm getInst] eq $inst} {
-                lappend pins $iterm
-            }
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name == CLK"]
+        if {$clock_pin eq ""} {
+            continue
         }
-        foreach iterm $pins {
-            $iterm disconnect
-            $iterm connect $best
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+        set name [get_full_name $driver]
+        if {![string match clkbuf_leaf_* $name]} {
+            continue
         }
-        set buffer_name [$buffer getName]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $clock_net
-        set load_pins [lmap iterm $pins {get_pins $name/[[$iterm getMTerm] getName]}]
-        insert_buffer -buffer_cell $master -net [get_nets [$best getName]] -load_pins $load_pins -location $location \
-            -buffer_name ${buffer_name}_advanced -net_name clknet_macro_advanced
-        set advance [expr {$clock_arrival - [get_property [lindex $load_pins 0] arrival_max_rise]}]
-        lappend advanced [format "%s:%.1f:%.1f:%s:%.1f" $name $out_slack $in_slack [$best getName] $advance]
+        set slack [get_property $path slack]
+        if {![dict exists $misses $name] || [dict get $misses $name] > $slack} {
+            dict set misses $name $slack
+        }
+    }
+    set advanced {}
+    dict for {name out_slack} $misses {
+        # a leaf that a macro clock buffer was moved onto keeps its place, since the macro would move along
+        set registers {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+            lappend registers [get_cells -of_objects $pin]
+        }
+        if {[llength [get_cells -quiet -filter "ref_name !~ *DFF* && ref_name !~ SDF*" $registers]] > 0} {
+            continue
+        }
+        set in_slack 1e9
+        foreach path [find_timing_paths -to $registers -path_delay max -group_path_count 1] {
+            set in_slack [expr {min($in_slack, [get_property $path slack])}]
+        }
+        set tap [advance_clock_buffer [[ord::get_db_block] findInst $name] $out_slack $in_slack $radius_um $margin_ps]
+        if {$tap ne ""} {
+            lappend advanced [format "%s:%.1f:%.1f:%s" $name $out_slack $in_slack $tap]
+        }
     }
     return $advanced
 }
@@ -284,8 +356,10 @@ foreach net [$block getNets] {
 
 # macros clocked earlier where their write and address paths allow it, ahead of the hold buffer removal, since
 # an earlier macro clock also leaves its inputs more hold slack
-set advanced [advance_macro_clocks $::env(ECO_MACRO_TAP_RADIUS_UM)]
+set advanced [advance_macro_clocks $::env(ECO_CLOCK_TAP_RADIUS_UM)]
 puts "eco: [llength $advanced] macro clocks advanced: [join $advanced]"
+set advanced_groups [advance_register_groups $::env(ECO_CLOCK_TAP_RADIUS_UM) $::env(ECO_SETUP_MARGIN_PS)]
+puts "eco: [llength $advanced_groups] register groups advanced: [join $advanced_groups]"
 
 # hold buffers on failing setup paths
 # hold repair before routing put buffers for the prefetched bitmap macros' input hold on the shared part of
@@ -308,7 +382,7 @@ puts "eco: [llength $delayed] register groups delayed: [join $delayed]"
 # an incremental global route merges the routes of a removed buffer's two nets, and stops where the buffer's
 # pin lies off them (GRT-0703), so the buffers go first and the whole block is routed globally again; only
 # the nets that lose their wires below are routed in detail from the new guides
-if {[llength $relocated] > 0 || [llength $upsized] > 0 || [llength $advanced] > 0 || [llength $delayed] > 0} {
+if {[llength $relocated] > 0 || [llength $upsized] > 0 || [llength $advanced] > 0 || [llength $advanced_groups] > 0 || [llength $delayed] > 0} {
     global_route -congestion_report_file $reports/eco_congestion_pre.rpt
 }
 
@@ -459,6 +533,7 @@ puts $handle "removed cells     $removed"
 puts $handle "  hold on failing setup paths [llength $relocated]"
 puts $handle "upsized gates     [llength $upsized] [join $upsized]"
 puts $handle "advanced macros   [llength $advanced] [join $advanced]"
+puts $handle "advanced groups   [llength $advanced_groups] [join $advanced_groups]"
 puts $handle "delayed groups    [llength $delayed] [join $delayed]"
 puts $handle "moved cells       0 of [expr {[dict size $placed] - $removed - [llength $resized]}] unchanged"
 puts $handle "rerouted nets     [dict size $changed]"

@@ -136,9 +136,9 @@ export ECO_CLOCK_GATE_SLEW_PS := 75
 # slew and load repair on the Steiner estimate keeps this share of each limit free, since a rerouted clock
 # gate enable read 320.06 ps against the 320 ps limit once extracted
 export ECO_DRV_MARGIN_PERCENT := 10
-# a macro's clock buffer takes its clock from tree nets with a load this near it
-export ECO_MACRO_TAP_RADIUS_UM := 30
-ECO_SETTINGS = $(foreach name,ECO_MACRO_TAP_RADIUS_UM ECO_HOLD_MARGIN_PS ECO_CLOCK_GATE_SLEW_PS ECO_DRV_MARGIN_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS ECO_SETUP_MARGIN_PS ECO_SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
+# a macro's clock buffer, or a register leaf buffer, takes its clock from tree nets with a load this near it
+export ECO_CLOCK_TAP_RADIUS_UM := 30
+ECO_SETTINGS = $(foreach name,ECO_CLOCK_TAP_RADIUS_UM ECO_HOLD_MARGIN_PS ECO_CLOCK_GATE_SLEW_PS ECO_DRV_MARGIN_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS ECO_SETUP_MARGIN_PS ECO_SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
 
 # finishing
 # each threshold voltage has its own implant, so the filler next to a cell must be of its flavour
