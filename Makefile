@@ -30,6 +30,8 @@ export CTS_ODB := $(BUILD)/cts.odb
 export GRT_ODB := $(BUILD)/grt.odb
 export ROUTE_ODB := $(BUILD)/route.odb
 export ROUTE_SPEF := $(BUILD)/route.spef
+export ECO_PATCH_ODB := $(BUILD)/eco_patch.odb
+export ECO_SPEF := $(BUILD)/eco.spef
 export ECO_ODB := $(BUILD)/eco.odb
 export FINAL_ODB := $(BUILD)/final.odb
 export FINAL_DEF := $(BUILD)/final.def
@@ -137,9 +139,14 @@ route: $(ROUTE_ODB)
 # timing and slew repair on the extracted routed block, with only the changed nets routed again
 $(BUILD)/stamps/eco: $(ROUTE_ODB) FORCE
 	$(call stamp,$(ROUTE_ODB) flow/extract.tcl flow/eco.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_SETTINGS))
-$(ECO_ODB): $(BUILD)/stamps/eco | $(LIB_DIR)/.done $(LIB_DIR)/.fast
+$(ECO_PATCH_ODB): $(BUILD)/stamps/eco | $(LIB_DIR)/.done $(LIB_DIR)/.fast
 	$(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+# threshold voltage swaps on the extracted patch, which change no wire
+$(BUILD)/stamps/eco_vt: $(ECO_PATCH_ODB) FORCE
+	$(call stamp,$(ECO_PATCH_ODB) $(ECO_SPEF) flow/eco_vt.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_VT_SETTINGS))
+$(ECO_ODB): $(BUILD)/stamps/eco_vt
+	$(OPENROAD) -log $(BUILD)/eco_vt.log flow/eco_vt.tcl
 eco: $(ECO_ODB)
 
 $(BUILD)/stamps/final: $(ECO_ODB) FORCE

@@ -614,6 +614,13 @@ and arrive up to 90 ps before the banks. An earlier bank clock also eases hold a
 which need 50 ps at every corner, so the stage takes out hold buffers on those paths where setup
 needs the time.
 
+After the patch is routed and extracted, the stage swaps the cells of any path that still lies
+within 2 ps of missing setup at SS, registers included, to their SLVT twins, whose footprint and
+pins are the same, so that no wire changes and the swaps are timed on the extracted parasitics.
+The repair itself times the nets that it changes on Steiner estimates, which read 10 to 16 ps
+above the extraction on the worst paths of earlier builds. A swap that takes any hold slack at SS
+or FF below 4 ps is undone, since the flow's hold slack has lain up to 1.8 ps above sign-off's.
+
 The skew target follows from the period and the hold repair. The register clock pins of ``clk``
 should arrive within 45 ps of each other at SS, which is 4% of the 1,111 ps period and about
 25 ps at FF, the clock-to-output and wire delay of a scan shift step between neighbouring flops.

@@ -496,14 +496,14 @@ if {[llength $shifted] > 0} {
 }
 
 # the database is written ahead of extraction, which rewrites the wires
-write_db $::env(ECO_ODB)
+write_db $::env(ECO_PATCH_ODB)
 
 # state after the repair, on the patched wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD)/eco.spef
+write_spef $::env(ECO_SPEF)
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/eco.spef
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 read_sdc $::env(FLOW_SDC)
 report_corner_slack $reports/eco_slack_after.txt
