@@ -614,12 +614,19 @@ and arrive up to 90 ps before the banks. An earlier bank clock also eases hold a
 which need 50 ps at every corner, so the stage takes out hold buffers on those paths where setup
 needs the time.
 
-After the patch is routed and extracted, the stage swaps the cells of any path that still lies
-within 2 ps of missing setup at SS, registers included, to their SLVT twins, whose footprint and
-pins are the same, so that no wire changes and the swaps are timed on the extracted parasitics.
-The repair itself times the nets that it changes on Steiner estimates, which read 10 to 16 ps
-above the extraction on the worst paths of earlier builds. A swap that takes any hold slack at SS
-or FF below 4 ps is undone, since the flow's hold slack has lain up to 1.8 ps above sign-off's.
+After the patch is routed and extracted, the stage swaps cells to twins of another threshold
+voltage, whose footprint and pins are the same, so that no wire changes and every swap is timed
+on the extracted parasitics. On each path that lies within 2 ps of missing setup at SS, a data
+cell (the registers at both ends included) may go to SLVT, each clock cell of the capturing
+register's own clock path (its gate copy or leaf buffer, the delay buffers that feed only that, and
+the tree buffer above them) one step slower, and each of the launching register's one step faster.
+The data cells of an endpoint's ten worst paths are swapped together, since its slack is often held
+by several paths of nearly the same delay. A swap is kept only where it brings those
+endpoints nearer the 2 ps target, leaves the worst setup slack no worse, keeps every hold slack at
+SS and FF at 4 ps or more (the flow's hold slack has lain up to 1.8 ps above sign-off's), and
+keeps a swapped clock driver's slew at SS under 75 ps. The repair itself times the nets that it
+changes on Steiner estimates, which read 10 to 43 ps above the extraction on the worst paths of
+the builds so far.
 
 The skew target follows from the period and the hold repair. The register clock pins of ``clk``
 should arrive within 45 ps of each other at SS, which is 4% of the 1,111 ps period and about

@@ -1,8 +1,14 @@
 # threshold voltage swaps on the extracted patched block
-# the repair of the ECO stage times the nets that it changes on Steiner estimates, which have read 10 to
-# 16 ps above the extraction on the worst paths, so a few setup misses can remain once the patch is routed;
-# the SLVT twin of a cell has the same footprint and pins, so a swap leaves every wire and the extraction as
-# they were, and the misses are timed on the extracted parasitics alone
+# the repair of the ECO stage times the nets that it changes on Steiner estimates, which read 10 to 43 ps
+# above the extraction on the worst paths of the builds so far, so setup misses can remain once the patch
+# is routed; a cell's twin of another threshold voltage has the same footprint and pins, so a swap leaves
+# every wire and the extraction as they were, and each swap is timed on the extracted parasitics
+# on a path that misses setup, a data cell (the registers at both ends included) goes to SLVT, the clock
+# cells of the capturing register's own clock path go one step slower, and those of the launching
+# register one step faster; a swap is kept only where it
+# lowers the sum of those endpoints' shortfalls against the target, leaves the worst slack no worse (or no
+# worse than the target), keeps every hold slack at SS and FF above the floor, and keeps a swapped clock
+# driver's slew at SS under the ECO stage's clock gate limit
 set start [clock seconds]
 source flow/corners.tcl
 read_db $::env(ECO_PATCH_ODB)
@@ -10,134 +16,283 @@ source $::env(BUILD)/tech/set_rc.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 set target $::env(ECO_VT_SETUP_TARGET_PS)
+set clock_slew_limit $::env(ECO_CLOCK_GATE_SLEW_PS)
 set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# a swap's pins keep their names, and the parasitics are read again after every change, so that no net is
-# timed without its extracted wires
 proc read_parasitics {} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(ECO_SPEF)
     }
 }
+proc violations {file} {
+    set handle [open $file]
+    set count [regexp -all -line {VIOLATED\)?\s*$} [read $handle]]
+    close $handle
+    return $count
+}
+
 read_parasitics
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 report_corner_slack $reports/eco_vt_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_vt_drv_before.txt
 
 proc worst_hold {} {
     return [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
+}
+# the worst setup slack, and the sum of the shortfalls against the target at the given endpoints, in ps
+proc setup_state {ends target} {
+    set short 0.0
+    foreach pin $ends {
+        set slack [get_property $pin slack_max]
+        if {$slack < $target} {
+            set short [expr {$short + $slack - $target}]
+        }
+    }
+    return [list [sta::worst_slack -max] $short]
 }
 
 # a swap may take hold slack down to the floor, or to the block's worst hold before the swaps where that is lower
 set floor [expr {min([worst_hold], $::env(ECO_VT_HOLD_FLOOR_PS))}]
 puts [format "eco vt: setup %.1f ps, hold %.1f ps, hold floor %.1f ps" [sta::worst_slack -max] [worst_hold] $floor]
 
-# cells on a path that are not SLVT yet; registers count, since their twins keep their pins too, and clock
-# gates never lie on a data path
-proc slower_cells {path} {
-    set cells {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
-            continue
+# threshold voltages from fastest to slowest
+set flavours {SL L R}
+proc twin {master step} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $::flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
+        return ""
+    }
+    set name ${base}_ASAP7_75t_[lindex $::flavours $index]
+    if {[get_lib_cells -quiet */$name] eq ""} {
+        return ""
+    }
+    return $name
+}
+
+proc is_clock_cell {cell} {
+    set name [get_full_name $cell]
+    return [expr {[string match ICG* [get_property $cell ref_name]] || [regexp {^(clkbuf_|delaybuf_)} $name]}]
+}
+
+# the clock cells of a register's own clock path: the driver of its clock pin, the delay buffers above it
+# that feed nothing else, and the tree buffer above those
+proc clock_chain {clock_pin} {
+    set chain {}
+    set pin $clock_pin
+    while 1 {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            break
         }
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] && [get_lib_cells -quiet */${base}_ASAP7_75t_SL] ne ""} {
-            dict set cells [get_full_name $cell] [list $master ${base}_ASAP7_75t_SL]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![is_clock_cell $cell]} {
+            break
+        }
+        # above the driver, the delay buffers that feed only the chain, and then one tree buffer, shared or not
+        set exclusive [expr {[llength [get_pins -of_objects $net -filter "direction == input"]] == 1}]
+        if {[llength $chain] > 0 && !($exclusive && [string match clkbuf_delay* [get_full_name $cell]])} {
+            if {[regexp {^clkbuf_(leaf_|[0-9])} [get_full_name $cell]]} {
+                lappend chain [get_full_name $cell]
+            }
+            break
+        }
+        lappend chain [get_full_name $cell]
+        set pin [get_pins -quiet -of_objects $cell -filter "name == CLK || name == A"]
+        if {[llength $pin] != 1} {
+            break
         }
     }
-    return $cells
+    return $chain
+}
+
+# candidate moves on the paths that lie within the target, each a list of cell and new master: the data
+# cells of an endpoint's worst paths together, since its slack is often held by several paths of nearly the
+# same delay, and each clock driver alone
+proc candidates {target} {
+    set data [dict create]
+    set clocks [dict create]
+    set ::ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count $::env(ECO_VT_PATHS) -unique_paths_to_endpoint -slack_max $target] {
+        set end [get_property $path endpoint]
+        set key [get_full_name $end]
+        if {![dict exists $data $key]} {
+            lappend ::ends $end
+            dict set data $key [dict create]
+        }
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[is_clock_cell $cell]} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            set faster [twin $master -2]
+            if {$faster eq ""} {
+                set faster [twin $master -1]
+            }
+            if {$faster ne ""} {
+                dict set data $key [get_full_name $cell] $faster
+            }
+        }
+        foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK || name == clk"] {
+            foreach name [clock_chain $clock_pin] {
+                set slower [twin [get_property [get_cells $name] ref_name] 1]
+                if {$slower ne "" && ![dict exists $clocks $name]} {
+                    dict set clocks $name $slower
+                }
+            }
+        }
+        set begin [get_property $path startpoint]
+        if {![get_property $begin is_port] && [get_property $begin direction] eq "input"} {
+            foreach name [clock_chain $begin] {
+                set faster [twin [get_property [get_cells $name] ref_name] -1]
+                if {$faster ne "" && ![dict exists $clocks $name]} {
+                    dict set clocks $name $faster
+                }
+            }
+        }
+    }
+    set moves {}
+    dict for {key cells} $data {
+        if {[dict size $cells] > 0} {
+            lappend moves $cells
+        }
+    }
+    dict for {name master} $clocks {
+        lappend moves [dict create $name $master]
+    }
+    return $moves
 }
 
 proc swap {cell master} {
     replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
 }
 
+proc clock_slew_ok {cell limit} {
+    if {![is_clock_cell [get_cells $cell]]} {
+        return 1
+    }
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]] {
+        if {[get_property $pin slew_max] > $limit} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# original master of each swapped cell, by its database name
 set swapped [dict create]
-set refused [dict create]
+set original [dict create]
+set tried 0
 for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
-    set trial [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
-        dict for {cell masters} [slower_cells $path] {
-            if {![dict exists $refused $cell]} {
-                dict set trial $cell $masters
+    set kept 0
+    set moves [candidates $target]
+    lassign [setup_state $ends $target] wns short
+    foreach move $moves {
+        incr tried
+        set old [dict create]
+        dict for {cell master} $move {
+            dict set old $cell [get_property [get_cells $cell] ref_name]
+            swap $cell $master
+        }
+        lassign [setup_state $ends $target] new_wns new_short
+        set slew_ok 1
+        dict for {cell master} $move {
+            set slew_ok [expr {$slew_ok && [clock_slew_ok $cell $clock_slew_limit]}]
+        }
+        if {$new_short > $short + 0.05 && $new_wns >= min($wns, $target) - 0.01 && [worst_hold] >= $floor && $slew_ok} {
+            set wns $new_wns
+            set short $new_short
+            dict for {cell master} $move {
+                set db_name [[sta::sta_to_db_inst [get_cells $cell]] getName]
+                if {![dict exists $original $db_name]} {
+                    dict set original $db_name [dict get $old $cell]
+                }
+                dict set swapped $db_name $master
+            }
+            incr kept
+        } else {
+            dict for {cell master} $old {
+                swap $cell $master
             }
         }
     }
-    if {[dict size $trial] == 0} {
-        break
-    }
-    dict for {cell masters} $trial {
-        swap $cell [lindex $masters 1]
-    }
-    read_parasitics
-    # a swapped cell on a path that falls below the hold floor takes its old cell back, and is not tried again
-    while {[worst_hold] < $floor} {
-        set back {}
-        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin is_port]} {
-                    continue
-                }
-                set cell [get_full_name [get_cells -of_objects $pin]]
-                if {[dict exists $trial $cell] && $cell ni $back} {
-                    lappend back $cell
-                }
-            }
-        }
-        if {[llength $back] == 0} {
-            error "eco vt: hold [worst_hold] ps lies below the floor of $floor ps on paths without a swapped cell"
-        }
-        foreach cell $back {
-            swap $cell [lindex [dict get $trial $cell] 0]
-            dict unset trial $cell
-            dict set refused $cell 1
-        }
-        read_parasitics
-    }
-    dict for {cell masters} $trial {
-        dict set swapped $cell $masters
-        dict set refused $cell 1
-    }
-    puts [format "eco vt: round %d, %d cells to SLVT, setup %.1f ps, hold %.1f ps" $round [dict size $trial] [sta::worst_slack -max] [worst_hold]]
-    if {[dict size $trial] == 0} {
+    puts [format "eco vt: round %d, %d endpoints within %.1f ps, %d of %d moves kept, setup %.1f ps, %.1f ps short of the target, hold %.1f ps" \
+              $round [llength $ends] $target $kept [llength $moves] $wns $short [worst_hold]]
+    if {$kept == 0} {
         break
     }
 }
 
-# every cell keeps its place, and only the swapped cells change their master
+# every cell keeps its place, and only the swapped cells change their master, to a twin of the same cell
 if {[llength [$block getInsts]] != [dict size $placed]} {
     error "eco vt: the block holds [llength [$block getInsts]] cells, not [dict size $placed]"
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set master [expr {[dict exists $swapped $name] ? [lindex [dict get $swapped $name] 1] : [lindex [dict get $placed $name] 0]}]
-    if {[list $master {*}[$inst getLocation] [$inst getOrient]] ne [list $master {*}[lrange [dict get $placed $name] 1 end]]
-        || [[$inst getMaster] getName] ne $master} {
-        error "eco vt: $name changed beyond its swap"
+    lassign [dict get $placed $name] master x y orient
+    set now [[$inst getMaster] getName]
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        error "eco vt: $name has moved"
+    }
+    if {[dict exists $swapped $name]} {
+        if {$now ne [dict get $swapped $name] || [regsub {_ASAP7_75t_(SL|L|R)$} $now ""] ne [regsub {_ASAP7_75t_(SL|L|R)$} $master ""]} {
+            error "eco vt: $name is $now, not the twin of $master that it was swapped to"
+        }
+    } elseif {$now ne $master} {
+        error "eco vt: $name changed from $master to $now without a swap"
     }
 }
 
 write_db $::env(ECO_ODB)
 
+# the swaps are timed again on the extraction read anew, which must give the figures of the last swap
+set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+set wns [sta::worst_slack -max]
+read_parasitics
+set check_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+set check_wns [sta::worst_slack -max]
+if {abs($check_wns - $wns) > 0.1 || abs($check_tns - $tns) > 0.5} {
+    error [format "eco vt: the extraction read anew gives %.2f ps / %.2f ps, not %.2f ps / %.2f ps" $check_wns $check_tns $wns $tns]
+}
+
 report_corner_slack $reports/eco_vt_after.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_vt_drv.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_vt_paths_setup.txt
 report_checks -path_delay min -scenes {slow fast} -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_vt_paths_hold.txt
+if {[violations $reports/eco_vt_drv.txt] > [violations $reports/eco_vt_drv_before.txt]} {
+    error "eco vt: the swaps added slew, load or fanout violations ($reports/eco_vt_drv.txt)"
+}
+
 set handle [open $reports/eco_vt.txt w]
 puts $handle "before, on the extracted patched block"
 puts -nonewline $handle [read [set in [open $reports/eco_vt_before.txt]]][close $in]
-puts $handle "\nafter the swaps, on the same extraction"
+puts $handle "\nafter the swaps, on the same extraction read anew"
 puts -nonewline $handle [read [set in [open $reports/eco_vt_after.txt]]][close $in]
-puts $handle "\ncells to SLVT     [dict size $swapped]"
-dict for {cell masters} $swapped {
-    puts $handle "  $cell [lindex $masters 0] -> [lindex $masters 1]"
+set counts [dict create]
+dict for {name master} $swapped {
+    set kind [expr {[regexp {^(clkbuf_|delaybuf_)} $name] || [string match ICG* $master] ? "clock" : "data"}]
+    dict incr counts $kind
 }
-puts $handle "refused for hold  [expr {[dict size $refused] - [dict size $swapped]}]"
+puts $handle "\nmoves tried       $tried"
+puts $handle "cells swapped     [dict size $swapped] ([join [lmap {kind count} $counts {format "%s %d" $kind $count}] ", "])"
+dict for {name master} $swapped {
+    puts $handle "  $name [dict get $original $name] -> $master"
+}
 puts $handle "runtime s         [expr {[clock seconds] - $start}]"
 close $handle

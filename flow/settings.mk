@@ -138,14 +138,16 @@ export ECO_CLOCK_GATE_SLEW_PS := 75
 export ECO_DRV_MARGIN_PERCENT := 10
 # a macro's clock buffer, or a register leaf buffer, takes its clock from tree nets with a load this near it
 export ECO_CLOCK_TAP_RADIUS_UM := 30
-# after the patch is routed and extracted, cells on paths within this much of failing setup go to SLVT, while
-# no hold slack falls below the floor (or below the block's worst hold before the swaps, where lower); the
-# flow's extracted setup slack has matched sign-off's to 0.1 ps at SS, and its hold slack lay up to 1.8 ps
-# above sign-off's
+# after the patch is routed and extracted, cells on paths within this much of failing setup, and the clock
+# drivers at their ends, take twins of another threshold voltage, while no hold slack falls below the floor
+# (or below the block's worst hold before the swaps, where lower); the flow's extracted setup slack has
+# matched sign-off's to 0.1 ps at SS, and its hold slack lay up to 1.8 ps above sign-off's
 export ECO_VT_SETUP_TARGET_PS := 2
 export ECO_VT_HOLD_FLOOR_PS := 4
-export ECO_VT_ROUNDS := 5
-ECO_VT_SETTINGS = $(foreach name,ECO_VT_SETUP_TARGET_PS ECO_VT_HOLD_FLOOR_PS ECO_VT_ROUNDS,$(name)=$($(name)))
+export ECO_VT_ROUNDS := 8
+# the data cells of this many worst paths to an endpoint are swapped together
+export ECO_VT_PATHS := 10
+ECO_VT_SETTINGS = $(foreach name,ECO_VT_SETUP_TARGET_PS ECO_VT_HOLD_FLOOR_PS ECO_VT_ROUNDS ECO_VT_PATHS ECO_CLOCK_GATE_SLEW_PS,$(name)=$($(name)))
 ECO_SETTINGS = $(foreach name,ECO_CLOCK_TAP_RADIUS_UM ECO_HOLD_MARGIN_PS ECO_CLOCK_GATE_SLEW_PS ECO_DRV_MARGIN_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS ECO_SETUP_MARGIN_PS ECO_SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
 
 # finishing
