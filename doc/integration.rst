@@ -5,9 +5,11 @@ The l2pf block is hardened as one flat level in ASAP7 with the metal stack cut a
 delivered to the cluster level as a GDS and a set of views.
 
 Figures are from the release 1.0 build (RTL ``a3972d8``, release commit ``0fd44b0``, runs/09)
-unless a table says otherwise, and each table names the check that prints its figures. The block
-is not signed off: setup at SS misses by 14.6 ps inside the block (see the README). The figures
-below are those of the block as released.
+unless a table says otherwise, and each table names the check that prints its figures. Release 1.2
+(RTL ``70ba41a``, build of ``80c5b1c``, runs/11) is signed off; its views are written and read back
+by the same targets, which passed on its build, but the tables below have not been taken again
+from it, so they are release 1.0's. Release 1.2's port register skew is 42.2 ps at SS (15.8 ps in
+release 1.0), within the 55.6 ps limit.
 
 Views
 -----

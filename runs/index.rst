@@ -7,11 +7,11 @@ unless a record says otherwise; after the clock tree the clocks are propagated. 
 worst hold slack in ps, and DRC the router's marker count when it stopped.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the
-release 1.1 build's sign-off run (runs/10), against which later runs are compared.
+release 1.2 build's sign-off run (runs/11), against which later runs are compared.
 
 The layout pictures in ``images/`` are drawn by ``make picture`` with the two scripts beside
 them: ``place.png`` from the closure run's placement (runs/07), and ``release.png`` from the release
-1.1 build's routed database (runs/10) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``. Areas include the macros.
+1.2 build's routed database (runs/11) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``. Areas include the macros.
 
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 run                               commit       stage      WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     area (um2)
@@ -58,6 +58,13 @@ clean build (10)                  ``7680565``  route      -60.0     -2,125.2    
 clean build (10)                  ``7680565``  eco        -4.3      -6.9        6.0        0         0       14,155
 clean build, hold margin (10)     ``7903a66``  eco        -5.5      -9.4        6.0        0         0       14,168
 release 1.1, sign-off (10)        ``64e4697``  signoff    -5.5      -9.4        6.0                  0       14,168
+clean build (11)                  ``bcecb34``  placement  -12.8     -14.4                                    13,679
+clean build (11)                  ``bcecb34``  cts        -58.2     -1,226.7    22.2                         14,106
+clean build (11)                  ``bcecb34``  grt        -73.6     -1,812.3    22.6       0                 14,149
+clean build (11)                  ``bcecb34``  route      -74.1     -1,871.8    22.6       0         0       14,149
+clean build, patch (11)           ``aeac13b``  eco        -25.6     -158.5      18.2       0         0       14,176
+clean build, swaps (11)           ``b091c95``  eco        +3.0      0           14.3       0         0       14,176
+release 1.2, sign-off (11)        ``80c5b1c``  signoff    +3.0      0           14.3                 0       14,176
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -73,7 +80,9 @@ stages up to routing ran at ``a3972d8``, build A's ECO stage at ``bebe6ba`` and 
 ``2a4164b`` (runs/09). The ECO trial row is the second trial of runs/09 on the closure run's routed
 database, with the stage of ``aff68f1`` less its slew and load margin. The bank clock trial row is
 the ECO stage of ``03c86d3`` on a copy of the release build's routed database, and the clean
-build's rows come from an empty folder at ``7680565`` (runs/10). Areas after the tree are
+build's rows come from an empty folder at ``7680565`` (runs/10). The rows of runs/11 come from an
+empty folder at ``bcecb34`` (RTL of ``70ba41a``), with the ECO stage redone at ``aeac13b`` and its
+swaps at ``b091c95``; the ECO rows are on extracted parasitics. Areas after the tree are
 standard cells without taps and fill, plus the macros. The sign-off rows are from extracted
 parasitics, with DRC
 the sign-off deck's judged markers.
