@@ -6,10 +6,10 @@ delivered to the cluster level as a GDS and a set of views.
 
 Figures are from the release 1.0 build (RTL ``a3972d8``, release commit ``0fd44b0``, runs/09)
 unless a table says otherwise, and each table names the check that prints its figures. Release 1.2
-(RTL ``70ba41a``, build of ``80c5b1c``, runs/11) is signed off; its views are written and read back
-by the same targets, which passed on its build, but the tables below have not been taken again
-from it, so they are release 1.0's. Release 1.2's port register skew is 42.2 ps at SS (15.8 ps in
-release 1.0), within the 55.6 ps limit.
+(RTL ``70ba41a``, build of ``80c5b1c``, runs/11) is signed off. Its views are written and read
+back by the same targets, which passed on its build; the port slack table and the scan figures
+below are release 1.2's, and the clock insertion and clock-to-output tables are still release
+1.0's, not taken again from it.
 
 Views
 -----
@@ -131,7 +131,7 @@ The views time a clock from the block's pin, with no driver and no derate. Sign-
 at the registers includes the SDC's ``BUFx4`` driver on the clock port and the 5% derates, which
 the views leave to the level above. The port register skew is the largest distance of a register
 on a port path from that mean, and its limit is 5% of the period (55.6 ps for ``clk``, 500 ps for
-``apb_clk``). Release build, views read back by ``check-views-liberty-ss`` and ``-ff`` (pin
+``apb_clk``). Release 1.0 build, views read back by ``check-views-liberty-ss`` and ``-ff`` (pin
 capacitance and insertion, rising edge) and ``signoff`` check clocks (mean and skew):
 
 =============  ======  =========  ==============  ==============  ==========  ==================
@@ -187,25 +187,25 @@ register.
 The SDC of each mode ties the budgets to the clock pin of the register nearest the mean arrival
 at SS. Sign-off picks that register at each corner, while the written SDC keeps the SS one, so at
 FF the read-back puts the budgets a few picoseconds earlier than sign-off does. Worst slack of each
-interface's ports in the ``func`` mode, release build, views read back by
+interface's ports in the ``func`` mode, release 1.2 build, views read back by
 ``check-views-sdc-func-ss`` and ``-ff``:
 
 =============  =========  ========  ========  ========  ========
 ports          direction  setup SS  hold SS   setup FF  hold FF
 =============  =========  ========  ========  ========  ========
-resets         in         1,059.9   none      1,083.6   none
-``train_*``    in         405.1     42.9      523.8     13.6
-``fb_*``       in         362.8     27.9      472.7     8.5
-``pf_ready``   in         20.6      53.9      162.5     15.7
-``pf_*``       out        90.7      104.5     222.5     54.2
-``apb_*``      in         4,425.2   35.3      4,669.4   11.5
-``apb_*``      out        4,771.4   94.0      4,871.0   45.6
-``scan_*``     in         307.5     11.1      410.0     8.9
-``scan_*``     out        191.0     154.1     336.6     76.9
+resets         in         1,059.3   none      1,083.4   none
+``train_*``    in         418.7     57.1      526.3     14.6
+``fb_*``       in         364.9     52.4      472.5     15.3
+``pf_ready``   in         26.1      49.3      166.5     18.4
+``pf_*``       out        92.1      93.3      223.3     46.4
+``apb_*``      in         4,433.6   43.4      4,674.4   12.8
+``apb_*``      out        4,737.9   91.5      4,862.0   41.3
+``scan_*``     in         260.3     32.1      402.2     11.9
+``scan_*``     out        191.3     133.3     317.1     72.6
 =============  =========  ========  ========  ========  ========
 
-Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (20.6 ps at SS)
-and the scan inputs' hold (11.1 ps at SS, 8.9 ps at FF, at the first registers of the chains).
+Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (26.1 ps at SS)
+and the hold of the scan and APB inputs at FF (11.9 and 12.8 ps).
 
 ``check-views-liberty-ss`` and ``-ff`` compare every arc of the timing views with a fresh timing
 of the netlist, the SPEF and the functional SDC. The input setup and hold arcs and the clock
@@ -213,7 +213,7 @@ insertion arcs agree to 0.01 ps. The clock-to-output tables read their load axis
 the block's own wire included, and are up to 1.3 ps faster than the fresh timing at the SDC's
 10 fF. A view gives one clock-to-output delay for each output, the latest, so a hold check at the
 level above on a path from the block's outputs is optimistic by up to the difference to the
-earliest. Release build, latest less earliest clock-to-output at 10 fF, largest of each interface,
+earliest. Release 1.0 build, latest less earliest clock-to-output at 10 fF, largest of each interface,
 from the tables that ``check-views-liberty-ss`` and ``-ff`` write:
 
 =================  ===============  ===============
@@ -231,7 +231,7 @@ Scan is full scan with ``SDFH`` flops in eight chains, from ``scan_in[n]`` to ``
 ``scan_en`` high selects the scan input of every scan flop and opens every clock gate. The chains
 are stitched by location after placement, so their order follows the layout and can change with
 each run. A chain never mixes clocks and never ends on a synchronizer's first stage. Release
-build, scan stitching report of ``flow/scan_stitch.py``, also printed by ``make check-scan``:
+1.2 build, scan stitching report of ``flow/scan_stitch.py``, also printed by ``make check-scan``:
 
 =====  ===========  ======
 chain  clock        flops
@@ -250,9 +250,10 @@ A pattern takes 1,163 shift cycles, the length of the longest chain. The chains 
 stitching's order by location puts them, not next to their ports on the south edge, so
 ``scan_in`` and ``scan_out`` wires cross the block; their timing is in the table above. In the ``shift`` mode OpenSTA
 passes no clock through a clock gate whose test enable is held at 1, so a read-back of the shift
-SDC in OpenSTA times only the registers outside the gates (hold 24.7 ps at SS and 6.2 ps at FF).
-Sign-off times them all and gives the same hold in the shift mode as in the functional mode
-(+11.1 ps at SS, at ``scan_in[2]``, and +0.2 ps at FF, inside the block).
+SDC in OpenSTA times only the registers outside the gates (hold 25.8 ps at SS and 7.4 ps at FF,
+release 1.2). Sign-off times them all and gives the same hold in the shift mode as in the
+functional mode (release 1.2: +14.3 ps at SS and +4.1 ps at FF, both on scan inputs of registers
+inside the block).
 
 Estimates
 ---------
