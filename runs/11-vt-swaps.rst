@@ -165,9 +165,13 @@ hold buffers           4,597                    4,332
 SLVT share of cells    16.0%                    13.9%
 =====================  =======================  ======================
 
-The port register skew grew: after the tree no port register lay more than 30 ps from the mean,
-and at sign-off ``u_region_table.g_valid[3].group_bits[21]``, behind the region table's valid
-gate, arrives 42.2 ps after it. Which of the later stages moved it was not traced.
+The port register skew grew: after the tree no port register lay more than 30 ps from the mean
+on the tree stage's estimate, and at sign-off ``u_region_table.g_valid[3].group_bits[21]``, behind
+the region table's valid gate, arrives 42.2 ps after it. Read by the flow on the extracted routed
+block, before the ECO stage, the register's clock already arrived at 311.8 ps, through the leaf
+buffer ``clkbuf_leaf_154_clk`` (90.0 ps at SS), which feeds four of the region table's gates; the
+ECO stage and the swaps left that path as it was (311.6 ps). Why that leaf's routed net is so much
+slower than its estimate was not traced.
 
 The project's own checks in the same ``make signoff`` at ``b091c95`` pass: eight of eight
 (four-state reset, counter read at core reset entry, SLVT share 13.9% of cells, layers,
