@@ -121,8 +121,8 @@ and the counter read check at core reset entry, checks that the committed bench 
 model, runs `signoff` on the function checks (lock, design, bench, coverage, mutants), takes the
 flow through placement (without its timing repair) and scan stitching with its constraint,
 floorplan, scan chain and grid checks, and runs `signoff --early` on the placed database. It ends
-with a line `N passed, N failed`. On a clean clone of `b091c95` it gave `7 passed, 0 failed` in
-14.3 minutes, with an empty HOME, beside the release build's final stage and sign-off run.
+with a line `N passed, N failed`. On a clean clone of `bb9fd91` it gave `7 passed, 0 failed` in
+14.4 minutes, with an empty HOME, beside a whole flow run.
 
 `make` builds the flow stages (`synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
