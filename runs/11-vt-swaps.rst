@@ -170,8 +170,11 @@ on the tree stage's estimate, and at sign-off ``u_region_table.g_valid[3].group_
 the region table's valid gate, arrives 42.2 ps after it. Read by the flow on the extracted routed
 block, before the ECO stage, the register's clock already arrived at 311.8 ps, through the leaf
 buffer ``clkbuf_leaf_154_clk`` (90.0 ps at SS), which feeds four of the region table's gates; the
-ECO stage and the swaps left that path as it was (311.6 ps). Why that leaf's routed net is so much
-slower than its estimate was not traced.
+ECO stage and the swaps left that path as it was (311.6 ps). The time is not the leaf's own net
+(16.4 fF, its loads within 35 um) but its input: the branch buffer above it,
+``clkbuf_5_2_0_clk`` at (76, 51) um, drives six leaf buffers as far as (18, 14) um over 25.9 fF
+of wire, and the leaves' inputs see 146.8 ps of slew at SS. Why the tree stage's estimate kept
+that branch within its bounds was not traced.
 
 The project's own checks in the same ``make signoff`` at ``b091c95`` pass: eight of eight
 (four-state reset, counter read at core reset entry, SLVT share 13.9% of cells, layers,
