@@ -14,8 +14,8 @@ routing ran at ``bcecb34``; the build was stopped when the ECO stage began, the 
 to ``aeac13b`` (the swap stage split off) and ``make signoff`` redid the ECO stage from the same
 routed database, and at ``b091c95`` it redid only the swap stage and the stages after it, since a
 stage is redone when the content of its inputs changes and no earlier stage's inputs had changed.
-A single ``make signoff`` from an empty folder at ``80c5b1c`` was started after this build and
-had not ended when this record was written.
+A single ``make signoff`` from an empty folder at ``80c5b1c`` was then run as a second clean
+build, and did not repeat the result (Second clean build, below).
 
 =========  ========  ==========  =========  ========  ======  ===========
 stage      WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     cell area
@@ -185,5 +185,28 @@ steps``, the sign-off run's failure on the stale row.
 The clock tree check reads 108.5 ps of spread at the register clock pins of ``clk`` (201.0 to
 309.5 ps), and the macros' clock pins lie between 245.9 and 278.6 ps.
 
-Not run: a single ``make signoff`` from an empty folder at the release commit (the build above
-began at ``bcecb34`` and redid the ECO stage at ``aeac13b`` and its swaps at ``b091c95``).
+Second clean build
+------------------
+
+A second clean clone, of ``80c5b1c``, was built with ``make signoff`` on eight threads from an
+empty folder, to see the release repeat in one run. Placement, the tree and global routing gave
+the same figures, and detailed routing the same estimate (-74.1 ps), but its database differs from
+the first build's, and on extraction the block read -59.7 ps and +1.9 ps hold at FF before the ECO
+stage (-60.4 and +2.9 ps in the first). The ECO stage then advanced one register group instead of
+two, delayed six gated groups instead of five, and its patch and swaps ended short:
+
+==========================  =========  =========  =============  =================
+second clean build          setup WNS  setup TNS  hold SS / FF   cells
+==========================  =========  =========  =============  =================
+before, extracted           -59.7 ps   -1,172 ps  20.4 / 1.9 ps
+patch, extracted            -42.7 ps   -487.2 ps  12.3 / 0.8 ps  328 added, 7 removed
+after the swaps, extracted  -11.4 ps   -53.7 ps   12.3 / 0.8 ps  187 swapped (15 clock)
+==========================  =========  =========  =============  =================
+
+The misses are the fourth staged entry's targets from the pattern unit's ``chain_bank[5]``
+(-11.4 to -8.6 ps at five endpoints) and one bank read into ``valid_held`` (-1.8 ps). The swap
+stage's hold floor fell to the patch's 0.8 ps. The build was stopped in its final stage, before
+its sign-off run, which would have failed setup. So the release is the first build's database, and
+the flow as committed does not yet sign off on every run: its ECO repair reads up to 43 ps above
+the extraction, and small routing differences swing its outcome by more than the swap stage can
+take back.

@@ -65,6 +65,9 @@ clean build (11)                  ``bcecb34``  route      -74.1     -1,871.8    
 clean build, patch (11)           ``aeac13b``  eco        -25.6     -158.5      18.2       0         0       14,176
 clean build, swaps (11)           ``b091c95``  eco        +3.0      0           14.3       0         0       14,176
 release 1.2, sign-off (11)        ``80c5b1c``  signoff    +3.0      0           14.3                 0       14,176
+second clean build (11)           ``80c5b1c``  route      -74.1     -1,871.8    22.6       0         0       14,149
+second clean build, patch (11)    ``80c5b1c``  eco        -42.7     -487.2      12.3       0         0       14,178
+second clean build, swaps (11)    ``80c5b1c``  eco        -11.4     -53.7       12.3       0         0       14,178
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.

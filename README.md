@@ -38,8 +38,15 @@ The release build was made from a clean clone with an empty build folder: `make 
 after it, in the same folder, since each stage is redone when the content of its inputs changes
 and no earlier stage's inputs had changed. Its sign-off then failed only on the pending row of
 setup, under which nothing failed any more; `80c5b1c` removed the row, and the `--record` run on
-the same build passed. A single `make signoff` from an empty folder at the release commit has not
-been run to its end.
+the same build passed.
+
+**The result does not yet repeat from a clean build.** A second `make signoff` from an empty
+folder at `80c5b1c` gave the same figures through global routing and the same estimate after
+detailed routing, but a routed database that differs, and the ECO stage then took other
+decisions: its patch read -42.7 ps setup at SS and +0.8 ps hold at FF once extracted, and the swap
+stage ended at -11.4 ps setup (runs/11). That build was stopped before its sign-off run, which
+would have failed setup. The release is the first build's database, as signed off; the flow as
+committed is not yet known to sign off on every run.
 
 ## Targets
 
@@ -74,10 +81,14 @@ by `make signoff` at `b091c95`.
 
 ## Open items
 
-- **A single `make signoff` from an empty folder at the release commit** has not been run to its
-  end: the release build resumed twice in its folder, at the ECO stage and at the swap stage
-  (above). Its tree and global route gave the figures of an earlier clean build of the same RTL
-  at `70ba41a` (stopped during detailed routing) to the tenth of a picosecond.
+- **Repeatability.** The release build resumed twice in its folder, at the ECO stage and at the
+  swap stage (above). A second clean build at `80c5b1c` repeated every figure through global
+  routing, but its detailed routing did not give the same database, and its ECO stage and swaps
+  ended at -11.4 ps setup at SS (five endpoints of the fourth staged entry, from the pattern unit's
+  `chain_bank[5]`) and +0.8 ps hold at FF, on the flow's extraction, which has matched sign-off's
+  exactly. The ECO stage's repair reads up to 43 ps above the extraction on the worst paths, so its
+  outcome swings with small routing differences; closing that gap, or a second swap round after a
+  second patch, is the next step.
 - **Setup margin.** Setup at SS meets by 3.0 ps, on paths from the candidate generator's fourth
   staged entry into the event counters and from the pattern banks into that entry. The ECO
   stage's repair is timed on Steiner estimates of the nets that it changes, which read up to
