@@ -138,13 +138,13 @@ route: $(ROUTE_ODB)
 
 # timing and slew repair on the extracted routed block, with only the changed nets routed again
 $(BUILD)/stamps/eco: $(ROUTE_ODB) FORCE
-	$(call stamp,$(ROUTE_ODB) flow/extract.tcl flow/eco.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_SETTINGS))
+	$(call stamp,$(ROUTE_ODB) flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_SETTINGS))
 $(ECO_PATCH_ODB): $(BUILD)/stamps/eco | $(LIB_DIR)/.done $(LIB_DIR)/.fast
 	$(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 # threshold voltage swaps on the extracted patch, which change no wire
 $(BUILD)/stamps/eco_vt: $(ECO_PATCH_ODB) FORCE
-	$(call stamp,$(ECO_PATCH_ODB) $(ECO_SPEF) flow/eco_vt.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_VT_SETTINGS))
+	$(call stamp,$(ECO_PATCH_ODB) $(ECO_SPEF) flow/eco_vt.tcl flow/eco_common.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_VT_SETTINGS))
 $(ECO_ODB): $(BUILD)/stamps/eco_vt
 	$(OPENROAD) -log $(BUILD)/eco_vt.log flow/eco_vt.tcl
 eco: $(ECO_ODB)

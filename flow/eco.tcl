@@ -1,5 +1,6 @@
 set start [clock seconds]
 source flow/corners.tcl
+source flow/eco_common.tcl
 read_db $::env(ROUTE_ODB)
 source $::env(BUILD)/tech/set_rc.tcl
 set reports $::env(REPORTS)
@@ -31,13 +32,6 @@ proc net_pins {net} {
         lappend pins [$bterm getName]
     }
     return [lsort $pins]
-}
-
-proc violations {file} {
-    set handle [open $file]
-    set count [regexp -all -line {VIOLATED\)?\s*$} [read $handle]]
-    close $handle
-    return $count
 }
 
 # hold buffers of the flow's hold repair on the worst path of each endpoint that misses setup by more than the margin
@@ -331,13 +325,6 @@ proc advance_register_groups {radius_um margin_ps} {
         }
     }
     return $advanced
-}
-
-proc read_text {file} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    return $text
 }
 
 # state before the repair

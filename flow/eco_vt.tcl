@@ -9,8 +9,13 @@
 # lowers the sum of those endpoints' shortfalls against the target, leaves the worst slack no worse (or no
 # worse than the target), keeps every hold slack at SS and FF above the floor, and keeps a swapped clock
 # driver's slew at SS under the ECO stage's clock gate limit
+# ahead of those, on a path whose hold slack at SS or FF lies under the floor setting, a data cell (the
+# launching register included) goes one step slower where every path through it keeps the setup target,
+# which gives the clock swaps room where the patch left a short path with no cell to delay but a register,
+# such as one register's output straight into the next one's scan input
 set start [clock seconds]
 source flow/corners.tcl
+source flow/eco_common.tcl
 read_db $::env(ECO_PATCH_ODB)
 source $::env(BUILD)/tech/set_rc.tcl
 set reports $::env(REPORTS)
@@ -26,12 +31,6 @@ proc read_parasitics {} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(ECO_SPEF)
     }
-}
-proc violations {file} {
-    set handle [open $file]
-    set count [regexp -all -line {VIOLATED\)?\s*$} [read $handle]]
-    close $handle
-    return $count
 }
 
 read_parasitics
@@ -78,8 +77,7 @@ proc twin {master step} {
 }
 
 proc is_clock_cell {cell} {
-    set name [get_full_name $cell]
-    return [expr {[string match ICG* [get_property $cell ref_name]] || [regexp {^(clkbuf_|delaybuf_)} $name]}]
+    return [is_clock_name [get_full_name $cell] [get_property $cell ref_name]]
 }
 
 # the clock cells of a register's own clock path: the driver of its clock pin, the delay buffers above it
@@ -100,9 +98,10 @@ proc clock_chain {clock_pin} {
         if {![is_clock_cell $cell]} {
             break
         }
-        # above the driver, the delay buffers that feed only the chain, and then one tree buffer, shared or not
+        # above the driver, the delay buffers of the tree and of the ECO stage that feed only the chain, and then one
+        # tree buffer, shared or not
         set exclusive [expr {[llength [get_pins -of_objects $net -filter "direction == input"]] == 1}]
-        if {[llength $chain] > 0 && !($exclusive && [string match clkbuf_delay* [get_full_name $cell]])} {
+        if {[llength $chain] > 0 && !($exclusive && [regexp {^clkbuf_(delay|skew_)} [get_full_name $cell]])} {
             if {[regexp {^clkbuf_(leaf_|[0-9])} [get_full_name $cell]]} {
                 lappend chain [get_full_name $cell]
             }
@@ -119,7 +118,8 @@ proc clock_chain {clock_pin} {
 
 # candidate moves on the paths that lie within the target, each a list of cell and new master: the data
 # cells of an endpoint's worst paths together, since its slack is often held by several paths of nearly the
-# same delay, and each clock driver alone
+# same delay, and each clock cell alone, one step slower on a capturing register's clock path and one step
+# faster on a launching one's; a cell on both kinds of path is tried both ways
 proc candidates {target} {
     set data [dict create]
     set clocks [dict create]
@@ -152,17 +152,20 @@ proc candidates {target} {
         foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK || name == clk"] {
             foreach name [clock_chain $clock_pin] {
                 set slower [twin [get_property [get_cells $name] ref_name] 1]
-                if {$slower ne "" && ![dict exists $clocks $name]} {
-                    dict set clocks $name $slower
+                if {$slower ne ""} {
+                    dict set clocks [list $name $slower] 1
                 }
             }
         }
+        # a path starts at the launching register's output, and its clock path at that register's clock pin
         set begin [get_property $path startpoint]
-        if {![get_property $begin is_port] && [get_property $begin direction] eq "input"} {
-            foreach name [clock_chain $begin] {
-                set faster [twin [get_property [get_cells $name] ref_name] -1]
-                if {$faster ne "" && ![dict exists $clocks $name]} {
-                    dict set clocks $name $faster
+        if {![get_property $begin is_port]} {
+            foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $begin] -filter "name == CLK || name == clk"] {
+                foreach name [clock_chain $clock_pin] {
+                    set faster [twin [get_property [get_cells $name] ref_name] -1]
+                    if {$faster ne ""} {
+                        dict set clocks [list $name $faster] 1
+                    }
                 }
             }
         }
@@ -173,14 +176,69 @@ proc candidates {target} {
             lappend moves $cells
         }
     }
-    dict for {name master} $clocks {
-        lappend moves [dict create $name $master]
+    foreach move [dict keys $clocks] {
+        lappend moves [dict create {*}$move]
     }
     return $moves
 }
 
 proc swap {cell master} {
     replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
+}
+
+# the worst hold slack, and the sum of the shortfalls against the floor setting at the given endpoints, in ps
+proc hold_state {ends target} {
+    set short 0.0
+    foreach pin $ends {
+        set slack [get_property $pin slack_min]
+        if {$slack < $target} {
+            set short [expr {$short + $slack - $target}]
+        }
+    }
+    return [list [worst_hold] $short]
+}
+
+# candidate moves on the paths whose hold slack lies under the target: each data cell of an endpoint's worst
+# hold path alone, one step slower; the capturing register keeps its cell, since its hold time would change too
+proc hold_candidates {target} {
+    set moves [dict create]
+    set ::hold_ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+        set end [get_property $path endpoint]
+        lappend ::hold_ends $end
+        set end_cell ""
+        if {![get_property $end is_port]} {
+            set end_cell [get_full_name [get_cells -of_objects $end]]
+        }
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {$name eq $end_cell || [is_clock_cell $cell] || [dict exists $moves $name]} {
+                continue
+            }
+            set slower [twin [get_property $cell ref_name] 1]
+            if {$slower ne ""} {
+                dict set moves $name $slower
+            }
+        }
+    }
+    return [lmap {name master} $moves {dict create $name $master}]
+}
+
+# the worst setup slack of the paths through a cell's outputs
+proc setup_through {cell} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
 }
 
 proc clock_slew_ok {cell limit} {
@@ -199,8 +257,42 @@ proc clock_slew_ok {cell limit} {
 set swapped [dict create]
 set original [dict create]
 set tried 0
+proc keep {move old} {
+    dict for {cell master} $move {
+        set db_name [[sta::sta_to_db_inst [get_cells $cell]] getName]
+        if {![dict exists $::original $db_name]} {
+            dict set ::original $db_name [dict get $old $cell]
+        }
+        dict set ::swapped $db_name $master
+    }
+}
+set hold_kept 0
 for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
     set kept 0
+    set moves [hold_candidates $::env(ECO_VT_HOLD_FLOOR_PS)]
+    lassign [hold_state $hold_ends $::env(ECO_VT_HOLD_FLOOR_PS)] hold hold_short
+    set wns [sta::worst_slack -max]
+    foreach move $moves {
+        incr tried
+        dict for {cell master} $move {
+            set old [dict create $cell [get_property [get_cells $cell] ref_name]]
+            swap $cell $master
+            lassign [hold_state $hold_ends $::env(ECO_VT_HOLD_FLOOR_PS)] new_hold new_hold_short
+            if {$new_hold_short > $hold_short + 0.05 && $new_hold >= $hold - 0.01 && [sta::worst_slack -max] >= min($wns, $target) - 0.01 \
+                    && [setup_through $cell] >= $target} {
+                set hold $new_hold
+                set hold_short $new_hold_short
+                keep $move $old
+                incr kept
+                incr hold_kept
+            } else {
+                swap $cell [dict get $old $cell]
+            }
+        }
+    }
+    puts [format "eco vt: round %d, %d hold endpoints under %.1f ps, %d of %d hold moves kept, hold %.1f ps, %.1f ps short" \
+              $round [llength $hold_ends] $::env(ECO_VT_HOLD_FLOOR_PS) $kept [llength $moves] [worst_hold] $hold_short]
+
     set moves [candidates $target]
     lassign [setup_state $ends $target] wns short
     foreach move $moves {
@@ -218,13 +310,7 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
         if {$new_short > $short + 0.05 && $new_wns >= min($wns, $target) - 0.01 && [worst_hold] >= $floor && $slew_ok} {
             set wns $new_wns
             set short $new_short
-            dict for {cell master} $move {
-                set db_name [[sta::sta_to_db_inst [get_cells $cell]] getName]
-                if {![dict exists $original $db_name]} {
-                    dict set original $db_name [dict get $old $cell]
-                }
-                dict set swapped $db_name $master
-            }
+            keep $move $old
             incr kept
         } else {
             dict for {cell master} $old {
@@ -281,15 +367,16 @@ if {[violations $reports/eco_vt_drv.txt] > [violations $reports/eco_vt_drv_befor
 
 set handle [open $reports/eco_vt.txt w]
 puts $handle "before, on the extracted patched block"
-puts -nonewline $handle [read [set in [open $reports/eco_vt_before.txt]]][close $in]
+puts -nonewline $handle [read_text $reports/eco_vt_before.txt]
 puts $handle "\nafter the swaps, on the same extraction read anew"
-puts -nonewline $handle [read [set in [open $reports/eco_vt_after.txt]]][close $in]
+puts -nonewline $handle [read_text $reports/eco_vt_after.txt]
 set counts [dict create]
 dict for {name master} $swapped {
-    set kind [expr {[regexp {^(clkbuf_|delaybuf_)} $name] || [string match ICG* $master] ? "clock" : "data"}]
+    set kind [expr {[is_clock_name $name $master] ? "clock" : "data"}]
     dict incr counts $kind
 }
 puts $handle "\nmoves tried       $tried"
+puts $handle "hold moves kept   $hold_kept"
 puts $handle "cells swapped     [dict size $swapped] ([join [lmap {kind count} $counts {format "%s %d" $kind $count}] ", "])"
 dict for {name master} $swapped {
     puts $handle "  $name [dict get $original $name] -> $master"
