@@ -4,12 +4,9 @@ Integration notes
 The l2pf block is hardened as one flat level in ASAP7 with the metal stack cut at M7, and is
 delivered to the cluster level as a GDS and a set of views.
 
-Figures are from the release 1.0 build (RTL ``a3972d8``, release commit ``0fd44b0``, runs/09)
-unless a table says otherwise, and each table names the check that prints its figures. Release 1.2
-(RTL ``70ba41a``, build of ``80c5b1c``, runs/11) is signed off. Its views are written and read
-back by the same targets, which passed on its build; the port slack table and the scan figures
-below are release 1.2's, and the clock insertion and clock-to-output tables are still release
-1.0's, not taken again from it.
+Figures are from the release 1.3 build (RTL ``70ba41a``, one ``make signoff`` from an empty
+folder at ``020317d``, runs/12), which is signed off, and each table names the check that prints
+its figures. Its views were written and read back by the targets below in that ``make signoff``.
 
 Views
 -----
@@ -131,23 +128,24 @@ The views time a clock from the block's pin, with no driver and no derate. Sign-
 at the registers includes the SDC's ``BUFx4`` driver on the clock port and the 5% derates, which
 the views leave to the level above. The port register skew is the largest distance of a register
 on a port path from that mean, and its limit is 5% of the period (55.6 ps for ``clk``, 500 ps for
-``apb_clk``). Release 1.0 build, views read back by ``check-views-liberty-ss`` and ``-ff`` (pin
+``apb_clk``). Release 1.3 build, views read back by ``check-views-liberty-ss`` and ``-ff`` (pin
 capacitance and insertion, rising edge) and ``signoff`` check clocks (mean and skew):
 
 =============  ======  =========  ==============  ==============  ==========  ==================
 clock          corner  pin cap    view earliest   view latest     mean        port register skew
 =============  ======  =========  ==============  ==============  ==========  ==================
-``clk``        SS      18.9 fF    188.3 ps        304.4 ps        244.6 ps    15.8 ps
-``clk``        TT                                                 183.3 ps    12.5 ps
-``clk``        FF      19.9 fF    124.3 ps        193.4 ps        150.7 ps    10.6 ps
-``apb_clk``    SS      5.5 fF     67.0 ps         76.8 ps         89.3 ps     2.2 ps
-``apb_clk``    TT                                                 65.7 ps     2.0 ps
-``apb_clk``    FF      5.9 fF     42.8 ps         48.9 ps         52.9 ps     2.0 ps
+``clk``        SS      18.7 fF    162.3 ps        282.8 ps        245.9 ps    41.5 ps
+``clk``        TT                                                 184.5 ps    37.4 ps
+``clk``        FF      19.6 fF    110.1 ps        182.2 ps        151.9 ps    35.1 ps
+``apb_clk``    SS      5.5 fF     73.5 ps         93.0 ps         100.8 ps    6.7 ps
+``apb_clk``    TT                                                 75.3 ps     6.9 ps
+``apb_clk``    FF      6.0 fF     46.2 ps         62.8 ps         62.0 ps     7.3 ps
 =============  ======  =========  ==============  ==============  ==========  ==================
 
-The latest ``clk`` insertion belongs to four register groups of the candidate generator whose clock
-the ECO stage delays by 28 to 42 ps at SS for setup inside the block (runs/09); no port register
-is among them, so the port register skew does not include that delay.
+The spread of the ``clk`` insertion includes the register groups and macros whose clocks the ECO
+stage and its threshold voltage swaps move earlier or later for setup inside the block (runs/12).
+The largest port register skew is that of ``u_region_table.g_valid[3].group_bits[21]``, behind a
+slow branch of the region table's gate tree (runs/11), not of a moved group.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low and
 asynchronous at the pin, and each passes a two-flop synchronizer of its own domain. Both clocks
@@ -187,25 +185,25 @@ register.
 The SDC of each mode ties the budgets to the clock pin of the register nearest the mean arrival
 at SS. Sign-off picks that register at each corner, while the written SDC keeps the SS one, so at
 FF the read-back puts the budgets a few picoseconds earlier than sign-off does. Worst slack of each
-interface's ports in the ``func`` mode, release 1.2 build, views read back by
+interface's ports in the ``func`` mode, release 1.3 build, views read back by
 ``check-views-sdc-func-ss`` and ``-ff``:
 
 =============  =========  ========  ========  ========  ========
 ports          direction  setup SS  hold SS   setup FF  hold FF
 =============  =========  ========  ========  ========  ========
-resets         in         1,059.3   none      1,083.4   none
-``train_*``    in         418.7     57.1      526.3     14.6
-``fb_*``       in         364.9     52.4      472.5     15.3
-``pf_ready``   in         26.1      49.3      166.5     18.4
-``pf_*``       out        92.1      93.3      223.3     46.4
-``apb_*``      in         4,433.6   43.4      4,674.4   12.8
-``apb_*``      out        4,737.9   91.5      4,862.0   41.3
-``scan_*``     in         260.3     32.1      402.2     11.9
-``scan_*``     out        191.3     133.3     317.1     72.6
+resets         in         1,059.2   none      1,083.3   none
+``train_*``    in         418.7     57.4      526.3     15.1
+``fb_*``       in         365.3     52.6      472.6     15.7
+``pf_ready``   in         29.0      48.0      170.2     17.7
+``pf_*``       out        93.6      92.5      224.2     45.9
+``apb_*``      in         4,435.5   42.6      4,675.5   12.2
+``apb_*``      out        4,732.6   91.1      4,859.9   41.0
+``scan_*``     in         259.6     34.9      401.7     11.6
+``scan_*``     out        193.5     132.1     319.1     72.7
 =============  =========  ========  ========  ========  ========
 
-Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (26.1 ps at SS)
-and the hold of the scan and APB inputs at FF (11.9 and 12.8 ps).
+Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (29.0 ps at SS)
+and the hold of the scan and APB inputs at FF (11.6 and 12.2 ps).
 
 ``check-views-liberty-ss`` and ``-ff`` compare every arc of the timing views with a fresh timing
 of the netlist, the SPEF and the functional SDC. The input setup and hold arcs and the clock
@@ -213,15 +211,15 @@ insertion arcs agree to 0.01 ps. The clock-to-output tables read their load axis
 the block's own wire included, and are up to 1.3 ps faster than the fresh timing at the SDC's
 10 fF. A view gives one clock-to-output delay for each output, the latest, so a hold check at the
 level above on a path from the block's outputs is optimistic by up to the difference to the
-earliest. Release 1.0 build, latest less earliest clock-to-output at 10 fF, largest of each interface,
+earliest. Release 1.3 build, latest less earliest clock-to-output at 10 fF, largest of each interface,
 from the tables that ``check-views-liberty-ss`` and ``-ff`` write:
 
 =================  ===============  ===============
 outputs            SS               FF
 =================  ===============  ===============
-``pf_*``           21.9 ps          11.2 ps
-``apb_*``          15.1 ps          7.3 ps
-``scan_out``       30.0 ps          16.2 ps
+``pf_*``           21.1 ps          10.6 ps
+``apb_*``          16.7 ps          8.1 ps
+``scan_out``       20.9 ps          12.1 ps
 =================  ===============  ===============
 
 Scan
@@ -231,7 +229,7 @@ Scan is full scan with ``SDFH`` flops in eight chains, from ``scan_in[n]`` to ``
 ``scan_en`` high selects the scan input of every scan flop and opens every clock gate. The chains
 are stitched by location after placement, so their order follows the layout and can change with
 each run. A chain never mixes clocks and never ends on a synchronizer's first stage. Release
-1.2 build, scan stitching report of ``flow/scan_stitch.py``, also printed by ``make check-scan``:
+1.3 build, scan stitching report of ``flow/scan_stitch.py``, also printed by ``make check-scan``:
 
 =====  ===========  ======
 chain  clock        flops
@@ -250,9 +248,9 @@ A pattern takes 1,163 shift cycles, the length of the longest chain. The chains 
 stitching's order by location puts them, not next to their ports on the south edge, so
 ``scan_in`` and ``scan_out`` wires cross the block; their timing is in the table above. In the ``shift`` mode OpenSTA
 passes no clock through a clock gate whose test enable is held at 1, so a read-back of the shift
-SDC in OpenSTA times only the registers outside the gates (hold 25.8 ps at SS and 7.4 ps at FF,
-release 1.2). Sign-off times them all and gives the same hold in the shift mode as in the
-functional mode (release 1.2: +14.3 ps at SS and +4.1 ps at FF, both on scan inputs of registers
+SDC in OpenSTA times only the registers outside the gates (hold 26.1 ps at SS and 8.7 ps at FF,
+release 1.3). Sign-off times them all and gives the same hold in the shift mode as in the
+functional mode (release 1.3: +15.3 ps at SS and +5.9 ps at FF, both on scan inputs of registers
 inside the block).
 
 Estimates

@@ -7,11 +7,11 @@ unless a record says otherwise; after the clock tree the clocks are propagated. 
 worst hold slack in ps, and DRC the router's marker count when it stopped.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the
-release 1.2 build's sign-off run (runs/11), against which later runs are compared.
+release 1.3 build's sign-off run (runs/12), against which later runs are compared.
 
 The layout pictures in ``images/`` are drawn by ``make picture`` with the two scripts beside
 them: ``place.png`` from the closure run's placement (runs/07), and ``release.png`` from the release
-1.2 build's routed database (runs/11) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``. Areas include the macros.
+1.3 build's routed database (runs/12) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``. Areas include the macros.
 
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 run                               commit       stage      WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     area (um2)
@@ -68,6 +68,15 @@ release 1.2, sign-off (11)        ``80c5b1c``  signoff    +3.0      0           
 second clean build (11)           ``80c5b1c``  route      -74.1     -1,871.8    22.6       0         0       14,149
 second clean build, patch (11)    ``80c5b1c``  eco        -42.7     -487.2      12.3       0         0       14,178
 second clean build, swaps (11)    ``80c5b1c``  eco        -11.4     -53.7       12.3       0         0       14,178
+release 1.3 build (12)            ``020317d``  cts        -58.2     -1,226.7    22.2                         14,105
+release 1.3 build (12)            ``020317d``  grt        -73.6     -1,812.3    22.6       0                 14,148
+release 1.3 build (12)            ``020317d``  route      -74.1     -1,871.8    22.6       0         0       14,148
+release 1.3 build, patch (12)     ``020317d``  eco        -18.6     -149.1      17.3       0         339     14,176
+release 1.3 build, swaps (12)     ``020317d``  eco        +2.1      0           15.3       0         339     14,176
+release 1.3, sign-off (12)        ``020317d``  signoff    +2.1      0           15.3                 0       14,176
+third clean build, patch (12)     ``020317d``  eco        -42.2     -494.6      16.4       0         0
+third clean build, swaps (12)     ``020317d``  eco        -5.4      -6.4        15.7       0         0
+third clean build, sign-off (12)  ``020317d``  signoff    -5.4      -6.4
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -85,7 +94,10 @@ database, with the stage of ``aff68f1`` less its slew and load margin. The bank 
 the ECO stage of ``03c86d3`` on a copy of the release build's routed database, and the clean
 build's rows come from an empty folder at ``7680565`` (runs/10). The rows of runs/11 come from an
 empty folder at ``bcecb34`` (RTL of ``70ba41a``), with the ECO stage redone at ``aeac13b`` and its
-swaps at ``b091c95``; the ECO rows are on extracted parasitics. Areas after the tree are
+swaps at ``b091c95``. The rows of runs/12 come from single ``make signoff`` runs from empty
+folders at ``020317d`` (the release build at eight threads, the third clean build at six); the
+release build's ECO DRC figure is the router's report after its retry, which does not describe
+the final wires (runs/12). The ECO rows are on extracted parasitics. Areas after the tree are
 standard cells without taps and fill, plus the macros. The sign-off rows are from extracted
 parasitics, with DRC
 the sign-off deck's judged markers.
