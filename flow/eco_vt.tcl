@@ -84,6 +84,7 @@ proc is_clock_cell {cell} {
 # that feed nothing else, and the tree buffer above those
 proc clock_chain {clock_pin} {
     set chain {}
+    set levels 0
     set pin $clock_pin
     while 1 {
         set net [get_nets -quiet -of_objects $pin]
@@ -98,16 +99,17 @@ proc clock_chain {clock_pin} {
         if {![is_clock_cell $cell]} {
             break
         }
-        # above the driver, the delay buffers of the tree and of the ECO stage that feed only the chain, and then one
-        # tree buffer, shared or not
+        # above the driver, the delay buffers of the tree and of the ECO stage that feed only the chain, and then
+        # up to ECO_VT_TREE_LEVELS buffers of the tree, shared or not
+        set name [get_full_name $cell]
         set exclusive [expr {[llength [get_pins -of_objects $net -filter "direction == input"]] == 1}]
-        if {[llength $chain] > 0 && !($exclusive && [regexp {^clkbuf_(delay|skew_)} [get_full_name $cell]])} {
-            if {[regexp {^clkbuf_(leaf_|[0-9])} [get_full_name $cell]]} {
-                lappend chain [get_full_name $cell]
+        if {[llength $chain] > 0 && ($levels > 0 || !($exclusive && [regexp {^clkbuf_(delay|skew_)} $name]))} {
+            if {![regexp {^clkbuf_(leaf_|[0-9])} $name] || $levels >= $::env(ECO_VT_TREE_LEVELS)} {
+                break
             }
-            break
+            incr levels
         }
-        lappend chain [get_full_name $cell]
+        lappend chain $name
         set pin [get_pins -quiet -of_objects $cell -filter "name == CLK || name == A"]
         if {[llength $pin] != 1} {
             break

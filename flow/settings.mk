@@ -145,9 +145,12 @@ export ECO_CLOCK_TAP_RADIUS_UM := 30
 export ECO_VT_SETUP_TARGET_PS := 2
 export ECO_VT_HOLD_FLOOR_PS := 4
 export ECO_VT_ROUNDS := 8
+# a clock path's swaps reach this many buffers of the tree above its gate copy or leaf and their own delay
+# buffers; with one, the third clean build of 020317d ended at -5.4 ps, and with three at -2.6 ps
+export ECO_VT_TREE_LEVELS := 3
 # the data cells of this many worst paths to an endpoint are swapped together
 export ECO_VT_PATHS := 10
-ECO_VT_SETTINGS = $(foreach name,ECO_VT_SETUP_TARGET_PS ECO_VT_HOLD_FLOOR_PS ECO_VT_ROUNDS ECO_VT_PATHS ECO_CLOCK_GATE_SLEW_PS,$(name)=$($(name)))
+ECO_VT_SETTINGS = $(foreach name,ECO_VT_SETUP_TARGET_PS ECO_VT_HOLD_FLOOR_PS ECO_VT_ROUNDS ECO_VT_PATHS ECO_VT_TREE_LEVELS ECO_CLOCK_GATE_SLEW_PS,$(name)=$($(name)))
 ECO_SETTINGS = $(foreach name,ECO_CLOCK_TAP_RADIUS_UM ECO_HOLD_MARGIN_PS ECO_CLOCK_GATE_SLEW_PS ECO_DRV_MARGIN_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS ECO_SETUP_MARGIN_PS ECO_SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
 
 # finishing

@@ -186,3 +186,32 @@ differed there), and the ECO stage's patch swings from -18.6 to -42.7 ps with th
 The remaining levers need wires: a later capture clock for the fourth staged entry's target
 registers, or an earlier ``chain_bank`` group, by a second routed patch judged on its own
 extraction, or a path from the pattern banks to the staged entry with more slack before routing.
+
+After the release build: tree buffers further up
+------------------------------------------------
+
+With every cell of the third build's worst path already SLVT, and its launch and capture clock
+cells a step apart, the levers left to the swap stage lie further up the clock tree. Since the
+commit after the release record, ``ECO_VT_TREE_LEVELS`` (3) sets how many buffers of the tree, shared
+ones included, a clock path's swaps reach above the gate copy or leaf and their own delay buffers;
+the release build's stage reached one. Each such swap moves the clock of every register below that
+buffer, and is kept only under the same checks as any other: the shortfall of the endpoints within
+the target falls, the worst setup slack of the whole block stays, every hold slack at SS and FF
+stays at the floor or above, and the swapped cell's loads keep their slew under 75 ps.
+
+The stage so set was run on the four clean builds' patches at three threads, on copies of each
+patch, with up to 16 rounds (none but the third build's went past its fifth round, and that one
+stood still from its sixth); it has not yet run in a clean build:
+
+==========================  =============  =============  ==================
+patch                       one level      three levels   cells swapped
+==========================  =============  =============  ==================
+release 1.2 (runs/11)       +3.0 / 4.1 ps  +5.3 / 5.9 ps  46 (7 clock)
+second build (runs/11)      +2.1 / 5.9 ps  +2.0 / 4.6 ps  114 (15 clock)
+release 1.3                 +2.1 / 5.9 ps  +2.2 / 5.9 ps  64 (8 clock)
+third build                 -5.4 / 4.8 ps  -2.6 / 5.0 ps
+==========================  =============  =============  ==================
+
+Figures are setup WNS at SS and hold at FF after the swaps, on the extraction read anew; the
+one-level column is the stage of ``020317d`` (for the third build, its own run in that build).
+The third build's patch stays short by 2.6 ps, on the same path.

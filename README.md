@@ -85,8 +85,10 @@ inside that `make signoff`, and the project's own checks of the same `make signo
   `chain_bank[5]` to `g_staged[3].target_held[4]` with every cell of the path SLVT, the launch clock
   path SLVT and the capture clock path RVT (runs/12). The levers left need new wires: a second
   routed patch judged on its own extraction, or more slack on the banks' path into the fourth staged
-  entry before routing. A trial that reaches three tree buffers up a clock path took that patch to
-  -2.6 ps in eight rounds (runs/12).
+  entry before routing. Since the release record, the swap stage reaches three tree buffers up a
+  clock path (`ECO_VT_TREE_LEVELS`), which took that patch to -2.6 ps and kept the other three
+  builds' patches closed (+5.3, +2.0 and +2.2 ps), run on copies of the patches, not yet in a clean
+  build (runs/12); the release build's stage reached one.
 - **The ECO stage's router report after a retry.** In the release build, the ECO stage's detailed
   routing stopped once on DRT-1231 (a scan enable pin without an access point), and its second run
   reported 339 markers (60 shorts), the same number from its fourth iteration to its 64th.
