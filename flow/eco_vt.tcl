@@ -43,16 +43,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 proc worst_hold {} {
     return [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
 }
-# the worst setup slack, and the sum of the shortfalls against the target at the given endpoints, in ps
-proc setup_state {ends target} {
+# the sum of the shortfalls of the given endpoints' slack (slack_max or slack_min) against the target, in ps
+proc shortfall {ends property target} {
     set short 0.0
     foreach pin $ends {
-        set slack [get_property $pin slack_max]
+        set slack [get_property $pin $property]
         if {$slack < $target} {
             set short [expr {$short + $slack - $target}]
         }
     }
-    return [list [sta::worst_slack -max] $short]
+    return $short
+}
+# the worst setup slack, and the setup shortfall at the given endpoints
+proc setup_state {ends target} {
+    return [list [sta::worst_slack -max] [shortfall $ends slack_max $target]]
 }
 
 # a swap may take hold slack down to the floor, or to the block's worst hold before the swaps where that is lower
@@ -188,16 +192,9 @@ proc swap {cell master} {
     replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
 }
 
-# the worst hold slack, and the sum of the shortfalls against the floor setting at the given endpoints, in ps
+# the worst hold slack, and the hold shortfall against the floor setting at the given endpoints
 proc hold_state {ends target} {
-    set short 0.0
-    foreach pin $ends {
-        set slack [get_property $pin slack_min]
-        if {$slack < $target} {
-            set short [expr {$short + $slack - $target}]
-        }
-    }
-    return [list [worst_hold] $short]
+    return [list [worst_hold] [shortfall $ends slack_min $target]]
 }
 
 # candidate moves on the paths whose hold slack lies under the target: each data cell of an endpoint's worst

@@ -179,6 +179,9 @@ at 263.4 ps against the capture at 239.4 ps. Its sign-off run failed on setup al
                  to u_candidate_gen.g_staged[3].target_held[4]$_DFF_P_/D; 2 of 18290 endpoints miss,
                  by 0.006417 ns in all
 
+Every other check and item of its sign-off run passed (28 checks), and so did the project's own checks
+of that ``make signoff``, which ended ``make signoff: 1 failed steps``.
+
 So the flow of ``020317d`` signed off on one of its two clean builds. The builds differ from
 detailed routing on (at eight and six threads; the two eight-thread builds of runs/11 also
 differed there), and the ECO stage's patch swings from -18.6 to -42.7 ps with them. A patch of
@@ -192,7 +195,7 @@ After the release build: tree buffers further up
 
 With every cell of the third build's worst path already SLVT, and its launch and capture clock
 cells a step apart, the levers left to the swap stage lie further up the clock tree. Since the
-commit after the release record, ``ECO_VT_TREE_LEVELS`` (3) sets how many buffers of the tree, shared
+commit that follows the release record (``e7901c9``), ``ECO_VT_TREE_LEVELS`` (3) sets how many buffers of the tree, shared
 ones included, a clock path's swaps reach above the gate copy or leaf and their own delay buffers;
 the release build's stage reached one. Each such swap moves the clock of every register below that
 buffer, and is kept only under the same checks as any other: the shortfall of the endpoints within
