@@ -138,8 +138,9 @@ and the counter read check at core reset entry, checks that the committed bench 
 model, runs `signoff` on the function checks (lock, design, bench, coverage, mutants), takes the
 flow through placement (without its timing repair) and scan stitching with its constraint,
 floorplan, scan chain and grid checks, and runs `signoff --early` on the placed database. It ends
-with a line `N passed, N failed`. On a clean clone of `bb9fd91` it gave `7 passed, 0 failed` in
-14.4 minutes, with an empty HOME, beside a whole flow run.
+with a line `N passed, N failed`. On a clean clone of `9f442b2` it gave `7 passed, 0 failed` in
+7.7 minutes, with an empty HOME, on an otherwise idle machine (14.4 minutes at `bb9fd91` beside a
+whole flow run).
 
 `make` builds the flow stages (`synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
