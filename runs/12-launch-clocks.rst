@@ -52,9 +52,10 @@ the same, clock cells tried both ways                              -11.4 / 5.0 p
 
 Figures are setup WNS at SS and hold at FF, on the extraction read anew. On the second build's
 patch the hold pass slowed ``engine_prediction[1]`` to RVT (+0.8 to +6.8 ps), and the stage then
-swapped 83 data cells to SLVT and 13 clock cells: the three launch-side cells of ``chain_bank``
-to SLVT, and gate copies of the fourth and third staged entries, their delay buffers and three leaf
-and tree buffers to RVT. On the release 1.2 patch no hold endpoint lay under the floor and no
+swapped 82 data cells to SLVT and 13 clock cells: the three launch-side cells of ``chain_bank``
+and one more delay buffer (``clkbuf_delay23926``) to SLVT, and four gate copies of the fourth staged
+entry, two of their delay buffers, the leaves ``clkbuf_leaf_100_clk`` and
+``clkbuf_leaf_94_clk_regs`` and the tree buffer ``clkbuf_5_20_0_clk_regs`` to RVT. On the release 1.2 patch no hold endpoint lay under the floor and no
 launch-side move was kept, so the result is the same.
 
 The ECO stage itself was also run again on the second build's routed database at eight threads,
@@ -70,7 +71,7 @@ A trial that let a clock chain reach up to three buffers of the tree above the g
 shared ones included, was run on the patch of the third build below (at ``020317d`` otherwise,
 four threads): it stood at -6.1 ps after five rounds but ended at -2.6 ps after the eighth, still
 keeping one move a round, against -5.4 ps for the stage of ``020317d``. It is not part of the
-release build's flow.
+release build's flow; the commit after the release record takes it up (last section).
 
 Release build
 -------------
@@ -116,8 +117,8 @@ database finds 0 shorts and 0 rule violations and its LVS passes, and a comparis
 short markers with the final DEF's wires found both nets' wires at the marker for 4 of them at
 most (counting a generous via enclosure), and neither net's at 14; so the report does not
 describe the final wires, but why the router's second run reported them was not traced, and the
-deck's DRC judged 56 of the 280 windows only. Release 1.2's build and the builds of runs/11 had no
-DRT-1231 and ended with 0 markers.
+deck's DRC judged 56 of the 280 windows only. The ECO stages of the two builds of runs/11 and of
+the third build below met no DRT-1231 and ended with 0 markers.
 
 Sign-off
 --------
