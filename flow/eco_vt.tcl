@@ -85,7 +85,7 @@ proc is_clock_cell {cell} {
 }
 
 # the clock cells of a register's own clock path: the driver of its clock pin, the delay buffers above it
-# that feed nothing else, and the tree buffer above those
+# that feed nothing else, and up to ECO_VT_TREE_LEVELS tree buffers above those
 proc clock_chain {clock_pin} {
     set chain {}
     set levels 0
@@ -122,6 +122,20 @@ proc clock_chain {clock_pin} {
     return $chain
 }
 
+# the clock cells of the clock path of the register that owns the pin, each with its twin the given number of
+# threshold voltage steps away, added to the named dictionary of moves
+proc add_clock_moves {moves_name pin step} {
+    upvar $moves_name moves
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK || name == clk"] {
+        foreach name [clock_chain $clock_pin] {
+            set master [twin [get_property [get_cells $name] ref_name] $step]
+            if {$master ne ""} {
+                dict set moves [list $name $master] 1
+            }
+        }
+    }
+}
+
 # candidate moves on the paths that lie within the target, each a list of cell and new master: the data
 # cells of an endpoint's worst paths together, since its slack is often held by several paths of nearly the
 # same delay, and each clock cell alone, one step slower on a capturing register's clock path and one step
@@ -155,25 +169,11 @@ proc candidates {target} {
                 dict set data $key [get_full_name $cell] $faster
             }
         }
-        foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK || name == clk"] {
-            foreach name [clock_chain $clock_pin] {
-                set slower [twin [get_property [get_cells $name] ref_name] 1]
-                if {$slower ne ""} {
-                    dict set clocks [list $name $slower] 1
-                }
-            }
-        }
+        add_clock_moves clocks $end 1
         # a path starts at the launching register's output, and its clock path at that register's clock pin
         set begin [get_property $path startpoint]
         if {![get_property $begin is_port]} {
-            foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $begin] -filter "name == CLK || name == clk"] {
-                foreach name [clock_chain $clock_pin] {
-                    set faster [twin [get_property [get_cells $name] ref_name] -1]
-                    if {$faster ne ""} {
-                        dict set clocks [list $name $faster] 1
-                    }
-                }
-            }
+            add_clock_moves clocks $begin -1
         }
     }
     set moves {}
