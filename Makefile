@@ -5,6 +5,9 @@ SHELL := bash
 export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_JSON ?= design.json
 export BUILD ?= build/flow
+# python seeds its string hashing anew in every process, so a set's order, and with it the order in which a
+# script creates or removes objects, would change from run to run
+export PYTHONHASHSEED := 0
 QUEUE_ENTRIES ?=
 
 include flow/settings.mk

@@ -225,7 +225,7 @@ def free_output_ports(block, names):
 
 def remove_dead_buffers(block, net_names):
     removed = 0
-    pending = list(net_names)
+    pending = sorted(net_names)
     while pending:
         net = block.findNet(pending.pop())
         if net is None or net.getBTerms() or any(term.isInputSignal() for term in net.getITerms()):
