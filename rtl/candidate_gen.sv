@@ -148,6 +148,7 @@ module candidate_gen (
     logic [7:0]              staged_pending [WORDS];
     logic [5:0]              staged_base [WORDS];
     logic [7:0]              staged_row [WORDS];
+    logic [CONTEXTS-1:0]     staged_context [WORDS];
     logic [MARK_ENTRIES-1:0] staged_target [WORDS];
     logic [WORDS-1:0]        staged_allocate;
     logic [39:0]             staged_region [WORDS];
@@ -310,6 +311,7 @@ module candidate_gen (
     logic [CONTEXTS-1:0]     context_same_row [CONTEXTS];
     logic [7:0]              lookup_row;
     logic [7:0]              access_write_row;
+    logic                    entry_context_hit;
 
     always_comb begin
         lookup_row = {lookup_region[5:0], lookup_way};
@@ -323,14 +325,21 @@ module candidate_gen (
             context_map_now[index] = context_map[index];
             context_staged_hit[index] = 1'b0;
             for (int word = 0; word < WORDS; word++) begin
-                if (staged_valid[word] && staged_row[word] == context_row[index]) begin
+                if (staged_valid[word] && staged_context[word][index]) begin
                     context_map_now[index] = context_map_now[index] | staged_placed[word];
                     context_staged_hit[index] = 1'b1;
                 end
             end
 
+            // an entry allocated by a staged mask has that mask's row, whose comparison is held
             for (int entry = 0; entry < MARK_ENTRIES; entry++) begin
-                context_entry[index][entry] = mark_valid_now[entry] && mark_row_now[entry] == context_row[index];
+                entry_context_hit = mark_row[entry] == context_row[index];
+                for (int word = 0; word < WORDS; word++) begin
+                    if (staged_valid[word] && staged_target[word][entry] && staged_allocate[word]) begin
+                        entry_context_hit = staged_context[word][index];
+                    end
+                end
+                context_entry[index][entry] = mark_valid_now[entry] && entry_context_hit;
             end
             context_has_entry[index] = context_entry[index] != '0;
             context_access_hit[index] = access_write_valid && access_write_row == context_row[index];
@@ -360,6 +369,9 @@ module candidate_gen (
     end
 
     // a chain slot copies the lookup context in the cycle its chain starts
+    logic [CONTEXTS-1:0] context_load;
+    logic [7:0]          context_row_in [CONTEXTS];
+
     for (genvar index = 0; index < CONTEXTS; index++) begin : g_context
         logic        load;
         logic        load_possible;
@@ -408,6 +420,8 @@ module candidate_gen (
         assign context_region[index] = region;
         assign context_way[index] = way;
         assign context_map[index] = map;
+        assign context_load[index] = load;
+        assign context_row_in[index] = {region_in[5:0], way_in};
     end
 
     always_ff @(posedge clk) begin
@@ -461,7 +475,8 @@ module candidate_gen (
     logic [WORDS-1:0]        drop_after;
     logic                    global_low;
     logic [MARK_ENTRIES-1:0] free_pick [WORDS];
-    logic [MARK_ENTRIES-1:0] free_left;
+    logic [MARK_ENTRIES-1:0] free_entries;
+    logic [2:0]              free_below;
 
     always_comb begin
         for (int word = 0; word < WORDS; word++) begin
@@ -486,11 +501,16 @@ module candidate_gen (
 
         global_low = global_usefulness < cfg_global_threshold;
 
-        // free mark entries, lowest first
-        free_left = ~mark_valid_now;
-        for (int count = 0; count < WORDS; count++) begin
-            free_pick[count] = free_left & (~free_left + 1'b1);
-            free_left = free_left & ~free_pick[count];
+        // free mark entries, lowest first, each found by the count of free entries below it
+        free_entries = ~mark_valid_now;
+        for (int entry = 0; entry < MARK_ENTRIES; entry++) begin
+            free_below = '0;
+            for (int other = 0; other < entry; other++) begin
+                free_below = free_below + 3'(free_entries[other]);
+            end
+            for (int count = 0; count < WORDS; count++) begin
+                free_pick[count][entry] = free_entries[entry] && free_below == 3'(count);
+            end
         end
     end
 
@@ -502,16 +522,28 @@ module candidate_gen (
     logic [WORDS-1:0] grade_decide;
     logic [3:0]       confidence;
 
+    // thresholds decoded over the sixteen confidence values, so that a bank word's confidence only
+    // selects a bit that the configuration has settled before the read data arrives
+    logic [15:0] l2_level;
+    logic [15:0] candidate_level;
+
+    always_comb begin
+        for (int value = 0; value < 16; value++) begin
+            l2_level[value] = 4'(value) >= cfg_l2_threshold;
+            candidate_level[value] = l2_level[value] || 4'(value) >= cfg_pf_threshold;
+        end
+    end
+
     always_comb begin
         for (int word = 0; word < WORDS; word++) begin
             l2_mask[word] = '0;
             candidate[word] = '0;
             for (int slot = 0; slot < 4; slot++) begin
                 confidence = word_data[word][12*slot+8 +: 4];
-                if (confidence >= cfg_l2_threshold) begin
+                if (l2_level[confidence]) begin
                     l2_mask[word] = l2_mask[word] | word_data[word][12*slot +: 8];
                 end
-                if (confidence >= cfg_l2_threshold || confidence >= cfg_pf_threshold) begin
+                if (candidate_level[confidence]) begin
                     candidate[word] = candidate[word] | word_data[word][12*slot +: 8];
                 end
             end
@@ -701,6 +733,8 @@ module candidate_gen (
         logic [7:0]              pending_held;
         logic [5:0]              base_held;
         logic [7:0]              row_held;
+        logic [CONTEXTS-1:0]     context_next;
+        logic [CONTEXTS-1:0]     context_held;
         logic [MARK_ENTRIES-1:0] target_held;
         logic                    allocate_held;
         logic [39:0]             region_held;
@@ -716,15 +750,29 @@ module candidate_gen (
             .gated_clk   (staged_clk)
         );
 
+        // the row is compared with each context as it will stand in the next cycle, which keeps the
+        // comparison off the path from the staging registers back into acceptance
+        always_comb begin
+            for (int index = 0; index < CONTEXTS; index++) begin
+                if (context_load[index]) begin
+                    context_next[index] = word_row[word] == context_row_in[index];
+                end else begin
+                    context_next[index] = context_same_row[word_context[word]][index];
+                end
+            end
+        end
+
+        // the whole l2 mask is held, since the expander reads it only under the held lines
         always_ff @(posedge staged_clk) begin
             pending_held <= pending[word];
             base_held <= word_base[word];
             row_held <= word_row[word];
+            context_held <= context_next;
             target_held <= target[word];
             allocate_held <= allocate[word];
             region_held <= word_region[word];
             lines_held <= cleared[word];
-            l2_held <= cleared[word] & l2_mask[word];
+            l2_held <= l2_mask[word];
             index_held <= word_index[word];
         end
 
@@ -740,6 +788,7 @@ module candidate_gen (
         assign staged_pending[word] = pending_held;
         assign staged_base[word] = base_held;
         assign staged_row[word] = row_held;
+        assign staged_context[word] = context_held;
         assign staged_target[word] = target_held;
         assign staged_allocate[word] = allocate_held;
         assign staged_region[word] = region_held;
