@@ -1,5 +1,6 @@
 set start [clock seconds]
 # flow/cts.py reads the libraries and the database and sets the tree builder's branch limit first
+source flow/clock_moves.tcl
 source $::env(BUILD)/tech/set_rc.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
@@ -55,6 +56,22 @@ proc split_sinks {sinks limit {span 0}} {
     return [concat [split_sinks $lower $limit $span] [split_sinks $upper $limit $span]]
 }
 
+# the small gate only for a few registers close together
+proc gate_master {group} {
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {[llength $group] > $::env(CTS_GATE_SMALL_SINKS) || $span > $::env(CTS_GATE_SMALL_SPAN_UM)} {
+        return [[ord::get_db] findMaster $::env(CTS_GATE_LARGE)]
+    }
+    return [[ord::get_db] findMaster $::env(CTS_GATE_SMALL)]
+}
+
 proc centroid {iterms} {
     set x 0
     set y 0
@@ -82,15 +99,13 @@ foreach gate $gates {
         }
     }
     set groups [split_sinks $sinks $::env(CTS_GATE_FANOUT) $::env(CTS_GATE_SPAN_UM)]
-    set master [[ord::get_db] findMaster [expr {[llength [lindex $groups 0]] > $::env(CTS_GATE_SMALL_SINKS) ? $::env(CTS_GATE_LARGE) : $::env(CTS_GATE_SMALL)}]]
-    $gate swapMaster $master
+    $gate swapMaster [gate_master [lindex $groups 0]]
     lassign [centroid [lindex $groups 0]] x y
     $gate setLocation $x $y
     set index 0
     foreach group [lrange $groups 1 end] {
         incr index
-        set master [[ord::get_db] findMaster [expr {[llength $group] > $::env(CTS_GATE_SMALL_SINKS) ? $::env(CTS_GATE_LARGE) : $::env(CTS_GATE_SMALL)}]]
-        set clone [odb::dbInst_create $block $master [$gate getName]_clone$index]
+        set clone [odb::dbInst_create $block [gate_master $group] [$gate getName]_clone$index]
         set net [odb::dbNet_create $block [$gated getName]_clone$index]
         $net setSigType CLOCK
         foreach pin {CLK ENA SE} {
@@ -269,6 +284,14 @@ close $handle
 # the port budgets count from the registers' mean arrival, so the constraints are read again on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# macro clocks
+# a macro's own leaf buffer hangs off the last tree level by a long wire into a 25 fF clock pin, so the macros
+# arrive after every register group, up to 40 ps after the median; a macro whose read paths keep less than the
+# placement margin takes its clock from the nearby tree net that best balances them against its input paths
+set advanced [advance_macro_clocks $::env(CLOCK_TAP_RADIUS_UM) $::env(PLACE_SETUP_MARGIN_PS) retap_clock_buffer]
+puts "cts: [llength $advanced] macro clocks advanced: [join $advanced]"
+estimate_parasitics -placement
 report_corner_slack $reports/cts_pre_repair_slack.txt
 
 # clock network out of the repairs
@@ -309,6 +332,7 @@ lassign [logic_cells] cells area
 set handle [open $reports/cts_summary.txt w]
 puts $handle "clock buffers     $clock_buffers"
 puts $handle "delay buffers     $delay_buffers"
+puts $handle "advanced macros   [llength $advanced] [join $advanced]"
 puts $handle "cells to SLVT     $vt_swaps"
 puts $handle "hold buffers      $hold_buffers"
 puts $handle "cells             $cells_before -> $cells"
