@@ -187,6 +187,76 @@ proc advance_register_groups {radius_um margin_ps} {
     return $advanced
 }
 
+# nets whose wire runs over one of their own pins across a gcell line, where a router worker that starts
+# at that line can take the pin as a terminal with every access point outside its box (DRT-1231)
+proc pin_crossing_nets {skip} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    lassign [$grid getGridX] origin_x next_x
+    lassign [$grid getGridY] origin_y next_y
+    set step_x [expr {$next_x - $origin_x}]
+    set step_y [expr {$next_y - $origin_y}]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                if {[$layer getRoutingLevel] > 1} {
+                    lappend pins [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+        if {$pins eq ""} {
+            continue
+        }
+        set crossing 0
+        $iterator begin [$net getWire]
+        while {!$crossing && [$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set box [$shape getBox]
+                set layer [[$shape getTechLayer] getName]
+                foreach pin $pins {
+                    lassign $pin pin_layer x1 y1 x2 y2
+                    if {$pin_layer ne $layer} {
+                        continue
+                    }
+                    set low_x [expr {max($x1, [$box xMin])}]
+                    set high_x [expr {min($x2, [$box xMax])}]
+                    set low_y [expr {max($y1, [$box yMin])}]
+                    set high_y [expr {min($y2, [$box yMax])}]
+                    if {$low_x >= $high_x || $low_y >= $high_y} {
+                        continue
+                    }
+                    set line_x [expr {$origin_x + (($high_x - $origin_x) / $step_x) * $step_x}]
+                    set line_y [expr {$origin_y + (($high_y - $origin_y) / $step_y) * $step_y}]
+                    if {$line_x >= $low_x && $line_x > $x1 && $line_x < $x2 || $line_y >= $low_y && $line_y > $y1 && $line_y < $y2} {
+                        set crossing 1
+                        break
+                    }
+                }
+                if {$crossing} {
+                    break
+                }
+            }
+        }
+        if {$crossing} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # state before the repair
 report_corner_slack $reports/eco_slack_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv_before.txt
@@ -293,6 +363,10 @@ foreach name [concat $added $resized] {
         }
     }
 }
+set unblocked [pin_crossing_nets $changed]
+foreach net $unblocked {
+    dict set changed [$net getName] $net
+}
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -302,30 +376,15 @@ dict for {name net} $changed {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # routing of the changed nets
-# the router can stop on a pin of an untouched net that it finds without an access point (DRT-1231), so that
-# net loses its wire too and the router starts again, at most five times
+# a router run that stops is not run again in this session, because the next run would keep the stopped
+# run's markers and report them, although no worker visits them again (339 stale markers in runs/12)
 file delete -force $reports/eco_drc.rpt
-set unblocked {}
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {[llength $unblocked] == 5 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> name term]} {
-        error $message
-    }
-    set net [[[$block findInst $name] findITerm $term] getNet]
-    if {[$net getWire] eq "NULL"} {
-        error $message
-    }
-    odb::dbWire_destroy [$net getWire]
-    dict set changed [$net getName] $net
-    lappend unblocked [$net getName]
-}
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
 set markers [regexp -all -line {^\s*violation type:} [read_text $reports/eco_drc.rpt]]
+if {$markers > 0} {
+    error "eco: $markers routing markers remain, see $reports/eco_drc.rpt"
+}
 
 # every cell that the repair left as it was keeps its place
 set shifted {}
@@ -384,7 +443,7 @@ puts $handle "advanced groups   [llength $advanced_groups] [join $advanced_group
 puts $handle "delayed groups    [llength $delayed] [join $delayed]"
 puts $handle "moved cells       0 of [expr {[dict size $placed] - $removed - [llength $resized]}] unchanged"
 puts $handle "rerouted nets     [dict size $changed]"
-puts $handle "unblocked nets    [llength $unblocked] [join $unblocked]"
+puts $handle "unblocked nets    [llength $unblocked]"
 puts $handle "drv before        [violations $reports/eco_drv_before.txt]"
 puts $handle "drv after         [violations $reports/eco_drv.txt]"
 puts $handle "drc markers       $markers"
