@@ -9,7 +9,15 @@ of the RTL, DR-19 to DR-21 in a second review of the plan, and DR-22 in the revi
 after RTL freeze, by a reviewer given only the requirements, the specification and the change.
 They were worked the same way. DR-23 was found by a directed check of the RTL after freeze, and
 its fix was reviewed in the same way as DR-22. That review found no fault in the fix, and found
-DR-24 and DR-25 beside it, both present before it.
+DR-24 and DR-25 beside it, both present before it. DR-26 to DR-28 came from the review of the
+candidate generator's timing change after freeze (``b6cb84c``), again by a reviewer given only the
+requirements, the specification and the change, who worked by hand the same row in consecutive
+cycles (with the context loaded towards and away from the row), a full mark buffer with a killed
+staged allocation, a mask FIFO with one free slot, all four words accepted with two of one row,
+core resets after an acceptance and in a burst with the first cycle after them, and a context
+loaded together with an access write and a staged merge of its row. None of these cases gave a
+different output, and neither did about five million cycles of random stimulus comparing the
+module before and after the change in every cycle.
 
 Bench runs are named by their case (``+test=NAME``).
 
@@ -147,6 +155,21 @@ Bench runs are named by their case (``+test=NAME``).
      - An APB reset alone clears the counter request toggle but not the core's acknowledge. A read that starts in the cycle after a one-period APB reset with the toggles at 1 waits for the acknowledge to fall and completes in its sixth access cycle, and a read in flight during such a reset, with the master not reset, in its seventh to tenth. With the reset low across one edge and the toggle raised at the next, a new request can complete on the acknowledge of the cleared one, with 4.4 ns from the holding register's load to its use, against at least 14 ns otherwise.
      - None in the RTL yet. The interface document states the longer completion for reads that meet an APB reset alone, and bounds the fourth access cycle to the other cases. The fix is to keep the request toggle through an APB reset alone, as the configuration toggle is kept, and clear only the sent flag.
      - open: the review's simulation only; no bench case
+   * - DR-26
+     - minor
+     - The first version of the change drove the FIFO write and the expander from a second copy of each staged valid flop, with the same input, reset and clock. A synthesis run of the reviewer's merged the two flops; the project's synthesis kept both, and on the tree stage's trial the copy, placed beside the expander, ended the worst path from the banks (-63.5 ps).
+     - The copy was dropped before the change was committed.
+     - runs/13, tree stage trial
+   * - DR-27
+     - minor
+     - Each staged word holds its row's comparison with a context as loaded when the context's load is raised. At the candidate generator alone, a chain start with ``lookup_word_valid`` low leaves the slot's gate closed and its row unchanged, so in the next cycle a staged mask merges into a context of another row; a formal search and a random unit test found such a case within about 1,000 cycles.
+     - None in the RTL. The pattern unit raises a chain start only with the looked-up word valid (a chain starts only from a used lookup word), which the module boundaries now state. At the next change of this module the held comparison should follow the slot's effective load.
+     - the bench's 12 runs; the unit-level comparison before and after (``tests/proofs/``, task ``search``) shows the case without the rule, and under the rule it was left undecided after 30 minutes (runs/13); no top-level case can raise a chain start alone
+   * - DR-28
+     - minor
+     - The held L2 mask now keeps bits outside the held lines, and the FIFO's copy of it is unknown after a reset until written. The expander reads the level only under the lowest held line, so no output changes, but nothing at the unit boundary asserts it.
+     - None needed; the specification states that the expander reads the L2 mask only under the held lines.
+     - bench ``latency``, ``burst`` and ``random`` (levels of every request against the model); four-state reset simulation
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,

@@ -394,6 +394,43 @@ with the index of the pattern whose word made it
 (8 masks). A mask that finds no room is dropped and counts MASKS_DROPPED, so a line is never sent
 without its mark.
 
+Timing of acceptance
+""""""""""""""""""""
+
+The four words reach acceptance from the pattern banks in the cycle of their use, and the
+accepted masks are held in staging registers and merged into the contexts, the mark buffer and the
+FIFO from those registers in the next cycle. Both paths fit one 1,111 ps cycle only just. The
+budget of the bank path at SS on ideal clocks, read from the worst path of the placed design
+(``b59c2e5``, runs/13), with the step boundaries taken at the cells that end each step:
+
+===========================================  ========
+step                                         ps
+===========================================  ========
+bank read, clock to read data                240
+word select among the four banks             53
+threshold lookup and the OR of four slots    274
+clearing against the context and earlier     202
+words, and the any-line test
+acceptance of four words in order            156
+staged target select                         141
+register setup                               24
+uncertainty                                  35
+===========================================  ========
+
+That is 1,125 ps, so the path misses by 14 ps on ideal clocks after the placement repair, and
+the design relies on the banks' clock arriving earlier than the staging registers' (see
+Clocking). A split of acceptance over two cycles would give the margin, at the cost of the last
+cycle that the latency bound of 11 allows and of a changed cycle of clearing against the bitmaps,
+and has not been made.
+
+The path back from the staging registers is kept short by holding, with each staged word, its
+row's comparison with each context as the context will stand in the next cycle (loaded or not),
+so that the merges and the mark entries that a staged word allocated select by a flop rather than
+by an 8-bit comparison. The L2 mask is held whole, because the expander reads it only under the
+held lines. The two thresholds are decoded over the sixteen confidence values from the
+configuration, so that a bank word's confidence only selects a settled bit. None of these changes
+an output in any cycle.
+
 Mark buffer
 """""""""""
 
@@ -590,17 +627,33 @@ so a macro and the registers that feed it see the same insertion delay. Clock ga
 root of each register group that they serve. A gate that serves more than 16 registers, or whose
 registers spread over more than 36 um of half perimeter, is split by location into copies before
 the tree is built, each copy placed among its registers and driving them without a tree of its
-own. A copy over more than four registers is an ``ICGx4``, whose slew at TT stays under the 60 ps
-limit up to about 30 fF, the load of 16 clock pins and 75 um of wire.
+own. A copy over more than four registers, or over registers spread over more than 18 um, is an
+``ICGx4``, whose slew at TT stays under the 60 ps limit up to about 30 fF, the load of 16 clock pins
+and 75 um of wire. An ``ICGx2`` over four registers spread over 33 to 36 um reached 45 to 51 ps
+at SS on the placement estimate, and one reached 93 ps once routed.
 
 The tree is an H-tree with at most six sink clusters at each branch end. With the builder's
 default of 15, each branch end drove a dozen leaf buffers over one long wire, and the leaves
 arrived 65 ps apart on a single branch. After the tree is built, every register group (the
 registers of one leaf buffer or one gate copy) that arrives before the median arrival of its
-clock gets ``BUFx4`` delay buffers ahead of its driver, 14 ps each at SS, up to that median. The
-tree's cells and the gates are then fixed, so that the timing repairs cannot resize them.
+clock gets ``BUFx4`` delay buffers ahead of its driver, up to that median, counted at 27 ps
+each. The 230 such buffers of the release 1.3 build measured 25 to 32 ps at SS in place, against
+the 14 ps counted until then, so groups overshot the median by up to a buffer.
 
-The ECO stage on the routed block moves a few clock arrivals where setup needs it. A register
+The tree builder puts the registers and the macros' leaf buffers on one tree and the gate copies
+on another, which part at the clock port, and a macro's leaf buffer hangs off the last level by a
+long wire and drives a 25 fF clock pin. In the release 1.3 build the macros therefore arrived
+after every register group, the pattern banks at 319 ps against a median of 280 ps at SS, and
+the paths from the banks into the gated staging registers lost 44 ps of skew on average between
+placement and the tree, with another 29 ps of variation that no common clock path credits. So
+the tree stage moves the clock of each macro whose read paths keep less than the 40 ps placement
+margin: its leaf buffer takes its input from the tree net within 30 um whose arrival best
+balances the macro's worst read path against its worst address and write path. The four pattern
+banks move this way, onto nets of the gate copies' tree where those are nearest, and their
+address paths, which leave the chain registers, set how far. The tree's cells and the gates are
+then fixed, so that the timing repairs cannot resize them.
+
+The ECO stage on the routed block moves a few more clock arrivals where setup needs it. A register
 group that misses setup, while every path out of it keeps 20 ps of slack, gets ``BUFx4`` delay
 steps ahead of its driver. A macro whose read paths miss setup is fed from another net of the
 ungated tree, within 30 um of its leaf buffer, whose earlier arrival best balances the macro's
@@ -608,11 +661,10 @@ worst read path against its worst address and write path. A register group below
 of the ungated tree that launches paths missing setup, while the paths into it have slack, is
 moved the same way, with the gain counted up to the 20 ps margin only, because every picosecond
 of advance is taken from the hold slack of the paths that the group launches. The pattern banks
-need the macro move, because
-their read words reach the staged target registers of the candidate generator, which are gated
-and arrive up to 90 ps before the banks. An earlier bank clock also eases hold at the bank inputs,
-which need 50 ps at every corner, so the stage takes out hold buffers on those paths where setup
-needs the time.
+may move again there, because
+their read words reach the staged target registers of the candidate generator, which are gated. An
+earlier bank clock also eases hold at the bank inputs, which need 50 ps at every corner, so the
+stage takes out hold buffers on those paths where setup needs the time.
 
 After the patch is routed and extracted, the stage swaps cells to twins of another threshold
 voltage, whose footprint and pins are the same, so that no wire changes and every swap is timed
@@ -667,8 +719,9 @@ used) with a ready that is low when the queue is full, and the global usefulness
 strobe.
 
 ``pattern_unit`` to ``candidate_gen``, each cycle, for the lookup and each chain slot: valid,
-word, offset, index, and the chain slot events (start with the slot number in T5, end). The chain
-slot's age order is given by ``pattern_unit``.
+word, offset, index, and the chain slot events (start with the slot number in T5, end). A chain
+start is raised only together with the lookup word's valid. The chain slot's age order is given
+by ``pattern_unit``.
 
 ``candidate_gen`` to ``issue_queue``: expander line (valid, address, level, pattern index), with the duplicate
 result from ``issue_queue`` returned in the same cycle.
