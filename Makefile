@@ -120,7 +120,7 @@ $(SCAN_ODB): $(BUILD)/stamps/scan
 scan: $(SCAN_ODB)
 
 $(BUILD)/stamps/cts: $(SCAN_ODB) $(BUILD)/stamps/lib_fast FORCE
-	$(call stamp,$(SCAN_ODB) flow/cts.py flow/cts.tcl flow/clock_moves.tcl flow/scan_enable.tcl flow/vt_swap.tcl flow/corners.tcl $(FLOW_SDC) $(BUILD)/stamps/lib_fast,$(CTS_SETTINGS))
+	$(call stamp,$(SCAN_ODB) flow/cts.py flow/cts.tcl flow/scan_enable.tcl flow/vt_swap.tcl flow/corners.tcl $(FLOW_SDC) $(BUILD)/stamps/lib_fast,$(CTS_SETTINGS))
 $(CTS_ODB): $(BUILD)/stamps/cts | $(LIB_DIR)/.fast
 	$(OPENROAD_PYTHON) flow/cts.py 2>&1 | tee $(BUILD)/cts.log
 cts: $(CTS_ODB)
@@ -141,7 +141,7 @@ route: $(ROUTE_ODB)
 
 # timing and slew repair on the extracted routed block, with only the changed nets routed again
 $(BUILD)/stamps/eco: $(ROUTE_ODB) FORCE
-	$(call stamp,$(ROUTE_ODB) flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/clock_moves.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_SETTINGS))
+	$(call stamp,$(ROUTE_ODB) flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_SETTINGS))
 $(ECO_PATCH_ODB): $(BUILD)/stamps/eco | $(LIB_DIR)/.done $(LIB_DIR)/.fast
 	$(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl

@@ -426,7 +426,10 @@ and has not been made.
 The path back from the staging registers is kept short by holding, with each staged word, its
 row's comparison with each context as the context will stand in the next cycle (loaded or not),
 so that the merges and the mark entries that a staged word allocated select by a flop rather than
-by an 8-bit comparison. The L2 mask is held whole, because the expander reads it only under the
+by an 8-bit comparison, and by taking each staged mask of a word's row straight into that word's
+frame (the realignment used between words of one cycle) instead of placing it in the 64-line map
+and reading the word's eight lines back out. The two give the same lines, because a held mask has
+no line above 63. The L2 mask is held whole, because the expander reads it only under the
 held lines. The two thresholds are decoded over the sixteen confidence values from the
 configuration, so that a bank word's confidence only selects a settled bit. None of these changes
 an output in any cycle.
@@ -636,24 +639,22 @@ The tree is an H-tree with at most six sink clusters at each branch end. With th
 default of 15, each branch end drove a dozen leaf buffers over one long wire, and the leaves
 arrived 65 ps apart on a single branch. After the tree is built, every register group (the
 registers of one leaf buffer or one gate copy) that arrives before the median arrival of its
-clock gets ``BUFx4`` delay buffers ahead of its driver, up to that median, counted at 27 ps
-each. The 230 such buffers of the release 1.3 build measured 25 to 32 ps at SS in place, against
-the 14 ps counted until then, so groups overshot the median by up to a buffer.
+clock gets ``BUFx4`` delay buffers ahead of its driver, up to that median, counted at 14 ps
+each. In place such a buffer takes 25 to 32 ps at SS (230 buffers of the release 1.3 build), so a
+group ends up to a buffer past the median. The gated staging registers of the candidate
+generator, whose gate copies arrive early, rely on that late capture: a tree stage that counted the
+measured 27 ps and moved the macros' clocks itself left its build 6.9 ps short (runs/13). The
+tree's cells and the gates are then fixed, so that the timing repairs cannot resize them.
 
 The tree builder puts the registers and the macros' leaf buffers on one tree and the gate copies
 on another, which part at the clock port, and a macro's leaf buffer hangs off the last level by a
 long wire and drives a 25 fF clock pin. In the release 1.3 build the macros therefore arrived
-after every register group, the pattern banks at 319 ps against a median of 280 ps at SS, and
-the paths from the banks into the gated staging registers lost 44 ps of skew on average between
-placement and the tree, with another 29 ps of variation that no common clock path credits. So
-the tree stage moves the clock of each macro whose read paths keep less than the 40 ps placement
-margin: its leaf buffer takes its input from the tree net within 30 um whose arrival best
-balances the macro's worst read path against its worst address and write path. The four pattern
-banks move this way, onto nets of the gate copies' tree where those are nearest, and their
-address paths, which leave the chain registers, set how far. The tree's cells and the gates are
-then fixed, so that the timing repairs cannot resize them.
+after every register group, the pattern banks at 319 ps against a median of 280 ps at SS, and the
+paths from the banks into the gated staging registers lost 44 ps of skew on average between
+placement and the tree, with another 29 ps of variation that no common clock path credits. The
+ECO stage moves the banks' clocks earlier once the block is routed (below).
 
-The ECO stage on the routed block moves a few more clock arrivals where setup needs it. A register
+The ECO stage on the routed block moves a few clock arrivals where setup needs it. A register
 group that misses setup, while every path out of it keeps 20 ps of slack, gets ``BUFx4`` delay
 steps ahead of its driver. A macro whose read paths miss setup is fed from another net of the
 ungated tree, within 30 um of its leaf buffer, whose earlier arrival best balances the macro's
@@ -661,7 +662,7 @@ worst read path against its worst address and write path. A register group below
 of the ungated tree that launches paths missing setup, while the paths into it have slack, is
 moved the same way, with the gain counted up to the 20 ps margin only, because every picosecond
 of advance is taken from the hold slack of the paths that the group launches. The pattern banks
-may move again there, because
+need the macro move, because
 their read words reach the staged target registers of the candidate generator, which are gated. An
 earlier bank clock also eases hold at the bank inputs, which need 50 ps at every corner, so the
 stage takes out hold buffers on those paths where setup needs the time.

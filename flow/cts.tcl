@@ -1,6 +1,5 @@
 set start [clock seconds]
 # flow/cts.py reads the libraries and the database and sets the tree builder's branch limit first
-source flow/clock_moves.tcl
 source $::env(BUILD)/tech/set_rc.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
@@ -284,14 +283,6 @@ close $handle
 # the port budgets count from the registers' mean arrival, so the constraints are read again on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-
-# macro clocks
-# a macro's own leaf buffer hangs off the last tree level by a long wire into a 25 fF clock pin, so the macros
-# arrive after every register group, up to 40 ps after the median; a macro whose read paths keep less than the
-# placement margin takes its clock from the nearby tree net that best balances them against its input paths
-set advanced [advance_macro_clocks $::env(CLOCK_TAP_RADIUS_UM) $::env(PLACE_SETUP_MARGIN_PS) retap_clock_buffer]
-puts "cts: [llength $advanced] macro clocks advanced: [join $advanced]"
-estimate_parasitics -placement
 report_corner_slack $reports/cts_pre_repair_slack.txt
 
 # clock network out of the repairs
@@ -332,7 +323,6 @@ lassign [logic_cells] cells area
 set handle [open $reports/cts_summary.txt w]
 puts $handle "clock buffers     $clock_buffers"
 puts $handle "delay buffers     $delay_buffers"
-puts $handle "advanced macros   [llength $advanced] [join $advanced]"
 puts $handle "cells to SLVT     $vt_swaps"
 puts $handle "hold buffers      $hold_buffers"
 puts $handle "cells             $cells_before -> $cells"

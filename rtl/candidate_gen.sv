@@ -467,6 +467,7 @@ module candidate_gen (
     end
 
     // word-independent terms
+    logic [7:0]              word_staged [WORDS];
     logic [7:0]              word_blocked [WORDS];
     logic [7:0]              word_clip [WORDS];
     logic [WORDS-1:0]        word_has_entry;
@@ -480,7 +481,16 @@ module candidate_gen (
 
     always_comb begin
         for (int word = 0; word < WORDS; word++) begin
-            word_blocked[word] = lines_above(context_map_now[word_context[word]], word_offset[word]);
+            // the staged masks of the word's row are taken straight into the word's frame, which gives
+            // the lines that their merge adds to the context without the 64-line map in between
+            word_staged[word] = '0;
+            for (int staged = 0; staged < WORDS; staged++) begin
+                if (staged_valid[staged] && staged_context[staged][word_context[word]]) begin
+                    word_staged[word] = word_staged[word]
+                        | realign(staged_pending[staged], staged_base[staged] - 6'd1, word_offset[word]);
+                end
+            end
+            word_blocked[word] = lines_above(context_map[word_context[word]], word_offset[word]) | word_staged[word];
             for (int line = 0; line < 8; line++) begin
                 word_clip[word][line] = {1'b0, word_offset[word]} + 7'(line) < 7'd63;
             end
