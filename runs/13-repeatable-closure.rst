@@ -168,8 +168,7 @@ registers::
 whose first cells after ``pending_held`` place the staged mask in the 64-line map and read the
 word's eight lines back out, and from bank 0 to ``g_staged[2].valid_held`` (-4.7 ps).
 
-A build of the same tree stage and ECO stage with the RTL of ``70ba41a`` (the branch
-``trial-frozen-rtl``) repeated release 1.3's placement and read -35.2 ps after the tree (3,298 hold
+A build of the same commit with the candidate generator of ``70ba41a`` repeated release 1.3's placement and read -35.2 ps after the tree (3,298 hold
 buffers) and -75.7 ps with -6,041.5 ps TNS after global routing, against -73.6 and -1,812.3 ps in
 release 1.3; it was stopped in detailed routing.
 

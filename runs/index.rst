@@ -77,6 +77,16 @@ release 1.3, sign-off (12)        ``020317d``  signoff    +2.1      0           
 third clean build, patch (12)     ``020317d``  eco        -42.2     -494.6      16.4       0         0
 third clean build, swaps (12)     ``020317d``  eco        -5.4      -6.4        15.7       0         0
 third clean build, sign-off (12)  ``020317d``  signoff    -5.4      -6.4
+trial, valid copy (13)            ``b6cb84c``  placement  -25.8     -257.5
+trial, valid copy (13)            ``b6cb84c``  cts        -63.5     -1,581.4    14.7                         14,156
+clean build (13)                  ``b59c2e5``  placement  -14.3     -32.5
+clean build (13)                  ``b59c2e5``  cts        -41.8     -363.3      19.8                         14,087
+clean build (13)                  ``b59c2e5``  grt        -64.3     -901.2      20.4       0                 14,117
+clean build (13)                  ``b59c2e5``  route      -63.9     -889.3      20.3       0         0       14,117
+clean build, patch (13)           ``b59c2e5``  eco        -40.8     -318.8      18.4       0         0       14,138
+clean build, swaps (13)           ``b59c2e5``  eco        -6.9      -11.6       14.8       0         0       14,138
+frozen RTL trial (13)             ``b59c2e5``  cts        -35.2     -428.9      18.3
+frozen RTL trial (13)             ``b59c2e5``  grt        -75.7     -6,041.5    19.4       0
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -97,7 +107,10 @@ empty folder at ``bcecb34`` (RTL of ``70ba41a``), with the ECO stage redone at `
 swaps at ``b091c95``. The rows of runs/12 come from single ``make signoff`` runs from empty
 folders at ``020317d`` (the release build at eight threads, the third clean build at six); the
 release build's ECO DRC figure is the router's report after its retry, which does not describe
-the final wires (runs/12). The ECO rows are on extracted parasitics. Areas after the tree are
+the final wires (runs/12). The rows of runs/13 come from single ``make signoff`` runs from empty
+folders at eight threads; the trial rows are a placement and tree stage of the RTL of ``b6cb84c``
+with a second copy of each staged valid flop, which the commit left out, and the frozen RTL trial
+is the flow of ``b59c2e5`` with the candidate generator of ``70ba41a``, stopped in detailed routing. The ECO rows are on extracted parasitics. Areas after the tree are
 standard cells without taps and fill, plus the macros. The sign-off rows are from extracted
 parasitics, with DRC
 the sign-off deck's judged markers.
