@@ -1,5 +1,4 @@
 import json
-import math
 import os
 import sys
 
@@ -30,7 +29,9 @@ dbu = block.getDbUnitsPerMicron()
 swapped, inverters = scan_replace.replace_flops(design.getDb(), block)
 print(f"scan: {swapped} flops replaced, {inverters} output inverters")
 
-# outline from the scanned netlist
+# outline fixed at RTL freeze
+# the frozen netlist set it at 52% of the core and 1.5:1 with the long edge north, and later RTL changes
+# keep it, so the netlist's own utilization in it is only reported
 cell_area = 0.0
 macro_area = 0.0
 for inst in block.getInsts():
@@ -40,19 +41,9 @@ for inst in block.getInsts():
         macro_area += area
     else:
         cell_area += area
-utilization = float(env["CORE_UTILIZATION"]) / 100
-aspect = float(env["DIE_ASPECT"])
 margin = float(env["CORE_MARGIN_UM"])
-core_target = (cell_area + macro_area) / utilization
-
-# die height h solves (aspect*h - 2m)(h - 2m) = core area
-b = -2 * margin * (aspect + 1)
-c = 4 * margin**2 - core_target
-height = (-b + math.sqrt(b * b - 4 * aspect * c)) / (2 * aspect)
-
-# rows are 0.27 um and the width must land on the 1 nm grid, so the height steps in 0.54 um
-height = math.ceil(height / 0.54) * 0.54
-width = aspect * height
+width = float(env["DIE_WIDTH_UM"])
+height = float(env["DIE_HEIGHT_UM"])
 design.evalTclString(
     f"initialize_floorplan -site {env['SITE']} -die_area {{0 0 {width:.3f} {height:.3f}}} "
     f"-core_area {{{margin} {margin} {width - margin:.3f} {height - margin:.3f}}}"

@@ -29,8 +29,12 @@ export TIELO_CELL := TIELOx1_ASAP7_75t_L L
 export FEEDTHROUGH_BUFFER := BUFx2_ASAP7_75t_L A Y
 
 # floorplan
+# the outline was set at RTL freeze (06019b9) by 52% starting utilization and the 1.5:1 aspect on the scanned
+# netlist, in steps of two rows, and stays fixed for every later netlist
 export CORE_UTILIZATION := 52
 export DIE_ASPECT := 1.5
+export DIE_WIDTH_UM := 198.45
+export DIE_HEIGHT_UM := 132.30
 # eight rows, and a multiple of the 0.048 um M4 pitch, so macros flush with the core keep their pins on tracks
 export CORE_MARGIN_UM := 2.16
 export MACRO_HALO_UM := 1.08
@@ -42,7 +46,7 @@ export PIN_LAYER_HORIZONTAL := M4
 export PIN_LAYER_VERTICAL := M5
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
-FLOORPLAN_SETTINGS = $(foreach name,CORE_UTILIZATION DIE_ASPECT CORE_MARGIN_UM MACRO_HALO_UM PIN_EDGE_KEEPOUT_UM TAP_DISTANCE_UM TAP_CELL PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL,$(name)=$($(name)))
+FLOORPLAN_SETTINGS = $(foreach name,CORE_UTILIZATION DIE_ASPECT DIE_WIDTH_UM DIE_HEIGHT_UM CORE_MARGIN_UM MACRO_HALO_UM PIN_EDGE_KEEPOUT_UM TAP_DISTANCE_UM TAP_CELL PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL,$(name)=$($(name)))
 
 # power grid
 export GRID_M5_PITCH := 5.4
