@@ -172,6 +172,22 @@ A build of the same commit with the candidate generator of ``70ba41a`` repeated 
 buffers) and -75.7 ps with -6,041.5 ps TNS after global routing, against -73.6 and -1,812.3 ps in
 release 1.3; it was stopped in detailed routing.
 
+Its sign-off run failed on setup and on one goal, and passed every other check (LVS, DRC, routing,
+the bench on the synthesised and routed netlists, equivalence, mutants)::
+
+    FAIL  slack        35 of 36 items passed, 274 s
+            fail setup/func/SS: -0.00691 ns (at least 0), u_candidate_gen.g_staged[1].pending_held[6]$_DFF_P_/QN
+                 to u_candidate_gen.g_staged[3].valid_held$_SDFF_PN0_/D; 2 of 18377 endpoints miss
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail die_area_um2/max: 26470 (at most 26256)
+
+The floorplan stage had sized the outline anew from 52% of the netlist's area, and the 59 um2 that
+the candidate generator change added took it two rows up, to 199.26 x 132.84 um; the project's
+utilization check failed on the same outline, and its other seven checks passed. The register
+clock pins of ``clk`` spread 82.9 ps at SS (217.2 to 300.1 ps), against 108.7 ps in release 1.3.
+``b974f26`` takes the outline fixed at RTL freeze from the settings (52.13% of its core for this
+netlist).
+
 So the tree stage's macro moves gave the ECO stage's lever away earlier rather than adding to it.
 ``f0586a8`` returns the tree stage to its release 1.3 balance (delay step counted at 14 ps, no macro
 moves), keeping only the small gate's span limit, and takes each staged mask of a word's row into
