@@ -148,7 +148,6 @@ module candidate_gen (
     logic [7:0]              staged_pending [WORDS];
     logic [5:0]              staged_base [WORDS];
     logic [7:0]              staged_row [WORDS];
-    logic [CONTEXTS-1:0]     staged_context [WORDS];
     logic [MARK_ENTRIES-1:0] staged_target [WORDS];
     logic [WORDS-1:0]        staged_allocate;
     logic [39:0]             staged_region [WORDS];
@@ -311,7 +310,6 @@ module candidate_gen (
     logic [CONTEXTS-1:0]     context_same_row [CONTEXTS];
     logic [7:0]              lookup_row;
     logic [7:0]              access_write_row;
-    logic                    entry_context_hit;
 
     always_comb begin
         lookup_row = {lookup_region[5:0], lookup_way};
@@ -325,21 +323,14 @@ module candidate_gen (
             context_map_now[index] = context_map[index];
             context_staged_hit[index] = 1'b0;
             for (int word = 0; word < WORDS; word++) begin
-                if (staged_valid[word] && staged_context[word][index]) begin
+                if (staged_valid[word] && staged_row[word] == context_row[index]) begin
                     context_map_now[index] = context_map_now[index] | staged_placed[word];
                     context_staged_hit[index] = 1'b1;
                 end
             end
 
-            // an entry allocated by a staged mask has that mask's row, whose comparison is held
             for (int entry = 0; entry < MARK_ENTRIES; entry++) begin
-                entry_context_hit = mark_row[entry] == context_row[index];
-                for (int word = 0; word < WORDS; word++) begin
-                    if (staged_valid[word] && staged_target[word][entry] && staged_allocate[word]) begin
-                        entry_context_hit = staged_context[word][index];
-                    end
-                end
-                context_entry[index][entry] = mark_valid_now[entry] && entry_context_hit;
+                context_entry[index][entry] = mark_valid_now[entry] && mark_row_now[entry] == context_row[index];
             end
             context_has_entry[index] = context_entry[index] != '0;
             context_access_hit[index] = access_write_valid && access_write_row == context_row[index];
@@ -369,9 +360,6 @@ module candidate_gen (
     end
 
     // a chain slot copies the lookup context in the cycle its chain starts
-    logic [CONTEXTS-1:0] context_load;
-    logic [7:0]          context_row_in [CONTEXTS];
-
     for (genvar index = 0; index < CONTEXTS; index++) begin : g_context
         logic        load;
         logic        load_possible;
@@ -420,8 +408,6 @@ module candidate_gen (
         assign context_region[index] = region;
         assign context_way[index] = way;
         assign context_map[index] = map;
-        assign context_load[index] = load;
-        assign context_row_in[index] = {region_in[5:0], way_in};
     end
 
     always_ff @(posedge clk) begin
@@ -467,7 +453,6 @@ module candidate_gen (
     end
 
     // word-independent terms
-    logic [7:0]              word_staged [WORDS];
     logic [7:0]              word_blocked [WORDS];
     logic [7:0]              word_clip [WORDS];
     logic [WORDS-1:0]        word_has_entry;
@@ -476,21 +461,11 @@ module candidate_gen (
     logic [WORDS-1:0]        drop_after;
     logic                    global_low;
     logic [MARK_ENTRIES-1:0] free_pick [WORDS];
-    logic [MARK_ENTRIES-1:0] free_entries;
-    logic [2:0]              free_below;
+    logic [MARK_ENTRIES-1:0] free_left;
 
     always_comb begin
         for (int word = 0; word < WORDS; word++) begin
-            // the staged masks of the word's row are taken straight into the word's frame, which gives
-            // the lines that their merge adds to the context without the 64-line map in between
-            word_staged[word] = '0;
-            for (int staged = 0; staged < WORDS; staged++) begin
-                if (staged_valid[staged] && staged_context[staged][word_context[word]]) begin
-                    word_staged[word] = word_staged[word]
-                        | realign(staged_pending[staged], staged_base[staged] - 6'd1, word_offset[word]);
-                end
-            end
-            word_blocked[word] = lines_above(context_map[word_context[word]], word_offset[word]) | word_staged[word];
+            word_blocked[word] = lines_above(context_map_now[word_context[word]], word_offset[word]);
             for (int line = 0; line < 8; line++) begin
                 word_clip[word][line] = {1'b0, word_offset[word]} + 7'(line) < 7'd63;
             end
@@ -511,16 +486,11 @@ module candidate_gen (
 
         global_low = global_usefulness < cfg_global_threshold;
 
-        // free mark entries, lowest first, each found by the count of free entries below it
-        free_entries = ~mark_valid_now;
-        for (int entry = 0; entry < MARK_ENTRIES; entry++) begin
-            free_below = '0;
-            for (int other = 0; other < entry; other++) begin
-                free_below = free_below + 3'(free_entries[other]);
-            end
-            for (int count = 0; count < WORDS; count++) begin
-                free_pick[count][entry] = free_entries[entry] && free_below == 3'(count);
-            end
+        // free mark entries, lowest first
+        free_left = ~mark_valid_now;
+        for (int count = 0; count < WORDS; count++) begin
+            free_pick[count] = free_left & (~free_left + 1'b1);
+            free_left = free_left & ~free_pick[count];
         end
     end
 
@@ -532,28 +502,16 @@ module candidate_gen (
     logic [WORDS-1:0] grade_decide;
     logic [3:0]       confidence;
 
-    // thresholds decoded over the sixteen confidence values, so that a bank word's confidence only
-    // selects a bit that the configuration has settled before the read data arrives
-    logic [15:0] l2_level;
-    logic [15:0] candidate_level;
-
-    always_comb begin
-        for (int value = 0; value < 16; value++) begin
-            l2_level[value] = 4'(value) >= cfg_l2_threshold;
-            candidate_level[value] = l2_level[value] || 4'(value) >= cfg_pf_threshold;
-        end
-    end
-
     always_comb begin
         for (int word = 0; word < WORDS; word++) begin
             l2_mask[word] = '0;
             candidate[word] = '0;
             for (int slot = 0; slot < 4; slot++) begin
                 confidence = word_data[word][12*slot+8 +: 4];
-                if (l2_level[confidence]) begin
+                if (confidence >= cfg_l2_threshold) begin
                     l2_mask[word] = l2_mask[word] | word_data[word][12*slot +: 8];
                 end
-                if (candidate_level[confidence]) begin
+                if (confidence >= cfg_l2_threshold || confidence >= cfg_pf_threshold) begin
                     candidate[word] = candidate[word] | word_data[word][12*slot +: 8];
                 end
             end
@@ -743,8 +701,6 @@ module candidate_gen (
         logic [7:0]              pending_held;
         logic [5:0]              base_held;
         logic [7:0]              row_held;
-        logic [CONTEXTS-1:0]     context_next;
-        logic [CONTEXTS-1:0]     context_held;
         logic [MARK_ENTRIES-1:0] target_held;
         logic                    allocate_held;
         logic [39:0]             region_held;
@@ -760,29 +716,15 @@ module candidate_gen (
             .gated_clk   (staged_clk)
         );
 
-        // the row is compared with each context as it will stand in the next cycle, which keeps the
-        // comparison off the path from the staging registers back into acceptance
-        always_comb begin
-            for (int index = 0; index < CONTEXTS; index++) begin
-                if (context_load[index]) begin
-                    context_next[index] = word_row[word] == context_row_in[index];
-                end else begin
-                    context_next[index] = context_same_row[word_context[word]][index];
-                end
-            end
-        end
-
-        // the whole l2 mask is held, since the expander reads it only under the held lines
         always_ff @(posedge staged_clk) begin
             pending_held <= pending[word];
             base_held <= word_base[word];
             row_held <= word_row[word];
-            context_held <= context_next;
             target_held <= target[word];
             allocate_held <= allocate[word];
             region_held <= word_region[word];
             lines_held <= cleared[word];
-            l2_held <= l2_mask[word];
+            l2_held <= cleared[word] & l2_mask[word];
             index_held <= word_index[word];
         end
 
@@ -798,7 +740,6 @@ module candidate_gen (
         assign staged_pending[word] = pending_held;
         assign staged_base[word] = base_held;
         assign staged_row[word] = row_held;
-        assign staged_context[word] = context_held;
         assign staged_target[word] = target_held;
         assign staged_allocate[word] = allocate_held;
         assign staged_region[word] = region_held;
