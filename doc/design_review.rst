@@ -17,7 +17,8 @@ staged allocation, a mask FIFO with one free slot, all four words accepted with 
 core resets after an acceptance and in a burst with the first cycle after them, and a context
 loaded together with an access write and a staged merge of its row. None of these cases gave a
 different output, and neither did about five million cycles of random stimulus comparing the
-module before and after the change in every cycle.
+module before and after the change in every cycle. The change was withdrawn after its builds
+(runs/13), so the three rows describe that change and none of them applies to the released RTL.
 
 Bench runs are named by their case (``+test=NAME``).
 
@@ -158,17 +159,17 @@ Bench runs are named by their case (``+test=NAME``).
    * - DR-26
      - minor
      - The first version of the change drove the FIFO write and the expander from a second copy of each staged valid flop, with the same input, reset and clock. A synthesis run of the reviewer's merged the two flops; the project's synthesis kept both, and on the tree stage's trial the copy, placed beside the expander, ended the worst path from the banks (-63.5 ps).
-     - The copy was dropped before the change was committed.
+     - The copy was dropped before the change was committed; the change itself was withdrawn later.
      - runs/13, tree stage trial
    * - DR-27
      - minor
      - Each staged word holds its row's comparison with a context as loaded when the context's load is raised. At the candidate generator alone, a chain start with ``lookup_word_valid`` low leaves the slot's gate closed and its row unchanged, so in the next cycle a staged mask merges into a context of another row; a formal search and a random unit test found such a case within about 1,000 cycles.
-     - None in the RTL. The pattern unit raises a chain start only with the looked-up word valid (a chain starts only from a used lookup word), which the module boundaries now state. At the next change of this module the held comparison should follow the slot's effective load.
-     - the bench's 12 runs; the unit-level comparison before and after (``tests/proofs/``, task ``search``) shows the case without the rule, and under the rule it was left undecided after 30 minutes (runs/13); no top-level case can raise a chain start alone
+     - None needed at the top, since the pattern unit raises a chain start only with the looked-up word valid, which the module boundaries now state; a held comparison should follow the slot's effective load. The change was withdrawn.
+     - the bench's 12 runs; an sby comparison of the module before and after showed the case without the rule and was undecided under it after 30 minutes (runs/13)
    * - DR-28
      - minor
      - The held L2 mask now keeps bits outside the held lines, and the FIFO's copy of it is unknown after a reset until written. The expander reads the level only under the lowest held line, so no output changes, but nothing at the unit boundary asserts it.
-     - None needed; the specification states that the expander reads the L2 mask only under the held lines.
+     - None needed, since the expander reads the L2 mask only under the held lines. The change was withdrawn.
      - bench ``latency``, ``burst`` and ``random`` (levels of every request against the model); four-state reset simulation
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of

@@ -400,39 +400,32 @@ Timing of acceptance
 The four words reach acceptance from the pattern banks in the cycle of their use, and the
 accepted masks are held in staging registers and merged into the contexts, the mark buffer and the
 FIFO from those registers in the next cycle. Both paths fit one 1,111 ps cycle only just. The
-budget of the bank path at SS on ideal clocks, read from the worst path of the placed design
-(``b59c2e5``, runs/13), with the step boundaries taken at the cells that end each step:
+budget of the bank path at SS on ideal clocks, read from the worst bank path into the fourth
+staged entry of the placed release 1.3 design, with the step boundaries taken at the cells that
+end each step:
 
 ===========================================  ========
 step                                         ps
 ===========================================  ========
 bank read, clock to read data                240
-word select among the four banks             53
-threshold lookup and the OR of four slots    274
-clearing against the context and earlier     202
+word select among the four banks             70
+threshold comparisons and the OR of four     220
+slots
+clearing against the context and earlier     182
 words, and the any-line test
-acceptance of four words in order            156
-staged target select                         141
+acceptance of four words in order            190
+staged target select                         148
 register setup                               24
 uncertainty                                  35
 ===========================================  ========
 
-That is 1,125 ps, so the path misses by 14 ps on ideal clocks after the placement repair, and
-the design relies on the banks' clock arriving earlier than the staging registers' (see
-Clocking). A split of acceptance over two cycles would give the margin, at the cost of the last
-cycle that the latency bound of 11 allows and of a changed cycle of clearing against the bitmaps,
-and has not been made.
-
-The path back from the staging registers is kept short by holding, with each staged word, its
-row's comparison with each context as the context will stand in the next cycle (loaded or not),
-so that the merges and the mark entries that a staged word allocated select by a flop rather than
-by an 8-bit comparison, and by taking each staged mask of a word's row straight into that word's
-frame (the realignment used between words of one cycle) instead of placing it in the 64-line map
-and reading the word's eight lines back out. The two give the same lines, because a held mask has
-no line above 63. The L2 mask is held whole, because the expander reads it only under the
-held lines. The two thresholds are decoded over the sixteen confidence values from the
-configuration, so that a bank word's confidence only selects a settled bit. None of these changes
-an output in any cycle.
+That is 1,109 ps, so the path keeps 2 ps on ideal clocks after the placement repair, and the
+design relies on the banks' clock arriving earlier than the staging registers' (see Clocking).
+Restructured logic that kept every output (held row comparisons, the whole L2 mask held, decoded
+thresholds, staged masks realigned into each word's frame) did not add margin once placed
+(runs/13). A split of acceptance over two cycles would give it, at the cost of the last cycle that
+the latency bound of 11 allows and of a changed cycle of clearing against the bitmaps, and has not
+been made.
 
 Mark buffer
 """""""""""

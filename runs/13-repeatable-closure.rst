@@ -46,8 +46,8 @@ confidence values, and finds free mark entries by a count. No output changes; th
 of 16 items on the RTL, coverage and mutants pass (survivors 24 and 110, the earlier 22 and 109 under
 new numbers), and the review rows are DR-26 to DR-28.
 
-A before-and-after comparison of the module by sby (``tests/proofs/candidate_gen_retimed.sh``)
-found, without any rule on the inputs, a chain start with ``lookup_word_valid`` low, which the
+A before-and-after comparison of the module by sby (``tests/proofs/candidate_gen_retimed.sh`` from
+``bbfefd9`` until the change was withdrawn) found, without any rule on the inputs, a chain start with ``lookup_word_valid`` low, which the
 pattern unit never raises (DR-27). Under that rule neither the bounded check nor the proof decided
 within 30 minutes, so the change is not proved equivalent as a whole; each of its parts except the
 held comparison was proved equivalent alone, unbounded, from reset. The one-token change of the
@@ -193,3 +193,20 @@ So the tree stage's macro moves gave the ECO stage's lever away earlier rather t
 moves), keeping only the small gate's span limit, and takes each staged mask of a word's row into
 that word's frame by the realignment used between words, which removes the 64-line step from the
 path that ended the build.
+
+Realigned staged masks, and the return to the frozen RTL
+--------------------------------------------------------
+
+``b974f26`` (the RTL of ``b6cb84c`` with the staged masks realigned by ``f0586a8``, the tree stage
+of release 1.3 with the small gate's span limit, and the outline fixed) was built twice side by
+side from empty folders. Both placements read -52.2 ps (-981.1 ps TNS, 37 failing endpoints in the
+candidate generator), on ``u_pattern_bank0`` to ``g_staged[3].target_held[5]``, against -14.3 ps
+for ``b59c2e5`` and -12.8 ps for the frozen RTL, and the builds were stopped there. The three
+placements of the restructured RTL (-25.8, -14.3 and -52.2 ps) spread more widely than the
+restructuring's gains on the paths that it shortened, and none of them met the aim of +30 ps.
+
+``10d3938`` therefore puts the candidate generator back to the frozen RTL of ``70ba41a`` and keeps
+the flow changes that do not touch its timing: the repeatable scan stage, the fixed outline, the
+small gate's span limit and the ECO stage's router. The restructuring, its review rows (DR-26 to
+DR-28) and its comparison by sby stay in the history; the comparison is no longer in the tree,
+since it would compare the module with itself.

@@ -87,6 +87,7 @@ clean build, patch (13)           ``b59c2e5``  eco        -40.8     -318.8      
 clean build, swaps (13)           ``b59c2e5``  eco        -6.9      -11.6       14.8       0         0       14,138
 frozen RTL trial (13)             ``b59c2e5``  cts        -35.2     -428.9      18.3
 frozen RTL trial (13)             ``b59c2e5``  grt        -75.7     -6,041.5    19.4       0
+realigned masks (13)              ``b974f26``  placement  -52.2     -981.1
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
