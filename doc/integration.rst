@@ -4,9 +4,10 @@ Integration notes
 The l2pf block is hardened as one flat level in ASAP7 with the metal stack cut at M7, and is
 delivered to the cluster level as a GDS and a set of views.
 
-Figures are from the release 1.3 build (RTL ``70ba41a``, one ``make signoff`` from an empty
-folder at ``020317d``, runs/12), which is signed off, and each table names the check that prints
+Figures are from the release 1.4 build (RTL ``70ba41a``, one ``make signoff`` from an empty
+folder at ``10d3938``, runs/13), which is signed off, and each table names the check that prints
 its figures. Its views were written and read back by the targets below in that ``make signoff``.
+A clean build of that commit at eight threads writes the same databases and views every time.
 
 Views
 -----
@@ -111,7 +112,7 @@ check ir, at 85.0 mW, which is about 135 mA on each rail:
 rail  drop     share  worst at, (x, y) in um                                 left to cluster
 ====  =======  =====  =====================================================  ================
 VDD   7.35 mV  1.17%  macro ``u_region_table.u_tag_way2``, (34.042, 45.168)  11.55 mV (1.83%)
-VSS   6.81 mV  1.08%  macro ``u_region_table.u_tag_way0``, (6.340, 45.168)   12.09 mV (1.92%)
+VSS   6.82 mV  1.08%  macro ``u_region_table.u_tag_way0``, (6.340, 45.168)   12.08 mV (1.92%)
 ====  =======  =====  =====================================================  ================
 
 Both figures are estimates (see Estimates).
@@ -128,24 +129,25 @@ The views time a clock from the block's pin, with no driver and no derate. Sign-
 at the registers includes the SDC's ``BUFx4`` driver on the clock port and the 5% derates, which
 the views leave to the level above. The port register skew is the largest distance of a register
 on a port path from that mean, and its limit is 5% of the period (55.6 ps for ``clk``, 500 ps for
-``apb_clk``). Release 1.3 build, views read back by ``check-views-liberty-ss`` and ``-ff`` (pin
+``apb_clk``). Release 1.4 build, views read back by ``check-views-liberty-ss`` and ``-ff`` (pin
 capacitance and insertion, rising edge) and ``signoff`` check clocks (mean and skew):
 
 =============  ======  =========  ==============  ==============  ==========  ==================
 clock          corner  pin cap    view earliest   view latest     mean        port register skew
 =============  ======  =========  ==============  ==============  ==========  ==================
-``clk``        SS      18.7 fF    162.3 ps        282.8 ps        245.9 ps    41.5 ps
-``clk``        TT                                                 184.5 ps    37.4 ps
-``clk``        FF      19.6 fF    110.1 ps        182.2 ps        151.9 ps    35.1 ps
-``apb_clk``    SS      5.5 fF     73.5 ps         93.0 ps         100.8 ps    6.7 ps
-``apb_clk``    TT                                                 75.3 ps     6.9 ps
-``apb_clk``    FF      6.0 fF     46.2 ps         62.8 ps         62.0 ps     7.3 ps
+``clk``        SS      18.5 fF    154.6 ps        286.4 ps        245.3 ps    51.7 ps
+``clk``        TT                                                 184.0 ps    36.7 ps
+``clk``        FF      19.4 fF    107.8 ps        180.1 ps        151.4 ps    28.2 ps
+``apb_clk``    SS      5.8 fF     73.6 ps         93.4 ps         101.4 ps    6.7 ps
+``apb_clk``    TT                                                 75.4 ps     6.9 ps
+``apb_clk``    FF      6.2 fF     46.0 ps         62.7 ps         62.0 ps     7.4 ps
 =============  ======  =========  ==============  ==============  ==========  ==================
 
 The spread of the ``clk`` insertion includes the register groups and macros whose clocks the ECO
-stage and its threshold voltage swaps move earlier or later for setup inside the block (runs/12).
-The largest port register skew is that of ``u_region_table.g_valid[3].group_bits[21]``, behind a
-slow branch of the region table's gate tree (runs/11), not of a moved group.
+stage and its threshold voltage swaps move earlier or later for setup inside the block (runs/13).
+The largest port register skew is that of ``u_event_counters.events_held[68]`` (the registered
+``PREFETCHES_ISSUED`` event), at 193.6 ps against the mean of 245.3 ps at SS, within the 55.6 ps
+bound by 3.9 ps.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low and
 asynchronous at the pin, and each passes a two-flop synchronizer of its own domain. Both clocks
@@ -211,15 +213,15 @@ insertion arcs agree to 0.01 ps. The clock-to-output tables read their load axis
 the block's own wire included, and are up to 1.3 ps faster than the fresh timing at the SDC's
 10 fF. A view gives one clock-to-output delay for each output, the latest, so a hold check at the
 level above on a path from the block's outputs is optimistic by up to the difference to the
-earliest. Release 1.3 build, latest less earliest clock-to-output at 10 fF, largest of each interface,
+earliest. Release 1.4 build, latest less earliest clock-to-output at 10 fF, largest of each interface,
 from the tables that ``check-views-liberty-ss`` and ``-ff`` write:
 
 =================  ===============  ===============
 outputs            SS               FF
 =================  ===============  ===============
-``pf_*``           21.1 ps          10.6 ps
-``apb_*``          16.7 ps          8.1 ps
-``scan_out``       20.9 ps          12.1 ps
+``pf_*``           21.9 ps          11.0 ps
+``apb_*``          16.7 ps          8.0 ps
+``scan_out``       21.5 ps          12.5 ps
 =================  ===============  ===============
 
 Scan
@@ -228,8 +230,9 @@ Scan
 Scan is full scan with ``SDFH`` flops in eight chains, from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_en`` high selects the scan input of every scan flop and opens every clock gate. The chains
 are stitched by location after placement, so their order follows the layout and can change with
-each run. A chain never mixes clocks and never ends on a synchronizer's first stage. Release
-1.3 build, scan stitching report of ``flow/scan_stitch.py``, also printed by ``make check-scan``:
+each run of another placement; a clean build of one commit stitches them the same way. A chain
+never mixes clocks and never ends on a synchronizer's first stage. Release
+1.4 build, scan stitching report of ``flow/scan_stitch.py``, also printed by ``make check-scan``:
 
 =====  ===========  ======
 chain  clock        flops

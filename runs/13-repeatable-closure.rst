@@ -210,3 +210,85 @@ the flow changes that do not touch its timing: the repeatable scan stage, the fi
 small gate's span limit and the ECO stage's router. The restructuring, its review rows (DR-26 to
 DR-28) and its comparison by sby stay in the history; the comparison is no longer in the tree,
 since it would compare the module with itself.
+
+Release 1.4 builds
+------------------
+
+Two clean clones of ``10d3938`` (the frozen RTL, the repeatable scan stage, the fixed outline, the
+small gate's span limit and the ECO stage's router) were built by one ``make signoff`` each from
+empty folders, side by side at eight threads. The two wrote byte-identical databases at every
+stage, ``scan.odb`` (d8da2119...), ``cts.odb``, ``grt.odb`` (29b27211...), ``route.odb``
+(d24fedae...) and ``eco.odb`` (f529a22c...) included, so the figures below are those of both.
+Placement is byte-identical to release 1.3's, since the netlist and the floorplan are.
+
+==========================  ========  ==========  =============  ========  ======  ===========
+stage                       WNS (ps)  TNS (ps)    hold SS / FF   overflow  DRC     cell area
+==========================  ========  ==========  =============  ========  ======  ===========
+placement                   -12.8     -14.4
+cts                         -58.2     -1,211.8    22.2 / 10.0                      8,955.7 um2
+grt                         -74.0     -2,084.6    20.4 / 6.0     0                 8,993.6 um2
+route, estimate             -74.5     -2,133.8    20.4 / 5.8     0         0
+route, extracted            -48.2     -812.2      19.7 / 2.9
+ECO patch, extracted        -29.3     -230.2      9.2 / -1.6               0       9,020.2 um2
+after the swaps, extracted  +2.0      0           12.3 / 5.5
+==========================  ========  ==========  =============  ========  ======  ===========
+
+The routed block read 11 ps better once extracted than release 1.3's (-59.6 ps). The ECO stage
+moved the four banks' clocks by 39.5 to 48.8 ps and three register groups by 51.7 to 69.7 ps,
+delayed six gated groups, added 324 cells (249 hold buffers) and removed 9; its router rerouted
+1,797 nets, 495 of them for their wire over their own pin, and ended with 0 markers in one run.
+The swap stage kept three hold moves (the patch's -1.6 ps at FF to +5.5 ps) and swapped 62 data
+cells and 16 clock cells. The worst setup paths after the swaps::
+
+    Startpoint: u_candidate_gen.g_staged[1].valid_held$_SDFF_PN0_
+    Endpoint: u_event_counters.events_held[64]$_SDFF_PN0_
+                                 2.0   slack (MET)
+    Startpoint: u_pattern_unit.chain_row[0][1]$_DFFE_PP_
+    Endpoint: u_candidate_gen.g_staged[3].valid_held$_SDFF_PN0_
+                                 2.0   slack (MET)
+
+The sign-off run inside each ``make signoff`` ended::
+
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS l2pf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``signoff run signoff/l2pf.toml -D flow=build/flow --out build/signoff/record --record`` on the
+second build wrote ``runs/signoff.csv`` and ended::
+
+    figures: bench_train_rate_mps=450.05 bench_first_prefetch_cycles=10 synth_cells=52709 die_area_um2=26255
+             core_area_um2=24845 cell_area_um2=9020.2 wire_length_um=5.3421e+05 power_mw=84.98 period_ns=1.111
+             setup_slack_ns=0.001991 hold_slack_ns=0.005461
+    SIGNOFF PASS l2pf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ======================  ======================
+sign-off figure        release 1.3             release 1.4
+=====================  ======================  ======================
+setup SS, func         +2.1 ps                 +2.0 ps
+setup TT / FF          +122.8 / +168.7 ps      +120.0 / +168.0 ps
+hold SS / TT / FF      +15.3 / +8.9 / +5.9 ps  +12.3 / +8.4 / +5.5 ps
+clock slew TT          39.2 ps                 37.8 ps
+pin slew SS            287.7 ps                285.8 ps
+port register skew SS  41.5 ps                 51.7 ps
+IR drop VDD / VSS      1.17 / 1.08%            1.17 / 1.08%
+power, workload at SS  85.0 mW                 85.0 mW
+cell area              9,026.7 um2             9,020.2 um2
+SLVT share of cells    13.8%                   13.8%
+register clock skew    108.7 ps                120.3 ps
+=====================  ======================  ======================
+
+The register clock skew is the project's clock tree check at SS (193.2 to 313.5 ps; the macros'
+clock pins 235.3 to 276.5 ps against a register mean of 245.3 ps), against the specification's
+45 ps, still missed and listed in ``signoff/pending``.
+
+Open
+----
+
+- The bank path keeps 2 ps at placement on ideal clocks; the release closes on the ECO stage's
+  clock moves and the swaps, with 2.0 ps at SS. The restructured logic did not add margin once
+  placed, and a split of acceptance over two cycles was not made.
+- Ordering the scan chains by clock driver after the tree halves the tree stage's hold buffers in
+  the trial above, and was not built through routing.
+- The tree stage's two trees part at the clock port; a shared root would let the common path
+  credit cover more of the paths between gated and ungated groups. Not tried.
+- Synthesis stamps hold the RTL files' absolute paths, so a checkout in another folder
+  synthesises again, with the same result.

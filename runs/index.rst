@@ -88,6 +88,11 @@ clean build, swaps (13)           ``b59c2e5``  eco        -6.9      -11.6       
 frozen RTL trial (13)             ``b59c2e5``  cts        -35.2     -428.9      18.3
 frozen RTL trial (13)             ``b59c2e5``  grt        -75.7     -6,041.5    19.4       0
 realigned masks (13)              ``b974f26``  placement  -52.2     -981.1
+release 1.4 builds (13)           ``10d3938``  cts        -58.2     -1,211.8    22.2                         14,105
+release 1.4 builds (13)           ``10d3938``  grt        -74.0     -2,084.6    20.4       0                 14,143
+release 1.4 builds (13)           ``10d3938``  route      -74.5     -2,133.8    20.4       0         0       14,143
+release 1.4 builds, patch (13)    ``10d3938``  eco        -29.3     -230.2      9.2        0         0       14,170
+release 1.4 builds, swaps (13)    ``10d3938``  eco        +2.0      0           12.3       0         0       14,170
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -111,7 +116,8 @@ release build's ECO DRC figure is the router's report after its retry, which doe
 the final wires (runs/12). The rows of runs/13 come from single ``make signoff`` runs from empty
 folders at eight threads; the trial rows are a placement and tree stage of the RTL of ``b6cb84c``
 with a second copy of each staged valid flop, which the commit left out, and the frozen RTL trial
-is the flow of ``b59c2e5`` with the candidate generator of ``70ba41a``, stopped in detailed routing. The ECO rows are on extracted parasitics. Areas after the tree are
+is the flow of ``b59c2e5`` with the candidate generator of ``70ba41a``, stopped in detailed routing.
+The release 1.4 rows hold for both builds of ``10d3938``, whose databases are byte-identical. The ECO rows are on extracted parasitics. Areas after the tree are
 standard cells without taps and fill, plus the macros. The sign-off rows are from extracted
 parasitics, with DRC
 the sign-off deck's judged markers.

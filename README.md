@@ -10,46 +10,44 @@ macros.
 
 ![routed layout, registers coloured by unit, macros outlined, M7 straps grey](runs/images/release.png)
 
-Routed layout of release 1.3: the tag macros (two facing stacks of two) and the bitmap macros (two
+Routed layout of release 1.4: the tag macros (two facing stacks of two) and the bitmap macros (two
 facing stacks of two) at the west, the four pattern banks and the sampler at the east, and the
 M7 straps of the power grid (grey). Registers are coloured by unit: region table blue, pattern unit
 red, candidate generator green, issue queue orange, trainer purple, training and feedback inputs
 cyan, counters pink, APB yellow; other cells are light grey.
 
-**Release 1.3 is the build of commit `020317d`, made by one `make signoff` from a clean clone with
-an empty build folder. Status: signed off.** The sign-off run of that `make signoff` ends `SIGNOFF
-PASS l2pf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and every one of
-the project's own checks in it passes; the `--record` run on the same build ends `SIGNOFF PASS
-l2pf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Setup at SS in
-the `func` mode is met by 2.1 ps and hold at FF by 5.9 ps (runs/12). Release 1.2 (`80c5b1c`,
-runs/11) was signed off on a build that had been resumed twice in its folder; release 1.1
-(`64e4697`, runs/10) missed setup by 5.5 ps at 2 endpoints, release 1.0 (`0fd44b0`, runs/09) by
-14.6 ps at 7.
+**Release 1.4 is the build of commit `10d3938`, made twice by one `make signoff` each from clean
+clones with empty build folders, side by side at the pinned eight threads. Status: signed off.**
+The two builds wrote byte-identical databases at every stage from the netlist through detailed
+routing and the ECO stage (runs/13), and the sign-off run inside each `make signoff` ends
+`SIGNOFF PASS l2pf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
+every one of the project's own checks passing; the `--record` run on the second build ends
+`SIGNOFF PASS l2pf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+Setup at SS in the `func` mode is met by 2.0 ps and hold at FF by 5.5 ps. Release 1.3 (`020317d`, runs/12) was signed off on one of its two
+clean builds, release 1.2 (`80c5b1c`, runs/11) on a build that had been resumed twice in its
+folder; releases 1.1 and 1.0 missed setup.
 
-RTL freeze was declared at `06019b9`. After freeze, the sign-off reports called for registered
-event counts (`12c7af5`) and for context gates that open on every looked-up word (`a3972d8`), and
-a directed check of the RTL found that a counter read meeting the start of a core reset returned
-0 (`bdb29f1`: the counter holding register keeps its copy through a core reset, DR-23 in the
-design review). That is the RTL of releases 1.2 and 1.3 (`70ba41a`). The ECO stage advances the
-clock of a register group below a leaf buffer whose paths out miss setup (`bcecb34`), and a stage
-of its own swaps cells to twins of another threshold voltage on the extracted patch, timed on the
-extraction itself (`aeac13b`, `b091c95`). Since release 1.2 that stage also times the launching
-register's clock path, which it had never reached, tries a clock cell in both directions, and
-slows data cells of paths under its hold floor first (`020317d`, runs/12).
+Clean builds of one commit used to differ from the scan stage on, because the scan stitching
+removed dead buffers in the order of a Python set, which the interpreter's per-process hash seed
+reorders; every later stage then met the same design under other object numbers, and detailed
+routing, which itself repeats exactly at a fixed thread count, gave another database each time
+(runs/13). Since `1d6345f` the scan stage removes them in name order and the Makefile fixes the hash
+seed, so a clean build repeats, and the closure of the release build is the closure of every clean
+build of its commit.
 
-**The flow does not close on every run.** A third clean build at `020317d`, at six threads beside
-the release build, repeated every figure through the routing estimate, but detailed routing gave
-another database, and its ECO stage and swaps ended at -5.4 ps setup at SS (two endpoints of the
-fourth staged entry, from the pattern unit's `chain_bank[5]`); its sign-off run failed on setup
-alone. On the patches of the four clean builds made since release 1.1 (two of them run again on
-copies), the swap stage of `020317d` closes three (-18.6, -25.6 and -42.7 ps before the swaps) and
-not the fourth (-42.2 ps).
+RTL freeze was declared at `06019b9`, and the RTL of releases 1.2 to 1.4 is that of `70ba41a`.
+Since release 1.3 the outline fixed at freeze is a setting of the floorplan rather than sized anew
+from the netlist (`b974f26`), a small clock gate copy serves at most four registers within 18 um
+(`4eba3d3`), and the ECO stage's router runs once, with the wires of nets that cross a gcell line
+over their own pin routed again, and stops on any marker (`b59c2e5`). A restructured candidate
+generator (held row comparisons, decoded thresholds, staged masks realigned into each word's frame)
+and a tree stage that moved the macros' clocks itself were built and taken out again, since neither
+left more slack at the end (runs/13).
 
 ## Targets
 
-Figures are from the release 1.3 build (runs/12; RTL `70ba41a`, one `make signoff` from an empty
-folder at `020317d`): its `--record` sign-off run, whose figures equal those of the sign-off run
-inside that `make signoff`, and the project's own checks of the same `make signoff`.
+Figures are from the release 1.4 build (runs/13; RTL `70ba41a`, one `make signoff` from an empty
+folder at `10d3938`): its sign-off run and the project's own checks of the same `make signoff`.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -59,77 +57,62 @@ inside that `make signoff`, and the project's own checks of the same `make signo
 | mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20) | `signoff` mutants |
 | line / branch coverage | 90% / 90% | 100% / 99.76% (1,249 of 1,249, 408 of 409) | `signoff` coverage |
 | no control output unknown after reset (four-state, Icarus) | none | pass | `tests/checks/four_state_reset` |
-| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), 52% at the floorplan, 57.06% routed | floorplan stage, `tests/checks/utilization.py`, `signoff` goals |
-| cells and macros | about 50,000 cells, 13 macros | 52,709 cells synthesised; routed, 47,017 without buffers and ties and 63,920 standard cells in all; 13 macros | `signoff` size, `tests/checks/slvt_share.py` |
-| setup, both modes, SS, TT and FF, routed | 0 ps | +2.1 ps at SS in func; +122.8 ps TT, +168.7 ps FF; shift +4.44 ns | `signoff` slack |
-| hold, both modes, SS, TT and FF, routed | 0 ps | +15.3 / +8.9 / +5.9 ps | `signoff` slack |
-| clock slew | at most 60 ps | 39.2 ps at TT | `signoff` clocks |
-| register clock pin skew of `clk` | 45 ps (specification) | 108.7 ps at SS, extracted (201.3 to 310.0 ps), with groups moved for setup by the ECO stage; the macros' clock pins 233.7 to 278.7 ps, against a register mean of 245.9 ps | `tests/checks/clock_tree.tcl`, missed |
-| pin slew | at most 320 ps | 287.7 ps at SS | `signoff` electrical |
-| port register skew | within 55.6 ps | 41.5 ps | `signoff` clocks |
+| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), fixed at RTL freeze; 57.03% routed | floorplan stage, `tests/checks/utilization.py`, `signoff` goals |
+| cells and macros | about 50,000 cells, 13 macros | 52,709 cells synthesised; routed, 47,017 without buffers and ties and 63,829 standard cells in all; 13 macros | `signoff` size |
+| setup, both modes, SS, TT and FF, routed | 0 ps | +2.0 ps at SS in func; +120.0 ps TT, +168.0 ps FF; shift +4.44 ns | `signoff` slack |
+| hold, both modes, SS, TT and FF, routed | 0 ps | +12.3 / +8.4 / +5.5 ps | `signoff` slack |
+| clock slew | at most 60 ps | 37.8 ps at TT | `signoff` clocks |
+| register clock pin skew of `clk` | 45 ps (specification) | 120.3 ps at SS, extracted (193.2 to 313.5 ps), with groups and macros moved for setup by the ECO stage; the macros' clock pins 235.3 to 276.5 ps, against a register mean of 245.3 ps | `tests/checks/clock_tree.tcl`, missed, in `signoff/pending` |
+| pin slew | at most 320 ps | 285.8 ps at SS | `signoff` electrical |
+| port register skew | within 55.6 ps | 51.7 ps at SS | `signoff` clocks |
 | SLVT share of cells | at most 35% | 13.8% | `tests/checks/slvt_share.py` |
 | grid share of M6 / M7 tracks | at most 25% / 35% | 15.7% / 20.3% | `flow/grid_share.py` |
 | static IR drop per rail | at most 3% | 1.17% (7.35 mV) VDD, 1.08% VSS, at the tag macros; an estimate, since the macros' power is Liberty plus the specification's figure | `signoff` ir |
 | nothing on V7, M8 or above | none | pass | `tests/checks/layer_check.py` |
-| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers on the 56 of 280 windows that the deck ran (28,884 in rules that stock blocks break); sign-off's routing check 0 shorts and 0 rule violations on the final database; LVS passes; the ECO stage's router report ends with 339 markers that do not match the final wires (open items) | `signoff` drc, lvs |
+| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers on the 56 of 280 windows that the deck ran (28,776 in rules that stock blocks break); sign-off's routing check 0 shorts and 0 rule violations; the ECO stage's router ended with 0 markers in one run; LVS passes | `signoff` drc, lvs, routing |
 | equivalence, RTL to netlists | equal | pass | `signoff` equiv, rtl |
 | scan: eight chains, none mixing clocks | 8 chains | 7 x 1,162 to 1,163 flops on `clk`, 102 on `apb_clk`; shift simulation on the routed netlist passes | `make check-scan`, `make scan-shift` |
 | power, sustained workload | none set | 85.0 mW at SS; an estimate | `signoff` power |
 
 ## Open items
 
-- **Repeatability.** Clean builds repeat every figure through the routing estimate, at eight and
-  six threads alike, but detailed routing gives another database on every run, and the ECO stage's
-  patch then reads between -18.6 and -42.7 ps once extracted. The swap stage closes that on three
-  of the four clean builds' patches, and the third build of `020317d` ended at -5.4 ps at SS, on
-  `chain_bank[5]` to `g_staged[3].target_held[4]` with every cell of the path SLVT, the launch clock
-  path SLVT and the capture clock path RVT (runs/12). The levers left need new wires: a second
-  routed patch judged on its own extraction, or more slack on the banks' path into the fourth staged
-  entry before routing. Since the release record, the swap stage reaches three tree buffers up a
-  clock path (`ECO_VT_TREE_LEVELS`), which took that patch to -2.6 ps and kept the other three
-  builds' patches closed (+5.3, +2.0 and +2.2 ps), run on copies of the patches, not yet in a clean
-  build (runs/12); the release build's stage reached one.
-- **The ECO stage's router report after a retry.** In the release build, the ECO stage's detailed
-  routing stopped once on DRT-1231 (a scan enable pin without an access point), and its second run
-  reported 339 markers (60 shorts), the same number from its fourth iteration to its 64th.
-  Sign-off's routing check finds 0 shorts and 0 rule violations on the final database and LVS
-  passes, and of the 60 short markers at most 4 lie where both nets' wires are in the final DEF,
-  so the report does not describe the final wires; why the router reported them was not traced,
-  and the deck's DRC ran on 56 of the die's 280 windows.
-- **Setup margin.** Setup at SS meets by 2.1 ps, from the fourth staged entry's `row_held[1]` to
-  its `valid_held`. Six changes attacked the class at its cause since runs/06: registered event
-  counts, early context gate enables, the ECO stage's hold buffer relocation and clock delay, the
-  banks' earlier clocks, the register group advance with the swaps, and the launch side of the
-  swaps: -83.6, -60.9, -14.6, -5.5, +3.0 and +2.1 ps on each release build.
-- **Hold at FF** passes with 5.9 ps. The ECO stage keeps 10 ps of hold margin on its estimate, and
-  the swaps keep the lower of 4 ps and the patch's worst hold on the extraction.
-- **Clock skew.** The register clock pins of `clk` spread 108.7 ps at SS on extracted parasitics,
+- **Margin before routing.** The bank path into the fourth staged entry of the candidate generator
+  keeps 2 ps at placement on ideal clocks (-1.6 ps on the L2 mask), against the aim of +30 ps, and
+  the release closes on the ECO stage's bank clock moves and threshold voltage swaps (setup
+  2.0 ps at SS). The two attempts of this release did not add margin once built: the
+  restructured logic of `b6cb84c` with the tree stage moving the macros' clocks (placement -14.3 ps,
+  -6.9 ps after the swaps, the tree's move having only taken the ECO stage's lever earlier), and the
+  same logic with the staged masks realigned (`f0586a8`, placement -52.2 ps). The specification gives the path's budget; a
+  split of acceptance over two cycles would give the margin, at the cost of the last cycle that the
+  latency bound allows, and is not made.
+- **Clock skew.** The register clock pins of `clk` spread 120.3 ps at SS on extracted parasitics,
   with register groups and macros moved for setup by the ECO stage, against the specification's
-  45 ps target (62.1 ps before any such move, release 1.0 build A). The stages added 4,344 hold
-  buffers (3,600 at the tree, 482 at global routing and 262 in the ECO stage, which removed one).
+  45 ps. `signoff/pending` carries it under `clock_skew`. The tree builder makes one tree for the
+  registers and macros and another for the gate copies, which part at the clock port, so paths
+  between them get no common path credit (29 ps on the worst paths after the tree, runs/13).
+- **Hold buffers on scan.** Of release 1.3's 4,343 hold buffers, 2,771 sit on scan shift steps,
+  almost all between flops under different clock drivers. A trial that orders each chain by clock
+  driver after the tree cut the tree stage's hold buffers from 3,298 to 1,535 (shift steps across
+  drivers from 5,334 to 1,074) for 13% more scan wire and 1.8 ps of setup; it is not in the flow,
+  since it was not built through routing (runs/13).
 - **Scan chain starts** are not moved toward their ports. The scan ports sit together at the east
   end of the south edge, after the APB ports, and the chains are slabs across the whole width, so a
   start near each port needs the pins spread under the slabs, a floorplan change that redoes every
   stage.
-- **Mutant survivors.** `candidate_gen.sv:252` (mutant 22, the second chain word taking mark
-  entry 7) changes the candidate generator's outputs in a directed unit-level trace, which a miter
-  of the two copies replays (`tests/proofs/`), so it has no unit-level proof, and no top-level
-  stimulus has been found. `region_trainer.sv:199` (mutant 109) is
-  proved equivalent by the project's own k-induction (`tests/proofs/`), but sign-off's proof did
-  not decide it, so it stays a listed survivor. Sign-off set `apb_regs.sv:358` (mutant 95) aside
-  by its own rule and proved `train_in.sv:89` (mutant 93) equivalent.
+- **Mutant survivors.** `candidate_gen.sv:252` (the second chain word taking mark entry 7) changes
+  the candidate generator's outputs in a directed unit-level trace, which a miter of the two copies
+  replays (`tests/proofs/`), so it has no unit-level proof, and no top-level stimulus has been found.
+  `region_trainer.sv:199` is proved equivalent by the project's own k-induction (`tests/proofs/`),
+  but sign-off's proof did not decide it, so it stays a listed survivor. Sign-off set `apb_regs.sv:358` aside by its own rule.
 - **Counter read across an APB reset alone** (DR-25). The request toggle is cleared by an APB
   reset while the core's answer is not, so such a read completes as late as its tenth access
   cycle, and in one case on the answer to the cleared request. The interface document states it.
   The RTL change (keep the toggle through an APB reset alone) is not made, and no bench case
   covers it.
-- **The tree stage sizes a clock gate copy by its register count alone**, so a copy of few
-  registers spread over 30 um got an `ICGx2`; the ECO stage upsizes such gates (one in the
-  release builds, `u_candidate_gen.g_mark[5].u_gate.icg_clone1`).
+- **DRC windows.** The kit deck's DRC ran on 56 of the die's 280 windows, as in every run.
 
-`signoff/pending` lists each check that the release build's sign-off run left open, with its figure;
-it is empty. The third build's setup miss has no row there, since a row under which nothing fails
-fails the release build's sign-off.
+`signoff/pending` lists each open item with its figure: the register clock skew, under a key of the
+project's own, which sign-off does not judge.
 
 ## Use
 
@@ -138,13 +121,13 @@ and the counter read check at core reset entry, checks that the committed bench 
 model, runs `signoff` on the function checks (lock, design, bench, coverage, mutants), takes the
 flow through placement (without its timing repair) and scan stitching with its constraint,
 floorplan, scan chain and grid checks, and runs `signoff --early` on the placed database. It ends
-with a line `N passed, N failed`. On a clean clone of `9f442b2` it gave `7 passed, 0 failed` in
-7.7 minutes, with an empty HOME, on an otherwise idle machine (14.4 minutes at `bb9fd91` beside a
-whole flow run).
+with a line `N passed, N failed`. On a clean clone of `961d4f6`, whose code is that of the
+release, it gave `7 passed, 0 failed` in 12.9 minutes, with an empty HOME, beside two whole flow
+builds (7.7 minutes at `9f442b2` on an otherwise idle machine).
 
 `make` builds the flow stages (`synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`,
 `route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or the folder that
-`BUILD` names). The ECO stage writes its routed patch to `eco_patch.odb` and `eco.spef`, and its
+`BUILD` names). At the pinned eight threads a clean build writes the same databases every time. The ECO stage writes its routed patch to `eco_patch.odb` and `eco.spef`, and its
 threshold voltage swaps on that extraction to `eco.odb`, which `final` reads. A stage is redone
 when the content of its inputs changes. `make views` writes the hand-off views (abstract, Liberty and SPEF
 at SS and FF, netlist, SDC of both modes) under `build/flow/views/`, and `make check-abstract
