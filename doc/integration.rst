@@ -187,30 +187,30 @@ register.
 The SDC of each mode ties the budgets to the clock pin of the register nearest the mean arrival
 at SS. Sign-off picks that register at each corner, while the written SDC keeps the SS one, so at
 FF the read-back puts the budgets a few picoseconds earlier than sign-off does. Worst slack of each
-interface's ports in the ``func`` mode, release 1.3 build, views read back by
+interface's ports in the ``func`` mode, release 1.4 build, views read back by
 ``check-views-sdc-func-ss`` and ``-ff``:
 
 =============  =========  ========  ========  ========  ========
 ports          direction  setup SS  hold SS   setup FF  hold FF
 =============  =========  ========  ========  ========  ========
-resets         in         1,059.2   none      1,083.3   none
-``train_*``    in         418.7     57.4      526.3     15.1
-``fb_*``       in         365.3     52.6      472.6     15.7
-``pf_ready``   in         29.0      48.0      170.2     17.7
-``pf_*``       out        93.6      92.5      224.2     45.9
-``apb_*``      in         4,435.5   42.6      4,675.5   12.2
-``apb_*``      out        4,732.6   91.1      4,859.9   41.0
-``scan_*``     in         259.6     34.9      401.7     11.6
-``scan_*``     out        193.5     132.1     319.1     72.7
+resets         in         1,059.0   none      1,083.2   none
+``train_*``    in         418.0     57.9      524.2     17.1
+``fb_*``       in         365.2     52.2      470.4     17.1
+``pf_ready``   in         25.5      80.1      167.0     35.4
+``pf_*``       out        100.8     95.7      228.5     47.1
+``apb_*``      in         4,444.3   41.6      4,684.7   11.4
+``apb_*``      out        4,741.0   90.3      4,862.6   40.6
+``scan_*``     in         312.3     30.6      401.3     11.0
+``scan_*``     out        157.3     132.7     313.2     66.4
 =============  =========  ========  ========  ========  ========
 
-Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (29.0 ps at SS)
-and the hold of the scan and APB inputs at FF (11.6 and 12.2 ps).
+Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (25.5 ps at SS)
+and the hold of the scan and APB inputs at FF (11.0 and 11.4 ps).
 
 ``check-views-liberty-ss`` and ``-ff`` compare every arc of the timing views with a fresh timing
 of the netlist, the SPEF and the functional SDC. The input setup and hold arcs and the clock
 insertion arcs agree to 0.01 ps. The clock-to-output tables read their load axis as the whole net,
-the block's own wire included, and are up to 1.3 ps faster than the fresh timing at the SDC's
+the block's own wire included, and are up to 1.4 ps faster than the fresh timing at the SDC's
 10 fF. A view gives one clock-to-output delay for each output, the latest, so a hold check at the
 level above on a path from the block's outputs is optimistic by up to the difference to the
 earliest. Release 1.4 build, latest less earliest clock-to-output at 10 fF, largest of each interface,
@@ -251,9 +251,9 @@ A pattern takes 1,163 shift cycles, the length of the longest chain. The chains 
 stitching's order by location puts them, not next to their ports on the south edge, so
 ``scan_in`` and ``scan_out`` wires cross the block; their timing is in the table above. In the ``shift`` mode OpenSTA
 passes no clock through a clock gate whose test enable is held at 1, so a read-back of the shift
-SDC in OpenSTA times only the registers outside the gates (hold 26.1 ps at SS and 8.7 ps at FF,
-release 1.3). Sign-off times them all and gives the same hold in the shift mode as in the
-functional mode (release 1.3: +15.3 ps at SS and +5.9 ps at FF, both on scan inputs of registers
+SDC in OpenSTA times only the registers outside the gates (hold 23.2 ps at SS and 5.5 ps at FF,
+release 1.4). Sign-off times them all and gives the same hold in the shift mode as in the
+functional mode (release 1.4: +12.3 ps at SS and +5.5 ps at FF, both on scan inputs of registers
 inside the block).
 
 Estimates
