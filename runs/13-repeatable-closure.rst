@@ -247,12 +247,18 @@ cells and 16 clock cells. The worst setup paths after the swaps::
     Endpoint: u_candidate_gen.g_staged[3].valid_held$_SDFF_PN0_
                                  2.0   slack (MET)
 
-The sign-off run inside each ``make signoff`` ended::
+The sign-off run inside the first build's ``make signoff`` ended::
 
-    PASS  slack        36 of 36 items passed
+    PASS  slack        36 of 36 items passed, 355 s
     SIGNOFF PASS l2pf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and ``signoff run signoff/l2pf.toml -D flow=build/flow --out build/signoff/record --record`` on the
+and that ``make signoff`` ended ``make signoff: 0 failed steps``, with eight of eight own checks,
+the scan shift simulation, the grid's track shares and the flow's drop estimate passing. In the
+second build the kernel killed the sign-off run for memory (``Out of memory: Killed process``,
+5.9 GB resident) after its slack check had passed, while the first build's sign-off run and the
+``--record`` run below ran beside it, so its ``make signoff`` ended with one failed step and every
+own check passing; the same sign-off run started again on that build alone ended with the same
+``SIGNOFF PASS`` line. ``signoff run signoff/l2pf.toml -D flow=build/flow --out build/signoff/record --record`` on the
 second build wrote ``runs/signoff.csv`` and ended::
 
     figures: bench_train_rate_mps=450.05 bench_first_prefetch_cycles=10 synth_cells=52709 die_area_um2=26255

@@ -19,10 +19,13 @@ cyan, counters pink, APB yellow; other cells are light grey.
 **Release 1.4 is the build of commit `10d3938`, made twice by one `make signoff` each from clean
 clones with empty build folders, side by side at the pinned eight threads. Status: signed off.**
 The two builds wrote byte-identical databases at every stage from the netlist through detailed
-routing and the ECO stage (runs/13), and the sign-off run inside each `make signoff` ends
-`SIGNOFF PASS l2pf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
-every one of the project's own checks passing; the `--record` run on the second build ends
-`SIGNOFF PASS l2pf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+routing and the ECO stage (runs/13). The first `make signoff` ended `make signoff: 0 failed
+steps`, its sign-off run `SIGNOFF PASS l2pf: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, with every one of the project's own checks passing. In the second, the kernel
+killed the sign-off run for memory while three sign-off runs ran side by side, so that `make
+signoff` ended with one failed step, every own check passing; a sign-off run on that build
+afterwards ended with the same `SIGNOFF PASS` line, and the `--record` run on it with `SIGNOFF
+PASS l2pf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
 Setup at SS in the `func` mode is met by 2.0 ps and hold at FF by 5.5 ps. Release 1.3 (`020317d`, runs/12) was signed off on one of its two
 clean builds, release 1.2 (`80c5b1c`, runs/11) on a build that had been resumed twice in its
 folder; releases 1.1 and 1.0 missed setup.
