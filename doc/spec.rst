@@ -635,9 +635,10 @@ registers of one leaf buffer or one gate copy) that arrives before the median ar
 clock gets ``BUFx4`` delay buffers ahead of its driver, up to that median, counted at 14 ps
 each. In place such a buffer takes 25 to 32 ps at SS (230 buffers of the release 1.3 build), so a
 group ends up to a buffer past the median. The gated staging registers of the candidate
-generator, whose gate copies arrive early, rely on that late capture: a tree stage that counted the
-measured 27 ps and moved the macros' clocks itself left its build 6.9 ps short (runs/13). The
-tree's cells and the gates are then fixed, so that the timing repairs cannot resize them.
+generator, whose gate copies arrive early, may rely on that late capture. The one build whose tree
+stage counted the measured 27 ps, and also moved the macros' clocks and carried a restructured
+candidate generator, ended 6.9 ps short (runs/13), so the step was left at 14 ps; the three changes
+were not built apart. The tree's cells and the gates are then fixed, so that the timing repairs cannot resize them.
 
 The tree builder puts the registers and the macros' leaf buffers on one tree and the gate copies
 on another, which part at the clock port, and a macro's leaf buffer hangs off the last level by a

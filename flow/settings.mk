@@ -86,9 +86,9 @@ export CTS_BUFFERS := BUFx12f_ASAP7_75t_L
 export CTS_BRANCH_SINKS := 6
 # delay ahead of an early clock gate, and the step by which the balance counts them; the 230 delay buffers of
 # the release 1.3 build took 25 to 32 ps at SS in place, so a group below the median by more than half a step
-# ends up to a buffer past it, and the gated staging registers of the candidate generator, which need a late
-# capture, rely on that; the build of runs/13 with the measured 27 ps and the tree stage's macro clock moves
-# ended 6.9 ps short
+# ends up to a buffer past it, which the gated staging registers of the candidate generator may rely on; the
+# one build that counted 27 ps also moved the macro clocks in the tree stage and had restructured RTL, and
+# ended 6.9 ps short (runs/13), so the step stays at 14 ps
 export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 export CTS_DELAY_STEP_PS := 14
 # register groups below this percentile of their clock's arrivals are delayed up to it
