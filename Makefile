@@ -120,7 +120,7 @@ $(SCAN_ODB): $(BUILD)/stamps/scan
 scan: $(SCAN_ODB)
 
 $(BUILD)/stamps/cts: $(SCAN_ODB) $(BUILD)/stamps/lib_fast FORCE
-	$(call stamp,$(SCAN_ODB) flow/cts.py flow/cts.tcl flow/scan_enable.tcl flow/vt_swap.tcl flow/corners.tcl $(FLOW_SDC) $(BUILD)/stamps/lib_fast,$(CTS_SETTINGS))
+	$(call stamp,$(SCAN_ODB) flow/cts.py flow/cts.tcl flow/scan_order.tcl flow/scan_enable.tcl flow/vt_swap.tcl flow/corners.tcl $(FLOW_SDC) $(BUILD)/stamps/lib_fast,$(CTS_SETTINGS))
 $(CTS_ODB): $(BUILD)/stamps/cts | $(LIB_DIR)/.fast
 	$(OPENROAD_PYTHON) flow/cts.py 2>&1 | tee $(BUILD)/cts.log
 cts: $(CTS_ODB)

@@ -146,19 +146,23 @@ puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 # tree
 # only the two port clocks get a tree, since a tree below a clock gate put three buffer levels between the
 # gate and its 16 registers, and the gate then saw the clock 150 ps ahead of them
+# the builder puts the gate copies, as cells that are not registers, on a tree of their own that parts from the
+# registers' tree at the port, which left no common path between gated and free registers, so the insertion
+# delay split is turned off and the gates join the registers as sinks of one tree
 set roots {}
 foreach port {clk apb_clk} {
     lappend roots [[[$block findBTerm $port] getNet] getName]
 }
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_enable -repair_clock_nets -clk_nets $roots
+    -sink_clustering_enable -repair_clock_nets -no_insertion_delay -clk_nets $roots
 
 # macro leaves
-# each macro gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest register leaf,
-# so that it sees as many stages as the registers and no long leaf wire
+# each macro gets a buffer of its own beside its clock pins, fed from a net of the register tree near it:
+# the net that feeds the nearest leaf buffer, or CTS_MACRO_LEVELS nets above it, since a bank's read paths
+# into the candidate generator want the bank clocked ahead of the registers
 set leaves {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
+    if {[regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} {
         lappend leaves $inst
     }
 }
@@ -186,17 +190,30 @@ dict for {macro pins} $macros {
             set shortest $distance
         }
     }
+    set feed [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $::env(CTS_MACRO_LEVELS)} {incr level} {
+        set upstream ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+                set upstream [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$upstream eq ""} {
+            break
+        }
+        set feed $upstream
+    }
     set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     foreach iterm $pins {
         $iterm connect $net
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "cts: [$macro getName] on clkbuf_macro_$index, fed like [$nearest getName]"
+    puts "cts: [$macro getName] on clkbuf_macro_$index, fed from [$feed getName]"
     incr index
 }
 
@@ -204,25 +221,21 @@ dict for {macro pins} $macros {
 detailed_placement
 estimate_parasitics -placement
 
-# register groups of a clock, by the input pin of the cell that drives their clock pins (a leaf buffer or a
-# clock gate), with the registers' slow arrivals
+# register groups of a clock, by the net on their clock pins (a leaf buffer's, a clock gate's or a delay
+# buffer's), with the registers' pins and slow arrivals; macros are left out, since their place in the tree is chosen
 proc clock_groups {clock} {
     set groups {}
     foreach pin [all_registers -clock_pins -clock $clock] {
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set cell [get_cells -of_objects $pin]
+        if {$arrival eq "" || [string match ICG* [get_property $cell ref_name]] || [[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
             continue
         }
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-        if {$driver eq ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
             continue
         }
-        set cell [get_cells -of_objects $driver]
-        set root [get_pins -of_objects $cell -filter "direction==input"]
-        if {[llength $root] != 1} {
-            set root [get_pins [get_full_name $cell]/CLK]
-        }
-        dict lappend groups [get_full_name $root] $arrival
+        dict lappend groups [get_full_name $net] [list $pin $arrival]
     }
     return $groups
 }
@@ -232,17 +245,26 @@ proc mean {values} {
 }
 
 # balance
-# the tree's last stage spreads the leaves by 60 ps, because each branch end drives a dozen leaf buffers
-# over a wide region, and the gate clones add their own delay, so every early group gets buffers ahead of
-# its driver up to a percentile of the clock's register arrivals; groups above it are left as they are
+# the tree's last stage spreads the leaves, and a clock gate copy adds its own delay below its leaf, so every
+# group that arrives more than CTS_BALANCE_TOLERANCE_PS before a percentile of its clock's register arrivals
+# gets one delay buffer a round, and the arrivals are timed again before the next round
+# a group that shares its net with other clock loads is split off behind the new buffer; a group that has the
+# net to itself gets the buffer ahead of its driver's clock input
 set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
 set delay_buffers 0
 set targets [dict create]
-foreach round {1 2} {
+for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+    set inserted 0
     foreach clock {clk apb_clk} {
         set groups [clock_groups $clock]
-        set arrivals [lsort -real [concat {*}[dict values $groups]]]
+        set arrivals {}
+        dict for {net members} $groups {
+            foreach member $members {
+                lappend arrivals [lindex $member 1]
+            }
+        }
+        set arrivals [lsort -real $arrivals]
         if {[llength $arrivals] == 0} {
             continue
         }
@@ -250,31 +272,64 @@ foreach round {1 2} {
             dict set targets $clock [lindex $arrivals [expr {int(([llength $arrivals] - 1) * $::env(CTS_BALANCE_PERCENTILE) / 100.0)}]]
         }
         set target [dict get $targets $clock]
-        dict for {root arrivals} $groups {
-            set count [expr {int(round(($target - [mean $arrivals]) / $::env(CTS_DELAY_STEP_PS)))}]
-            if {$count <= 0} {
+        dict for {net_name members} $groups {
+            set pins [lmap member $members {lindex $member 0}]
+            if {[mean [lmap member $members {lindex $member 1}]] >= $target - $::env(CTS_BALANCE_TOLERANCE_PS)} {
                 continue
             }
-            set pin [get_pins $root]
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                    -buffer_name clkbuf_delay -net_name clknet_delay
-                incr delay_buffers
+            set net [get_nets $net_name]
+            set driver [get_pins -of_objects $net -filter "direction==output"]
+            if {[llength $driver] != 1} {
+                continue
             }
+            set loads [get_pins -of_objects $net -filter "direction==input"]
+            if {[llength $loads] == [llength $pins]} {
+                set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "name==CLK"]
+                if {$input eq ""} {
+                    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+                }
+                set load_pins $input
+            } else {
+                set load_pins $pins
+            }
+            set x 0
+            set y 0
+            foreach pin $load_pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+                incr x $pin_x
+                incr y $pin_y
+            }
+            set location [list [expr {double($x) / [llength $load_pins] / $dbu}] [expr {double($y) / [llength $load_pins] / $dbu}]]
+            insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $load_pins -location $location \
+                -buffer_name clkbuf_delay -net_name clknet_delay
+            incr inserted
         }
         puts [format "cts: round %d, %s balanced to %.1f ps" $round $clock $target]
     }
+    incr delay_buffers $inserted
     detailed_placement
     estimate_parasitics -placement
+    if {$inserted == 0} {
+        break
+    }
 }
-puts "cts: $delay_buffers delay buffers ahead of leaves and clock gates"
+puts "cts: $delay_buffers delay buffers ahead of leaves, clock gates and register groups"
+
+# scan order by clock driver
+# the hold repair buffered shift steps between two leaf buffers or gate copies, where the common path ends high
+# in the tree, so the chains are stitched again with each driver's flops in a row before any repair
+# in the chain's 2-opt a step across two drivers counts as 20 um of wire, which kept the crossings within 1% of
+# the fewest that the driver groups allow
+source flow/scan_order.tcl
+lassign [reorder_scan_chains $reports/cts_scan_chains.txt 20] crossings_before crossings_after
+estimate_parasitics -placement
 
 set handle [open $reports/cts_groups.txt w]
-puts $handle [format "%-8s %-64s %6s %8s %8s %8s" clock root sinks mean_ps min_ps max_ps]
+puts $handle [format "%-8s %-64s %6s %8s %8s %8s" clock net sinks mean_ps min_ps max_ps]
 foreach clock {clk apb_clk} {
-    dict for {root arrivals} [clock_groups $clock] {
-        puts $handle [format "%-8s %-64s %6d %8.1f %8.1f %8.1f" $clock $root [llength $arrivals] [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    dict for {net members} [clock_groups $clock] {
+        set arrivals [lmap member $members {lindex $member 1}]
+        puts $handle [format "%-8s %-64s %6d %8.1f %8.1f %8.1f" $clock $net [llength $arrivals] [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
 }
 close $handle
@@ -325,6 +380,7 @@ puts $handle "clock buffers     $clock_buffers"
 puts $handle "delay buffers     $delay_buffers"
 puts $handle "cells to SLVT     $vt_swaps"
 puts $handle "hold buffers      $hold_buffers"
+puts $handle "scan crossings    $crossings_before -> $crossings_after"
 puts $handle "cells             $cells_before -> $cells"
 puts $handle [format "cell area um2     %.1f -> %.1f" $area_before $area]
 puts $handle "runtime s         [expr {[clock seconds] - $start}]"

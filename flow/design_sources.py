@@ -22,7 +22,7 @@ for path in design["files"]:
     source = root / path
     if not source.is_file():
         sys.exit(f"{path} is listed in {args.design} but missing")
-    sources.append(source)
+    sources.append(pathlib.Path(path))
 
 # trial sizes
 # a nested module's parameter cannot be set from the command line of the front end, so its file is copied with a new default
@@ -36,11 +36,11 @@ for override in args.override:
     args.copies.mkdir(parents=True, exist_ok=True)
     copy = args.copies / source.name
     copy.write_text(pattern.sub(lambda match: match.group(1) + value, source.read_text(), count=1))
-    sources[hits[0]] = copy.resolve()
+    sources[hits[0]] = copy
 
 lines = []
 for directory in design.get("inc") or []:
-    lines.append(f"-I {root / directory}")
+    lines.append(f"-I {directory}")
 defines = design.get("defines") or []
 if isinstance(defines, dict):
     defines = [name if value is None else f"{name}={value}" for name, value in defines.items()]

@@ -86,9 +86,9 @@ proc upsize_clock_gates {limit_ps} {
 
 # register groups that miss setup while every path out of them has slack: the clock of each group, below a
 # clock gate copy or a leaf buffer, is delayed by delay buffers ahead of that driver's clock input, one
-# step for each CTS_DELAY_STEP_PS of the miss and the margin, while the group's worst path out keeps the margin
+# step for each ECO_DELAY_STEP_PS of the miss and the margin, while the group's worst path out keeps the margin
 proc delay_register_groups {margin_ps} {
-    set step $::env(CTS_DELAY_STEP_PS)
+    set step $::env(ECO_DELAY_STEP_PS)
     set cell [lindex [get_lib_cells */$::env(CTS_DELAY_BUFFER)] 0]
     set misses [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
@@ -99,7 +99,7 @@ proc delay_register_groups {margin_ps} {
         }
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
         set name [get_full_name $driver]
-        if {![string match ICG* [get_property $driver ref_name]] && ![string match clkbuf_leaf_* $name]} {
+        if {![string match ICG* [get_property $driver ref_name]] && ![regexp {^clkbuf_(leaf|delay)} $name]} {
             continue
         }
         set slack [get_property $path slack]
@@ -297,7 +297,7 @@ proc advance_register_groups {radius_um margin_ps} {
         }
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
         set name [get_full_name $driver]
-        if {![string match clkbuf_leaf_* $name]} {
+        if {![regexp {^clkbuf_(leaf|delay)} $name]} {
             continue
         }
         set slack [get_property $path slack]

@@ -84,15 +84,15 @@ export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS := BUFx12f_ASAP7_75t_L
 # sink clusters at each end of the H-tree
 export CTS_BRANCH_SINKS := 6
-# delay ahead of an early clock gate, and the step by which the balance counts them; the 230 delay buffers of
-# the release 1.3 build took 25 to 32 ps at SS in place, so a group below the median by more than half a step
-# ends up to a buffer past it, which the gated staging registers of the candidate generator may rely on; the
-# one build that counted 27 ps also moved the macro clocks in the tree stage and had restructured RTL, and
-# ended 6.9 ps short (runs/13), so the step stays at 14 ps
+# delay buffers ahead of early groups; the 230 delay buffers of the release 1.3 build took 25 to 32 ps at SS
+# in place, so a group is delayed while it arrives more than half the 28 ps median before the target
 export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-export CTS_DELAY_STEP_PS := 14
+export CTS_BALANCE_TOLERANCE_PS := 14
+export CTS_BALANCE_ROUNDS := 4
 # register groups below this percentile of their clock's arrivals are delayed up to it
 export CTS_BALANCE_PERCENTILE := 50
+# macro clock buffers hang this many nets above the nearest leaf buffer's input
+export CTS_MACRO_LEVELS := 0
 export CTS_GATE_FANOUT := 16
 # an ICGx4 reaches the 60 ps clock slew limit at TT near 30 fF, and 16 register clock pins take about 10 fF,
 # which leaves about 75 um of wire, the Steiner length over 16 pins in a box of about 36 um half perimeter
@@ -120,7 +120,7 @@ export SETUP_REPAIR_ITERATIONS := 600
 export HOLD_BUFFER_PERCENT := 20
 # the tighter of sign-off's two bounds on a port register's distance from the mean arrival
 export PORT_REGISTER_OFFSET_PS := 30
-CTS_SETTINGS = $(foreach name,CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BRANCH_SINKS CTS_GATE_FANOUT CTS_GATE_SPAN_UM CTS_BALANCE_PERCENTILE SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_BUFFER CTS_GATE_SMALL CTS_GATE_SMALL_SINKS CTS_GATE_SMALL_SPAN_UM CTS_GATE_LARGE CTS_BUFFERS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT PORT_REGISTER_OFFSET_PS VT_SWAP_MARGIN_PS,$(name)=$($(name)))
+CTS_SETTINGS = $(foreach name,CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BRANCH_SINKS CTS_GATE_FANOUT CTS_GATE_SPAN_UM CTS_BALANCE_PERCENTILE SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_BUFFER CTS_GATE_SMALL CTS_GATE_SMALL_SINKS CTS_GATE_SMALL_SPAN_UM CTS_GATE_LARGE CTS_BUFFERS CTS_DELAY_BUFFER CTS_BALANCE_TOLERANCE_PS CTS_BALANCE_ROUNDS CTS_MACRO_LEVELS MIN_CLOCK_ROUTING_LAYER SETUP_SLACK_MARGIN_PS SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT PORT_REGISTER_OFFSET_PS VT_SWAP_MARGIN_PS,$(name)=$($(name)))
 
 # routing
 # with the platform's 0.25 on every layer, M2 and M3 carried 63% of the demand at 49% and 41% use while M5 to M7
@@ -147,6 +147,9 @@ export ECO_CLOCK_GATE_SLEW_PS := 75
 # slew and load repair on the Steiner estimate keeps this share of each limit free, since a rerouted clock
 # gate enable read 320.06 ps against the 320 ps limit once extracted
 export ECO_DRV_MARGIN_PERCENT := 10
+# a group's clock is delayed by one delay buffer for each step of its miss, the median that 230 of them took at
+# SS in place in the release 1.3 build
+export ECO_DELAY_STEP_PS := 28
 # a macro's clock buffer, or a register leaf buffer, takes its clock from tree nets with a load this near it
 export ECO_CLOCK_TAP_RADIUS_UM := 30
 # after the patch is routed and extracted, cells on paths within this much of failing setup, and the clock
@@ -162,7 +165,7 @@ export ECO_VT_TREE_LEVELS := 3
 # the data cells of this many worst paths to an endpoint are swapped together
 export ECO_VT_PATHS := 10
 ECO_VT_SETTINGS = $(foreach name,ECO_VT_SETUP_TARGET_PS ECO_VT_HOLD_FLOOR_PS ECO_VT_ROUNDS ECO_VT_PATHS ECO_VT_TREE_LEVELS ECO_CLOCK_GATE_SLEW_PS,$(name)=$($(name)))
-ECO_SETTINGS = $(foreach name,ECO_CLOCK_TAP_RADIUS_UM ECO_HOLD_MARGIN_PS ECO_CLOCK_GATE_SLEW_PS ECO_DRV_MARGIN_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS ECO_SETUP_MARGIN_PS ECO_SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
+ECO_SETTINGS = $(foreach name,ECO_CLOCK_TAP_RADIUS_UM ECO_HOLD_MARGIN_PS ECO_CLOCK_GATE_SLEW_PS ECO_DRV_MARGIN_PERCENT CTS_DELAY_BUFFER ECO_DELAY_STEP_PS ECO_SETUP_MARGIN_PS ECO_SETUP_REPAIR_TNS_PERCENT SETUP_REPAIR_PASSES SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS MIN_CLOCK_ROUTING_LAYER DRT_END_ITERATION RCX_RULES,$(name)=$($(name)))
 
 # finishing
 # each threshold voltage has its own implant, so the filler next to a cell must be of its flavour
