@@ -228,14 +228,14 @@ proc clock_groups {clock} {
     foreach pin [all_registers -clock_pins -clock $clock] {
         set arrival [get_property $pin arrival_max_rise]
         set cell [get_cells -of_objects $pin]
-        if {$arrival eq "" || [string match ICG* [get_property $cell ref_name]] || [[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        if {$arrival eq "" || [string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
             continue
         }
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} {
             continue
         }
-        dict lappend groups [get_full_name $net] [list $pin $arrival]
+        dict lappend groups $net [list $pin $arrival]
     }
     return $groups
 }
@@ -272,12 +272,11 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
             dict set targets $clock [lindex $arrivals [expr {int(([llength $arrivals] - 1) * $::env(CTS_BALANCE_PERCENTILE) / 100.0)}]]
         }
         set target [dict get $targets $clock]
-        dict for {net_name members} $groups {
+        dict for {net members} $groups {
             set pins [lmap member $members {lindex $member 0}]
             if {[mean [lmap member $members {lindex $member 1}]] >= $target - $::env(CTS_BALANCE_TOLERANCE_PS)} {
                 continue
             }
-            set net [get_nets $net_name]
             set driver [get_pins -of_objects $net -filter "direction==output"]
             if {[llength $driver] != 1} {
                 continue
@@ -329,7 +328,7 @@ puts $handle [format "%-8s %-64s %6s %8s %8s %8s" clock net sinks mean_ps min_ps
 foreach clock {clk apb_clk} {
     dict for {net members} [clock_groups $clock] {
         set arrivals [lmap member $members {lindex $member 1}]
-        puts $handle [format "%-8s %-64s %6d %8.1f %8.1f %8.1f" $clock $net [llength $arrivals] [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        puts $handle [format "%-8s %-64s %6d %8.1f %8.1f %8.1f" $clock [get_full_name $net] [llength $arrivals] [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
 }
 close $handle

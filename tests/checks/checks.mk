@@ -24,8 +24,10 @@ check-layers: $(CHECK_GDS)
 check-utilization: $(CHECK_ODB)
 	$(OPENROAD_PYTHON) tests/checks/utilization.py $(CHECK_ODB)
 
+# the specification's register clock skew of clk at SS, without deliberate offsets
+CLOCK_SKEW_LIMIT_PS ?= 45
 check-clock-tree: $(CHECK_ODB) | $(LIB_DIR)/.done $(TECH_LEF)
-	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) tests/checks/clock_tree.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) $(OPENROAD) tests/checks/clock_tree.tcl
 
 # abstract against the netlist view and the layout
 check-abstract: $(VIEWS_DIR)/l2pf.lef $(VIEWS_DIR)/l2pf.v $(CHECK_GDS)

@@ -3,7 +3,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {CHECK_ODB BUILD SS_LIBS MACRO_LIBS} {
+foreach name {CHECK_ODB BUILD SS_LIBS MACRO_LIBS CLOCK_SKEW_LIMIT_PS} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
@@ -122,14 +122,49 @@ foreach clock $clocks {
     }
 }
 
+# deliberate offsets
+# the ECO stage delays a register group for setup of the paths into it (clkbuf_skew_*) and moves a group or a
+# macro to an earlier tap for setup of the paths out of it (*_advanced); such sinks are named with their
+# amount and left out of the balanced figure
+proc offset_buffer {block pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set name [$driver getName]
+        if {[regexp {^clkbuf_skew_|_advanced$} $name]} {
+            return $name
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # sinks: registers, clock gates left out, and the macros' clock pins
 foreach clock $clocks {
     set latencies($clock,registers) {}
+    set latencies($clock,balanced) {}
     set latencies($clock,macros) {}
+    set offsets($clock) [dict create]
 }
 set unread {}
 foreach pin [all_registers -clock_pins] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         continue
     }
     set found [pin_latency $pin]
@@ -139,6 +174,12 @@ foreach pin [all_registers -clock_pins] {
     }
     lassign $found clock latency
     lappend latencies($clock,registers) $latency
+    set buffer [offset_buffer $block $pin]
+    if {$buffer eq ""} {
+        lappend latencies($clock,balanced) $latency
+    } else {
+        dict lappend offsets($clock) $buffer $latency
+    }
 }
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -158,15 +199,50 @@ if {[llength $unread]} {
     fail "[llength $unread] clock pins without a clock arrival, such as [lrange $unread 0 4]"
 }
 
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 puts "clock tree: $::env(CHECK_ODB), slow corner, $parasitics"
 foreach clock $clocks {
-    if {![llength $latencies($clock,registers)]} {
-        fail "no register is clocked by $clock"
+    if {![llength $latencies($clock,balanced)]} {
+        fail "no register of $clock is clocked without a deliberate offset"
     }
+    puts [format "%-8s balanced  %s" $clock [summary $latencies($clock,balanced)]]
     puts [format "%-8s registers %s" $clock [summary $latencies($clock,registers)]]
     if {[llength $latencies($clock,macros)]} {
         puts [format "%-8s macros    %s" $clock [summary $latencies($clock,macros)]]
         puts [format "%-8s all       %s" $clock [summary [concat $latencies($clock,registers) $latencies($clock,macros)]]]
     }
+    set centre [mean $latencies($clock,balanced)]
+    dict for {buffer values} $offsets($clock) {
+        set reason [expr {[string match clkbuf_skew_* $buffer] ? "delayed by the ECO stage for setup into the group" : "advanced by the ECO stage for setup out of the group"}]
+        puts [format "%-8s offset    %-48s %4d pins %+7.1f ps from the balanced mean, %s" $clock $buffer [llength $values] [expr {[mean $values] - $centre}] $reason]
+    }
 }
-puts "CLOCK-TREE PASS figures above, no limit set"
+
+# the register skew target
+# a miss passes only while signoff/pending lists it under clock_skew
+set limit $::env(CLOCK_SKEW_LIMIT_PS)
+set balanced [concat $latencies(clk,balanced)]
+set skew [expr {[tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced]}]
+set listed 0
+if {[file isfile signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[lindex $line 0] eq "clock_skew"} {
+            set listed 1
+        }
+    }
+    close $handle
+}
+if {$skew <= $limit} {
+    if {$listed} {
+        fail [format "balanced register skew of clk %.1f ps meets %.1f ps, but signoff/pending still lists clock_skew" $skew $limit]
+    }
+    puts [format "CLOCK-TREE PASS balanced register skew of clk %.1f ps within %.1f ps" $skew $limit]
+} elseif {$listed} {
+    puts [format "CLOCK-TREE PASS balanced register skew of clk %.1f ps misses %.1f ps, listed under clock_skew in signoff/pending" $skew $limit]
+} else {
+    fail [format "balanced register skew of clk %.1f ps misses %.1f ps" $skew $limit]
+}
