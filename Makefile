@@ -184,8 +184,10 @@ check-constraints: $(SCAN_ODB)
 check-grid: $(PDN_ODB)
 	$(OPENROAD_PYTHON) flow/grid_share.py $(PDN_ODB)
 
-check-scan: $(SCAN_ODB)
-	$(OPENROAD_PYTHON) flow/check_scan.py $(SCAN_ODB)
+# the chains as stitched after placement; the tree stage orders them again, so make signoff checks the final layout
+SCAN_CHECK_ODB ?= $(SCAN_ODB)
+check-scan: $(SCAN_CHECK_ODB)
+	$(OPENROAD_PYTHON) flow/check_scan.py $(SCAN_CHECK_ODB)
 
 ci-flow: check-constraints check-floorplan check-scan check-grid
 
@@ -199,13 +201,18 @@ signoff-early: $(PLACE_ODB)
 include flow/views.mk
 include tests/checks/checks.mk
 
+# a sign-off run takes about 6 GB, and three side by side beside two builds ran the machine out of memory
+SIGNOFF_MEMORY_GB ?= 8
+
 # the whole sign-off: every stage from a clean build, the command and the own checks
 # every step runs even after a failure, and the summary line counts the failures
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory gds views || failed=$$((failed + 1)); \
-	signoff run signoff/l2pf.toml -D flow=$(BUILD) --out build/signoff/l2pf | tee $(REPORTS)/signoff.txt || failed=$$((failed + 1)); \
+	bash flow/wait_memory.sh $(SIGNOFF_MEMORY_GB) && \
+	  signoff run signoff/l2pf.toml -D flow=$(BUILD) --out build/signoff/l2pf | tee $(REPORTS)/signoff.txt || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-scan SCAN_CHECK_ODB=$(FINAL_ODB) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-grid ir-drop || failed=$$((failed + 1)); \
 	echo "make signoff: $$failed failed steps"; \

@@ -91,7 +91,8 @@ export CTS_BALANCE_TOLERANCE_PS := 14
 export CTS_BALANCE_ROUNDS := 4
 # register groups below this percentile of their clock's arrivals are delayed up to it
 export CTS_BALANCE_PERCENTILE := 50
-# macro clock buffers hang this many nets above the nearest leaf buffer's input
+# macro clock buffers hang this many nets above the nearest leaf buffer's input; one level up clocked the
+# banks earlier, but the paths into them then failed by 15 ps after the tree and the worst slack gained 1 ps
 export CTS_MACRO_LEVELS := 0
 export CTS_GATE_FANOUT := 16
 # an ICGx4 reaches the 60 ps clock slew limit at TT near 30 fF, and 16 register clock pins take about 10 fF,
