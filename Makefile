@@ -231,7 +231,16 @@ picture: $(PICTURE_ODB)
 	$(OPENROAD_PYTHON) runs/images/dump_boxes.py $(PICTURE_ODB) $(BUILD)/picture_boxes.txt
 	klayout -zz -rd pic_boxes=$(BUILD)/picture_boxes.txt -rd pic_gds=$(BUILD)/picture_boxes.gds -rd pic_png=$(PICTURE_PNG) -r runs/images/draw_units.py
 
+# clock tree picture, sinks coloured by their slow arrival, with the trunk, leaf, delay and macro buffers and the
+# gate copies; of the final layout on its extracted parasitics unless told otherwise
+CLOCK_PICTURE_ODB ?= $(FINAL_ODB)
+CLOCK_PICTURE_SPEF ?= $(wildcard $(BUILD)/views/l2pf_ss.spef)
+CLOCK_PICTURE_PNG ?= runs/images/clock_tree.png
+clock-picture: $(CLOCK_PICTURE_ODB) | $(LIB_DIR)/.done
+	CLOCK_ODB=$(CLOCK_PICTURE_ODB) CLOCK_SPEF=$(CLOCK_PICTURE_SPEF) CLOCK_BOXES=$(BUILD)/clock_boxes.txt $(OPENROAD) runs/images/dump_clock.tcl
+	klayout -zz -rd pic_boxes=$(BUILD)/clock_boxes.txt -rd pic_gds=$(BUILD)/clock_boxes.gds -rd pic_png=$(CLOCK_PICTURE_PNG) -r runs/images/draw_clock.py
+
 # the test command of the project
 ci:
 	bash tests/ci.sh
-.PHONY: picture ci signoff check-scan scan-shift
+.PHONY: picture clock-picture ci signoff check-scan scan-shift

@@ -105,6 +105,7 @@ view.load_layout(pic_gds, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "true")
+# font 2 is the vector sans serif, which has lower case and scales with the picture
 view.set_config("text-font", "2")
 view.set_config("apply-text-trans", "true")
 view.set_config("text-color", "#000000")
@@ -116,7 +117,7 @@ while not iterator.at_end():
     node.fill_color = colors[name]
     node.frame_color = colors[name]
     node.dither_pattern = 1 if name in hollow else 0
-    node.width = 2 if name in ("die", "gate", "macro_buffer", "delay") else 0
+    node.width = 2 if name in hollow else 0
     iterator.next()
 extent = top.dbbox().enlarged(3, 3)
 view.zoom_box(extent)

@@ -46,8 +46,9 @@ proc iterm_point {iterm} {
     return [list [um $x] [um $y]]
 }
 
+# the ECO stage's clkbuf_skew_* buffers delay a register group below a leaf, so they count as delay buffers
 proc buffer_kind {name} {
-    foreach {pattern kind} {^clkbuf_leaf_ leaf ^clkbuf_delay delay ^clkbuf_macro_ macro_buffer} {
+    foreach {pattern kind} {^clkbuf_leaf_ leaf ^clkbuf_(delay|skew_) delay ^clkbuf_macro_ macro_buffer} {
         if {[regexp $pattern $name]} {
             return $kind
         }
@@ -62,8 +63,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+proc has_loads {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # tree of clk
 # walk down from the port through the clock buffers and gates, so that the apb_clk tree stays out
+# other buffers and inverters on the way are passed through: one in the trunk is drawn as trunk, and the
+# dummy loads that drive nothing are left out
 set port [$block findBTerm clk]
 lassign [$port getFirstPinLocation] found x y
 set root [list [um $x] [um $y]]
@@ -83,22 +95,27 @@ while {[llength $queue]} {
         }
         set inst [$iterm getInst]
         set name [$inst getName]
+        set master [[$inst getMaster] getName]
         if {$trunk} {
             puts $out "wire $source [iterm_point $iterm]"
         }
-        if {[string match ICG* [[$inst getMaster] getName]]} {
+        set output [$inst getFirstOutput]
+        set loaded [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [has_loads [$output getNet]]}]
+        if {[string match ICG* $master]} {
             set kind gate
         } elseif {[regexp {^clkbuf_} $name]} {
             set kind [buffer_kind $name]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && $loaded} {
+            set kind [expr {$trunk ? "trunk" : ""}]
         } else {
             continue
         }
-        write_box $kind [$inst getBBox]
-        set output [$inst getFirstOutput]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
+        if {$kind ne ""} {
+            write_box $kind [$inst getBBox]
         }
-        lappend queue [list [$output getNet] [iterm_point $output] [expr {$kind eq "trunk"}]]
+        if {$loaded} {
+            lappend queue [list [$output getNet] [iterm_point $output] [expr {$kind eq "trunk"}]]
+        }
     }
 }
 
