@@ -124,8 +124,8 @@ foreach clock $clocks {
 
 # deliberate offsets
 # the ECO stage delays a register group for setup of the paths into it (clkbuf_skew_*) and moves a group or a
-# macro to an earlier tap for setup of the paths out of it (*_advanced); such sinks are named with their
-# amount and left out of the balanced figure
+# macro to an earlier tap for setup of the paths out of it (*_advanced, to which the buffer insertion appends
+# a number); such sinks are named with their amount and left out of the balanced figure
 proc offset_buffer {block pin} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
@@ -139,7 +139,7 @@ proc offset_buffer {block pin} {
             return ""
         }
         set name [$driver getName]
-        if {[regexp {^clkbuf_skew_|_advanced$} $name]} {
+        if {[regexp {^clkbuf_skew_|_advanced[0-9]*$} $name]} {
             return $name
         }
         set input [$driver findITerm A]
@@ -222,27 +222,32 @@ foreach clock $clocks {
 }
 
 # the register skew target
-# a miss passes only while signoff/pending lists it under clock_skew
+# a miss passes only while signoff/pending lists it under clock_skew with a figure that still describes it
 set limit $::env(CLOCK_SKEW_LIMIT_PS)
 set balanced [concat $latencies(clk,balanced)]
 set skew [expr {[tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced]}]
-set listed 0
+set listed ""
 if {[file isfile signoff/pending]} {
     set handle [open signoff/pending]
     foreach line [split [read $handle] \n] {
         if {[lindex $line 0] eq "clock_skew"} {
-            set listed 1
+            if {![regexp {([0-9]+(?:\.[0-9]+)?) ps} $line -> listed]} {
+                close $handle
+                fail "the clock_skew row of signoff/pending gives no figure in ps"
+            }
         }
     }
     close $handle
 }
 if {$skew <= $limit} {
-    if {$listed} {
+    if {$listed ne ""} {
         fail [format "balanced register skew of clk %.1f ps meets %.1f ps, but signoff/pending still lists clock_skew" $skew $limit]
     }
     puts [format "CLOCK-TREE PASS balanced register skew of clk %.1f ps within %.1f ps" $skew $limit]
-} elseif {$listed} {
-    puts [format "CLOCK-TREE PASS balanced register skew of clk %.1f ps misses %.1f ps, listed under clock_skew in signoff/pending" $skew $limit]
-} else {
+} elseif {$listed eq ""} {
     fail [format "balanced register skew of clk %.1f ps misses %.1f ps" $skew $limit]
+} elseif {abs($skew - $listed) > 1.0} {
+    fail [format "balanced register skew of clk %.1f ps, but signoff/pending lists %.1f ps under clock_skew" $skew $listed]
+} else {
+    puts [format "CLOCK-TREE PASS balanced register skew of clk %.1f ps misses %.1f ps, listed under clock_skew in signoff/pending" $skew $limit]
 }
