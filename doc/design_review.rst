@@ -19,6 +19,16 @@ loaded together with an access write and a staged merge of its row. None of thes
 different output, and neither did about five million cycles of random stimulus comparing the
 module before and after the change in every cycle. The change was withdrawn after its builds
 (runs/13), so the three rows describe that change and none of them applies to the released RTL.
+DR-29 to DR-33 came from the review of the tree stage's rework after release 1.4 (one tree for the
+gate copies and the registers, the balance in timed rounds, the chains ordered by clock driver;
+``f2ec7cc`` to ``b619c69``), by a reviewer given only the requirements, the specification's
+Clocking section and the change, who worked these cases on the tree stage's trial database
+through global routing (runs/14): the worst gate copy enable path against the gate's own earlier
+clock (26.4 ps of setup after the tree, 61.7 ps of hold) and a delay buffer ahead of a gate copy;
+shift steps across two drivers and under one at FF (9.5 and 10.0 ps of hold with ``scan_en``
+free); the port registers against the mean arrival (-11.6 to +14.7 ps at SS); the bank inputs'
+hold at FF (10.2 ps beyond the macros' 50 ps); the ``apb_clk`` tree and its chain (8.2 ps of skew,
+no hold buffer); and the chain rules after the new order. Those cases showed no fault.
 
 Bench runs are named by their case (``+test=NAME``).
 
@@ -171,6 +181,31 @@ Bench runs are named by their case (``+test=NAME``).
      - The held L2 mask now keeps bits outside the held lines, and the FIFO's copy of it is unknown after a reset until written. The expander reads the level only under the lowest held line, so no output changes, but nothing at the unit boundary asserts it.
      - None needed, since the expander reads the L2 mask only under the held lines. The change was withdrawn.
      - bench ``latency``, ``burst`` and ``random`` (levels of every request against the model); four-state reset simulation
+   * - DR-29
+     - minor
+     - In the shift mode's constraints ``scan_en`` is held at 1 at its port, which reaches every gate copy's ``SE`` pin. OpenSTA then disables the gate's unconditional clock arc and passes no rising edge to ``GCLK``, so in a plain OpenSTA session with the shift constraints 6,495 of the 8,229 flop-to-flop shift steps of the trial had no hold check (963 of the 1,101 across drivers).
+     - None in the constraints. Sign-off times registers behind a gate whose enable is held at 1, and its shift mode hold report of release 1.4 at FF has gated captures among its ten worst paths. The flow's own repairs time every shift step in the ``func`` view with ``scan_en`` left free (worst 9.5 ps in the trial).
+     - ``signoff`` slack, shift mode at SS, TT and FF; the tree and global route stages' hold repair
+   * - DR-30
+     - major
+     - The clock tree check looked for the ECO stage's advanced groups by the suffix ``_advanced``, while the buffer insertion appends a number to the name (``clkbuf_leaf_86_clk_regs_advanced28138``). On release 1.4's final layout it counted three advanced groups (17, 7 and 14 pins, 32.6 to 51.7 ps early) as balanced and read 90.6 ps instead of 54.3 ps.
+     - The check matches the numbered names.
+     - ``make check-clock-tree`` on release 1.4's final layout: 54.3 ps balanced, nine offsets listed
+   * - DR-31
+     - minor
+     - The check passed any skew while ``signoff/pending`` had a ``clock_skew`` row, whatever figure the row gave.
+     - The check reads the row's figure and fails when the measured balanced skew differs from it by more than 1 ps.
+     - ``make check-clock-tree`` on release 1.4's final layout against the row of release 1.4 (120.3 ps): fails as it must
+   * - DR-32
+     - minor
+     - The balance treats a leaf as shared when any other load sits on it, and the tree builder's dummy load inverters (``clkload*``) count as such. In the trial, 59 leaves that clock only registers had their whole group split off behind one ``BUFx4``, which then drives up to 23 clock pins and takes up to 46.5 ps, so the 202 delay buffers took 24.8 to 46.5 ps (median 33.0) against the 14 ps tolerance, which assumes at most about 32 ps.
+     - Not changed in release 1.5, whose builds were under way; the specification states what the balance does. The fix is to leave the dummy loads out of the count, so that such a group gets its buffer ahead of the leaf.
+     - open: the tree stage's delay buffer table (runs/14)
+   * - DR-33
+     - minor
+     - Claims that the trial contradicts: that a shift step under one driver needs no hold buffer (17 such steps had one after global routing, since the step's own slack, about 10 ps, equals the repair margin); that the 20 um penalty kept the crossings within 1% of the fewest (1,101 against a bound of 1,085, 1.5%); 8,237 shift steps (8,237 flops and 8,229 flop-to-flop steps); that a macro sees the registers' insertion delay (9 to 18 ps earlier after global routing); and that the skew target is missed (30.8 ps balanced after global routing).
+     - The specification and runs/14 give the release build's figures. The tree stage's comment on the penalty still gives the earlier trial's 1%; it is corrected after the release, since a change to the tree stage's script redoes every stage from the tree on.
+     - the release build's ``cts_scan_chains.txt``, ``make check-clock-tree``
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,

@@ -628,32 +628,37 @@ own. A copy over more than four registers, or over registers spread over more th
 and 75 um of wire. An ``ICGx2`` over four registers spread over 33 to 36 um reached 45 to 51 ps
 at SS on the placement estimate, and one reached 93 ps once routed.
 
-The tree is an H-tree with at most six sink clusters at each branch end. With the builder's
-default of 15, each branch end drove a dozen leaf buffers over one long wire, and the leaves
-arrived 65 ps apart on a single branch. After the tree is built, every register group (the
-registers of one leaf buffer or one gate copy) that arrives before the median arrival of its
-clock gets ``BUFx4`` delay buffers ahead of its driver, up to that median, counted at 14 ps
-each. In place such a buffer takes 25 to 32 ps at SS (230 buffers of the release 1.3 build), so a
-group ends up to a buffer past the median. The gated staging registers of the candidate
-generator, whose gate copies arrive early, may rely on that late capture. The one build whose tree
-stage counted the measured 27 ps, and also moved the macros' clocks and carried a restructured
-candidate generator, ended 6.9 ps short (runs/13), so the step was left at 14 ps; the three changes
-were not built apart. The tree's cells and the gates are then fixed, so that the timing repairs cannot resize them.
+The tree of each clock is one H-tree over the registers' clock pins and the gate copies' clock pins
+together, with at most six sink clusters at each branch end. With the builder's default of 15, each
+branch end drove a dozen leaf buffers over one long wire, and the leaves arrived 65 ps apart on a
+single branch. The builder's insertion delay option is turned off. With it, the builder treated the
+gate copies as cells with an insertion delay and built them a tree of their own, which parted from
+the registers' tree at the clock port, behind 61 ps of extra head buffers on the registers' side, so
+that no path between a gated and a free register had any common clock path to credit.
 
-The tree builder puts the registers and the macros' leaf buffers on one tree and the gate copies
-on another, which part at the clock port, and a macro's leaf buffer hangs off the last level by a
-long wire and drives a 25 fF clock pin. In the release 1.3 build the macros therefore arrived
-after every register group, the pattern banks at 319 ps against a median of 280 ps at SS, and the
-paths from the banks into the gated staging registers lost 44 ps of skew on average between
-placement and the tree, with another 29 ps of variation that no common clock path credits. The
-ECO stage moves the banks' clocks earlier once the block is routed (below).
+A gate copy adds its own delay below its leaf, so the free registers arrive early. After the tree
+is built, every register group (the registers on one clock net, behind a leaf buffer, a gate copy
+or a delay buffer) that arrives more than 14 ps before the median arrival of its clock gets one
+``BUFx4`` delay buffer, and the arrivals are timed again before the next of four such rounds. A
+group that shares its leaf with gate copies is split off behind its own delay buffer; a group that
+has its net to itself gets the buffer ahead of its driver. A delay buffer takes 25 to 32 ps at SS
+in place, so the 14 ps is half of one. The tree's cells and the gates are then fixed, so that the
+timing repairs cannot resize them.
+
+The macros' clock pins are taken off the clock before the tree is built, and each macro then gets
+a leaf buffer of its own beside its pins, fed from the net that feeds the nearest register leaf,
+so that it sees as many stages as the registers. Fed one level higher, the banks were clocked
+earlier, but the paths into them failed by 15 ps after the tree while the worst path gained 1 ps
+(runs/14), so the macros stay at the leaf level. The ECO stage moves the banks' clocks where setup
+needs it (below).
 
 The ECO stage on the routed block moves a few clock arrivals where setup needs it. A register
 group that misses setup, while every path out of it keeps 20 ps of slack, gets ``BUFx4`` delay
-steps ahead of its driver. A macro whose read paths miss setup is fed from another net of the
-ungated tree, within 30 um of its leaf buffer, whose earlier arrival best balances the macro's
-worst read path against its worst address and write path. A register group below a leaf buffer
-of the ungated tree that launches paths missing setup, while the paths into it have slack, is
+buffers ahead of its driver, one for each 28 ps of the miss and a 5 ps margin. A macro whose read
+paths miss setup is fed from another buffer net of the tree, above the gate copies and within
+30 um of its leaf buffer, whose earlier arrival best balances the macro's
+worst read path against its worst address and write path. A free register group below a leaf
+buffer or a delay buffer that launches paths missing setup, while the paths into it have slack, is
 moved the same way, with the gain counted up to the 20 ps margin only, because every picosecond
 of advance is taken from the hold slack of the paths that the group launches. The pattern banks
 need the macro move, because
@@ -678,9 +683,21 @@ the builds so far.
 The skew target follows from the period and the hold repair. The register clock pins of ``clk``
 should arrive within 45 ps of each other at SS, which is 4% of the 1,111 ps period and about
 25 ps at FF, the clock-to-output and wire delay of a scan shift step between neighbouring flops.
-Scan chains are stitched by location, so most shift steps stay inside one group, whose
-registers arrive within 5 ps. Port delays count from the mean clock arrival at the registers, so
-the port registers are kept near that mean.
+Scan chains are stitched by location after placement. The tree stage then orders each chain again,
+keeping its flops, its clock and its ends, so that consecutive flops share a clock driver where
+they can: a step between two drivers counts as 20 um of wire extra in the chain's 2-opt. In the
+release build, SHIFT_CROSSINGS of the 8,237 shift steps cross clock drivers, against 5,306 in the stitched
+order, and the scan wire grows from 19.3 to 26.2 mm. A shift step under one driver has its whole
+clock path in common and needs no hold buffer. Port delays count from the mean clock arrival at
+the registers, so the port registers are kept near that mean.
+
+The clock tree check (``make check-clock-tree``) reports, for each clock, the skew of the balanced
+register clock pins at SS, with every deliberate offset left out and listed by its buffer, pin
+count, amount and reason (the ECO stage's delayed and advanced register groups), and the whole
+spread beside it. It fails when the balanced skew of ``clk`` misses 45 ps, unless the miss is
+listed as pending. The release build's figure is BALANCED_SKEW ps, so the target is missed; the
+spread of the leaves at the end of the tree and the gate copies' own delay above the registers
+remain after the balance.
 
 Scan enable reaches every scan flop and every gate copy. Its tree is built by location after the
 copies exist: a ``BUFx4`` over at most 24 nearby SE pins, and ``BUFx8`` levels above them, up to

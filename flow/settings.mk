@@ -157,8 +157,10 @@ export ECO_CLOCK_TAP_RADIUS_UM := 30
 # drivers at their ends, take twins of another threshold voltage, while no hold slack falls below the floor
 # (or below the block's worst hold before the swaps, where lower); the flow's extracted setup slack has
 # matched sign-off's to 0.1 ps at SS, and its hold slack lay up to 1.8 ps above sign-off's
+# the floor keeps FF hold at the end at 5.5 ps or more: with 4 ps, the first one-tree build ended at 5.2 ps
+# (setup +2.4 ps), and with 6 ps at 6.8 ps (setup +2.3 ps) on the same patch (runs/14)
 export ECO_VT_SETUP_TARGET_PS := 2
-export ECO_VT_HOLD_FLOOR_PS := 4
+export ECO_VT_HOLD_FLOOR_PS := 6
 export ECO_VT_ROUNDS := 8
 # a clock path's swaps reach this many buffers of the tree above its gate copy or leaf and their own delay
 # buffers; with one, the third clean build of 020317d ended at -5.4 ps, and with three at -2.6 ps
