@@ -229,23 +229,25 @@ Scan
 
 Scan is full scan with ``SDFH`` flops in eight chains, from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_en`` high selects the scan input of every scan flop and opens every clock gate. The chains
-are stitched by location after placement, so their order follows the layout and can change with
-each run of another placement; a clean build of one commit stitches them the same way. A chain
-never mixes clocks and never ends on a synchronizer's first stage. Release
-1.4 build, scan stitching report of ``flow/scan_stitch.py``, also printed by ``make check-scan``:
+are stitched by location after placement and ordered again by clock driver once the clock tree is
+built, so that consecutive flops share a leaf buffer or gate copy where they can. Their order
+therefore follows the layout and the tree, and a clean build of one commit orders them the same
+way. A chain never mixes clocks and never ends on a synchronizer's first stage. Release 1.5 build,
+the tree stage's chain report (``cts_scan_chains.txt``); ``make check-scan`` checks the stitched
+chains, and ``make signoff`` the chains of the final layout:
 
-=====  ===========  ======
-chain  clock        flops
-=====  ===========  ======
-0      ``clk``      1,162
-1      ``clk``      1,162
-2      ``clk``      1,162
-3      ``clk``      1,163
-4      ``clk``      1,162
-5      ``clk``      1,162
-6      ``clk``      1,162
-7      ``apb_clk``  102
-=====  ===========  ======
+=====  ===========  ======  =====================
+chain  clock        flops   steps across drivers
+=====  ===========  ======  =====================
+0      ``clk``      1,162   97
+1      ``clk``      1,162   159
+2      ``clk``      1,162   162
+3      ``clk``      1,163   181
+4      ``clk``      1,162   168
+5      ``clk``      1,162   171
+6      ``clk``      1,162   130
+7      ``apb_clk``  102     33
+=====  ===========  ======  =====================
 
 A pattern takes 1,163 shift cycles, the length of the longest chain. The chains start where the
 stitching's order by location puts them, not next to their ports on the south edge, so

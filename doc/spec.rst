@@ -618,8 +618,8 @@ Clocking
 --------
 
 Both clocks enter on their own pins: ``clk`` on the west edge and ``apb_clk`` on the south edge.
-The macros' clock pins belong to the register tree of ``clk``, each on a leaf buffer of its own,
-so a macro and the registers that feed it see the same insertion delay. Clock gates sit at the
+The macros' clock pins belong to the tree of ``clk``, each on a leaf buffer of its own beside the
+registers' leaves. Clock gates sit at the
 root of each register group that they serve. A gate that serves more than 16 registers, or whose
 registers spread over more than 36 um of half perimeter, is split by location into copies before
 the tree is built, each copy placed among its registers and driving them without a tree of its
@@ -640,9 +640,10 @@ A gate copy adds its own delay below its leaf, so the free registers arrive earl
 is built, every register group (the registers on one clock net, behind a leaf buffer, a gate copy
 or a delay buffer) that arrives more than 14 ps before the median arrival of its clock gets one
 ``BUFx4`` delay buffer, and the arrivals are timed again before the next of four such rounds. A
-group that shares its leaf with gate copies is split off behind its own delay buffer; a group that
-has its net to itself gets the buffer ahead of its driver. A delay buffer takes 25 to 32 ps at SS
-in place, so the 14 ps is half of one. The tree's cells and the gates are then fixed, so that the
+group that has its net to itself gets the buffer ahead of its driver. A group whose leaf has other
+loads, which includes the tree builder's dummy load cells, is split off behind its own delay buffer,
+which then drives the whole group. A delay buffer ahead of a driver takes about 25 to 32 ps at SS,
+so the 14 ps is half of one; one that drives a split group took up to 46.5 ps in the trial of runs/14. The tree's cells and the gates are then fixed, so that the
 timing repairs cannot resize them.
 
 The macros' clock pins are taken off the clock before the tree is built, and each macro then gets
@@ -686,18 +687,19 @@ should arrive within 45 ps of each other at SS, which is 4% of the 1,111 ps peri
 Scan chains are stitched by location after placement. The tree stage then orders each chain again,
 keeping its flops, its clock and its ends, so that consecutive flops share a clock driver where
 they can: a step between two drivers counts as 20 um of wire extra in the chain's 2-opt. In the
-release build, SHIFT_CROSSINGS of the 8,237 shift steps cross clock drivers, against 5,306 in the stitched
-order, and the scan wire grows from 19.3 to 26.2 mm. A shift step under one driver has its whole
-clock path in common and needs no hold buffer. Port delays count from the mean clock arrival at
-the registers, so the port registers are kept near that mean.
+release 1.5 build, 1,101 of the 8,229 shift steps between flops cross clock drivers, against 5,306
+in the stitched order, and the scan wire grows from 19.3 to 26.2 mm. A shift step under one driver
+has its whole clock path in common, and its own slack at FF (about 10 ps) meets the hold repair's
+margin, so few of them get a hold buffer. Port delays count from the mean clock arrival at the
+registers, so the port registers are kept near that mean.
 
 The clock tree check (``make check-clock-tree``) reports, for each clock, the skew of the balanced
-register clock pins at SS, with every deliberate offset left out and listed by its buffer, pin
-count, amount and reason (the ECO stage's delayed and advanced register groups), and the whole
-spread beside it. It fails when the balanced skew of ``clk`` misses 45 ps, unless the miss is
-listed as pending. The release build's figure is BALANCED_SKEW ps, so the target is missed; the
-spread of the leaves at the end of the tree and the gate copies' own delay above the registers
-remain after the balance.
+register clock pins at SS on the extracted layout, with every deliberate offset left out and
+listed by its buffer, pin count, amount and reason (the ECO stage's delayed and advanced register
+groups), and the whole spread beside it. It fails when the balanced skew of ``clk`` misses 45 ps,
+unless ``signoff/pending`` lists the miss with the measured figure. In the release 1.5 build the
+balanced skew of ``clk`` is 43.7 ps and the whole spread 78.4 ps; the macros' clock pins arrive
+12 ps before the registers' mean, since no gate copy sits below their leaf.
 
 Scan enable reaches every scan flop and every gate copy. Its tree is built by location after the
 copies exist: a ``BUFx4`` over at most 24 nearby SE pins, and ``BUFx8`` levels above them, up to
