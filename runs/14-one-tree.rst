@@ -99,3 +99,112 @@ its 15 flops (43 ps) and got a second one in the next round, so it arrives 31 ps
 copy that clocks the staged entry. The balance judges a group by its mean before the stage's
 repairs, and on this group the arrival after the repairs differs from that mean by 21 ps; the
 cause was not traced.
+
+Release 1.5 builds
+------------------
+
+Two clean clones of ``3eed0a2`` were built by ``make gds views`` from empty folders, side by side
+at eight threads. They wrote byte-identical databases at every stage: ``cts.odb`` (beab829c...),
+``grt.odb`` (ae495034...), ``route.odb`` (e19de727...), ``eco_patch.odb`` (cb89a299...) and
+``final.odb`` (3510a584...), the same as an earlier clean build of ``b619c69`` through routing.
+The GDS files differ in 414 bytes, which were not traced. ``83b6566`` adds only the sign-off
+record below; both checkouts were moved to it and each ran one ``make signoff``.
+
+==========================  ========  ==========  =============  ========  ======  ===========
+stage                       WNS (ps)  TNS (ps)    hold SS / FF   overflow  DRC     cell area
+==========================  ========  ==========  =============  ========  ======  ===========
+placement                   -12.8     -14.4
+cts                         -26.1     -276.1      14.3 / 9.8                       8,734.7 um2
+grt                         -52.1     -1,289.9    20.1 / 9.9     0                 8,748.4 um2
+route, estimate             -52.6     -1,296.8    20.1 / 9.8     0         0
+route, extracted            -41.3     -947.4      -15.0 / -10.5
+ECO patch, extracted        -22.9     -131.1      19.7 / 9.1               0       8,763.6 um2
+after the swaps, extracted  +2.3      0           19.7 / 6.8
+==========================  ========  ==========  =============  ========  ======  ===========
+
+The tree stage added 850 hold buffers (release 1.4: 3,600), 202 delay buffers and 543 clock
+buffers, and ordered the chains from 5,306 to 1,101 shift steps across drivers. Global routing's
+repair added 69 hold buffers (398). The ECO stage moved no macro clock (release 1.4: four banks by
+39.5 to 48.8 ps), advanced one register group (``clkbuf_delay23891``, 15 pins) and delayed five,
+added 157 cells (80 hold buffers) and removed 2, and its router rerouted 1,703 nets and ended with
+0 markers in one run. The swaps kept no hold move and swapped 73 cells (65 data, 8 clock), with
+the hold floor of 6 ps; with the earlier floor of 4 ps the clean build of ``b619c69`` ended at
++2.4 ps setup and 5.2 ps hold at FF, short of 5.5 ps.
+
+The sign-off run inside each ``make signoff`` ended::
+
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS l2pf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and both ``make signoff`` runs ended ``make signoff: 0 failed steps`` (32.5 minutes each, side by
+side). The clock tree check on ``final.odb`` with the SS extraction::
+
+    clk      balanced    8064 pins  latency min  233.3  mean  252.5  max  277.1 ps  skew   43.7 ps
+    clk      offset    clkbuf_delay23891_advanced24969   15 pins   -47.1 ps from the balanced mean, advanced by the ECO stage
+    apb_clk  balanced     102 pins  latency min   98.2  mean  105.0  max  109.8 ps  skew   11.6 ps
+    CLOCK-TREE PASS balanced register skew of clk 43.7 ps within 45.0 ps
+
+Insertion at SS without derate on the same extraction, over all clock pins: ``clk`` registers
+204.7 / 252.5 / 283.5 ps (min / mean / max, the ECO stage's moved groups included), the 22 clock
+pins of the 13 macros 234.9 / 240.6 / 247.2 ps, ``apb_clk`` 98.2 / 105.0 / 109.8 ps. The check lists
+five delayed groups (+15.3 to +31.0 ps) listed beside the advanced one. The whole spread of
+``clk`` is 78.9 ps in sign-off's clocks check (release 1.4: 120.3 ps in the project's check).
+
+=====================  ======================  ======================
+sign-off figure        release 1.4             release 1.5
+=====================  ======================  ======================
+setup SS, func         +2.0 ps                 +2.3 ps
+setup TT / FF          +120.0 / +168.0 ps      +124.0 / +170.0 ps
+setup shift SS         +4.44 ns                +4.44 ns
+hold SS / TT / FF      +12.3 / +8.4 / +5.5 ps  +19.4 / +13.0 / +6.8 ps
+clock slew TT          37.8 ps                 37.4 ps
+port register skew SS  51.7 ps                 17.8 ps
+IR drop VDD / VSS      1.17 / 1.08%            1.17 / 1.08%
+power, workload at SS  85.0 mW                 84.4 mW
+cell area              9,020.2 um2             8,763.6 um2
+hold buffers           4,247                   999
+SLVT share of cells    13.8%                   13.0%
+balanced skew of clk   54.3 ps                 43.7 ps
+=====================  ======================  ======================
+
+Hold buffers by stage and path (a buffer whose cone ends only at scan inputs is scan, only at
+functional pins functional), measured on the clean build of ``b619c69``, whose databases these
+builds repeat through the ECO patch; the swaps add no cell:
+
+=========  =======================  =====================
+stage      release 1.4 (scan/func/  release 1.5 (scan/func/
+           both)                    both)
+=========  =======================  =====================
+tree       3,600 (2,228/1,202/170)  850 (350/494/6)
+global     398 (303/63/32)          69 (62/6/1)
+ECO        249 (200/30/19)          80 (54/26/0)
+final      4,247 (2,731/1,295/221)  999 (466/526/7)
+=========  =======================  =====================
+
+On the same build the scan wire from flop outputs to scan inputs grew from 17,204.8 to
+24,114.0 um (+40%), the port legs stayed near 0.7 and 1.3 mm, and the routed wire of shift-only
+nets fell from 4,930.1 to 2,138.5 um. Steps across drivers that needed a hold buffer fell from
+2,381 to 425. Clock cells (gates, delay, leaf, macro leaf and trunk buffers, the tree builder's
+dummy loads counted with the trunk) fell from 1,463 cells and 344.2 um2 to 1,329 cells and
+324.8 um2, and hold buffers from 310.5 to 72.8 um2.
+
+.. image:: images/clock_tree.png
+
+The clock tree of the release build at SS on its extraction: sinks coloured by arrival, with the
+trunk, leaf, delay and macro buffers and the gate copies drawn.
+
+Open
+----
+
+- The tree's loss on the 50 worst paths fell from 56.1 to 35.1 ps mean in the first trial and is
+  34.7 ps on the release build's ``cts.odb`` (skew median 16.1 ps), short of the aim of half
+  (28 ps). Worst setup after
+  the tree is 13.3 ps below placement, within the aim of 25 ps.
+- The 21 ps by which the worst group's arrival after the repairs differs from its mean before them
+  was not traced (DR-33).
+- The tree-stage comment that the balance keeps the crossings within 1% of the bound is wrong
+  (1,101 against 1,085); it is left until after the release, since a change to the stage's script
+  redoes every later stage.
+- The scan ports were not spread along the south edge; the reason is given above.
+- The DRC deck ran on 56 of the die's 280 windows, with 0 judged markers and 28,795 in rules that
+  stock blocks break.

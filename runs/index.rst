@@ -7,7 +7,7 @@ unless a record says otherwise; after the clock tree the clocks are propagated. 
 worst hold slack in ps, and DRC the router's marker count when it stopped.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the
-release 1.3 build's sign-off run (runs/12), against which later runs are compared.
+release 1.5 build's sign-off run (runs/14), against which later runs are compared.
 
 The layout pictures in ``images/`` are drawn by ``make picture`` with the two scripts beside
 them: ``place.png`` from the closure run's placement (runs/07), and ``release.png`` from the release
@@ -93,6 +93,10 @@ release 1.4 builds (13)           ``10d3938``  grt        -74.0     -2,084.6    
 release 1.4 builds (13)           ``10d3938``  route      -74.5     -2,133.8    20.4       0         0       14,143
 release 1.4 builds, patch (13)    ``10d3938``  eco        -29.3     -230.2      9.2        0         0       14,170
 release 1.4 builds, swaps (13)    ``10d3938``  eco        +2.0      0           12.3       0         0       14,170
+release 1.5 builds, cts (14)      ``3eed0a2``  cts        -26.1     -276.1      14.3                         13,884
+release 1.5 builds, grt (14)      ``3eed0a2``  grt        -52.1     -1,289.9    20.1       0                 13,898
+release 1.5 builds, patch (14)    ``3eed0a2``  eco        -22.9     -131.1      19.7       0         0       13,913
+release 1.5 builds, swaps (14)    ``3eed0a2``  eco        +2.3      0           19.7       0         0       13,913
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -121,3 +125,5 @@ The release 1.4 rows hold for both builds of ``10d3938``, whose databases are by
 standard cells without taps and fill, plus the macros. The sign-off rows are from extracted
 parasitics, with DRC
 the sign-off deck's judged markers.
+The rows of runs/14 hold for both builds of ``3eed0a2``, whose databases are byte-identical;
+the ECO rows are on extracted parasitics.
