@@ -79,7 +79,7 @@ folder at `83b6566`): its sign-off run and the project's own checks of the same 
 - **Margin before routing.** The bank path into the fourth staged entry of the candidate generator
   keeps 2 ps at placement on ideal clocks (-1.6 ps on the L2 mask), against the aim of +30 ps, and
   the release closes on the ECO stage's clock moves and threshold voltage swaps (setup
-  2.0 ps at SS). The two attempts of this release did not add margin once built: the
+  2.3 ps at SS in release 1.5). The two attempts of release 1.4 did not add margin once built: the
   restructured logic of `b6cb84c` with the tree stage moving the macros' clocks (placement -14.3 ps,
   -6.9 ps after the swaps, the tree's move having only taken the ECO stage's lever earlier), and the
   same logic with the staged masks realigned (`f0586a8`, placement -52.2 ps). The specification gives the path's budget; a
