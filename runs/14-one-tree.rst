@@ -168,8 +168,9 @@ balanced skew of clk   54.3 ps                 43.7 ps
 =====================  ======================  ======================
 
 Hold buffers by stage and path (a buffer whose cone ends only at scan inputs is scan, only at
-functional pins functional), measured on the clean build of ``b619c69``, whose databases these
-builds repeat through the ECO patch; the swaps add no cell:
+functional pins functional), measured on the first release build's ``cts.odb``, ``grt.odb``,
+``route.odb``, ``eco_patch.odb`` and ``final.odb``, with the same counts as on the clean build of
+``b619c69``; no stage removed one, and the swaps add no cell:
 
 =========  =======================  =====================
 stage      release 1.4 (scan/func/  release 1.5 (scan/func/
@@ -181,11 +182,13 @@ ECO        249 (200/30/19)          80 (54/26/0)
 final      4,247 (2,731/1,295/221)  999 (466/526/7)
 =========  =======================  =====================
 
-On the same build the scan wire from flop outputs to scan inputs grew from 17,204.8 to
+On the build of ``b619c69`` the scan wire from flop outputs to scan inputs, counted by branch, grew from 17,204.8 to
 24,114.0 um (+40%), the port legs stayed near 0.7 and 1.3 mm, and the routed wire of shift-only
 nets fell from 4,930.1 to 2,138.5 um. Steps across drivers that needed a hold buffer fell from
-2,381 to 425. Clock cells (gates, delay, leaf, macro leaf and trunk buffers, the tree builder's
-dummy loads counted with the trunk) fell from 1,463 cells and 344.2 um2 to 1,329 cells and
+2,381 to 425; these were not measured again on the release builds, whose routed nets
+only give whole-net lengths, most of them shared with functional loads. On the release build's
+``final.odb`` clock cells (620 gates, 201 delay, 192 leaf, 13 macro leaf, 136 trunk and 5 ECO skew
+buffers, and 162 dummy loads of the tree builder) fell from 1,463 cells and 344.2 um2 to 1,329 cells and
 324.8 um2, and hold buffers from 310.5 to 72.8 um2.
 
 .. image:: images/clock_tree.png

@@ -11,7 +11,9 @@ release 1.5 build's sign-off run (runs/14), against which later runs are compare
 
 The layout pictures in ``images/`` are drawn by ``make picture`` with the two scripts beside
 them: ``place.png`` from the closure run's placement (runs/07), and ``release.png`` from the release
-1.3 build's routed database (runs/12) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``. Areas include the macros.
+1.5 build's routed database (runs/14) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``. Areas include the macros.
+``clock_tree.png`` is drawn by ``make clock-picture`` from the release 1.5 build's final layout on
+its SS extraction (runs/14).
 
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 run                               commit       stage      WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     area (um2)

@@ -63,7 +63,7 @@ folder at `83b6566`): its sign-off run and the project's own checks of the same 
 | hold, both modes, SS, TT and FF, routed | 0 ps | +19.4 / +13.0 / +6.8 ps | `signoff` slack |
 | clock slew | at most 60 ps | 37.4 ps at TT | `signoff` clocks |
 | register clock pin skew of `clk` | 45 ps (specification) | 43.7 ps balanced at SS, extracted (233.3 to 277.1 ps, 8,064 pins), with one group advanced and five delayed by the ECO stage listed apart; whole spread 78.9 ps | `tests/checks/clock_tree.tcl`, `signoff` clocks |
-| pin slew | at most 320 ps | 285.8 ps at SS | `signoff` electrical |
+| pin slew | at most 320 ps | 281.6 ps at SS | `signoff` electrical |
 | port register skew | within 55.6 ps | 17.8 ps at SS | `signoff` clocks |
 | SLVT share of cells | at most 35% | 13.0% | `tests/checks/slvt_share.py` |
 | grid share of M6 / M7 tracks | at most 25% / 35% | 15.7% / 20.3% | `flow/grid_share.py` |
