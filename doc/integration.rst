@@ -145,9 +145,14 @@ clock          corner  pin cap    view earliest   view latest     mean        po
 
 The spread of the ``clk`` insertion includes the register groups and macros whose clocks the ECO
 stage and its threshold voltage swaps move earlier or later for setup inside the block (runs/13).
-The largest port register skew is that of ``u_event_counters.events_held[68]`` (the registered
-``PREFETCHES_ISSUED`` event), at 193.6 ps against the mean of 245.3 ps at SS, within the 55.6 ps
-bound by 3.9 ps.
+In release 1.4 the largest port register skew was that of ``u_event_counters.events_held[68]``
+(the registered ``PREFETCHES_ISSUED`` event), at 193.6 ps against the mean of 245.3 ps at SS.
+
+In the release 1.5 build (runs/14), sign-off's clocks check gives for ``clk`` a mean arrival of
+252.5, 188.6 and 153.9 ps and a port register skew of 17.8, 14.3 and 12.5 ps at SS, TT and FF, the
+largest at ``u_region_table.g_valid[4].group_bits[22]`` (270.3 ps at SS). For ``apb_clk`` the mean
+is 105.0, 78.3 and 64.7 ps and the skew 6.8, 7.1 and 7.4 ps. The views' pin capacitance and
+insertion columns above were not read again on the release 1.5 views.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low and
 asynchronous at the pin, and each passes a two-flop synchronizer of its own domain. Both clocks
