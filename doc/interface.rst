@@ -250,7 +250,13 @@ begins before that edge completes in its first access cycle with ``apb_slverr``.
 
 An APB reset alone (``apb_rst_n`` low) returns the registers to their defaults and sends them to
 the core when it ends. The core keeps running and keeps its prediction state and counters.
-An APB reset alone clears the counter request toggle but not the core's answer to it. A counter
-read that starts within two ``apb_clk`` cycles after such a reset ends completes by its sixth access
-cycle, and a read that is in flight while ``apb_rst_n`` is low completes by its tenth, with the
-count.
+An APB reset alone keeps the counter request toggle, as it keeps the configuration toggle, and
+clears only the record that a request was sent. The synchronized reset is released at the second
+``apb_clk`` edge at which ``apb_rst_n`` is high (the release edge). A counter read that is in
+flight when the reset takes effect (the master not reset), or whose setup cycle begins while the
+reset holds or at the release edge, sends its request at the first edge after the release edge, or
+at the second when the answer to a request sent before the reset has not returned by the release edge.
+It completes with ``apb_ready`` high in the cycle that begins at the fourth ``apb_clk`` edge
+after the release edge, or at the fifth in the second case, with the count copied for its own
+request. A counter read whose setup cycle begins after the release edge completes in its fourth
+access cycle. No counter read completes on the answer to a request sent before an APB reset.

@@ -524,8 +524,10 @@ side sends the configuration again. ``rst_n`` must stay low for at least six ``a
 for the status to be seen.
 
 An APB reset alone returns the configuration registers to their defaults and sends them to the
-core when it ends, while the core keeps running. The request toggle keeps its value through an
-APB reset alone, so the core sees no transfer before the defaults are sent.
+core when it ends, while the core keeps running. Both request toggles keep their value through an
+APB reset alone. The core then sees no configuration transfer before the defaults are sent, and a
+counter read after the reset waits for the answer to any request sent before it, so it never
+completes on that answer. The reset clears only the record that a counter request was sent.
 
 Configuration crosses to the core as held data, qualified by a toggle that passes a two-flop
 synchronizer. The core copies the data and returns the toggle through another synchronizer. A

@@ -113,8 +113,8 @@ module apb_regs (
     assign config_busy = ~core_in_reset & (config_pending | send_pending);
     assign write_commit = apb_sel & apb_enable & apb_write & apb_ready & config_hit;
     assign config_start = ~config_pending & (send_pending | write_commit);
-    // a counter request is sent only while the handshake is in step, because after an apb reset the
-    // acknowledge can still show the core's answer to the request that the reset cleared
+    // a counter request is sent only while the handshake is in step, because after an apb reset alone
+    // the core's answer to a request sent before it can still be on its way
     assign count_idle = count_request == count_ack;
 
     // register read data
@@ -264,10 +264,12 @@ module apb_regs (
     end
 
     // counter read, apb side
+    // an apb reset alone keeps the request, as it keeps the configuration request, because the core's
+    // acknowledge is not reset, and a cleared request could later be met by the answer to the old one
     always_ff @(posedge apb_clk) begin
-        if (apb_reset | core_in_reset) begin
+        if (core_in_reset) begin
             count_request <= 1'b0;
-        end else begin
+        end else if (!apb_reset) begin
             count_request <= count_request ^ count_flip;
         end
     end
