@@ -317,8 +317,8 @@ puts "cts: $delay_buffers delay buffers ahead of leaves, clock gates and registe
 # scan order by clock driver
 # the hold repair buffered shift steps between two leaf buffers or gate copies, where the common path ends high
 # in the tree, so the chains are stitched again with each driver's flops in a row before any repair
-# in the chain's 2-opt a step across two drivers counts as 20 um of wire, which kept the crossings within 1% of
-# the fewest that the driver groups allow
+# in the chain's 2-opt a step across two drivers counts as 20 um of wire, which left 1,101 crossings against
+# the 1,085 that the driver groups allow at fewest (1.5% above)
 source flow/scan_order.tcl
 lassign [reorder_scan_chains $reports/cts_scan_chains.txt 20] crossings_before crossings_after
 estimate_parasitics -placement

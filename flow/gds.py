@@ -66,7 +66,11 @@ if errors:
         print(f"gds: {error}")
     sys.exit(1)
 
-result.write(env["FINAL_GDS"])
+# without timestamps, so that one database always streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(env["FINAL_GDS"])
+save_options.gds2_write_timestamps = False
+result.write(env["FINAL_GDS"], save_options)
 counts = {}
 for inst in result.top_cell().each_inst():
     counts[inst.cell.name] = counts.get(inst.cell.name, 0) + 1
