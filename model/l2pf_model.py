@@ -1056,6 +1056,7 @@ APB_RESET = 5
 APB_COUNTER_READ = 6
 APB_POWER_UP = 7
 APB_READ_ANY = 8
+APB_RESET_READ = 9
 
 
 def pack_stimulus(line):
@@ -1117,7 +1118,7 @@ def config_transfers(stimulus, operations, delay):
                 arrival = cycle + delay
             elif kind == APB_RESET:
                 registers = Config()
-                arrival = cycle + apb_reset_cycles(data & 0xFF) + delay
+                arrival = cycle + apb_reset_cycles((data & 0xFF) + (data >> 8 & 0xF)) + delay
             elif kind == APB_POWER_UP:
                 registers = Config()
                 arrival = cycle + delay
@@ -1131,28 +1132,94 @@ def config_transfers(stimulus, operations, delay):
 
 # counter reads
 
+APB_READ_LEAD = 4
+
+
+def apb_start_ps(cycle):
+    """Times of core edge `cycle` + 1 and of the first apb edge after it, at which the testbench
+    starts an operation given for `cycle`."""
+    period_ps = round(CORE_PERIOD_NS * 1000)
+    apb_period_ps = round(APB_PERIOD_NS * 1000)
+    apb_first_ps = round(APB_FIRST_EDGE_NS * 1000)
+    start = period_ps // 2 + cycle * period_ps
+    return start, apb_first_ps + max(0, (start - apb_first_ps) // apb_period_ps + 1) * apb_period_ps
+
+
+def request_copy_edge(request_ps):
+    """Core edge at which the core copies the counter for a request toggled at `request_ps`, and
+    the distance from the request to the nearest core edge."""
+    period_ps = round(CORE_PERIOD_NS * 1000)
+    core_first_ps = period_ps // 2
+
+    # two synchronizer flops, the select load and the copy
+    first = (request_ps - core_first_ps) // period_ps + 1
+    nearest = min(core_first_ps + first * period_ps - request_ps,
+                  request_ps - core_first_ps - (first - 1) * period_ps)
+    return first + 3, nearest
+
+
 def counter_copy_edge(cycle, margin_ps=100):
     """Core edge at which the core copies the counter for a read that the testbench starts after
     core edge `cycle`, with the testbench's clocks. The read's value is the snapshot of the edge
     before."""
-    period_ps = round(CORE_PERIOD_NS * 1000)
-    apb_period_ps = round(APB_PERIOD_NS * 1000)
-    apb_first_ps = round(APB_FIRST_EDGE_NS * 1000)
-    core_first_ps = period_ps // 2
-
     # setup cycle from the first apb edge after the core edge, request toggle at the next
-    start = core_first_ps + cycle * period_ps
-    setup = apb_first_ps + max(0, (start - apb_first_ps) // apb_period_ps + 1) * apb_period_ps
-    request = setup + apb_period_ps
-
-    # two synchronizer flops, the select load and the copy
-    first = (request - core_first_ps) // period_ps + 1
-    nearest = min(setup - start, core_first_ps + first * period_ps - request,
-                  request - core_first_ps - (first - 1) * period_ps)
+    start, setup = apb_start_ps(cycle)
+    copy, nearest = request_copy_edge(setup + round(APB_PERIOD_NS * 1000))
+    nearest = min(nearest, setup - start)
     if nearest < margin_ps:
         raise ValueError("counter read at cycle %d: a core edge is %d ps from an apb edge"
                          % (cycle, nearest))
-    return first + 3
+    return copy
+
+
+def reset_plan(data):
+    """Fields of an apb reset that meets counter reads."""
+    return {"length": data & 0xFF, "fall": data >> 8 & 0xF, "in_flight": bool(data >> 12 & 1),
+            "master_reset": bool(data >> 13 & 1), "after": bool(data >> 14 & 1),
+            "gap": data >> 16 & 0xF}
+
+
+def reset_plan_data(length, fall, in_flight=False, master_reset=False, after=None):
+    return (length | fall << 8 | in_flight << 12 | master_reset << 13
+            | (after is not None) << 14 | (after or 0) << 16)
+
+
+def reset_read_requests(data):
+    """Counter reads that meet an apb reset alone, in apb edges from the edge at which the
+    testbench starts the reset. The pin falls after edge `fall` for `length` edges; the reset takes
+    effect two edges later and is released at the second edge at which the pin is high. A read in
+    flight starts its setup cycle at edge APB_READ_LEAD, and is dropped when the reset takes effect
+    if the master is reset with the block; a read after the release starts `gap` edges after the
+    release edge. Returns (setup, request, sent) for each read: the edge of its own request, or None
+    for a dropped read, and the edge of a request sent before the reset that it waits for, or None."""
+    plan = reset_plan(data)
+    effect = plan["fall"] + 2
+    release = plan["fall"] + plan["length"] + 2
+    sent = None
+    reads = []
+
+    def request(setup):
+        if setup > release:
+            return setup + 1
+        late = sent is not None and sent + 2 > release
+        return release + 1 + late
+
+    if plan["in_flight"]:
+        setup = APB_READ_LEAD
+        if setup + 4 <= effect:
+            raise ValueError("apb reset %#x: the read is not in flight when the reset takes effect" % data)
+        if setup + 1 <= effect:
+            sent = setup + 1
+        if plan["master_reset"]:
+            if setup >= effect:
+                raise ValueError("apb reset %#x: the master is in reset at the setup edge" % data)
+            reads.append((setup, None, sent))
+        else:
+            reads.append((setup, request(setup), sent))
+    if plan["after"]:
+        setup = release + plan["gap"]
+        reads.append((setup, request(setup), sent))
+    return reads
 
 
 def run(stimulus, transfers, queue_entries=QUEUE_ENTRIES, extra=0, snapshots=(),

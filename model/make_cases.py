@@ -23,6 +23,7 @@ HOLD_CHECK = 3000
 
 # read data taken from the model at the edge where the core copies the counter
 AT_COPY_EDGE = -1
+AT_RESET_COPY = -2
 
 CTRL = model.REGISTER_CTRL
 THRESHOLDS = model.REGISTER_THRESHOLDS
@@ -112,6 +113,13 @@ class Operations:
 
     def copy_read(self, cycle, number):
         self.add(cycle, model.APB_READ, counter_address(number), AT_COPY_EDGE)
+
+    def reset_reads(self, cycle, plan, numbers):
+        """An apb reset alone and the counter reads that meet it, in the order of
+        model.reset_read_requests."""
+        self.add(cycle, model.APB_RESET, 0, plan)
+        for number in numbers:
+            self.add(cycle, model.APB_RESET_READ, counter_address(number), AT_RESET_COPY)
 
 
 # shared traffic shapes
@@ -203,8 +211,15 @@ def difference(first, second):
 
 def operation_cycles(kind, register, data):
     """Core cycles that an apb operation keeps the port busy, with margin."""
+    if kind == model.APB_RESET and model.reset_read_requests(data):
+        plan = model.reset_plan(data)
+        last = max([setup for setup, _, _ in model.reset_read_requests(data)]
+                   + [plan["fall"] + plan["length"] + 2])
+        return model.apb_reset_cycles(last + 10) + 40
     if kind == model.APB_RESET:
         return model.apb_reset_cycles(data & 0xFF) + 40
+    if kind == model.APB_RESET_READ:
+        return 0
     if register >= model.REGISTER_COUNTER and kind in (model.APB_READ, model.APB_COUNTER_READ,
                                                       model.APB_READ_ANY):
         return 100
@@ -247,6 +262,11 @@ def finish(name, stimulus, operations, snapshot_reads=()):
     copies = {cycle: model.counter_copy_edge(cycle) - 1 for cycle, _, _, data in ops
               if data == AT_COPY_EDGE}
     watched.update(copies.values())
+    reset_copies = reset_read_copies(name, ops)
+    for item in reset_copies.values():
+        if item:
+            watched.add(item[1])
+            watched.update(edge for _, edge in item[2])
     results = []
     for variant in variants:
         result = model.run(lines, variant.transfers(lines, ops), extra=HOLD_CHECK,
@@ -265,8 +285,22 @@ def finish(name, stimulus, operations, snapshot_reads=()):
     # read values: counters while the core is quiet, registers as the apb side holds them
     resolved = []
     registers = model.Config()
-    for cycle, kind, register, data in ops:
-        if data is None and register >= model.REGISTER_COUNTER:
+    for position, (cycle, kind, register, data) in enumerate(ops):
+        if data == AT_RESET_COPY:
+            data = 0
+            if reset_copies[position]:
+                number, edge, others = reset_copies[position]
+                values = {variant_result.snapshots[edge][0][number] for variant_result in results}
+                if len(values) != 1:
+                    raise RuntimeError("%s: counter %d read across the apb reset at cycle %d "
+                                       "differs between crossing delays" % (name, number, cycle))
+                data = values.pop()
+                for other_number, other_edge in others:
+                    if result.snapshots[other_edge][0][other_number] == data:
+                        raise RuntimeError("%s: counter %d read across the apb reset at cycle %d "
+                                           "gives %d also for another request"
+                                           % (name, number, cycle, data))
+        elif data is None and register >= model.REGISTER_COUNTER:
             number = (register - model.REGISTER_COUNTER) // 4
             values = {variant_result.snapshots[edge][0][number]
                       for variant_result in results for edge in (cycle, cycle + 200)}
@@ -291,6 +325,46 @@ def finish(name, stimulus, operations, snapshot_reads=()):
     if copies:
         check_lag(name, lines, variants[0].transfers(lines, ops), ops, copies)
     return lines, resolved, result
+
+
+def reset_read_copies(name, ops):
+    """Snapshot edges of the counter reads that meet an apb reset, by position in `ops`: the read's
+    own copy, and the copies that an answer to another request would carry, which must differ from
+    it: the request sent before the reset, and a request one apb edge earlier or later."""
+    period_ps = round(model.APB_PERIOD_NS * 1000)
+    copies = {}
+    for position, (cycle, kind, _, data) in enumerate(ops):
+        if kind != model.APB_RESET or not model.reset_read_requests(data):
+            continue
+        start, base = model.apb_start_ps(cycle)
+        if base - start < 100:
+            raise RuntimeError("%s: apb reset at cycle %d starts %d ps after a core edge"
+                               % (name, cycle, base - start))
+        reads = model.reset_read_requests(data)
+        lines = ops[position + 1:position + 1 + len(reads)]
+        if len(lines) != len(reads) or any(line[0] != cycle or line[1] != model.APB_RESET_READ
+                                           for line in lines):
+            raise RuntimeError("%s: apb reset at cycle %d needs %d reads beside it"
+                               % (name, cycle, len(reads)))
+
+        def snapshot(edge):
+            copy, nearest = model.request_copy_edge(base + edge * period_ps)
+            if nearest < 100:
+                raise RuntimeError("%s: counter request of the apb reset at cycle %d is %d ps "
+                                   "from a core edge" % (name, cycle, nearest))
+            return copy - 1
+
+        first_number = (lines[0][2] - model.REGISTER_COUNTER) // 4
+        for offset, ((_, request, sent), line) in enumerate(zip(reads, lines)):
+            number = (line[2] - model.REGISTER_COUNTER) // 4
+            if request is None:
+                copies[position + 1 + offset] = None
+                continue
+            others = [(number, snapshot(request + step)) for step in (-1, 1)]
+            if sent is not None:
+                others.append((first_number, snapshot(sent)))
+            copies[position + 1 + offset] = (number, snapshot(request), others)
+    return copies
 
 
 def check_lag(name, lines, transfers, ops, copies):
@@ -1211,6 +1285,8 @@ def case_reset_apb(rng):
     filtered_tags |= {record[0] >> 12 for record in records}
     stimulus.line(edge + 900)
 
+    reads_across_reset(stimulus, operations, edge + 1200)
+
     def check(lines, result):
         if not result.counters[model.TRAIN_FILTERED]:
             raise RuntimeError("reset_apb case filters nothing after power-up")
@@ -1219,6 +1295,72 @@ def case_reset_apb(rng):
         return ""
 
     return stimulus, operations, check
+
+
+# apb reset length, fall, read in flight, master reset with the block and start of the read after
+# the release, or None for a plain counter read that turns the request toggle over; the read in
+# flight starts four apb edges after the reset's first edge, so a fall of 3 takes effect at its
+# first access cycle
+RESET_READS = (
+    (1, 3, True, False, None),
+    None,
+    (1, 3, True, False, None),
+    (1, 2, True, False, None),
+    (1, 4, True, False, None),
+    (1, 5, True, False, None),
+    (1, 1, True, False, None),
+    (4, 0, True, False, None),
+    (4, 3, True, False, None),
+    (2, 3, True, False, None),
+    (3, 5, True, False, None),
+    (1, 0, True, False, None),
+    (1, 3, True, False, 7),
+    (1, 3, True, True, 0),
+    None,
+    (1, 3, True, True, 0),
+    (1, 3, True, True, 1),
+    (1, 4, True, True, 0),
+    (1, 5, True, True, 0),
+    (2, 5, True, True, 0),
+    (3, 3, True, True, 0),
+    (1, 0, False, True, 0),
+    (5, 0, False, True, 2),
+)
+
+
+def clear_cycle(edge, timing):
+    """First cycle from `edge` whose apb edges keep clear of the core edges."""
+    while True:
+        try:
+            timing(edge)
+            return edge
+        except (ValueError, RuntimeError):
+            edge += 1
+
+
+def reads_across_reset(stimulus, operations, edge):
+    """Counter reads that meet an apb reset alone, over feedback in every cycle, so that the count
+    of each copy differs from that of a copy for any other request."""
+    start = edge
+    for entry in RESET_READS:
+        if entry is None:
+            edge = clear_cycle(edge, lambda cycle: model.counter_copy_edge(cycle))
+            operations.copy_read(edge, model.FB_ACCEPTED)
+            edge += 100
+            continue
+        length, fall, in_flight, master_reset, gap = entry
+        plan = model.reset_plan_data(length, fall, in_flight, master_reset, gap)
+        numbers = [model.FB_ACCEPTED] * in_flight + [model.FB_USED] * (gap is not None)
+        edge = clear_cycle(edge, lambda cycle: reset_read_copies("", [
+            (cycle, model.APB_RESET, 0, plan)] + [(cycle, model.APB_RESET_READ,
+                                                   counter_address(number), AT_RESET_COPY)
+                                                  for number in numbers]))
+        operations.reset_reads(edge, plan, numbers)
+        edge += operation_cycles(model.APB_RESET, 0, plan) + 20
+    for number, cycle in enumerate(range(start - 100, edge + 100)):
+        stimulus.feedback(cycle, address(0xB700 + number % 5, number % 64, number % 64),
+                          number % 3 != 0)
+    return edge + 100
 
 
 def lull(operations, edge, writes):

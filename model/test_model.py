@@ -499,6 +499,24 @@ class CounterReadTest(unittest.TestCase):
         with self.assertRaises(ValueError):
             model.counter_copy_edge(4386)
 
+    def test_reads_across_apb_reset(self):
+        # a request sent as the reset takes effect is answered one edge after the release edge
+        one_edge = model.reset_plan_data(1, 3, in_flight=True)
+        self.assertEqual(model.reset_read_requests(one_edge), [(4, 8, 5)])
+        self.assertEqual(model.reset_read_requests(model.reset_plan_data(2, 3, in_flight=True)),
+                         [(4, 8, 5)])
+        self.assertEqual(model.reset_read_requests(model.reset_plan_data(1, 2, in_flight=True)),
+                         [(4, 6, None)])
+
+        # the master reset with the block drops its read, and the next one waits for the answer
+        dropped = model.reset_plan_data(1, 3, in_flight=True, master_reset=True, after=0)
+        self.assertEqual(model.reset_read_requests(dropped), [(4, None, 5), (6, 8, 5)])
+        later = model.reset_plan_data(1, 3, in_flight=True, master_reset=True, after=1)
+        self.assertEqual(model.reset_read_requests(later), [(4, None, 5), (7, 8, 5)])
+
+        with self.assertRaises(ValueError):
+            model.reset_read_requests(model.reset_plan_data(1, 6, in_flight=True))
+
     def test_lag(self):
         lines = [train(line_address(0x40 + number, 7, 0), core=number % 4) for number in range(12)]
         lines += [idle()] * 20

@@ -21,6 +21,8 @@ module l2pf_tb;
     localparam int ResendCoreCycles = 100;
     localparam int ResendApbCycles = 8;
     localparam int DrainCycles = 50;
+    localparam int ReadInFlightLead = 4;
+    localparam int ResetReadSlack = 12;
 
     localparam logic [3:0] OpWrite = 4'd1;
     localparam logic [3:0] OpRead = 4'd2;
@@ -30,6 +32,7 @@ module l2pf_tb;
     localparam logic [3:0] OpCounterRead = 4'd6;
     localparam logic [3:0] OpPowerUp = 4'd7;
     localparam logic [3:0] OpReadAny = 4'd8;
+    localparam logic [3:0] OpResetRead = 4'd9;
 
     logic        clk;
     logic        rst_n;
@@ -146,6 +149,7 @@ module l2pf_tb;
     longint done_edge;
     longint ack_due_edge;
     int     counter_reads_checked;
+    int     reset_reads_checked;
     int     transfers_checked;
     int     transfers_unchecked;
 
@@ -514,7 +518,7 @@ module l2pf_tb;
         apb_wdata = 32'h0;
     endtask
 
-    task automatic run_apb_op(input int index);
+    task automatic run_apb_op(inout int index);
         longint      cycle;
         logic [3:0]  op;
         logic [11:0] address;
@@ -529,6 +533,12 @@ module l2pf_tb;
         op = apb_ops[index][47:44];
         address = apb_ops[index][43:32];
         data = apb_ops[index][31:0];
+
+        // an apb reset that meets counter reads
+        if (op == OpApbReset && (data[12] || data[14])) begin
+            run_reset_reads(index);
+            return;
+        end
 
         wait (edges_done > cycle);
 
@@ -545,6 +555,9 @@ module l2pf_tb;
 
         if (op == OpPowerUp) begin
             abort_run($sformatf("APB operation %0d: power-up is allowed only as the first operation", index));
+        end
+        if (op == OpResetRead) begin
+            abort_run($sformatf("APB operation %0d: a counter read across an APB reset must follow its reset", index));
         end
         if (!(op inside {OpWrite, OpRead, OpReadError, OpWriteError, OpCounterRead, OpReadAny})) begin
             abort_run($sformatf("APB operation %0d: unknown op %0d", index, op));
@@ -609,6 +622,157 @@ module l2pf_tb;
         if (wait_states > CounterWaitStates || (!error && wait_states != CounterWaitStates)) begin
             report_failure($sformatf("%s: counter read completed with %s after %0d wait states, expected %0d",
                                      place, response, wait_states, CounterWaitStates));
+        end
+    endtask
+
+    // counter reads across an apb reset alone
+    task automatic run_reset_reads(inout int index);
+        longint      cycle;
+        logic [31:0] plan;
+        int          length;
+        int          fall;
+        bit          in_flight;
+        bit          master_reset;
+        bit          after;
+        int          reads;
+        longint      base;
+        longint      effect;
+        longint      released;
+        longint      sent;
+        longint      setup;
+
+        cycle = longint'(apb_ops[index][79:48]);
+        plan = apb_ops[index][31:0];
+        length = int'(plan[7:0]);
+        fall = int'(plan[11:8]);
+        in_flight = plan[12];
+        master_reset = plan[13];
+        after = plan[14];
+        reads = int'(in_flight) + int'(after);
+        for (int position = index + 1; position <= index + reads; position++) begin
+            if (position >= apb_count || apb_ops[position][79:48] != apb_ops[index][79:48]
+                || apb_ops[position][47:44] != OpResetRead || !is_counter_address(apb_ops[position][43:32])) begin
+                abort_run($sformatf("APB operation %0d: the APB reset needs %0d counter reads in its cycle after it", index, reads));
+            end
+        end
+        if (length == 0) begin
+            abort_run($sformatf("APB operation %0d: APB reset of no cycles", index));
+        end
+
+        // the model times the reads from the first apb edge after the given cycle
+        wait (edges_done > cycle);
+        if (edges_done != cycle + 1) begin
+            abort_run($sformatf("APB operation %0d: starts at cycle %0d, later than its cycle %0d", index, edges_done - 1, cycle));
+        end
+        @(posedge apb_clk);
+        base = apb_edges;
+        effect = base + fall + 2;
+        released = base + fall + length + 2;
+        ack_due_edge = 0;
+
+        fork
+            begin
+                repeat (fall) @(posedge apb_clk);
+                #(ApbDriveNs);
+                apb_rst_n = 1'b0;
+                repeat (length) @(posedge apb_clk);
+                #(ApbDriveNs);
+                apb_rst_n = 1'b1;
+            end
+        join_none
+
+        // a master reset with the block drops its transfer where the block's reset takes effect
+        sent = -1;
+        if (in_flight) begin
+            setup = base + ReadInFlightLead;
+            if (setup + 4 <= effect || (master_reset && setup >= effect)) begin
+                abort_run($sformatf("APB operation %0d: no read is in flight when the reset takes effect", index));
+            end
+            if (setup + 1 <= effect) begin
+                sent = setup + 1;
+            end
+            reset_read(index + 1, setup, master_reset ? effect : -1, sent, released);
+        end
+        if (after) begin
+            reset_read(index + reads, released + longint'(plan[19:16]), -1, sent, released);
+        end
+
+        wait (apb_rst_n);
+        index += reads;
+    endtask
+
+    // completion from the release edge for a read whose setup cycle begins by then, one edge later
+    // while a request sent before the reset is still unanswered at the release edge
+    task automatic reset_read(input int index, input longint setup, input longint drop, input longint sent,
+                              input longint released);
+        logic [11:0] address;
+        logic [31:0] read_data;
+        logic        error;
+        longint      due;
+        longint      own_request;
+        longint      done;
+        string       place;
+
+        address = apb_ops[index][43:32];
+        own_request = setup > released ? setup + 1 : released + 1;
+        due = setup > released ? setup + 4 : released + 4 + longint'(sent >= 0 && sent + 2 > released);
+
+        while (apb_edges < setup) begin
+            @(posedge apb_clk);
+        end
+        if (apb_edges != setup) begin
+            abort_run($sformatf("APB operation %0d: setup edge %0d has passed, now edge %0d", index, setup, apb_edges));
+        end
+        #(ApbDriveNs);
+        apb_sel = 1'b1;
+        apb_enable = 1'b0;
+        apb_write = 1'b0;
+        apb_addr = address;
+        apb_wdata = 32'h0;
+
+        forever begin
+            @(posedge apb_clk);
+            if (drop >= 0 && apb_edges >= drop) begin
+                #(ApbDriveNs);
+                apb_sel = 1'b0;
+                apb_enable = 1'b0;
+                apb_addr = 12'h0;
+                return;
+            end
+            if (apb_edges > due + ResetReadSlack) begin
+                abort_run($sformatf("cycle %0d: APB operation %0d, counter read at 0x%03h with its setup at APB edge %0d: not completed by edge %0d, expected at edge %0d (reset released at edge %0d)",
+                                    edges_done, index, address, setup, apb_edges, due, released));
+            end
+            #(ApbDriveNs);
+            apb_enable = 1'b1;
+            @(negedge apb_clk);
+            if (apb_ready) begin
+                break;
+            end
+        end
+        done = apb_edges;
+        read_data = apb_rdata;
+        error = apb_slverr;
+        @(posedge apb_clk);
+        #(ApbDriveNs);
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        apb_addr = 12'h0;
+
+        reset_reads_checked++;
+        place = $sformatf("cycle %0d: APB operation %0d, counter read at 0x%03h with its setup at APB edge %0d, reset released at edge %0d",
+                          edges_done, index, address, setup, released);
+        if (done < own_request + 3) begin
+            report_failure($sformatf("%s: completed at edge %0d, expected at edge %0d, too early for its own request, sent at edge %0d at the earliest: on the answer to a request sent before the reset",
+                                     place, done, due, own_request));
+        end else if (done != due) begin
+            report_failure($sformatf("%s: completed at edge %0d, expected at edge %0d", place, done, due));
+        end
+        if (error) begin
+            report_failure({place, ": got SLVERR, expected OKAY"});
+        end else if (read_data != apb_ops[index][31:0]) begin
+            report_failure($sformatf("%s: read 0x%08h, expected 0x%08h, the count copied for its own request",
+                                     place, read_data, apb_ops[index][31:0]));
         end
     endtask
 
@@ -760,6 +924,9 @@ module l2pf_tb;
 
         $display("%0d counter reads within %0d wait states, %0d configuration transfers acknowledged in time, %0d not judged",
                  counter_reads_checked, CounterWaitStates, transfers_checked, transfers_unchecked);
+        if (reset_reads_checked > 0) begin
+            $display("%0d counter reads across an APB reset completed in time with the model's count", reset_reads_checked);
+        end
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -833,6 +1000,7 @@ module l2pf_tb;
         done_edge = 0;
         ack_due_edge = 0;
         counter_reads_checked = 0;
+        reset_reads_checked = 0;
         transfers_checked = 0;
         transfers_unchecked = 0;
         for (int index = 0; index < CounterCount; index++) begin
