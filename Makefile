@@ -4,6 +4,12 @@ SHELL := bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_JSON ?= design.json
+# LAYOUT=eco takes the routed layout of the release that flow/eco/layout.mk names and applies the functional
+# ECO to it; the default builds the layout of the RTL from synthesis
+LAYOUT ?= full
+ifeq ($(LAYOUT),eco)
+export BUILD ?= build/release
+endif
 export BUILD ?= build/flow
 # python seeds its string hashing anew in every process, so a set's order, and with it the order in which a
 # script creates or removes objects, would change from run to run
@@ -93,6 +99,9 @@ $(NETLIST): $(BUILD)/stamps/synth | $(LIB_DIR)/.done
 	python3 flow/cell_count.py $(SYNTH_DIR)/stat.json $(QUEUE_ENTRIES) | tee $(SYNTH_DIR)/cell_count.txt
 synth: $(NETLIST)
 
+ifeq ($(LAYOUT),eco)
+include flow/eco/layout.mk
+else
 $(BUILD)/stamps/floorplan: $(NETLIST) $(TECH_LEF) FORCE
 	$(call stamp,$(NETLIST) $(TECH_LEF) flow/floorplan.py flow/scan_replace.py flow/macros.py flow/pins.py,$(FLOORPLAN_SETTINGS))
 $(FLOORPLAN_ODB): $(BUILD)/stamps/floorplan
@@ -157,6 +166,7 @@ $(BUILD)/stamps/final: $(ECO_ODB) FORCE
 $(FINAL_ODB): $(BUILD)/stamps/final
 	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl
 final: $(FINAL_GDS)
+endif
 
 $(BUILD)/stamps/gds: $(FINAL_ODB) FORCE
 	$(call stamp,$(FINAL_DEF) flow/gds.py $(BUILD)/tech/asap7_m7.lyt)
@@ -206,11 +216,18 @@ SIGNOFF_MEMORY_GB ?= 8
 
 # the whole sign-off: every stage from a clean build, the command and the own checks
 # every step runs even after a failure, and the summary line counts the failures
+# the release is the ECO'd layout of flow/eco/layout.mk; SIGNOFF_LAYOUT=full signs off the layout built from synthesis
+SIGNOFF_LAYOUT ?= eco
 signoff:
+	@$(MAKE) --no-print-directory LAYOUT=$(SIGNOFF_LAYOUT) BUILD=$(if $(filter eco,$(SIGNOFF_LAYOUT)),build/release,build/flow) signoff-steps
+
+SIGNOFF_CONFIG := $(if $(filter eco,$(LAYOUT)),signoff/l2pf_eco.toml,signoff/l2pf.toml)
+SIGNOFF_OUT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+signoff-steps:
 	@failed=0; \
-	$(MAKE) --no-print-directory gds views || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory gds views $(NETLIST) || failed=$$((failed + 1)); \
 	bash flow/wait_memory.sh $(SIGNOFF_MEMORY_GB) && \
-	  signoff run signoff/l2pf.toml -D flow=$(BUILD) --out build/signoff/l2pf | tee $(REPORTS)/signoff.txt || failed=$$((failed + 1)); \
+	  signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) --out $(SIGNOFF_OUT) | tee $(REPORTS)/signoff.txt || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-scan SCAN_CHECK_ODB=$(FINAL_ODB) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift || failed=$$((failed + 1)); \
@@ -243,4 +260,4 @@ clock-picture: $(CLOCK_PICTURE_ODB) | $(LIB_DIR)/.done
 # the test command of the project
 ci:
 	bash tests/ci.sh
-.PHONY: picture clock-picture ci signoff check-scan scan-shift
+.PHONY: picture clock-picture ci signoff signoff-steps check-scan scan-shift

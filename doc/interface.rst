@@ -258,5 +258,6 @@ reset holds or at the release edge, sends its request at the first edge after th
 at the second when the answer to a request sent before the reset has not returned by the release edge.
 It completes with ``apb_ready`` high in the cycle that begins at the fourth ``apb_clk`` edge
 after the release edge, or at the fifth in the second case, with the count copied for its own
-request. A counter read whose setup cycle begins after the release edge completes in its fourth
-access cycle. No counter read completes on the answer to a request sent before an APB reset.
+request. A read is in flight until ``apb_ready`` rises, so a read whose ``apb_ready`` would rise at the
+edge at which the reset takes effect stays in flight. A counter read whose setup cycle begins after
+the release edge completes in its fourth access cycle. No counter read completes on the answer to a request sent before an APB reset.
