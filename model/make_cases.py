@@ -693,9 +693,23 @@ def case_stall(rng):
     edge, _, meeting = meeting_steps(stimulus, edge + 400, 0x7C000)
     stimulus.feedback(meeting - 4, UNREQUESTED, 0)
     stimulus.feedback(meeting - 3, UNREQUESTED, 1)
-    stimulus.line(edge + 300)
+
+    # every counter is read before the core reset that ends this part, since the reset clears them
+    edge += 300
+    for number in range(len(model.COUNTER_NAMES)):
+        operations.read(edge + 100 * number, counter_address(number))
+    duplicates_read = edge + 100 * model.DUPLICATES
+    edge += 100 * len(model.COUNTER_NAMES)
+
+    # after a core reset with the power-up configuration, a second chain word takes mark entry 7
+    # while every other entry waits on the other macro, and a lookup needs that entry two cycles later
+    operations.write(edge + 100, THRESHOLDS, thresholds())
+    operations.write(edge + 200, FILTER, filter_value())
+    edge = entry7_fill(stimulus, operations, edge + 500)
+    stimulus.line(edge)
 
     def check(lines, result):
+        check_entry7(lines, sorted(tuple(item) for item in operations.items))
         events = result.events
         # a lookup word and one word from each chain slot
         peaks = (result.peaks[model.MASKS_DROPPED], result.peaks[model.MASKS_FILTERED])
@@ -711,13 +725,145 @@ def case_stall(rng):
         taken = collections.Counter(request[1] >> 6 for request in result.requests)
         if taken[mixed[-1] >> 6] != 1 or taken[mixed[9] >> 6] == 4:
             raise RuntimeError("stall case: the mixed fill leaves the mark buffer room")
-        if not result.counters[model.DUPLICATES]:
+        if not result.snapshots[duplicates_read][0][model.DUPLICATES]:
             raise RuntimeError("stall case removes no duplicate")
         if not events["expander_wait"] or not events["request_held"]:
             raise RuntimeError("stall case never fills the issue queue")
         return ""
 
     return stimulus, operations, check
+
+
+# a second chain word that takes mark entry 7 with its macro otherwise idle
+
+class NumberedEntry(model.MarkEntry):
+    __slots__ = ("number", "position", "created")
+
+
+class MarkEntries(model.Model):
+    """The model with the candidate generator's mark entry numbers and word positions. With
+    `late_entry7`, an entry 7 that the second chain word of a cycle allocated is not written as a
+    new entry, so it waits for the next cycle as a held one."""
+
+    def __init__(self, late_entry7=False):
+        self.late_entry7 = late_entry7
+        self.entry7_writes = []
+        super().__init__()
+
+    def reset(self):
+        super().reset()
+        self.killed_numbers = set()
+
+    def pattern_words(self):
+        # a chain word's position counts every chain granted in the last cycle, oldest first
+        granted = [(chain.set, chain.way, chain.step) for chain in self.chains if chain.granted]
+        super().pattern_words()
+        self.positions = [0 if word[6] == 0 else 1 + granted.index((word[2], word[3], word[6]))
+                          for word in self.words]
+
+    def candidate_gen(self):
+        self.killed_numbers = set()
+        if self.kill is not None:
+            for entry in self.mark_buffer:
+                if (entry.set, entry.way) == self.kill:
+                    self.mark_buffer.remove(entry)
+                    self.killed_numbers.add(entry.number)
+                    self.events["mark_killed"] += 1
+                    break
+        for position, word in zip(self.positions, self.words):
+            count = len(self.mark_buffer)
+            self.candidate_masks(*word)
+            if len(self.mark_buffer) > count:
+                plain = self.mark_buffer.pop()
+                entry = NumberedEntry(plain.set, plain.way, plain.merged)
+                used = {other.number for other in self.mark_buffer} | self.killed_numbers
+                self.mark_buffer.append(entry)
+                entry.number = min(number for number in range(model.MARK_BUFFER_ENTRIES)
+                                   if number not in used)
+                entry.position = position
+                entry.created = self.cycle
+        self.mark_writes()
+
+    def mark_writes(self):
+        for macro in (0, 1):
+            oldest = next((entry for entry in self.mark_buffer
+                           if entry.way >> 1 == macro and entry.lines), None)
+            if oldest is None or macro == self.allocation_macro:
+                continue
+            if (oldest.created == self.cycle - 1 and oldest.position == 2
+                    and oldest.number == model.MARK_BUFFER_ENTRIES - 1):
+                self.entry7_writes.append(self.edge)
+                if self.late_entry7:
+                    continue
+            self.write_prefetch.append((oldest.set, oldest.way, oldest.lines, False))
+            oldest.lines = 0
+
+
+def run_numbered(lines, operations, late_entry7):
+    core = MarkEntries(late_entry7)
+    pending = collections.deque(model.config_transfers(lines, operations, DELAYS[0]))
+    for line in lines:
+        core.step(line)
+        while pending and pending[0][0] < core.edge:
+            core.receive_config(pending.popleft()[1])
+    return core
+
+
+ENTRY7_LONG = (1, 2, 3, 4)
+ENTRY7_SHORT = (5, 6, 7, 8)
+ENTRY7_TAIL = (57, 58, 59, 60)
+ENTRY7_MEDIUM = (37, 38, 39, 32)
+ENTRY7_PREFILLED = tuple(range(40, 56))
+
+# region number, set and offset of each lookup, one every two cycles, in an order found by a search
+# over such fills; new regions of sets 40 to 55 land in ways 2 and 3, the other macro
+ENTRY7_TOUCHES = (
+    (1, 40, 4), (1, 40, 9), (2, 0, 32), (3, 21, 7), (4, 40, 1), (5, 22, 4), (6, 23, 60), (7, 24, 39),
+    (1, 40, 6), (8, 25, 57), (4, 40, 4), (9, 26, 5), (10, 27, 3), (11, 28, 7), (12, 29, 3),
+    (9, 26, 3), (13, 30, 3), (14, 31, 14), (15, 32, 7), (16, 33, 59), (4, 40, 1), (17, 34, 60),
+    (18, 35, 1), (19, 36, 6), (20, 37, 57), (21, 38, 37), (22, 39, 3), (23, 56, 60), (24, 41, 3),
+    (25, 57, 3), (26, 41, 37), (27, 42, 10), (28, 58, 7), (29, 59, 57), (30, 60, 63), (31, 42, 39),
+    (32, 61, 7), (33, 62, 3), (27, 42, 10), (34, 43, 10), (27, 42, 2), (35, 43, 11), (36, 63, 4),
+    (37, 0, 8), (27, 42, 8), (38, 21, 2), (39, 22, 4), (40, 44, 14))
+
+
+def entry7_fill(stimulus, operations, start):
+    """From a core reset at `start`: one-line patterns whose chains run four, one and two steps, two
+    regions in each of sets 40 to 55, then the lookups of ENTRY7_TOUCHES."""
+    stimulus.reset(start, POWER_UP_LINES)
+    edge = start + 320
+    set_index = 1
+    for firsts, touches in ((ENTRY7_LONG, lambda first: range(first, 56, 8)),
+                            (ENTRY7_SHORT, lambda first: (first, first + 8, first + 16)),
+                            (ENTRY7_TAIL, lambda first: (first, min(first + 4, 63))),
+                            (ENTRY7_MEDIUM, lambda first: (first, first + 8, first + 16, first + 24))):
+        for first in firsts:
+            edge = train_in_set(stimulus, edge + 100, set_index,
+                                [0x7200 + 16 * set_index + number for number in range(5)],
+                                tuple(touches(first)), gap=4, spacing=20)
+            set_index += 1
+    operations.write(edge + 100, THRESHOLDS, thresholds(pf=1, l2=8, la=1, depth=4))
+    edge += 400
+    for number, set_index in enumerate(ENTRY7_PREFILLED):
+        stimulus.records(edge + 4 * number, [address(0x79000 + 2 * number, set_index, 63),
+                                             address(0x79001 + 2 * number, set_index, 63)], gap=2)
+    edge += 4 * len(ENTRY7_PREFILLED) + 400
+    edge += (edge - start) % 2
+    for slot, (number, set_index, offset) in enumerate(ENTRY7_TOUCHES):
+        stimulus.train(edge + 2 * slot, address(0x30000 + number, set_index, offset))
+    return edge + 2 * len(ENTRY7_TOUCHES) + 150
+
+
+def check_entry7(lines, operations):
+    """The fill must give the second chain word entry 7 while its macro has no older entry, and a
+    write of that entry one cycle late must change the requests."""
+    design = run_numbered(lines, operations, False)
+    late = run_numbered(lines, operations, True)
+    if not design.entry7_writes:
+        raise RuntimeError("stall case: no second chain word takes entry 7 with its macro idle")
+    if (late.requests, late.counters) == (design.requests, design.counters):
+        raise RuntimeError("stall case: a late write of entry 7 at edge %s changes no request"
+                           % design.entry7_writes)
 
 
 def meeting_steps(stimulus, edge, tag):
@@ -1732,7 +1878,9 @@ def generate(target, names, verbose):
     for name in names:
         lines, operations, result, note = build(name)
         write_case(os.path.join(target, name), lines, operations, result)
-        counters = [max(total, value) for total, value in zip(counters, result.counters)]
+        # a core reset clears the counters, so the values that reads see count as well
+        for seen in [result.counters] + [counted for counted, _ in result.snapshots.values()]:
+            counters = [max(total, value) for total, value in zip(counters, seen)]
         events.update(result.events)
         if verbose:
             print(summary(name, lines, result, note))
