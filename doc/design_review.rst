@@ -29,6 +29,16 @@ shift steps across two drivers and under one at FF (9.5 and 10.0 ps of hold with
 free); the port registers against the mean arrival (-11.6 to +14.7 ps at SS); the bank inputs'
 hold at FF (10.2 ps beyond the macros' 50 ps); the ``apb_clk`` tree and its chain (8.2 ps of skew,
 no hold buffer); and the chain rules after the new order. Those cases showed no fault.
+DR-34 to DR-37 came from the review of the counter request fix (``b1692cc``) and of the functional
+ECO that carries it into release 1.6, by a reviewer given only the requirements, the interface
+document's APB, register and reset sections, the RTL diff and the ECO script. The reviewer worked
+an APB reset alone at each phase of a counter read, with the master reset and not and the reset
+across one to four edges, a core reset alone at 228 points of a read, both resets in either
+order, a configuration write across an APB reset, the reset released within a picosecond of an
+edge, the new cells in scan shift and their hold at FF, and the ECO gates against the RTL's next
+state in all 16 input combinations, in a simulation of the old RTL, the fix and the fix with the
+ECO gates in place. The fix and the gates were found correct, with no read completing on the
+answer to an earlier request, hanging or returning a wrong count.
 
 Bench runs are named by their case (``+test=NAME``).
 
@@ -164,8 +174,8 @@ Bench runs are named by their case (``+test=NAME``).
    * - DR-25
      - minor
      - An APB reset alone clears the counter request toggle but not the core's acknowledge. A read that starts in the cycle after a one-period APB reset with the toggles at 1 waits for the acknowledge to fall and completes in its sixth access cycle, and a read in flight during such a reset, with the master not reset, in its seventh to tenth. With the reset low across one edge and the toggle raised at the next, a new request can complete on the acknowledge of the cleared one, with 4.4 ns from the holding register's load to its use, against at least 14 ns otherwise.
-     - None in the RTL yet. The interface document states the longer completion for reads that meet an APB reset alone, and bounds the fourth access cycle to the other cases. The fix is to keep the request toggle through an APB reset alone, as the configuration toggle is kept, and clear only the sent flag.
-     - open: the review's simulation only; no bench case
+     - The request toggle keeps its value through an APB reset alone, as the configuration toggle does, and the reset clears only the sent flag (``b1692cc``). A read after the reset waits for the answer to any earlier request and sends its own, and the interface document gives its completion from the release edge. Release 1.6 carries the change as a functional ECO on the routed layout of release 1.5 (runs/15).
+     - ``reset_apb`` (22 counter reads across APB resets alone, with the master reset and not, the reset across one edge and up to five: 8 of them fail on the RTL of ``70ba41a``, all pass on the fix); the review's simulation of the fix and of its ECO gates
    * - DR-26
      - minor
      - The first version of the change drove the FIFO write and the expander from a second copy of each staged valid flop, with the same input, reset and clock. A synthesis run of the reviewer's merged the two flops; the project's synthesis kept both, and on the tree stage's trial the copy, placed beside the expander, ended the worst path from the banks (-63.5 ps).
@@ -206,6 +216,27 @@ Bench runs are named by their case (``+test=NAME``).
      - Claims that the trial contradicts: that a shift step under one driver needs no hold buffer (17 such steps had one after global routing, since the step's own slack, about 10 ps, equals the repair margin); that the 20 um penalty kept the crossings within 1% of the fewest (1,101 against a bound of 1,085, 1.5%); 8,237 shift steps (8,237 flops and 8,229 flop-to-flop steps); that a macro sees the registers' insertion delay (9 to 18 ps earlier after global routing); and that the skew target is missed (30.8 ps balanced after global routing).
      - The specification and runs/14 give the release build's figures. The tree stage's comment on the penalty still gives the earlier trial's 1%; it is corrected after the release, since a change to the tree stage's script redoes every stage from the tree on.
      - the release build's ``cts_scan_chains.txt``, ``make check-clock-tree``
+
+   * - DR-34
+     - minor
+     - The ECO script took ``core_in_reset`` and ``apb_reset`` from the OA211's B and C pins by position. The two pins are interchangeable to synthesis, and with them swapped the script builds D = ~apb_reset & (count_request ^ (count_flip & ~core_in_reset)), which clears the toggle on an APB reset again and keeps it in a core reset. It also removed the OA211's output net without checking that the OA21 was its only load.
+     - The script traces B to the status synchronizer's register and C through buffers and an odd number of inverters to the APB reset synchronizer's QN, and stops unless the OA211 feeds only the OA21 and the register's own value keeps other loads.
+     - the script run on a copy of the base with B and C swapped stops with ``_93719_/B is not on _00078_`` (runs/15); sign-off's ``equiv`` against the resynthesised RTL
+   * - DR-35
+     - minor
+     - A transfer whose ``apb_ready`` is registered at the edge at which the synchronized APB reset is asserted completes in the next cycle, while the registers are already in reset. A configuration write completed so gets OKAY and is then overwritten by the defaults; a counter read completed so returns its count. This was so before the counter fix.
+     - None in the RTL of release 1.6, whose ECO is limited to the counter toggle. The interface document states the outcome. A fix would hold ``apb_ready`` low when the reset synchronizer's first stage shows the reset, keeping the output straight from a register.
+     - open: the review's simulation only (a write of CTRL with the reset low across one to three edges); no bench case
+   * - DR-36
+     - minor
+     - The patch shortens one path into the counter request register: from the status synchronizer's register, which passed an OA211 and an OA21, it now passes one AND2. Its hold at FF was not known.
+     - None needed. The ECO stage reports every startpoint into the register at both corners (runs/15).
+     - the ECO stage's ``logic_eco_startpoints.txt``; sign-off's hold at FF
+   * - DR-37
+     - minor
+     - The interface document gave no completion for a configuration write that meets an APB reset alone, left out of the counter table the setup-time case of a core reset at the end of the first access cycle, said that the counter copy comes four edges after the request reaches the core (it is four edges after the request is sent), and said that every read in flight at an APB reset sends its request again, which is not so for a read whose ``apb_ready`` rises at the assert edge.
+     - The interface document states each of these, with the assert and release edges of the synchronized APB reset defined once.
+     - the review's simulation (2,308 checks a run at seven clock phases); ``reset_apb`` for the counter reads
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,

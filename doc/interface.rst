@@ -97,9 +97,10 @@ read of a counter                                      fourth access cycle (thre
 read of a counter while the core is in reset           first access cycle, with ``apb_slverr``
 read of a counter when the core enters reset           by the fourth access cycle with ``apb_slverr``
                                                        if the core reset starts before the end of the
-                                                       first access cycle, and otherwise in the fourth
-                                                       access cycle with the count copied before the
-                                                       reset (see Resets)
+                                                       first access cycle and outside the setup time of
+                                                       that edge, and otherwise in the fourth access
+                                                       cycle with the count copied before the reset
+                                                       (see Resets)
 write of a read-only register or unmapped address      first access cycle, with ``apb_slverr``
 read of an unmapped address                            first access cycle, with ``apb_slverr``
 =====================================================  ==================================================
@@ -161,8 +162,8 @@ Event counters
 Counters are 32 bits, wrap, and are cleared by a core reset only. Where several events of one kind
 happen in a cycle, the counter adds them all. A read includes an event when the core copies the
 counter at the third ``clk`` edge after the end of the event's cycle or later, and never earlier.
-The copy comes at least four edges after the read request reaches the core, so every event before
-the request is included.
+The copy comes at the fourth ``clk`` edge after the request is sent or later, so every event
+before the request is included.
 
 ===  =====================  ===========================================================
 n    name                   counts
@@ -251,13 +252,26 @@ begins before that edge completes in its first access cycle with ``apb_slverr``.
 An APB reset alone (``apb_rst_n`` low) returns the registers to their defaults and sends them to
 the core when it ends. The core keeps running and keeps its prediction state and counters.
 An APB reset alone keeps the counter request toggle, as it keeps the configuration toggle, and
-clears only the record that a request was sent. The synchronized reset is released at the second
-``apb_clk`` edge at which ``apb_rst_n`` is high (the release edge). A counter read that is in
-flight when the reset takes effect (the master not reset), or whose setup cycle begins while the
-reset holds or at the release edge, sends its request at the first edge after the release edge, or
-at the second when the answer to a request sent before the reset has not returned by the release edge.
-It completes with ``apb_ready`` high in the cycle that begins at the fourth ``apb_clk`` edge
-after the release edge, or at the fifth in the second case, with the count copied for its own
-request. A read is in flight until ``apb_ready`` rises, so a read whose ``apb_ready`` would rise at the
-edge at which the reset takes effect stays in flight. A counter read whose setup cycle begins after
-the release edge completes in its fourth access cycle. No counter read completes on the answer to a request sent before an APB reset.
+clears only the record that a request was sent. The synchronized reset is asserted at the second
+``apb_clk`` edge at which ``apb_rst_n`` is low (the assert edge) and released at the second edge at
+which it is high (the release edge). The registers are held in reset at the edges after the assert
+edge up to and including the release edge.
+
+A transfer whose ``apb_ready`` rises at the assert edge completes in the cycle that this edge
+begins. A counter read completed so returns its count, and a configuration write completed so is
+overwritten by the defaults at the next edge. A counter read still in flight at the assert edge
+(the master not reset), or whose setup cycle begins after it and up to the release edge, sends its
+request at the first edge after the release edge, or at the second when the answer to a request
+sent before the reset has not returned by the release edge. It completes with ``apb_ready`` high
+in the cycle that begins at the fourth ``apb_clk`` edge after the release edge, or at the fifth in
+the second case, with the count copied for its own request. A counter read whose setup cycle
+begins after the release edge completes in its fourth access cycle. No counter read completes on
+the answer to a request sent before an APB reset.
+
+A configuration write still in flight at the assert edge, or whose setup cycle begins after it and
+up to the first edge after the release edge, waits for the transfer of the defaults that starts at
+the first edge after the release edge, and completes with ``apb_ready`` high in the cycle that
+begins at the fourth edge after the release edge. ``STATUS.config_busy`` reads 1 while the
+transfer of the defaults is due or in flight. The
+transfer of the defaults can start one edge later, and the write complete one edge later, when a
+transfer started before the reset has not been answered by the release edge.

@@ -43,8 +43,44 @@ set d_net [expect_pin $request D [[[$d_gate findITerm Y] getNet] getName]]
 set request_n [expect_pin $d_gate A1 [[[$request findITerm QN] getNet] getName]]
 set hold_net [expect_pin $d_gate B [[[$hold_gate findITerm Y] getNet] getName]]
 set flip [expect_pin $hold_gate A2 _34466_]
-set core_in_reset_n [expect_pin $hold_gate B [[[[ord::get_db_block] findInst {u_apb_regs.core_in_reset$_DFF_P_}] findITerm QN] getNet] getName]]
+set core_in_reset [expect_inst {u_apb_regs.core_in_reset$_DFF_P_} SDFHx1_ASAP7_75t_L]
+set core_in_reset_n [expect_pin $hold_gate B [[[$core_in_reset findITerm QN] getNet] getName]]
 set apb_reset_n [expect_pin $hold_gate C _34483_]
+
+# B and C of the OA211 are interchangeable to synthesis, so each is traced to its register: B to the status
+# synchronizer's output, C through buffers and an odd number of inverters to the APB reset synchronizer's QN,
+# which is apb_reset
+set net $apb_reset_n
+set inversions 0
+while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "eco: [$net getName] has no driver"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(INV|BUF)x} $master -> kind]} {
+        incr inversions [expr {$kind eq "INV"}]
+        set net [[[$driver getInst] findITerm A] getNet]
+        continue
+    }
+    if {[[$driver getInst] getName] ne {apb_reset_n_sync$_DFF_P_} || [[$driver getMTerm] getName] ne "QN" || $inversions % 2 != 1} {
+        error "eco: [$apb_reset_n getName] is not apb_reset_n (traced to [[$driver getInst] getName]/[[$driver getMTerm] getName], $inversions inversions)"
+    }
+    break
+}
+
+# the OA211 feeds only the OA21, and the register's own value keeps its other loads
+if {[llength [$hold_net getITerms]] != 2} {
+    error "eco: [$hold_net getName] feeds more than the OA21"
+}
+if {[llength [[[$hold_gate findITerm A1] getNet] getITerms]] < 3} {
+    error "eco: [[[$hold_gate findITerm A1] getNet] getName] would be left without loads"
+}
 set location [$d_gate getLocation]
 
 # replaced gates

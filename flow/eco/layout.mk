@@ -34,15 +34,18 @@ LOGIC_ECO_SETTINGS = $(foreach name,FILL_CELLS GRT_LAYER_ADJUSTMENTS MIN_ROUTING
 ECO_SCRIPT := flow/eco/counter_request.tcl
 LOGIC_ECO_ODB := $(BUILD)/logic_eco.odb
 $(BUILD)/stamps/logic_eco: $(BASE_ODB) FORCE
-	$(call stamp,$(BASE_ODB) flow/eco/logic_eco.tcl flow/eco/logic_eco_timing.tcl $(ECO_SCRIPT) flow/eco_common.tcl flow/corners.tcl $(FLOW_SDC),$(LOGIC_ECO_SETTINGS))
+	$(call stamp,$(BASE_ODB) flow/eco/logic_eco.tcl $(ECO_SCRIPT) flow/eco_common.tcl flow/corners.tcl $(FLOW_SDC),$(LOGIC_ECO_SETTINGS))
 $(LOGIC_ECO_ODB): $(BUILD)/stamps/logic_eco | $(LIB_DIR)/.done $(LIB_DIR)/.fast $(TECH_LEF)
 	@mkdir -p $(REPORTS)
 	ECO_SCRIPT=$(ECO_SCRIPT) LOGIC_ECO_ODB=$@ $(OPENROAD) -log $(BUILD)/logic_eco.log flow/eco/logic_eco.tcl
-	LOGIC_ECO_ODB=$@ $(OPENROAD) -log $(BUILD)/logic_eco_timing.log flow/eco/logic_eco_timing.tcl
 	cat $(REPORTS)/logic_eco_summary.txt
-logic-eco: $(LOGIC_ECO_ODB)
+# the final stage waits for the timing of the paths through the new cells
+LOGIC_ECO_TIMING := $(REPORTS)/logic_eco_timing.txt
+$(LOGIC_ECO_TIMING): $(LOGIC_ECO_ODB) flow/eco/logic_eco_timing.tcl
+	LOGIC_ECO_ODB=$(LOGIC_ECO_ODB) LOGIC_ECO_TIMING=$@ $(OPENROAD) -log $(BUILD)/logic_eco_timing.log flow/eco/logic_eco_timing.tcl
+logic-eco: $(LOGIC_ECO_TIMING)
 
-$(BUILD)/stamps/final: $(LOGIC_ECO_ODB) FORCE
+$(BUILD)/stamps/final: $(LOGIC_ECO_ODB) $(LOGIC_ECO_TIMING) FORCE
 	$(call stamp,$(LOGIC_ECO_ODB) flow/finish.tcl flow/corners.tcl $(FLOW_SDC),$(FINAL_SETTINGS))
 $(FINAL_ODB): $(BUILD)/stamps/final
 	ECO_ODB=$(LOGIC_ECO_ODB) $(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl

@@ -76,7 +76,14 @@ foreach inst $added {
     lappend displacement [format "%s:%s:%.2f" [$inst getName] [[$inst getMaster] getName] [expr {double(abs($placed_x - $x) + abs($placed_y - $y)) / $dbu}]]
 }
 
-# fill back, except where a new cell stands
+# fill back, except where a new cell stands; the sites of a covered filler or a replaced cell that no new
+# cell takes get fill of the same threshold voltage under the ECO prefix
+set freed {}
+foreach name $eco_removed {
+    lassign [dict get $placed $name] master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    lappend freed [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}] $master_name $orient]
+}
 set covered {}
 foreach filler $fillers {
     lassign $filler name master x y orient status
@@ -92,6 +99,7 @@ foreach filler $fillers {
     }
     if {$overlap} {
         lappend covered $name
+        lappend freed [list $x $y $x2 $y2 [$master getName] $orient]
         continue
     }
     set inst [odb::dbInst_create $block $master $name]
@@ -99,7 +107,34 @@ foreach filler $fillers {
     $inst setLocation $x $y
     $inst setPlacementStatus $status
 }
-filler_placement -prefix ${eco_prefix}fill_ $::env(FILL_CELLS)
+set fill_added 0
+foreach box $freed {
+    lassign $box x y x2 y2 master_name orient
+    set spans {}
+    foreach inst $added {
+        set cell [$inst getBBox]
+        if {$x < [$cell xMax] && [$cell xMin] < $x2 && $y < [$cell yMax] && [$cell yMin] < $y2} {
+            lappend spans [list [expr {max($x, [$cell xMin])}] [expr {min($x2, [$cell xMax])}]]
+        }
+    }
+    regexp {_ASAP7_75t_(.*)$} $master_name -> vt
+    set double [[ord::get_db] findMaster FILLER_ASAP7_75t_$vt]
+    set single [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
+    set free_x $x
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list $x2 $x2]]] {
+        lassign $span used_from used_to
+        while {$free_x < $used_from} {
+            set piece [expr {$used_from - $free_x >= [$double getWidth] ? $double : $single}]
+            set inst [odb::dbInst_create $block $piece ${eco_prefix}fill_$fill_added]
+            $inst setOrient $orient
+            $inst setLocation $free_x $y
+            $inst setPlacementStatus PLACED
+            incr fill_added
+            set free_x [expr {$free_x + [$piece getWidth]}]
+        }
+        set free_x [expr {max($free_x, $used_to)}]
+    }
+}
 global_connect
 check_placement -verbose
 
@@ -116,10 +151,6 @@ foreach net [$block getNets] {
     if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
         dict set changed $name $net
     }
-}
-set unblocked [pin_crossing_nets $changed]
-foreach net $unblocked {
-    dict set changed [$net getName] $net
 }
 dict for {name net} $changed {
     set wire [$net getWire]
@@ -154,12 +185,6 @@ if {[llength $shifted] > 0 || [llength $missing] > 0} {
 
 write_db $::env(LOGIC_ECO_ODB)
 
-set fill_added 0
-foreach inst [$block getInsts] {
-    if {[string match ${eco_prefix}fill_* [$inst getName]]} {
-        incr fill_added
-    }
-}
 set handle [open $reports/logic_eco_summary.txt w]
 puts $handle "added cells       [expr {[llength $added]}] and $fill_added fillers"
 foreach entry $displacement {
@@ -169,7 +194,7 @@ foreach entry $displacement {
 puts $handle "replaced cells    [llength $eco_removed] [join $eco_removed]"
 puts $handle "covered fillers   [llength $covered] [join $covered]"
 puts $handle "moved base cells  0"
-puts $handle "rerouted nets     [dict size $changed] ([llength $unblocked] of them for pin access)"
+puts $handle "rerouted nets     [dict size $changed] [join [dict keys $changed]]"
 puts $handle "drc markers       $markers"
 puts $handle "runtime s         [expr {[clock seconds] - $start}]"
 close $handle
