@@ -284,6 +284,52 @@ DRC and LVS inside a macro             the GDS holds an empty cell of each macro
 The port arcs of the views do not pass through a macro, since every port is registered. The clock
 insertion includes the macros' clock pins as sinks.
 
+Late logic fixes
+----------------
+
+A logic fix after a release is taken into that release's routed layout as a functional ECO, so
+that every cell that the fix does not need keeps its place and its timing. Release 1.6 is built so
+from release 1.5. The RTL change is made in ``rtl/`` with its reason in the design review, and the
+bench gains a case that fails on the released RTL and passes on the fix.
+
+=====================  ======================================================================
+input                  contents
+=====================  ======================================================================
+base commit            the released commit, named with the checksum of its ``final.odb`` in
+                       ``flow/eco/layout.mk``
+patch script           ``flow/eco/NAME.tcl``: the cells to add, remove and reconnect on the
+                       base database, found by comparing the resynthesised netlist with the
+                       base at the changed registers' input cones (``flow/eco/cone.py``)
+sign-off               ``signoff/l2pf_eco.toml``: the locked limits, ``[frozen]`` on the
+                       base database, and ``except`` naming the new and the replaced cells
+=====================  ======================================================================
+
+``make LAYOUT=eco`` works in ``build/release``. Its ``base`` target takes the base commit's
+sources with ``git archive`` into ``build/base/source``, builds its ``final.odb`` there without
+this checkout's variables, and stops unless the checksum matches. The ``logic-eco`` target runs
+the patch script on that database: every base cell is locked, the fill gives way where the new
+cells are legalized near their first place and comes back under its own names elsewhere, the
+block is routed globally again and only the nets whose pins changed lose their wires before
+detailed routing, which must end with no marker. Its timing step extracts the result and stops if
+a path through a new cell misses at either corner, which is when the flow's hold and setup repair
+would be added. ``final``, ``gds`` and ``views`` follow as in the full flow. ``make signoff`` runs
+that path, sign-off with ``[frozen]``, ``equiv`` against the resynthesised RTL and ``rtl``
+against the fixed RTL, and every own check on the patched layout.
+
+=====================================  ============  ===========================================
+step                                   minutes       judged by
+=====================================  ============  ===========================================
+base rebuild (``make LAYOUT=eco base``) @BASE@       its checksum against the release's
+resynthesis of the fixed RTL           1.2           sign-off ``equiv``
+patch, legalization and routing        @ECO@         the stage's marker count, base cells unmoved
+timing of the patched paths            @TIM@         the stage's slack through the new cells
+final, GDS and views                   @FIN@         ``check-abstract``, ``check-views``
+sign-off and own checks                @SIG@         SIGNOFF PASS, ``make signoff: 0 failed steps``
+=====================================  ============  ===========================================
+
+The default ``make`` is the full flow of the RTL from synthesis. It is the next revision's flow
+and is not the signed-off release until it is built and signed off with ``SIGNOFF_LAYOUT=full``.
+
 Technology cut at M7
 --------------------
 

@@ -1,4 +1,5 @@
 # counter request toggle of the APB registers, kept through an APB reset alone
+# cells and nets take different names, since a SPEF node such as net:12 reads as a pin of a cell of that name
 # rtl/apb_regs.sv, counter read, apb side:
 #     if (core_in_reset) count_request <= 1'b0;
 #     else if (!apb_reset) count_request <= count_request ^ count_flip;
@@ -92,11 +93,11 @@ odb::dbNet_destroy $hold_net
 
 # count_flip & !apb_reset: no toggle while the apb side is in reset
 set flip_kept [odb::dbNet_create $block ${eco_prefix}count_flip_kept]
-eco_cell ${eco_prefix}count_flip_kept AND2x2_ASAP7_75t_L [dict create A $flip B $apb_reset_n Y $flip_kept] $location
+eco_cell ${eco_prefix}count_flip_gate AND2x2_ASAP7_75t_L [dict create A $flip B $apb_reset_n Y $flip_kept] $location
 
 # count_request ^ count_flip, as ~count_request xnor the kept flip
 set next [odb::dbNet_create $block ${eco_prefix}count_request_next]
-eco_cell ${eco_prefix}count_request_next XNOR2x1_ASAP7_75t_L [dict create A $request_n B $flip_kept Y $next] $location
+eco_cell ${eco_prefix}count_toggle_gate XNOR2x1_ASAP7_75t_L [dict create A $request_n B $flip_kept Y $next] $location
 
 # cleared by the core reset alone
-eco_cell ${eco_prefix}count_request_d AND2x2_ASAP7_75t_L [dict create A $core_in_reset_n B $next Y $d_net] $location
+eco_cell ${eco_prefix}count_request_gate AND2x2_ASAP7_75t_L [dict create A $core_in_reset_n B $next Y $d_net] $location

@@ -1,7 +1,7 @@
 import pya
 
 order = ["top", "u_region_table", "u_pattern_unit", "u_candidate_gen", "u_issue_queue", "u_region_trainer",
-         "u_usefulness_sampler", "u_train_in", "u_fb_in", "u_event_counters", "u_apb_regs", "macro", "grid", "die"]
+         "u_usefulness_sampler", "u_train_in", "u_fb_in", "u_event_counters", "u_apb_regs", "macro", "grid", "die", "eco"]
 colors = {
     "top": 0xd0d0d0,
     "u_region_table": 0x1f77b4,
@@ -17,6 +17,7 @@ colors = {
     "macro": 0x404040,
     "grid": 0x9a9a9a,
     "die": 0x000000,
+    "eco": 0xff0000,
 }
 
 # boxes into a scratch layout, one layer per unit
@@ -27,7 +28,13 @@ layers = {name: layout.layer(number + 1, 0, name) for number, name in enumerate(
 for line in open(pic_boxes):
     kind, x0, y0, x1, y1 = line.split()
     box = pya.DBox(float(x0), float(y0), float(x1), float(y1))
-    if kind == "die":
+    if kind == "eco":
+        # a ring 4 um out, so that a cell of a few sites shows at the scale of the die
+        ring = box.enlarged(4.0, 4.0)
+        corners = [ring.p1, pya.DPoint(ring.left, ring.top), ring.p2, pya.DPoint(ring.right, ring.bottom), ring.p1]
+        top.shapes(layers["eco"]).insert(pya.DPath(corners, 0.8))
+        top.shapes(layers["eco"]).insert(box)
+    elif kind == "die":
         corners = [box.p1, pya.DPoint(box.left, box.top), box.p2, pya.DPoint(box.right, box.bottom), box.p1]
         top.shapes(layers["die"]).insert(pya.DPath(corners, 0.5))
     else:
@@ -50,5 +57,10 @@ while not iterator.at_end():
     node.dither_pattern = 1 if name == "macro" else 0
     node.width = 2 if name in ("die", "macro") else 0
     iterator.next()
-view.zoom_fit()
+# pic_window, "x0 y0 x1 y1" in um, zooms to a part of the die
+window = globals().get("pic_window")
+if window:
+    view.zoom_box(pya.DBox(*[float(value) for value in window.split()]))
+else:
+    view.zoom_fit()
 view.save_image(pic_png, 900, 620)

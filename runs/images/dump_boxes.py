@@ -21,6 +21,9 @@ with open(sys.argv[2], "w") as out:
         else:
             name = inst.getName()
             kind = name.split(".")[0] if "." in name else "top"
+            # cells of a functional ECO, marked apart from their unit
+            if name.startswith("eco_") and not name.startswith("eco_fill_"):
+                kind = "eco"
         box = inst.getBBox()
         out.write(f"{kind} {box.xMin() / dbu} {box.yMin() / dbu} {box.xMax() / dbu} {box.yMax() / dbu}\n")
     # the power grid's M7 straps, which carry the block's supply pins
