@@ -4,16 +4,20 @@ Integration notes
 The l2pf block is hardened as one flat level in ASAP7 with the metal stack cut at M7, and is
 delivered to the cluster level as a GDS and a set of views.
 
-Figures are from the release 1.4 build (RTL ``70ba41a``, one ``make signoff`` from an empty
-folder at ``10d3938``, runs/13), which is signed off, and each table names the check that prints
-its figures. Its views were written and read back by the targets below in that ``make signoff``.
-A clean build of that commit at eight threads writes the same databases and views every time.
+Figures from sign-off are those of the release 1.4 build (RTL ``70ba41a``, one ``make signoff``
+from an empty folder at ``10d3938``, runs/13), which is signed off, except where the text names
+another release. A clean build of that commit at eight threads writes the same databases and views
+every time. Figures from the views and their read-back are those of release 1.6, which is release
+1.5's routed layout with the functional ECO of the counter request toggle (``flow/eco/layout.mk``).
+Its views were written by ``make LAYOUT=eco gds views`` with the flow of ``81fdef8`` and read back
+by ``check-abstract`` and ``check-views``. Each table names the check that prints its figures.
 
 Views
 -----
 
 ``make views`` writes the views from the final database into ``build/flow/views/``, and
-``make check-abstract check-views`` reads them back. The GDS is the flow's ``final.gds``.
+``make check-abstract check-views`` reads them back. With ``LAYOUT=eco`` both work in
+``build/release/views/``, where the release 1.6 views are. The GDS is the flow's ``final.gds``.
 
 ===========  =====================================  ===========================  ====================================
 view         files                                  written by                   read back by
@@ -32,7 +36,8 @@ without its input drivers, since the model writer would count the driver of ever
 ports too, into each arc. The views carry no port budgets and no derates, so the cluster level
 applies its own drivers, loads and on-chip variation to the block's arcs as to a cell's. The supply
 pins are pg_pins on the corner's voltage (0.63 V at SS, 0.77 V at FF). The kit has one set of
-extraction rules, so the two SPEF files hold the same extraction.
+extraction rules, so the two SPEF files hold the same extraction, and in release 1.6 they differ
+only in their date line.
 
 The netlist leaves out taps, fillers and decaps. The SDC of each mode is the mode's constraints as
 the tool read them on the final database at SS, with every port budget tied to one register's clock
@@ -44,8 +49,8 @@ Outline and pins
 The block is a rectangle of 198.45 by 132.30 um with its origin at the lower left corner and its
 long edge north. Signal pins are 0.024 um wide and 0.084 um deep, on a routing track of their
 layer, and touch the die edge. The level above reaches a pin from outside the die on the pin's own
-layer. Release build, from the abstract (the same as in the runs before), in order from north to south on the west edge and from
-west to east on the others:
+layer. Release 1.6 abstract, with the same pins as the releases before, in order from north to
+south on the west edge and from west to east on the others:
 
 =====  =====  ============================================  ====  ========================
 edge   layer  ports                                         pins  centres (um)
@@ -90,7 +95,8 @@ The block is fed on M7 only. Its M7 straps are 0.416 um wide, a ``VDD`` and a ``
 every 5.4 um, and run the full height of the die. The supply pins are pieces of the straps 1 um
 long, 11 on every strap and 396 for each net. The ``VDD`` pins are counted from the south edge
 and the ``VSS`` pins from the north edge, so the pins of the two nets interleave and no point of a
-strap is more than 6.3 um from a pin of its net. Release build, from the abstract:
+strap is more than 6.3 um from a pin of its net. Release 1.6 abstract, the same as the releases
+before:
 
 ====  ======  ===============================  ===================================================
 net   straps  strap centres (um)               pin centres (um)
@@ -129,30 +135,31 @@ The views time a clock from the block's pin, with no driver and no derate. Sign-
 at the registers includes the SDC's ``BUFx4`` driver on the clock port and the 5% derates, which
 the views leave to the level above. The port register skew is the largest distance of a register
 on a port path from that mean, and its limit is 5% of the period (55.6 ps for ``clk``, 500 ps for
-``apb_clk``). Release 1.4 build, views read back by ``check-views-liberty-ss`` and ``-ff`` (pin
-capacitance and insertion, rising edge) and ``signoff`` check clocks (mean and skew):
+``apb_clk``). The pin capacitance is that of the release 1.6 timing views, and the insertion
+(rising edge) is from the tables that ``check-views-liberty-ss`` and ``-ff`` write on them. The mean
+and the skew are from the release 1.4 build's ``signoff`` check clocks (runs/13):
 
 =============  ======  =========  ==============  ==============  ==========  ==================
 clock          corner  pin cap    view earliest   view latest     mean        port register skew
 =============  ======  =========  ==============  ==============  ==========  ==================
-``clk``        SS      18.5 fF    154.6 ps        286.4 ps        245.3 ps    51.7 ps
+``clk``        SS      16.0 fF    169.0 ps        260.1 ps        245.3 ps    51.7 ps
 ``clk``        TT                                                 184.0 ps    36.7 ps
-``clk``        FF      19.4 fF    107.8 ps        180.1 ps        151.4 ps    28.2 ps
-``apb_clk``    SS      5.8 fF     73.6 ps         93.4 ps         101.4 ps    6.7 ps
+``clk``        FF      16.5 fF    109.1 ps        165.2 ps        151.4 ps    28.2 ps
+``apb_clk``    SS      6.8 fF     73.8 ps         93.3 ps         101.4 ps    6.7 ps
 ``apb_clk``    TT                                                 75.4 ps     6.9 ps
-``apb_clk``    FF      6.2 fF     46.0 ps         62.7 ps         62.0 ps     7.4 ps
+``apb_clk``    FF      7.2 fF     46.4 ps         63.0 ps         62.0 ps     7.4 ps
 =============  ======  =========  ==============  ==============  ==========  ==================
 
-The spread of the ``clk`` insertion includes the register groups and macros whose clocks the ECO
-stage and its threshold voltage swaps move earlier or later for setup inside the block (runs/13).
+The spread of the ``clk`` insertion in the views includes the register group that release 1.5's
+ECO stage advanced and the five that it delayed for setup inside the block (runs/14). The ECO of
+release 1.6 moves no base cell and reroutes no clock net.
 In release 1.4 the largest port register skew was that of ``u_event_counters.events_held[68]``
 (the registered ``PREFETCHES_ISSUED`` event), at 193.6 ps against the mean of 245.3 ps at SS.
 
 In the release 1.5 build (runs/14), sign-off's clocks check gives for ``clk`` a mean arrival of
 252.5, 188.6 and 153.9 ps and a port register skew of 17.8, 14.3 and 12.5 ps at SS, TT and FF, the
 largest at ``u_region_table.g_valid[4].group_bits[22]`` (270.3 ps at SS). For ``apb_clk`` the mean
-is 105.0, 78.3 and 64.7 ps and the skew 6.8, 7.1 and 7.4 ps. The views' pin capacitance and
-insertion columns above were not read again on the release 1.5 views.
+is 105.0, 78.3 and 64.7 ps and the skew 6.8, 7.1 and 7.4 ps.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low and
 asynchronous at the pin, and each passes a two-flop synchronizer of its own domain. Both clocks
@@ -192,25 +199,25 @@ register.
 The SDC of each mode ties the budgets to the clock pin of the register nearest the mean arrival
 at SS. Sign-off picks that register at each corner, while the written SDC keeps the SS one, so at
 FF the read-back puts the budgets a few picoseconds earlier than sign-off does. Worst slack of each
-interface's ports in the ``func`` mode, release 1.4 build, views read back by
-``check-views-sdc-func-ss`` and ``-ff``:
+interface's ports in the ``func`` mode, release 1.6 views, read back by ``check-views-sdc-func-ss``
+and ``-ff``:
 
 =============  =========  ========  ========  ========  ========
 ports          direction  setup SS  hold SS   setup FF  hold FF
 =============  =========  ========  ========  ========  ========
-resets         in         1,059.0   none      1,083.2   none
-``train_*``    in         418.0     57.9      524.2     17.1
-``fb_*``       in         365.2     52.2      470.4     17.1
-``pf_ready``   in         25.5      80.1      167.0     35.4
-``pf_*``       out        100.8     95.7      228.5     47.1
-``apb_*``      in         4,444.3   41.6      4,684.7   11.4
-``apb_*``      out        4,741.0   90.3      4,862.6   40.6
-``scan_*``     in         312.3     30.6      401.3     11.0
-``scan_*``     out        157.3     132.7     313.2     66.4
+resets         in         1,058.7   none      1,083.1   none
+``train_*``    in         427.3     50.5      528.8     13.3
+``fb_*``       in         378.8     50.8      475.0     12.7
+``pf_ready``   in         35.9      45.1      169.6     16.1
+``pf_*``       out        90.7      99.3      225.8     50.5
+``apb_*``      in         4,444.9   43.0      4,686.5   11.6
+``apb_*``      out        4,741.6   91.8      4,862.3   42.1
+``scan_*``     in         321.7     20.3      415.8     15.3
+``scan_*``     out        193.4     148.4     349.0     74.6
 =============  =========  ========  ========  ========  ========
 
-Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (25.5 ps at SS)
-and the hold of the scan and APB inputs at FF (11.0 and 11.4 ps).
+Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (35.9 ps at SS)
+and the hold of the APB and ``fb_*`` inputs at FF (11.6 and 12.7 ps).
 
 ``check-views-liberty-ss`` and ``-ff`` compare every arc of the timing views with a fresh timing
 of the netlist, the SPEF and the functional SDC. The input setup and hold arcs and the clock
@@ -218,15 +225,15 @@ insertion arcs agree to 0.01 ps. The clock-to-output tables read their load axis
 the block's own wire included, and are up to 1.4 ps faster than the fresh timing at the SDC's
 10 fF. A view gives one clock-to-output delay for each output, the latest, so a hold check at the
 level above on a path from the block's outputs is optimistic by up to the difference to the
-earliest. Release 1.4 build, latest less earliest clock-to-output at 10 fF, largest of each interface,
-from the tables that ``check-views-liberty-ss`` and ``-ff`` write:
+earliest. Release 1.6 views, latest less earliest clock-to-output at 10 fF in the fresh timing,
+largest of each interface, from the tables that ``check-views-liberty-ss`` and ``-ff`` write:
 
 =================  ===============  ===============
 outputs            SS               FF
 =================  ===============  ===============
-``pf_*``           21.9 ps          11.0 ps
-``apb_*``          16.7 ps          8.0 ps
-``scan_out``       21.5 ps          12.5 ps
+``pf_*``           24.1 ps          12.0 ps
+``apb_*``          17.7 ps          8.8 ps
+``scan_out``       22.6 ps          11.9 ps
 =================  ===============  ===============
 
 Scan
@@ -258,10 +265,10 @@ A pattern takes 1,163 shift cycles, the length of the longest chain. The chains 
 stitching's order by location puts them, not next to their ports on the south edge, so
 ``scan_in`` and ``scan_out`` wires cross the block; their timing is in the table above. In the ``shift`` mode OpenSTA
 passes no clock through a clock gate whose test enable is held at 1, so a read-back of the shift
-SDC in OpenSTA times only the registers outside the gates (hold 23.2 ps at SS and 5.5 ps at FF,
-release 1.4). Sign-off times them all and gives the same hold in the shift mode as in the
-functional mode (release 1.4: +12.3 ps at SS and +5.5 ps at FF, both on scan inputs of registers
-inside the block).
+SDC in OpenSTA times only the registers outside the gates (hold 27.5 ps at SS and 8.8 ps at FF on
+the release 1.6 views, from ``check-views-sdc-shift-ss`` and ``-ff``). Sign-off times them all and
+gives the same hold in the shift mode as in the functional mode (release 1.4: +12.3 ps at SS and
++5.5 ps at FF, both on scan inputs of registers inside the block).
 
 Estimates
 ---------
