@@ -323,16 +323,16 @@ would be added. ``final``, ``gds`` and ``views`` follow as in the full flow. ``m
 that path, sign-off with ``[frozen]``, ``equiv`` against the resynthesised RTL and ``rtl``
 against the fixed RTL, and every own check on the patched layout.
 
-=====================================  ============  ===========================================
-step                                   minutes       judged by
-=====================================  ============  ===========================================
-base rebuild (``make LAYOUT=eco base``) @BASE@       its checksum against the release's
-resynthesis of the fixed RTL           1.2           sign-off ``equiv``
-patch, legalization and routing        @ECO@         the stage's marker count, base cells unmoved
-timing of the patched paths            @TIM@         the stage's slack through the new cells
-final, GDS and views                   @FIN@         ``check-abstract``, ``check-views``
-sign-off and own checks                @SIG@         SIGNOFF PASS, ``make signoff: 0 failed steps``
-=====================================  ============  ===========================================
+==========================================  =======  ============================================
+step                                        minutes  judged by
+==========================================  =======  ============================================
+base rebuild, ``make LAYOUT=eco base``      @BASE@   its checksum against the release's
+resynthesis of the fixed RTL                1.2      sign-off ``equiv``
+patch, legalization and routing             @ECO@    the stage's marker count, base cells unmoved
+timing of the patched paths                 @TIM@    the stage's slack through the new cells
+final, GDS and views                        @FIN@    ``check-abstract``, ``check-views``
+sign-off and own checks                     @SIG@    SIGNOFF PASS, ``make signoff: 0 failed steps``
+==========================================  =======  ============================================
 
 The default ``make`` is the full flow of the RTL from synthesis. It is the next revision's flow
 and is not the signed-off release until it is built and signed off with ``SIGNOFF_LAYOUT=full``.
