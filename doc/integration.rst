@@ -326,12 +326,12 @@ against the fixed RTL, and every own check on the patched layout.
 ==========================================  =======  ============================================
 step                                        minutes  judged by
 ==========================================  =======  ============================================
-base rebuild, ``make LAYOUT=eco base``      @BASE@   its checksum against the release's
+base rebuild, ``make LAYOUT=eco base``      81       its checksum against the release's
 resynthesis of the fixed RTL                1.2      sign-off ``equiv``
-patch, legalization and routing             @ECO@    the stage's marker count, base cells unmoved
-timing of the patched paths                 @TIM@    the stage's slack through the new cells
-final, GDS and views                        @FIN@    ``check-abstract``, ``check-views``
-sign-off and own checks                     @SIG@    SIGNOFF PASS, ``make signoff: 0 failed steps``
+patch, legalization and routing             12.2     the stage's marker count, base cells unmoved
+timing of the patched paths                 1.6      the stage's slack through the new cells
+final, GDS and views                        8.4      ``check-abstract``, ``check-views``
+sign-off and own checks                     30.4     SIGNOFF PASS, ``make signoff: 0 failed steps``
 ==========================================  =======  ============================================
 
 The default ``make`` is the full flow of the RTL from synthesis. It is the next revision's flow

@@ -7,13 +7,15 @@ unless a record says otherwise; after the clock tree the clocks are propagated. 
 worst hold slack in ps, and DRC the router's marker count when it stopped.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the
-release 1.5 build's sign-off run (runs/14), against which later runs are compared.
+release 1.6 layout's sign-off run (runs/15), against which later runs are compared.
 
 The layout pictures in ``images/`` are drawn by ``make picture`` with the two scripts beside
-them: ``place.png`` from the closure run's placement (runs/07), and ``release.png`` from the release
-1.5 build's routed database (runs/14) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``. Areas include the macros.
+them: ``place.png`` from the closure run's placement (runs/07), ``release.png`` from release 1.6's
+routed database (runs/15) with ``LAYOUT=eco PICTURE_ODB=build/release/final.odb
+PICTURE_PNG=runs/images/release.png``, and ``eco_zoom.png`` from the same boxes with
+``pic_window=124 0 139 10``. Areas include the macros.
 ``clock_tree.png`` is drawn by ``make clock-picture`` from the release 1.5 build's final layout on
-its SS extraction (runs/14).
+its SS extraction (runs/14), whose tree release 1.6 keeps.
 
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 run                               commit       stage      WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     area (um2)
@@ -99,6 +101,8 @@ release 1.5 builds, cts (14)      ``3eed0a2``  cts        -26.1     -276.1      
 release 1.5 builds, grt (14)      ``3eed0a2``  grt        -52.1     -1,289.9    20.1       0                 13,898
 release 1.5 builds, patch (14)    ``3eed0a2``  eco        -22.9     -131.1      19.7       0         0       13,913
 release 1.5 builds, swaps (14)    ``3eed0a2``  eco        +2.3      0           19.7       0         0       13,913
+release 1.6 ECO (15)              ``81fdef8``  eco        +2.3      0           20.3       0         0       13,913
+release 1.6 ECO, sign-off (15)    ``182d198``  signoff    +2.3      0           20.3                 0       13,913
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -129,3 +133,6 @@ parasitics, with DRC
 the sign-off deck's judged markers.
 The rows of runs/14 hold for both builds of ``3eed0a2``, whose databases are byte-identical;
 the ECO rows are on extracted parasitics.
+The rows of runs/15 are the functional ECO on release 1.5's rebuilt ``final.odb``: the ECO row
+from the stage's own extraction, the sign-off row from ``make signoff`` of the development
+checkout, whose flow inputs equal those of the release commit ``8ba7093``.
