@@ -126,7 +126,7 @@ frozen                          not applicable                  3 cells added, 2
                                                                 0 resized, 0 moved, 17 nets
                                                                 rerouted
 setup SS / TT / FF, func        +2.3 / +124.0 / +170.0 ps       +2.3 / +123.2 / +169.6 ps
-setup SS, shift                 +4.44 ns                        +4.44 ns
+setup SS / TT / FF, shift       +4.44 / +4.60 / +4.69 ns        +4.44 / +4.60 / +4.69 ns
 hold SS / TT / FF, both modes   +19.4 / +13.0 / +6.8 ps         +20.3 / +13.0 / +6.8 ps
 cell area                       8,763.6 um2                     8,763.7 um2
 standard cells                  60,454                          60,455
@@ -142,6 +142,15 @@ setup -0.016, -0.75 and -0.41 ps, hold +0.89, -0.01 and -0.014 ps. Sign-off coun
 where the stage took the wires of 9, so the detailed router also rewired 8 neighbouring nets, and
 their new parasitics account for the change; the ECO's own paths are in the APB domain with over
 39 ps of hold and 4.5 ns of setup.
+
+GDS repeat
+----------
+
+The two release 1.5 builds wrote byte-identical databases whose GDS files differed in 414 bytes.
+KLayout's GDS writer stamps the library and every structure with the time of writing. Written
+twice from the ECO'd ``final.def`` a few minutes apart, the release 1.5 script's files differed in
+832 bytes, and ``flow/gds.py``, which now turns the timestamps off, wrote the same file both times
+(``b4520a3c...``, also the release layout's ``final.gds``).
 
 Time of the ECO path
 --------------------
