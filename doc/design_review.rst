@@ -230,7 +230,7 @@ Bench runs are named by their case (``+test=NAME``).
    * - DR-36
      - minor
      - The patch shortens one path into the counter request register: from the status synchronizer's register, which passed an OA211 and an OA21, it now passes one AND2. Its hold at FF was not known.
-     - None needed. The ECO stage reports every startpoint into the register at both corners (runs/15).
+     - None needed. The ECO stage reports every startpoint into the register at both corners: at FF the path from the status synchronizer keeps 43.3 ps of hold and the register's own QN, the worst, 39.6 ps (runs/15).
      - the ECO stage's ``logic_eco_startpoints.txt``; sign-off's hold at FF
    * - DR-37
      - minor
