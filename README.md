@@ -125,7 +125,8 @@ and the counter read check at core reset entry, checks that the committed bench 
 model, runs `signoff` on the function checks (lock, design, bench, coverage, mutants), takes the
 flow of the RTL through placement (without its timing repair) and scan stitching with its
 constraint, floorplan, scan chain and grid checks, and runs `signoff --early` on the placed
-database. It ends with a line `N passed, N failed`.
+database. It ends with a line `N passed, N failed`. On a clean clone of `0b22fd4` with an empty
+HOME it gave `7 passed, 0 failed` in 9 minutes, beside the two release builds.
 
 `make signoff` signs off the release: with `LAYOUT=eco` it works in `build/release`, rebuilds
 release 1.5's routed database from `83b6566` in `build/base` and checks its checksum (`make
