@@ -107,7 +107,9 @@ ECO stage
 fill out, placed the three cells at the OA21's place with every base cell locked, legalized them
 (0, 0.27 and 0.54 um), put back the fill that no new cell covers under its own name, and filled
 the five remaining gaps with ``eco_fill_*`` cells. Nine fillers gave way. The block was routed
-globally again, the nine nets whose pins changed lost their wires, and detailed routing ended with
+globally again in full rather than incrementally, because the flow's own ECO stage met GRT-0703
+where an incremental route merged the routes around a removed cell (an incremental route was not
+tried here). The nine nets whose pins changed lost their wires, and detailed routing ended with
 0 markers after four passes (28, 6, 6, 0). No base cell moved. Every path through the new cells
 has slack at both corners, so the hold and setup repair was not needed: the worst hold at FF into
 the register is 39.6 ps (from its own QN) and 43.3 ps from the status synchronizer, whose path
