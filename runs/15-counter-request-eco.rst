@@ -118,8 +118,15 @@ now passes one AND2 in place of an OA211 and an OA21 (DR-36).
 Results
 -------
 
-One ``make signoff`` on the ECO'd layout of the development checkout (``182d198``) ended
-``SIGNOFF PASS l2pf: 30 passed`` with ``frozen`` among them.
+Two clean clones built the base with ``make LAYOUT=eco base`` from empty folders, side by side at
+eight threads (97 minutes; both matched ``3510a584...``), then the ECO path at ``3f579b6``, moved to
+``8ba7093`` (which adds only the sign-off record) and ran ``make signoff`` (26 minutes each). Both
+ended ``SIGNOFF PASS l2pf: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with
+``frozen`` among the passes, and ``make signoff: 0 failed steps``. Their ``logic_eco.odb`` and
+``final.odb`` (``b84cd1d3...``, the same file, since the final stage finds no gap to fill) and
+``final.gds`` (``b4520a3c...``) are byte-identical to each other and to the development build at
+``182d198``, whose ``make signoff`` had ended the same way. ``signoff run --record`` on the
+development build wrote the sign-off record.
 
 ==============================  ==============================  ==============================
 figure                          release 1.5 (runs/14)           release 1.6

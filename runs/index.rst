@@ -103,6 +103,7 @@ release 1.5 builds, patch (14)    ``3eed0a2``  eco        -22.9     -131.1      
 release 1.5 builds, swaps (14)    ``3eed0a2``  eco        +2.3      0           19.7       0         0       13,913
 release 1.6 ECO (15)              ``81fdef8``  eco        +2.3      0           20.3       0         0       13,913
 release 1.6 ECO, sign-off (15)    ``182d198``  signoff    +2.3      0           20.3                 0       13,913
+release 1.6 builds, sign-off (15) ``8ba7093``  signoff    +2.3      0           20.3                 0       13,913
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -135,4 +136,5 @@ The rows of runs/14 hold for both builds of ``3eed0a2``, whose databases are byt
 the ECO rows are on extracted parasitics.
 The rows of runs/15 are the functional ECO on release 1.5's rebuilt ``final.odb``: the ECO row
 from the stage's own extraction, the sign-off row from ``make signoff`` of the development
-checkout, whose flow inputs equal those of the release commit ``8ba7093``.
+checkout, whose flow inputs equal those of the release commit ``8ba7093``, and the builds' row from
+both clean builds of ``8ba7093``, whose databases are byte-identical to it.

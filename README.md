@@ -19,14 +19,17 @@ release 1.6 ECO.
 
 **Release 1.6 is commit `8ba7093`: the routed layout of release 1.5 with a functional ECO, built
 twice from clean clones with empty build folders, side by side at the pinned eight threads.
-Status: signed off on the development build; the two release builds are under way.** The ECO fixes DR-25, the counter request toggle that an APB reset alone
+Status: signed off.** The ECO fixes DR-25, the counter request toggle that an APB reset alone
 cleared (`b1692cc`). `make signoff` rebuilds release 1.5's `final.odb` from its commit `83b6566`
 and stops unless it matches that release's checksum, replaces the two gates that computed the
 toggle's next state with three new cells in free sites, with every other cell locked, and routes
 only the nine nets whose pins changed (runs/15). Sign-off then holds the layout to release 1.5's
 under `[frozen]` (3 cells added, 2 removed, none moved or resized), compares it with the
 resynthesised fixed RTL, and judges every limit again: setup at SS +2.3 ps and hold at FF +6.8 ps,
-as in release 1.5.
+as in release 1.5. Both builds rebuilt the base to release 1.5's checksum, wrote byte-identical
+ECO'd databases and GDS files (the GDS no longer carries timestamps), and each `make signoff` at
+`8ba7093` ended `SIGNOFF PASS l2pf: 30 passed; not applicable: antenna, rebuilt, levels, faults`
+and `make signoff: 0 failed steps` (26 minutes).
 
 The full flow of the fixed RTL, `make` from synthesis, is the next revision's flow. It has not been
 built and is not the signed-off release; `make signoff SIGNOFF_LAYOUT=full` would sign it off.
@@ -54,8 +57,8 @@ left more slack at the end (runs/13).
 ## Targets
 
 Figures are from the release 1.6 sign-off run on the ECO'd layout (runs/15, `make signoff` at
-`182d198`, whose flow inputs equal `8ba7093`'s), with its own checks; the two clean builds of the
-release commit are under way. Figures that the ECO cannot move, the clock tree's above all,
+`8ba7093` in a clean build), with the own checks of the same `make signoff`; the second clean
+build and the development build at `182d198` gave the same databases and the same verdict. Figures that the ECO cannot move, the clock tree's above all,
 are release 1.5's layout as rebuilt.
 
 | target | limit | measured | where |
