@@ -103,7 +103,7 @@ release 1.5 builds, patch (14)    ``3eed0a2``  eco        -22.9     -131.1      
 release 1.5 builds, swaps (14)    ``3eed0a2``  eco        +2.3      0           19.7       0         0       13,913
 release 1.6 ECO (15)              ``81fdef8``  eco        +2.3      0           20.3       0         0       13,913
 release 1.6 ECO, sign-off (15)    ``182d198``  signoff    +2.3      0           20.3                 0       13,913
-release 1.6 builds, sign-off (15) ``8ba7093``  signoff    +2.3      0           20.3                 0       13,913
+release 1.6 builds, signoff (15)  ``8ba7093``  signoff    +2.3      0           20.3                 0       13,913
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
