@@ -35,6 +35,7 @@ export FLOW_SDC := constraints/func.sdc
 export REPORTS := $(BUILD)/reports
 export FF_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,$(VT_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF.lib))
 export SCAN_ODB := $(BUILD)/scan.odb
+export SPARES_ODB := $(BUILD)/spares.odb
 export CTS_ODB := $(BUILD)/cts.odb
 export GRT_ODB := $(BUILD)/grt.odb
 export ROUTE_ODB := $(BUILD)/route.odb
@@ -60,7 +61,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all tech synth floorplan pdn place scan cts grt route eco final gds ir-drop ci-flow check-floorplan check-constraints check-grid signoff-early clean FORCE
+.PHONY: all tech synth floorplan pdn place scan spares cts grt route eco final gds ir-drop ci-flow check-floorplan check-constraints check-grid signoff-early clean FORCE
 all: place
 
 $(BUILD)/stamps/tech: FORCE
@@ -128,8 +129,15 @@ $(SCAN_ODB): $(BUILD)/stamps/scan
 	$(OPENROAD_PYTHON) -log $(BUILD)/scan.log flow/scan_stitch.py
 scan: $(SCAN_ODB)
 
-$(BUILD)/stamps/cts: $(SCAN_ODB) $(BUILD)/stamps/lib_fast FORCE
-	$(call stamp,$(SCAN_ODB) flow/cts.py flow/cts.tcl flow/scan_order.tcl flow/scan_enable.tcl flow/vt_swap.tcl flow/corners.tcl $(FLOW_SDC) $(BUILD)/stamps/lib_fast,$(CTS_SETTINGS))
+# spare cells in free sites after the chains are stitched, so that the stitching never sees them
+$(BUILD)/stamps/spares: $(SCAN_ODB) FORCE
+	$(call stamp,$(SCAN_ODB) flow/spares.py,$(SPARE_SETTINGS))
+$(SPARES_ODB): $(BUILD)/stamps/spares
+	$(OPENROAD_PYTHON) -log $(BUILD)/spares.log flow/spares.py
+spares: $(SPARES_ODB)
+
+$(BUILD)/stamps/cts: $(SPARES_ODB) $(BUILD)/stamps/lib_fast FORCE
+	$(call stamp,$(SPARES_ODB) flow/cts.py flow/cts.tcl flow/scan_order.tcl flow/scan_enable.tcl flow/vt_swap.tcl flow/corners.tcl $(FLOW_SDC) $(BUILD)/stamps/lib_fast,$(CTS_SETTINGS))
 $(CTS_ODB): $(BUILD)/stamps/cts | $(LIB_DIR)/.fast
 	$(OPENROAD_PYTHON) flow/cts.py 2>&1 | tee $(BUILD)/cts.log
 cts: $(CTS_ODB)

@@ -10,7 +10,7 @@ tech = Tech()
 design = Design(tech)
 try:
     design.evalTclString("source flow/corners.tcl")
-    design.evalTclString("read_db $::env(SCAN_ODB)")
+    design.evalTclString("read_db $::env(SPARES_ODB)")
     design.getTritonCts().getParms().setNumMaxLeafSinks(int(os.environ["CTS_BRANCH_SINKS"]))
     design.evalTclString("source flow/cts.tcl")
 except Exception as error:

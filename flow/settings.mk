@@ -77,6 +77,19 @@ export PLACE_SETUP_MARGIN_PS := 40
 export PLACE_REPAIR_TIMING ?= 1
 PLACE_SETTINGS = $(foreach name,PLACE_DENSITY PLACE_OVERFLOW PLACE_SETUP_MARGIN_PS PLACE_REPAIR_TIMING,$(name)=$($(name)))
 
+# spare cells
+# clusters for metal-only fixes, one on each tile of a 24 um grid over the rows and the rest in the control units;
+# the kinds follow the fixes that this block has needed, and every input is tied low in its own cluster
+export SPARE_PREFIX := spare_
+export SPARE_CELLS := INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 1 XNOR2x1 1 AO21x1 1 OA21x2 1 AO22x1 1 OA211x2 1 SDFHx1 1 TIEHIx1 1
+export SPARE_VT := L
+export SPARE_TIE := TIELOx1
+export SPARE_TIE_FANOUT := 12
+export SPARE_PITCH_UM := 24
+export SPARE_CLUSTERS := 48
+export SPARE_CONTROL_UNITS := u_apb_regs u_candidate_gen u_issue_queue u_region_trainer
+SPARE_SETTINGS = $(foreach name,SPARE_PREFIX SPARE_CELLS SPARE_VT SPARE_TIE SPARE_TIE_FANOUT SPARE_PITCH_UM SPARE_CLUSTERS SPARE_CONTROL_UNITS,$(name)=$($(name)))
+
 # clock tree
 # the tree is sized with M5's 19 ohm/um in place of the platform's clock wire of 51 ohm/um
 export CTS_WIRE_LAYER := M5
