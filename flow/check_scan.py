@@ -86,8 +86,13 @@ def main():
     block = db.getChip().getBlock()
     report = Report()
 
-    flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
-    report.check("scan flops", bool(flops), f"{len(flops)} scan flops")
+    # spare flops stay off the chains, and the spare check holds them there
+    spare_prefix = os.environ.get("SPARE_PREFIX")
+    if not spare_prefix:
+        sys.exit("scan check: SPARE_PREFIX is not set")
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst) and not inst.getName().startswith(spare_prefix)]
+    spares = sum(1 for inst in block.getInsts() if is_scan_flop(inst) and inst.getName().startswith(spare_prefix))
+    report.check("scan flops", bool(flops), f"{len(flops)} scan flops, {spares} spare flops apart")
     try:
         pairs = synchronizers(block, args.design)
     except SystemExit as error:
