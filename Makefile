@@ -224,8 +224,8 @@ SIGNOFF_MEMORY_GB ?= 8
 
 # the whole sign-off: every stage from a clean build, the command and the own checks
 # every step runs even after a failure, and the summary line counts the failures
-# the release is the ECO'd layout of flow/eco/layout.mk; SIGNOFF_LAYOUT=full signs off the layout built from synthesis
-SIGNOFF_LAYOUT ?= eco
+# the layout built from synthesis; SIGNOFF_LAYOUT=eco signs off release 1.6, the ECO'd layout of flow/eco/layout.mk
+SIGNOFF_LAYOUT ?= full
 signoff:
 	@$(MAKE) --no-print-directory LAYOUT=$(SIGNOFF_LAYOUT) BUILD=$(if $(filter eco,$(SIGNOFF_LAYOUT)),build/release,build/flow) signoff-steps
 

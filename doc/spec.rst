@@ -707,6 +707,70 @@ Scan enable reaches every scan flop and every gate copy. Its tree is built by lo
 copies exist: a ``BUFx4`` over at most 24 nearby SE pins, and ``BUFx8`` levels above them, up to
 the port buffer.
 
+Spare cells
+-----------
+
+The block is placed 24 times on the die, so a logic fix found after the base layers are made must
+be possible with new metal masks alone. Spare cells are placed for that in every part of the
+block, in clusters that each hold the cells below. A fix takes the cells of one or two clusters
+near the logic that it changes and connects them by new wires and vias.
+
+=============  ======  =========================================================================
+cell           count   reason
+=============  ======  =========================================================================
+``INVx2``      2       inversion of any signal, and a select's complement for the AO22 mux
+``BUFx2``      2       a repeater or a delay on a rerouted net, and a hold fix
+``NAND2x1``    2       the basic gate of any small function
+``NOR2x1``     2       the basic gate of any small function
+``AND2x2``     2       the release 1.6 fix took two, and a reset that gates a ready or valid takes one
+``OR2x2``      1       a set term added to a next state
+``XNOR2x1``    1       a toggle handshake's compare, as in the release 1.6 fix
+``AO21x1``     1       a next state with a hold term
+``OA21x2``     1       the gate that the release 1.6 fix replaced
+``AO22x1``     1       a 2:1 mux with one inverter, since the kit has no mux cell
+``OA211x2``    1       the other gate that the release 1.6 fix replaced
+``SDFHx1``     1       a register of the block's own scan flop kind, for a fix that adds a cycle
+``TIEHIx1``    1       a constant one
+=============  ======  =========================================================================
+
+The cells are LVT, as is most of the synthesized logic, since a threshold voltage cannot be
+changed by metal. Each cluster holds 17 spare cells and four ``TIELOx1`` tie cells, 2.07 um2 in
+all. The 38 inputs of a cluster, the flop's clock, data, scan enable and scan input included, are
+tied low, ten or nine to a tie cell of the same cluster, so that no tie net leaves the cluster and
+each tie cell can also serve a fix as a constant zero. Outputs are left open.
+
+Clusters stand on a grid of 24 um over the core, one in each tile that holds rows, which gives 40,
+and eight more go to the control logic (``apb_regs``, ``candidate_gen``, ``issue_queue`` and
+``region_trainer``), where fixes are most likely: each goes to the control unit cell that lies
+furthest from every cluster placed so far. The 48 clusters hold 1,056 cells and about 99 um2,
+1.2% of the logic area, a little above the usual 1% because two clusters serve the release 1.6
+kind of fix in every control unit. On a 24 um grid no logic cell lies more than about 24 um
+(Manhattan distance) from the centre of a cluster, plus the cells' spread within the cluster.
+
+The spare stage (``flow/spares.py``) runs after the scan chains are stitched, so that the
+stitching never sees the spare flops, and before the clock tree, so that the tree, the repairs and
+the router are built around them. It creates each cluster packed in rows at its point and legalizes
+the spares with every other cell locked, so that no placed cell moves and the placement's timing
+stands. All cells are named under ``spare_`` (``spare_<cluster>_<kind>_<copy>``, tie nets
+``spare_<cluster>_tie_<n>``). Gates, tie cells and tie nets are ``dont_touch``, so that no resizing,
+buffering or hold repair takes them. The flops are left free, because the tree builder stops on a
+``dont_touch`` register (ODB-0370). They are kept from the tree and the repairs because their clock
+pin is on a tie net, which no clock reaches, and they have no timed path. They are kept from the
+chains because the chains exist before them and the tree stage only reorders flops already on a
+chain.
+
+The spare check (``make check-spares``, part of ``make signoff``) reads the final database and
+fails on a spare missing against the count above, a spare of another master or threshold voltage,
+a spare output with a load, a spare input that is not on a tie net of its own cluster, a spare on
+a clock, scan enable or chain net, a gate or tie cell without ``dont_touch``, or a spare outside
+the core. The scan check and the clock tree check leave the spare flops out and count them
+apart.
+
+A metal-only fix may change the wires and vias of M1 to M7 and V1 to V6, and nothing below them:
+no cell is added, moved or resized, and the fill stays. It is judged by sign-off's ``frozen`` check with
+``keep = ["placement", "pins", "pin_order", "outline"]`` and the used spares under ``except``, and
+by the full sign-off of the patched layout.
+
 Module boundaries
 -----------------
 
