@@ -88,6 +88,9 @@ export SPARE_TIE_FANOUT := 12
 export SPARE_PITCH_UM := 24
 export SPARE_CLUSTERS := 48
 export SPARE_CONTROL_UNITS := u_apb_regs u_candidate_gen u_issue_queue u_region_trainer
+# a cluster is packed 3 um wide and the legalizer moves its cells a few um, so a tie net wider than this has a
+# cell pulled away from its cluster
+export SPARE_TIE_SPAN_UM := 10
 SPARE_SETTINGS = $(foreach name,SPARE_PREFIX SPARE_CELLS SPARE_VT SPARE_TIE SPARE_TIE_FANOUT SPARE_PITCH_UM SPARE_CLUSTERS SPARE_CONTROL_UNITS,$(name)=$($(name)))
 
 # clock tree

@@ -4,7 +4,7 @@ CHECK_GDS ?= $(BUILD)/final.gds
 # extracted parasitics for the clock tree where the views have them, else the placement estimate
 CHECK_SPEF ?= $(wildcard $(BUILD)/views/l2pf_ss.spef)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-OWN_CHECKS := check-four-state check-counter-reset check-slvt check-layers check-utilization check-clock-tree check-abstract check-views
+OWN_CHECKS := check-four-state check-counter-reset check-slvt check-layers check-utilization check-clock-tree check-abstract check-views check-spares
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -32,6 +32,9 @@ check-clock-tree: $(CHECK_ODB) | $(LIB_DIR)/.done $(TECH_LEF)
 # abstract against the netlist view and the layout
 check-abstract: $(VIEWS_DIR)/l2pf.lef $(VIEWS_DIR)/l2pf.v $(CHECK_GDS)
 	$(KLAYOUT_PYTHON) tests/checks/abstract_check.py $(VIEWS_DIR)/l2pf.lef $(VIEWS_DIR)/l2pf.v $(CHECK_GDS)
+
+check-spares: $(CHECK_ODB)
+	$(OPENROAD_PYTHON) tests/checks/spares.py $(CHECK_ODB)
 
 # every check runs, and a crash counts as a failure like a FAIL line
 own-checks:

@@ -164,7 +164,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3,
 | `tests/cases/` | bench cases written by the case generator |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, placement, scan stitching, clock tree, routing, GDS and view scripts; `flow/eco/` the functional ECO of release 1.6 and its stage |
-| `tests/checks/` | the project's own checks: scan shift, four-state reset, counter read at core reset, SLVT share, layers, utilization, clock tree, abstract |
+| `tests/checks/` | the project's own checks: scan shift, four-state reset, counter read at core reset, SLVT share, layers, utilization, clock tree, abstract, spare cells |
 | `tests/proofs/` | the k-induction proof of the region trainer survivor, and the miter and directed trace of the candidate generator survivor |
 | `signoff/` | sign-off configurations (`l2pf.toml` for the flow of the RTL, `l2pf_eco.toml` for the release's ECO'd layout) and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
