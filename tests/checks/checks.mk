@@ -36,6 +36,20 @@ check-abstract: $(VIEWS_DIR)/l2pf.lef $(VIEWS_DIR)/l2pf.v $(CHECK_GDS)
 check-spares: $(CHECK_ODB)
 	$(OPENROAD_PYTHON) tests/checks/spares.py $(CHECK_ODB)
 
+# the spare check on copies with one spare output loaded and with one spare input off its tie net, which must
+# fail on that item alone
+SPARES_REWIRED := $(BUILD)/spares_rewired
+check-spares-rewired: $(CHECK_ODB)
+	@mkdir -p $(SPARES_REWIRED)
+	for variant in outputs inputs; do \
+	  $(OPENROAD_PYTHON) tests/checks/spares_rewire.py $(CHECK_ODB) $$variant $(SPARES_REWIRED)/$$variant.odb; \
+	  if $(OPENROAD_PYTHON) tests/checks/spares.py $(SPARES_REWIRED)/$$variant.odb > $(SPARES_REWIRED)/$$variant.log; then \
+	    echo "spares rewired: the check passed on the $$variant copy"; exit 1; fi; \
+	  grep '^FAIL' $(SPARES_REWIRED)/$$variant.log; \
+	  grep -q "^FAIL $$variant:" $(SPARES_REWIRED)/$$variant.log; \
+	  grep -qx 'spare check: 1 failed' $(SPARES_REWIRED)/$$variant.log; \
+	done
+
 # every check runs, and a crash counts as a failure like a FAIL line
 own-checks:
 	@failed=0; \
