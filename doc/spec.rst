@@ -734,7 +734,7 @@ cell           count   reason
 =============  ======  =========================================================================
 
 The cells are LVT, as is most of the synthesized logic, since a threshold voltage cannot be
-changed by metal. Each cluster holds 17 spare cells and four ``TIELOx1`` tie cells, 2.07 um2 in
+changed by metal. Each cluster holds 18 spare cells and four ``TIELOx1`` tie cells, 2.07 um2 in
 all. The 38 inputs of a cluster, the flop's clock, data, scan enable and scan input included, are
 tied low, ten or nine to a tie cell of the same cluster, so that no tie net leaves the cluster and
 each tie cell can also serve a fix as a constant zero. Outputs are left open.

@@ -87,7 +87,7 @@ for line in range(lines):
         if point is not None:
             points.append((point, "grid"))
 grid_clusters = len(points)
-if grid_clusters > clusters_wanted:
+if grid_clusters == 0 or grid_clusters > clusters_wanted:
     raise SystemExit(f"spares: the grid of {pitch_um} um gives {grid_clusters} clusters, more than the {clusters_wanted} planned")
 
 # control logic
@@ -102,6 +102,8 @@ while len(points) < clusters_wanted:
     index = max(range(len(control)), key=lambda item: (nearest[item], -item))
     name, (x, y) = control[index]
     point = on_rows(x, y, (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
+    if point is None:
+        raise SystemExit(f"spares: no row near {name}")
     points.append((point, name.split(".")[0]))
     nearest = [min(distance, abs(cx - point[0]) + abs(cy - point[1])) for distance, (_, (cx, cy)) in zip(nearest, control)]
 
@@ -129,17 +131,8 @@ for number, ((x, y), reason) in enumerate(points):
         tie.findITerm("L").connect(net)
         for term in inputs[group * len(inputs) // groups:(group + 1) * len(inputs) // groups]:
             term.connect(net)
-        net.setDoNotTouch(True)
         ties.append(tie)
-    members = []
-    for inst in cells:
-        members.append(inst)
-        if inst.getMaster().isSequential():
-            continue
-        inst.setDoNotTouch(True)
-    for tie in ties:
-        tie.setDoNotTouch(True)
-    members = ties[:1] + members + ties[1:]
+    members = ties[:1] + cells + ties[1:]
 
     # packed rows around the point, alternately above and below it
     offset_x = 0
@@ -170,7 +163,16 @@ design.evalTclString("detailed_placement")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
 design.evalTclString("check_placement -verbose")
+
+# supplies, then dont_touch
+# global_connect passes over dont_touch cells, so the spares get their supplies first
 design.evalTclString("global_connect")
+for inst in added:
+    if not inst.getMaster().isSequential():
+        inst.setDoNotTouch(True)
+for net in block.getNets():
+    if net.getName().startswith(prefix):
+        net.setDoNotTouch(True)
 
 displacement = max(abs(inst.getLocation()[0] - wanted[inst.getName()][0]) + abs(inst.getLocation()[1] - wanted[inst.getName()][1])
                    for inst in added) / dbu

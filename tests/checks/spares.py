@@ -230,6 +230,15 @@ def main():
     fixed = sum(1 for name in spares if expected[name][1] not in sequential) + len(tie_nets)
     report.check("dont_touch", not loose, f"{fixed - len(loose)} of {fixed} gates, tie cells and tie nets dont_touch, {len(loose)} not{listing(loose)}")
 
+    # supplies
+    # a dont_touch cell created before global_connect keeps its supply pins open
+    floating = []
+    for name, inst in sorted(spares.items()):
+        for term in inst.getITerms():
+            if term.getSigType() in ("POWER", "GROUND") and (term.getNet() is None or term.getNet().getSigType() != term.getSigType()):
+                floating.append(f"{name}/{term.getMTerm().getName()}")
+    report.check("supplies", not floating, f"{len(floating)} spare supply pins open or on a signal net{listing(floating)}")
+
     # placement
     core = block.getCoreArea()
     astray = []
