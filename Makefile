@@ -207,7 +207,11 @@ SCAN_CHECK_ODB ?= $(SCAN_ODB)
 check-scan: $(SCAN_CHECK_ODB)
 	$(OPENROAD_PYTHON) flow/check_scan.py $(SCAN_CHECK_ODB)
 
-ci-flow: check-constraints check-floorplan check-scan check-grid
+# the spare check on the placed spares, before the tree and the repairs
+check-spares-placed: $(SPARES_ODB)
+	$(OPENROAD_PYTHON) tests/checks/spares.py $(SPARES_ODB)
+
+ci-flow: check-constraints check-floorplan check-scan check-spares-placed check-grid
 
 # shift through every chain of the final netlist, or of the stitched database before routing
 scan-shift: $(SCAN_ODB)
@@ -268,4 +272,4 @@ clock-picture: $(CLOCK_PICTURE_ODB) | $(LIB_DIR)/.done
 # the test command of the project
 ci:
 	bash tests/ci.sh
-.PHONY: picture clock-picture ci signoff signoff-steps check-scan scan-shift
+.PHONY: picture clock-picture ci signoff signoff-steps check-scan check-spares-placed scan-shift

@@ -38,7 +38,7 @@ signoff_run() {
     record "$name" $status
 }
 
-# the flow runs beside the function checks, through placement without its timing repair
+# the flow runs beside the function checks, through placement without its timing repair and the spares
 make ci-flow PLACE_REPAIR_TIMING=0 > build/ci/flow.log 2>&1 &
 flow_job=$!
 
@@ -50,10 +50,10 @@ signoff_run function --only lock,design,bench,coverage,mutants --out build/signo
 
 wait $flow_job
 record flow $?
-if [ -f build/flow/place.odb ]; then
-    signoff_run early --early build/flow/place.odb --out build/signoff/early
+if [ -f build/flow/spares.odb ]; then
+    signoff_run early --early build/flow/spares.odb --out build/signoff/early
 else
-    echo "FAIL early (no placed database)"
+    echo "FAIL early (no placed database with its spares)"
     failed=$((failed + 1))
 fi
 
