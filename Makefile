@@ -269,7 +269,15 @@ clock-picture: $(CLOCK_PICTURE_ODB) | $(LIB_DIR)/.done
 	CLOCK_ODB=$(CLOCK_PICTURE_ODB) CLOCK_SPEF=$(CLOCK_PICTURE_SPEF) CLOCK_BOXES=$(BUILD)/clock_boxes.txt $(OPENROAD) runs/images/dump_clock.tcl
 	klayout -zz -rd pic_boxes=$(BUILD)/clock_boxes.txt -rd pic_gds=$(BUILD)/clock_boxes.gds -rd pic_png=$(CLOCK_PICTURE_PNG) -r runs/images/draw_clock.py
 
+# setup slack lost from placement to the tree stage on its worst paths
+TREE_LOSS_PATHS ?= 50
+tree-loss: $(CTS_ODB) $(PLACE_ODB) | $(LIB_DIR)/.done $(LIB_DIR)/.fast
+	rm -f $(REPORTS)/tree_loss_pairs.txt
+	TREE_LOSS_ODB=$(CTS_ODB) TREE_LOSS_PAIRS=$(REPORTS)/tree_loss_pairs.txt TREE_LOSS_PATHS=$(TREE_LOSS_PATHS) $(OPENROAD) runs/tree_loss.tcl
+	TREE_LOSS_ODB=$(PLACE_ODB) TREE_LOSS_PAIRS=$(REPORTS)/tree_loss_pairs.txt TREE_LOSS_REPORT=$(REPORTS)/tree_loss.txt $(OPENROAD) runs/tree_loss.tcl
+	tail -1 $(REPORTS)/tree_loss.txt
+
 # the test command of the project
 ci:
 	bash tests/ci.sh
-.PHONY: picture clock-picture ci signoff signoff-steps check-scan check-spares-placed scan-shift
+.PHONY: picture clock-picture tree-loss ci signoff signoff-steps check-scan check-spares-placed scan-shift
