@@ -277,7 +277,12 @@ tree-loss: $(CTS_ODB) $(PLACE_ODB) | $(LIB_DIR)/.done $(LIB_DIR)/.fast
 	TREE_LOSS_ODB=$(PLACE_ODB) TREE_LOSS_PAIRS=$(REPORTS)/tree_loss_pairs.txt TREE_LOSS_REPORT=$(REPORTS)/tree_loss.txt $(OPENROAD) runs/tree_loss.tcl
 	tail -1 $(REPORTS)/tree_loss.txt
 
+# register groups' clock arrivals at the end of the tree stage against the balance, under the tree stage's
+# clock wire and under the platform's
+group-shift: $(CTS_ODB) | $(LIB_DIR)/.done $(LIB_DIR)/.fast
+	for wire in tree platform; do GROUP_SHIFT_WIRE=$$wire $(OPENROAD) runs/group_shift.tcl; tail -1 $(REPORTS)/group_shift_$$wire.txt; done
+
 # the test command of the project
 ci:
 	bash tests/ci.sh
-.PHONY: picture clock-picture tree-loss ci signoff signoff-steps check-scan check-spares-placed scan-shift
+.PHONY: picture clock-picture tree-loss group-shift ci signoff signoff-steps check-scan check-spares-placed scan-shift

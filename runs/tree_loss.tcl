@@ -7,7 +7,9 @@ source $::env(BUILD)/tech/set_rc.tcl
 set ::flow_scan_free 1
 set pairs_file $::env(TREE_LOSS_PAIRS)
 set placed [expr {[file exists $pairs_file]}]
+# the tree stage times its clock wires as M5
 if {!$placed} {
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
     set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC)
