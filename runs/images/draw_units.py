@@ -1,7 +1,7 @@
 import pya
 
 order = ["top", "u_region_table", "u_pattern_unit", "u_candidate_gen", "u_issue_queue", "u_region_trainer",
-         "u_usefulness_sampler", "u_train_in", "u_fb_in", "u_event_counters", "u_apb_regs", "macro", "grid", "die", "eco"]
+         "u_usefulness_sampler", "u_train_in", "u_fb_in", "u_event_counters", "u_apb_regs", "macro", "grid", "die", "eco", "spare"]
 colors = {
     "top": 0xd0d0d0,
     "u_region_table": 0x1f77b4,
@@ -18,6 +18,7 @@ colors = {
     "grid": 0x9a9a9a,
     "die": 0x000000,
     "eco": 0xff0000,
+    "spare": 0x000000,
 }
 
 # boxes into a scratch layout, one layer per unit
@@ -34,6 +35,11 @@ for line in open(pic_boxes):
         corners = [ring.p1, pya.DPoint(ring.left, ring.top), ring.p2, pya.DPoint(ring.right, ring.bottom), ring.p1]
         top.shapes(layers["eco"]).insert(pya.DPath(corners, 0.8))
         top.shapes(layers["eco"]).insert(box)
+    elif kind == "cluster":
+        # a ring 1.5 um out around each spare cluster
+        ring = box.enlarged(1.5, 1.5)
+        corners = [ring.p1, pya.DPoint(ring.left, ring.top), ring.p2, pya.DPoint(ring.right, ring.bottom), ring.p1]
+        top.shapes(layers["spare"]).insert(pya.DPath(corners, 0.6))
     elif kind == "die":
         corners = [box.p1, pya.DPoint(box.left, box.top), box.p2, pya.DPoint(box.right, box.bottom), box.p1]
         top.shapes(layers["die"]).insert(pya.DPath(corners, 0.5))

@@ -12,6 +12,7 @@ dbu = block.getDbUnitsPerMicron()
 with open(sys.argv[2], "w") as out:
     die = block.getDieArea()
     out.write(f"die {die.xMin() / dbu} {die.yMin() / dbu} {die.xMax() / dbu} {die.yMax() / dbu}\n")
+    clusters = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getName().startswith("TAPCELL"):
@@ -24,8 +25,18 @@ with open(sys.argv[2], "w") as out:
             # cells of a functional ECO, marked apart from their unit
             if name.startswith("eco_") and not name.startswith("eco_fill_"):
                 kind = "eco"
+            # spare cells, and each spare cluster's outline
+            if name.startswith("spare_"):
+                kind = "spare"
+                clusters.setdefault(name.split("_")[1], []).append(inst.getBBox())
         box = inst.getBBox()
         out.write(f"{kind} {box.xMin() / dbu} {box.yMin() / dbu} {box.xMax() / dbu} {box.yMax() / dbu}\n")
+    for boxes in clusters.values():
+        x0 = min(box.xMin() for box in boxes) / dbu
+        y0 = min(box.yMin() for box in boxes) / dbu
+        x1 = max(box.xMax() for box in boxes) / dbu
+        y1 = max(box.yMax() for box in boxes) / dbu
+        out.write(f"cluster {x0} {y0} {x1} {y1}\n")
     # the power grid's M7 straps, which carry the block's supply pins
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
