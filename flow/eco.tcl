@@ -474,16 +474,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # nets whose pins changed or moved lose their wires
-set changed [dict create]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-        dict set changed $name $net
-    }
-}
+set changed [changed_nets $connections]
 foreach name [concat $added $resized] {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
@@ -496,24 +487,11 @@ set unblocked [pin_crossing_nets $changed]
 foreach net $unblocked {
     dict set changed [$net getName] $net
 }
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+destroy_wires $changed
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # routing of the changed nets
-# a router run that stops is not run again in this session, because the next run would keep the stopped
-# run's markers and report them, although no worker visits them again (339 stale markers in runs/12)
-file delete -force $reports/eco_drc.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
-set markers [regexp -all -line {^\s*violation type:} [read_text $reports/eco_drc.rpt]]
-if {$markers > 0} {
-    error "eco: $markers routing markers remain, see $reports/eco_drc.rpt"
-}
+set markers [route_changed_nets $reports/eco_drc.rpt $reports/eco_antennas.txt]
 
 # every cell that the repair left as it was keeps its place
 set shifted {}

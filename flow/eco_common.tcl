@@ -30,3 +30,41 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
+
+# nets whose pins differ from the snapshot of net_pins, by name
+proc changed_nets {connections} {
+    set changed [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
+    return $changed
+}
+
+proc destroy_wires {nets} {
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# detailed routing of the nets without wires, which stops on any marker that remains
+# a router run that stops is not run again in this session, because the next run would keep the stopped
+# run's markers and report them, although no worker visits them again (339 stale markers in runs/12)
+proc route_changed_nets {drc_report antenna_report} {
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+    check_antennas -report_file $antenna_report
+    set markers [regexp -all -line {^\s*violation type:} [read_text $drc_report]]
+    if {$markers > 0} {
+        error "eco: $markers routing markers remain, see $drc_report"
+    }
+    return $markers
+}

@@ -142,29 +142,9 @@ check_placement -verbose
 # the block is routed globally again, because an incremental route stops where a removed cell's pin lies off
 # the merged routes (GRT-0703); only the nets that lose their wires below are routed in detail
 global_route -congestion_report_file $reports/logic_eco_congestion.rpt
-set changed [dict create]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-        dict set changed $name $net
-    }
-}
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-file delete -force $reports/logic_eco_drc.rpt
-detailed_route -output_drc $reports/logic_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-check_antennas -report_file $reports/logic_eco_antennas.txt
-set markers [regexp -all -line {^\s*violation type:} [read_text $reports/logic_eco_drc.rpt]]
-if {$markers > 0} {
-    error "eco: $markers routing markers remain, see $reports/logic_eco_drc.rpt"
-}
+set changed [changed_nets $connections]
+destroy_wires $changed
+set markers [route_changed_nets $reports/logic_eco_drc.rpt $reports/logic_eco_antennas.txt]
 
 # every base cell but the replaced ones and the covered fill keeps its master and place
 set shifted {}
