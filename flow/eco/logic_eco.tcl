@@ -76,30 +76,37 @@ foreach inst $added {
     lappend displacement [format "%s:%s:%.2f" [$inst getName] [[$inst getMaster] getName] [expr {double(abs($placed_x - $x) + abs($placed_y - $y)) / $dbu}]]
 }
 
+# the x spans of a box that the new cells take
+proc taken_spans {x y x2 y2 cells} {
+    set spans {}
+    foreach inst $cells {
+        set cell [$inst getBBox]
+        if {$x < [$cell xMax] && [$cell xMin] < $x2 && $y < [$cell yMax] && [$cell yMin] < $y2} {
+            lappend spans [list [expr {max($x, [$cell xMin])}] [expr {min($x2, [$cell xMax])}]]
+        }
+    }
+    return $spans
+}
+
 # fill back, except where a new cell stands; the sites of a covered filler or a replaced cell that no new
 # cell takes get fill of the same threshold voltage under the ECO prefix
 set freed {}
 foreach name $eco_removed {
     lassign [dict get $placed $name] master_name x y orient
     set master [[ord::get_db] findMaster $master_name]
-    lappend freed [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}] $master_name $orient]
+    set x2 [expr {$x + [$master getWidth]}]
+    set y2 [expr {$y + [$master getHeight]}]
+    lappend freed [list $x $y $x2 $y2 $master_name $orient [taken_spans $x $y $x2 $y2 $added]]
 }
 set covered {}
 foreach filler $fillers {
     lassign $filler name master x y orient status
     set x2 [expr {$x + [$master getWidth]}]
     set y2 [expr {$y + [$master getHeight]}]
-    set overlap 0
-    foreach inst $added {
-        set box [$inst getBBox]
-        if {$x < [$box xMax] && [$box xMin] < $x2 && $y < [$box yMax] && [$box yMin] < $y2} {
-            set overlap 1
-            break
-        }
-    }
-    if {$overlap} {
+    set spans [taken_spans $x $y $x2 $y2 $added]
+    if {$spans ne ""} {
         lappend covered $name
-        lappend freed [list $x $y $x2 $y2 [$master getName] $orient]
+        lappend freed [list $x $y $x2 $y2 [$master getName] $orient $spans]
         continue
     }
     set inst [odb::dbInst_create $block $master $name]
@@ -109,14 +116,7 @@ foreach filler $fillers {
 }
 set fill_added 0
 foreach box $freed {
-    lassign $box x y x2 y2 master_name orient
-    set spans {}
-    foreach inst $added {
-        set cell [$inst getBBox]
-        if {$x < [$cell xMax] && [$cell xMin] < $x2 && $y < [$cell yMax] && [$cell yMin] < $y2} {
-            lappend spans [list [expr {max($x, [$cell xMin])}] [expr {min($x2, [$cell xMax])}]]
-        }
-    }
+    lassign $box x y x2 y2 master_name orient spans
     regexp {_ASAP7_75t_(.*)$} $master_name -> vt
     set double [[ord::get_db] findMaster FILLER_ASAP7_75t_$vt]
     set single [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
