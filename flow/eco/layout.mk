@@ -41,7 +41,9 @@ $(LOGIC_ECO_ODB): $(BUILD)/stamps/logic_eco | $(LIB_DIR)/.done $(LIB_DIR)/.fast 
 	cat $(REPORTS)/logic_eco_summary.txt
 # the final stage waits for the timing of the paths through the new cells
 LOGIC_ECO_TIMING := $(REPORTS)/logic_eco_timing.txt
-$(LOGIC_ECO_TIMING): $(LOGIC_ECO_ODB) flow/eco/logic_eco_timing.tcl
+$(BUILD)/stamps/logic_eco_timing: $(LOGIC_ECO_ODB) FORCE
+	$(call stamp,$(LOGIC_ECO_ODB) flow/eco/logic_eco_timing.tcl flow/eco_common.tcl flow/corners.tcl $(FLOW_SDC),RCX_RULES=$(RCX_RULES))
+$(LOGIC_ECO_TIMING): $(BUILD)/stamps/logic_eco_timing
 	LOGIC_ECO_ODB=$(LOGIC_ECO_ODB) LOGIC_ECO_TIMING=$@ $(OPENROAD) -log $(BUILD)/logic_eco_timing.log flow/eco/logic_eco_timing.tcl
 logic-eco: $(LOGIC_ECO_TIMING)
 
