@@ -160,6 +160,7 @@ route: $(ROUTE_ODB)
 $(BUILD)/stamps/eco: $(ROUTE_ODB) FORCE
 	$(call stamp,$(ROUTE_ODB) flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/corners.tcl $(FLOW_SDC),$(ECO_SETTINGS))
 $(ECO_PATCH_ODB): $(BUILD)/stamps/eco | $(LIB_DIR)/.done $(LIB_DIR)/.fast
+	@mkdir -p $(REPORTS)
 	$(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 # threshold voltage swaps on the extracted patch, which change no wire
