@@ -40,6 +40,28 @@ state in all 16 input combinations, in a simulation of the old RTL, the fix and 
 ECO gates in place. The fix and the gates were found correct, with no read completing on the
 answer to an earlier request, hanging or returning a wrong count.
 
+DR-38 to DR-40 came from the review of the spare cells (the specification's Spare cells section, the
+spare stage and the spare check, ``4d37fbe`` to ``dc5f741``), by a reviewer given only the
+requirements, that section, the stage and the check, who worked the cases on the stage's trial
+database (release 1.5's stitched placement) and on this revision's build through the final stage.
+These showed no fault. A spare flop with its clock tied low never loads, so it changes nothing in
+shift or capture, its open output reaches nothing, and the four-state simulation runs on the RTL,
+which has no spares. A fix that takes the flop finds a clock driver 4.2 um away (median, 15.4 um at
+most, mostly a clock gate copy or a delay buffer of the tree), a chain flop 1.0 um away and a scan
+enable leaf 3.5 um away (25.3 um at cluster 23). The 192 tie nets have ten or nine loads and span at
+most 5.8 um, no Liberty or SDC limit applies to ``TIELOx1``, and every spare supply pin is on VDD or
+VSS. The open supplies of the trial database were already corrected in the stage (``10813be``). No
+spare lies in a macro halo, off a site or in a wrong orientation (cluster 17 is nearest, 0.15 um
+outside its halo). The tree, the hold repair, the router and the ECO kept all 1,056 spares with
+their masters, tie nets and ``dont_touch``, and connected no other cell to them, and the spare check
+passes on the final database. The tree stage's legalization moved 82 of them by at most 1.3 um.
+After routing, each cluster keeps free M2 or M3 tracks over it, and global routing has no overflow
+(M2 at 51.8%). No logic cell lies more than 25.8 um from a cluster centre, and no spare more than
+2.6 um from its own, as the section states. The count and area (1,056 cells, 99.4 um2, 1.18% of the
+logic area) match the report. The spares leak 9.4 uW at SS and 1.0 uW at TT with their inputs low
+(0.9% of the cells' 1.05 mW at SS), which adds far less than a microvolt to the 7.35 mV drop at the
+tag macros.
+
 Bench runs are named by their case (``+test=NAME``).
 
 .. list-table::
@@ -237,6 +259,21 @@ Bench runs are named by their case (``+test=NAME``).
      - The interface document gave no completion for a configuration write that meets an APB reset alone, left out of the counter table the setup-time case of a core reset at the end of the first access cycle, said that the counter copy comes four edges after the request reaches the core (it is four edges after the request is sent), and said that every read in flight at an APB reset sends its request again, which is not so for a read whose ``apb_ready`` rises at the assert edge.
      - The interface document states each of these, with the assert and release edges of the synchronized APB reset defined once.
      - the review's simulation (2,308 checks a run at seven clock phases); ``reset_apb`` for the counter reads
+   * - DR-38
+     - minor
+     - The eight further clusters go to the control unit register furthest from every cluster so far, since the synthesized gates carry no unit name, and the rule gave none to ``apb_regs`` in the trial or in this revision's build (two to ``region_trainer``, two to ``candidate_gen`` and four to ``issue_queue``). The APB registers lie along the south edge below the grid's first row. Of the 143, 101 have their second-nearest cluster beyond 24 um (median 26.4 um, at most 36.1 um), and the counter request register of the release 1.6 fix has cluster 5 at 14.8 um and the next at 30.5 um, against the section's two clusters for that kind of fix in every control unit. Meanwhile grid clusters 32, 38 and 39 stand in nearly empty rows in the north-west corner and beside the pattern banks, with 7, 32 and 9 logic cells within 10 um. Each is the nearest cluster for fewer than 170 of the 57,958 logic cells.
+     - The control clusters are shared out by unit first, at least one at the registers of each unit, and the furthest-register rule then places the rest. A grid tile with little logic near its point gives its cluster to the control units. The section then states the clusters of each unit.
+     - open: the spare stage's cluster table in ``spares.txt``
+   * - DR-39
+     - minor
+     - The scan check and the clock tree check leave out every cell named ``spare_``, used or not. On a copy of this build's tree stage database, ``spare_14_sdfh_0`` was clocked from ``clknet_leaf_145_clk`` (4.2 um away) as a fix would clock it and left off the chains. The scan check passed with 8,237 of 8,237 scan flops on a chain, and the clock tree check passed at 30.4 ps, counting 8,135 ``clk`` register pins as on the database without the change. The spare check fails on that copy (clock pin off its tie net) and cannot be told which spares a fix has taken, so every metal-only fix fails ``make signoff`` there.
+     - A spare flop is left out of the scan and clock tree checks only while its clock pin is on its cluster's tie net. A setting names the spares that a fix has taken, and the spare check leaves them out of its counts, output, input and net items.
+     - open
+   * - DR-40
+     - minor
+     - The AND2 count rests in part on a fix of DR-35's kind. With the spares near the APB registers it takes one ``AND2x2`` of cluster 5, which has two. Its inputs are the old D net of the ``apb_ready`` register and the net ``u_apb_reset_sync.first`` (the first stage's QN through its inverter), and its output drives that register's D, so the register still drives the port. The cluster lies 16.4 um from the register and 19.7 um from the first stage, and the three nets span 18.8, 21.3 and 18.5 um. Timed on this build's placement with ideal clocks, the path keeps 4,570.8 ps of setup at SS (from ``apb_addr[7]``) and 52.5 ps of hold at FF. Sign-off's crossing check, run on release 1.6's final netlist with the same gate added, fails with "stage 1 of 2 (u_apb_reset_sync.first) must feed one flip-flop of its own clock and nothing else, and feeds apb_ready, apb_reset_n_sync".
+     - None yet. DR-35's proposed form does not pass sign-off, so a fix must read only the last stage of the synchronizer, and a form that does so is still to be worked. DR-35 stays open.
+     - the review's crossing run on a copy of release 1.6's final layout; open for a passing form
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,
