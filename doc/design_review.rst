@@ -262,13 +262,13 @@ Bench runs are named by their case (``+test=NAME``).
    * - DR-38
      - minor
      - The eight further clusters go to the control unit register furthest from every cluster so far, since the synthesized gates carry no unit name, and the rule gave none to ``apb_regs`` in the trial or in this revision's build (two to ``region_trainer``, two to ``candidate_gen`` and four to ``issue_queue``). The APB registers lie along the south edge below the grid's first row. Of the 143, 101 have their second-nearest cluster beyond 24 um (median 26.4 um, at most 36.1 um), and the counter request register of the release 1.6 fix has cluster 5 at 14.8 um and the next at 30.5 um, against the section's two clusters for that kind of fix in every control unit. Meanwhile grid clusters 32, 38 and 39 stand in nearly empty rows in the north-west corner and beside the pattern banks, with 7, 32 and 9 logic cells within 10 um. Each is the nearest cluster for fewer than 170 of the 57,958 logic cells.
-     - The control clusters are shared out by unit first, at least one at the registers of each unit, and the furthest-register rule then places the rest. A grid tile with little logic near its point gives its cluster to the control units. The section then states the clusters of each unit.
-     - open: the spare stage's cluster table in ``spares.txt``
+     - The eight control clusters go to the four units in turn, two each, each at the unit's register furthest from every cluster placed so far, as the specification's Spare cells section now states. On this revision's stitched placement two clusters then stand at the APB registers, and the largest distance from an APB register to a spare of each kind falls from 21.8 to 24.4 um to 10.6 to 11.8 um. The grid tiles with little logic keep their clusters, since a tile that is empty now may hold the logic of a later fix.
+     - the spare stage's reach and cluster tables in ``spares.txt`` of the release build (runs/16)
    * - DR-39
      - minor
      - The scan check and the clock tree check leave out every cell named ``spare_``, used or not. On a copy of this build's tree stage database, ``spare_14_sdfh_0`` was clocked from ``clknet_leaf_145_clk`` (4.2 um away) as a fix would clock it and left off the chains. The scan check passed with 8,237 of 8,237 scan flops on a chain, and the clock tree check passed at 30.4 ps, counting 8,135 ``clk`` register pins as on the database without the change. The spare check fails on that copy (clock pin off its tie net) and cannot be told which spares a fix has taken, so every metal-only fix fails ``make signoff`` there.
-     - A spare flop is left out of the scan and clock tree checks only while its clock pin is on its cluster's tie net. A setting names the spares that a fix has taken, and the spare check leaves them out of its counts, output, input and net items.
-     - open
+     - A spare flop is left out of the scan and clock tree checks only while its clock pin is on its cluster's tie net. ``SPARE_USED`` names the spares that a fix has taken, and the spare check then holds those only to their master, supplies and place.
+     - a copy of the stitched placement with ``spare_14_sdfh_0`` clocked from ``clk``: the scan check fails its coverage (8,237 of 8,238 scan flops on a chain), the spare check fails three items with ``SPARE_USED`` empty and passes with the flop listed (runs/16)
    * - DR-40
      - minor
      - The AND2 count rests in part on a fix of DR-35's kind. With the spares near the APB registers it takes one ``AND2x2`` of cluster 5, which has two. Its inputs are the old D net of the ``apb_ready`` register and the net ``u_apb_reset_sync.first`` (the first stage's QN through its inverter), and its output drives that register's D, so the register still drives the port. The cluster lies 16.4 um from the register and 19.7 um from the first stage, and the three nets span 18.8, 21.3 and 18.5 um. Timed on this build's placement with ideal clocks, the path keeps 4,570.8 ps of setup at SS (from ``apb_addr[7]``) and 52.5 ps of hold at FF. Sign-off's crossing check, run on release 1.6's final netlist with the same gate added, fails with "stage 1 of 2 (u_apb_reset_sync.first) must feed one flip-flop of its own clock and nothing else, and feeds apb_ready, apb_reset_n_sync".

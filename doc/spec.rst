@@ -739,13 +739,15 @@ all. The 38 inputs of a cluster, the flop's clock, data, scan enable and scan in
 tied low, ten or nine to a tie cell of the same cluster, so that no tie net leaves the cluster and
 each tie cell can also serve a fix as a constant zero. Outputs are left open.
 
-Clusters stand on a grid of 24 um over the core, one in each tile that holds rows, which gives 40,
-and eight more go to the control logic (``apb_regs``, ``candidate_gen``, ``issue_queue`` and
-``region_trainer``), where fixes are most likely: each goes to the control unit cell that lies
-furthest from every cluster placed so far. The 48 clusters hold 1,056 cells and about 99 um2,
-1.2% of the logic area, a little above the usual 1% because two clusters serve the release 1.6
-kind of fix in every control unit. On a 24 um grid no logic cell lies more than about 24 um
-(Manhattan distance) from the centre of a cluster, plus the cells' spread within the cluster.
+Clusters stand on a grid of 24 um over the core, one in each tile that holds rows, which gives 40.
+Eight more go to the control logic, where fixes are most likely, two to each of ``apb_regs``,
+``candidate_gen``, ``issue_queue`` and ``region_trainer`` in turn. Each goes to the unit's register
+that lies furthest from every cluster placed so far. Only registers are used, because the
+synthesized gates of the flat netlist carry no unit name. The 48 clusters hold 1,056 cells and
+about 99 um2, 1.2% of the logic area, a little above the usual 1% for the eight control clusters.
+On a 24 um grid no logic cell lies more than about 24 um (Manhattan distance) from the centre of a
+cluster, plus the cells' spread within the cluster. The stage reports this reach for each kind,
+overall and over the registers of each unit (``spares.txt``).
 
 The spare stage (``flow/spares.py``) runs after the scan chains are stitched, so that the
 stitching never sees the spare flops, and before the clock tree, so that the tree, the repairs and
@@ -762,9 +764,11 @@ chain.
 The spare check (``make check-spares``, part of ``make signoff``) reads the final database and
 fails on a spare missing against the count above, a spare of another master or threshold voltage,
 a spare output with a load, a spare input that is not on a tie net of its own cluster, a spare on
-a clock, scan enable or chain net, a gate or tie cell without ``dont_touch``, or a spare outside
-the core. The scan check and the clock tree check leave the spare flops out and count them
-apart.
+a clock, scan enable or chain net, a gate or tie cell without ``dont_touch``, open supply pins, or
+a spare outside the core. The scan check and the clock tree check leave out a spare flop whose
+clock pin is still on its tie net. A fix lists the spares that it takes in ``SPARE_USED``
+(``flow/settings.mk``). The spare check then holds those only to their master, supplies and place,
+and a spare flop that the fix clocks is held by the scan and clock tree checks like any other.
 
 A metal-only fix may change the wires and vias of M1 to M7 and V1 to V6, and nothing below them:
 no cell is added, moved or resized, and the fill stays. It is judged by sign-off's ``frozen`` check with

@@ -86,13 +86,19 @@ def main():
     block = db.getChip().getBlock()
     report = Report()
 
-    # spare flops stay off the chains, and the spare check holds them there
+    # a spare flop whose clock pin is still on its tie net stays off the chains, and the spare check holds it
+    # there; one that a fix has clocked counts as any other flop
     spare_prefix = os.environ.get("SPARE_PREFIX")
     if not spare_prefix:
         sys.exit("scan check: SPARE_PREFIX is not set")
-    flops = [inst for inst in block.getInsts() if is_scan_flop(inst) and not inst.getName().startswith(spare_prefix)]
-    spares = sum(1 for inst in block.getInsts() if is_scan_flop(inst) and inst.getName().startswith(spare_prefix))
-    report.check("scan flops", bool(flops), f"{len(flops)} scan flops, {spares} spare flops apart")
+
+    def unused_spare(inst):
+        clock = inst.findITerm("CLK").getNet()
+        return inst.getName().startswith(spare_prefix) and (clock is None or clock.getName().startswith(spare_prefix))
+
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst) and not unused_spare(inst)]
+    spares = sum(1 for inst in block.getInsts() if is_scan_flop(inst) and unused_spare(inst))
+    report.check("scan flops", bool(flops), f"{len(flops)} scan flops, {spares} unused spare flops apart")
     try:
         pairs = synchronizers(block, args.design)
     except SystemExit as error:

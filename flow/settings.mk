@@ -88,6 +88,8 @@ export SPARE_TIE_FANOUT := 12
 export SPARE_PITCH_UM := 24
 export SPARE_CLUSTERS := 48
 export SPARE_CONTROL_UNITS := u_apb_regs u_candidate_gen u_issue_queue u_region_trainer
+# spares that a metal-only fix connects, which the spare check then holds only to their master and place
+export SPARE_USED :=
 # a cluster is packed 3 um wide and the legalizer moves its cells a few um, so a tie net wider than this has a
 # cell pulled away from its cluster
 export SPARE_TIE_SPAN_UM := 10

@@ -91,21 +91,25 @@ if grid_clusters == 0 or grid_clusters > clusters_wanted:
     raise SystemExit(f"spares: the grid of {pitch_um} um gives {grid_clusters} clusters, more than the {clusters_wanted} planned")
 
 # control logic
-# each further cluster goes to the control unit cell that lies furthest from every cluster so far
-control = sorted((inst.getName(), centre(inst)) for inst in block.getInsts()
-                 if inst.getName().split(".")[0] in control_units)
-if not control:
-    raise SystemExit(f"spares: no cells of {' '.join(control_units)}")
-nearest = [min(abs(x - px) + abs(y - py) for (px, py), _ in points) for _, (x, y) in control]
+# the further clusters go to the control units in turn, each to the unit's register that lies furthest from
+# every cluster so far; only registers keep their unit's name in the flat netlist
+control = {unit: sorted((inst.getName(), centre(inst)) for inst in block.getInsts() if inst.getName().split(".")[0] == unit)
+           for unit in control_units}
+empty = [unit for unit, cells in control.items() if not cells]
+if empty:
+    raise SystemExit(f"spares: no cells of {' '.join(empty)}")
 die = block.getDieArea()
+turn = 0
 while len(points) < clusters_wanted:
-    index = max(range(len(control)), key=lambda item: (nearest[item], -item))
-    name, (x, y) = control[index]
+    unit = control_units[turn % len(control_units)]
+    turn += 1
+    nearest = [min(abs(x - px) + abs(y - py) for (px, py), _ in points) for _, (x, y) in control[unit]]
+    index = max(range(len(nearest)), key=lambda item: (nearest[item], -item))
+    name, (x, y) = control[unit][index]
     point = on_rows(x, y, (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
     if point is None:
         raise SystemExit(f"spares: no row near {name}")
-    points.append((point, name.split(".")[0]))
-    nearest = [min(distance, abs(cx - point[0]) + abs(cy - point[1])) for distance, (_, (cx, cy)) in zip(nearest, control)]
+    points.append((point, unit))
 
 # cells
 # every input of a cluster is tied low by a tie cell of the same cluster with at most SPARE_TIE_FANOUT loads;

@@ -161,12 +161,12 @@ foreach clock $clocks {
     set latencies($clock,macros) {}
     set offsets($clock) [dict create]
 }
-# spare flops have their clock pin tied and are held so by the spare check
+# a spare flop whose clock pin is still on its tie net is left to the spare check
 set unread {}
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
-        || [string match $::env(SPARE_PREFIX)* [get_full_name $cell]]} {
+        || [string match $::env(SPARE_PREFIX)* [get_full_name [get_nets -of_objects $pin]]]} {
         continue
     }
     set found [pin_latency $pin]

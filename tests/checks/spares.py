@@ -111,6 +111,13 @@ def main():
     stray = sorted(name for name in found if name not in expected)
     report.check("unexpected", not stray, f"{len(stray)} instances under {prefix} outside the plan{listing(stray)}")
 
+    # spares that a metal-only fix has taken, listed in SPARE_USED, keep their master and place but leave the
+    # checks of their connections below
+    used = set(os.environ.get("SPARE_USED", "").split())
+    unknown = sorted(used - set(spares))
+    report.check("used", not unknown, f"{len(used)} spares listed as used, {len(unknown)} not in the plan{listing(unknown)}")
+    free = {name: inst for name, inst in spares.items() if name not in used}
+
     # masters
     changed = [f"{name} {inst.getMaster().getName()} for {expected[name][2]}" for name, inst in sorted(spares.items())
                if inst.getMaster().getName() != expected[name][2]]
@@ -119,7 +126,7 @@ def main():
     # outputs
     loaded = []
     outputs = 0
-    for name, inst in sorted(spares.items()):
+    for name, inst in sorted(free.items()):
         if expected[name][1] == tie_kind:
             continue
         for term in signal_terms(inst):
@@ -139,7 +146,7 @@ def main():
     tie_name = re.compile(rf"{re.escape(prefix)}(\d+)_{re.escape(tie_kind)}_\d+$")
     tied = []
     stray_inputs = []
-    for name, inst in sorted(spares.items()):
+    for name, inst in sorted(free.items()):
         cluster = expected[name][0]
         for term in signal_terms(inst):
             if term.getIoType() != "INPUT":
@@ -171,7 +178,7 @@ def main():
     misnamed = []
     widest = (0.0, None)
     tie_nets = {}
-    for name, inst in sorted(spares.items()):
+    for name, inst in sorted(free.items()):
         if expected[name][1] != tie_kind:
             continue
         cluster = expected[name][0]
@@ -197,7 +204,7 @@ def main():
     report.check("tie span", widest[0] <= span_limit, f"largest {widest[0]:.2f} um on {widest[1]}, limit {span_limit:g} um")
 
     # scan and clock
-    flops = [(name, inst) for name, inst in sorted(spares.items()) if expected[name][1] in sequential]
+    flops = [(name, inst) for name, inst in sorted(free.items()) if expected[name][1] in sequential]
     held = []
     tied_ids = {term.getId() for term in tied}
     for name, inst in flops:
@@ -218,16 +225,16 @@ def main():
             if term.getNet():
                 guarded.setdefault(term.getNet().getId(), inst.getName())
     touching = [f"{name}/{term.getMTerm().getName()} with {guarded[term.getNet().getId()]}"
-                for name, inst in sorted(spares.items()) for term in signal_terms(inst)
+                for name, inst in sorted(free.items()) for term in signal_terms(inst)
                 if term.getNet() and term.getNet().getId() in guarded]
     report.check("clock and scan nets", not touching and not unfound,
                  f"{len(touching)} spare pins on the nets of {len(tree)} clock-tree cells and {len(ports)} clock and scan ports"
                  f"{listing(touching, 2)}{f', no port {unfound}' if unfound else ''}")
 
     # dont_touch
-    loose = [name for name, inst in sorted(spares.items()) if expected[name][1] not in sequential and not inst.isDoNotTouch()]
+    loose = [name for name, inst in sorted(free.items()) if expected[name][1] not in sequential and not inst.isDoNotTouch()]
     loose += [name for name, net in sorted(tie_nets.items()) if not net.isDoNotTouch()]
-    fixed = sum(1 for name in spares if expected[name][1] not in sequential) + len(tie_nets)
+    fixed = sum(1 for name in free if expected[name][1] not in sequential) + len(tie_nets)
     report.check("dont_touch", not loose, f"{fixed - len(loose)} of {fixed} gates, tie cells and tie nets dont_touch, {len(loose)} not{listing(loose)}")
 
     # supplies
