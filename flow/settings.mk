@@ -88,12 +88,16 @@ export SPARE_TIE_FANOUT := 12
 export SPARE_PITCH_UM := 24
 export SPARE_CLUSTERS := 48
 export SPARE_CONTROL_UNITS := u_apb_regs u_candidate_gen u_issue_queue u_region_trainer
+# control clusters keep off the rows at the core's edge, where the port buffers and port registers stand: one in
+# the second row at the APB pins left the tree stage's legalization to push a port buffer 1.7 um from its pin,
+# and the timing view of apb_rdata[26] then read 2.1 ps fast against its read-back
+export SPARE_EDGE_MARGIN_UM := 5.4
 # spares that a metal-only fix connects, which the spare check then holds only to their master and place
 export SPARE_USED :=
 # a cluster is packed 3 um wide and the legalizer moves its cells a few um, so a tie net wider than this has a
 # cell pulled away from its cluster
 export SPARE_TIE_SPAN_UM := 10
-SPARE_SETTINGS = $(foreach name,SPARE_PREFIX SPARE_CELLS SPARE_VT SPARE_TIE SPARE_TIE_FANOUT SPARE_PITCH_UM SPARE_CLUSTERS SPARE_CONTROL_UNITS,$(name)=$($(name)))
+SPARE_SETTINGS = $(foreach name,SPARE_PREFIX SPARE_CELLS SPARE_VT SPARE_TIE SPARE_TIE_FANOUT SPARE_PITCH_UM SPARE_CLUSTERS SPARE_CONTROL_UNITS SPARE_EDGE_MARGIN_UM,$(name)=$($(name)))
 
 # clock tree
 # the tree is sized with M5's 19 ohm/um in place of the platform's clock wire of 51 ohm/um

@@ -15,6 +15,7 @@ tie_name = env["SPARE_TIE"]
 tie_fanout = int(env["SPARE_TIE_FANOUT"])
 pitch_um = float(env["SPARE_PITCH_UM"])
 clusters_wanted = int(env["SPARE_CLUSTERS"])
+edge_margin_um = float(env["SPARE_EDGE_MARGIN_UM"])
 control_units = env["SPARE_CONTROL_UNITS"].split()
 cell_words = env["SPARE_CELLS"].split()
 cluster_cells = [(cell_words[index], int(cell_words[index + 1])) for index in range(0, len(cell_words), 2)]
@@ -98,7 +99,8 @@ control = {unit: sorted((inst.getName(), centre(inst)) for inst in block.getInst
 empty = [unit for unit, cells in control.items() if not cells]
 if empty:
     raise SystemExit(f"spares: no cells of {' '.join(empty)}")
-die = block.getDieArea()
+inner = (int(core.xMin() + edge_margin_um * dbu), int(core.yMin() + edge_margin_um * dbu),
+         int(core.xMax() - edge_margin_um * dbu), int(core.yMax() - edge_margin_um * dbu))
 turn = 0
 while len(points) < clusters_wanted:
     unit = control_units[turn % len(control_units)]
@@ -106,7 +108,7 @@ while len(points) < clusters_wanted:
     nearest = [min(abs(x - px) + abs(y - py) for (px, py), _ in points) for _, (x, y) in control[unit]]
     index = max(range(len(nearest)), key=lambda item: (nearest[item], -item))
     name, (x, y) = control[unit][index]
-    point = on_rows(x, y, (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
+    point = on_rows(min(max(x, inner[0]), inner[2]), min(max(y, inner[1]), inner[3]), inner)
     if point is None:
         raise SystemExit(f"spares: no row near {name}")
     points.append((point, unit))
