@@ -262,7 +262,7 @@ Bench runs are named by their case (``+test=NAME``).
    * - DR-38
      - minor
      - The eight further clusters go to the control unit register furthest from every cluster so far, since the synthesized gates carry no unit name, and the rule gave none to ``apb_regs`` in the trial or in this revision's build (two to ``region_trainer``, two to ``candidate_gen`` and four to ``issue_queue``). The APB registers lie along the south edge below the grid's first row. Of the 143, 101 have their second-nearest cluster beyond 24 um (median 26.4 um, at most 36.1 um), and the counter request register of the release 1.6 fix has cluster 5 at 14.8 um and the next at 30.5 um, against the section's two clusters for that kind of fix in every control unit. Meanwhile grid clusters 32, 38 and 39 stand in nearly empty rows in the north-west corner and beside the pattern banks, with 7, 32 and 9 logic cells within 10 um. Each is the nearest cluster for fewer than 170 of the 57,958 logic cells.
-     - The eight control clusters go to the four units in turn, two each, each at the unit's register furthest from every cluster placed so far, as the specification's Spare cells section now states. On this revision's stitched placement two clusters then stand at the APB registers, and the largest distance from an APB register to a spare of each kind falls from 21.8 to 24.4 um to 10.6 to 11.8 um. The grid tiles with little logic keep their clusters, since a tile that is empty now may hold the logic of a later fix.
+     - The eight control clusters go to the four units in turn, two each, each at the unit's register furthest from every cluster placed so far, as the specification's Spare cells section now states. On this revision's stitched placement two clusters then stand at the APB registers, 5.4 um inside the south edge, and the largest distance from an APB register to a spare of each kind falls from 21.8 to 24.4 um to 13.1 to 15.3 um. The grid tiles with little logic keep their clusters, since a tile that is empty now may hold the logic of a later fix.
      - the spare stage's reach and cluster tables in ``spares.txt`` of the release build (runs/16)
    * - DR-39
      - minor

@@ -742,7 +742,8 @@ each tie cell can also serve a fix as a constant zero. Outputs are left open.
 Clusters stand on a grid of 24 um over the core, one in each tile that holds rows, which gives 40.
 Eight more go to the control logic, where fixes are most likely, two to each of ``apb_regs``,
 ``candidate_gen``, ``issue_queue`` and ``region_trainer`` in turn. Each goes to the unit's register
-that lies furthest from every cluster placed so far. Only registers are used, because the
+that lies furthest from every cluster placed so far, moved to at least 5.4 um inside the core's
+edge, where the port buffers and port registers stand. Only registers are used, because the
 synthesized gates of the flat netlist carry no unit name. The 48 clusters hold 1,056 cells and
 about 99 um2, 1.2% of the logic area, a little above the usual 1% for the eight control clusters.
 On a 24 um grid no logic cell lies more than about 24 um (Manhattan distance) from the centre of a
