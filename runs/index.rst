@@ -7,13 +7,13 @@ unless a record says otherwise; after the clock tree the clocks are propagated. 
 worst hold slack in ps, and DRC the router's marker count when it stopped.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the
-release 1.6 layout's sign-off run (runs/15), against which later runs are compared.
+release 1.7 build's sign-off run (runs/16), against which later runs are compared.
 
 The layout pictures in ``images/`` are drawn by ``make picture`` with the two scripts beside
-them: ``place.png`` from the closure run's placement (runs/07), ``release.png`` from release 1.6's
-routed database (runs/15) with ``LAYOUT=eco PICTURE_ODB=build/release/final.odb
-PICTURE_PNG=runs/images/release.png``, and ``eco_zoom.png`` from the same boxes with
-``pic_window=124 0 139 10``. Areas include the macros.
+them: ``place.png`` from the closure run's placement (runs/07), ``release.png`` from release 1.7's
+routed database (runs/16) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``,
+with the spare cells black and each cluster ringed, and ``eco_zoom.png`` from release 1.6's routed
+database with ``pic_window=124 0 139 10`` (runs/15). Areas include the macros.
 ``clock_tree.png`` is drawn by ``make clock-picture`` from the release 1.5 build's final layout on
 its SS extraction (runs/14), whose tree release 1.6 keeps.
 
@@ -104,6 +104,18 @@ release 1.5 builds, swaps (14)    ``3eed0a2``  eco        +2.3      0           
 release 1.6 ECO (15)              ``81fdef8``  eco        +2.3      0           20.3       0         0       13,913
 release 1.6 ECO, sign-off (15)    ``182d198``  signoff    +2.3      0           20.3                 0       13,913
 release 1.6 builds, signoff (15)  ``8ba7093``  signoff    +2.3      0           20.3                 0       13,913
+development build (16)            ``10813be``  placement  +25.2     0
+development build (16)            ``10813be``  cts        +1.3      0           25.6                         13,989
+development build (16)            ``10813be``  grt        -26.9     -308.1      26.0       0                 14,003
+development build (16)            ``10813be``  route      -26.6     -304.1      26.1       0         0       14,003
+development build, patch (16)     ``10813be``  eco        +4.2      0           25.5       0         0       14,009
+development build, sign-off (16)  ``10813be``  signoff    +4.2      0           25.5                 0       14,009
+first 1.7 builds (16)             ``84667f6``  cts        +1.3      0           25.6                         13,989
+first 1.7 builds (16)             ``84667f6``  grt        -19.4     -146.6      26.1       0                 14,003
+first 1.7 builds (16)             ``84667f6``  route      -19.0     -142.3      26.1       0         0       14,003
+first 1.7 builds, patch (16)      ``84667f6``  eco        +16.0     0           19.8       0         0       14,009
+first 1.7 builds, sign-off (16)   ``84667f6``  signoff    +16.0     0           19.3                 0       14,009
+@@ROWS
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -138,3 +150,10 @@ The rows of runs/15 are the functional ECO on release 1.5's rebuilt ``final.odb`
 from the stage's own extraction, the sign-off row from ``make signoff`` of the development
 checkout, whose flow inputs equal those of the release commit ``8ba7093``, and the builds' row from
 both clean builds of ``8ba7093``, whose databases are byte-identical to it.
+The rows of runs/16 come from empty folders at eight threads: the development build with the flow
+of ``10813be`` up to the tree (its spare stage gave the control clusters by the furthest-register
+rule alone) and of ``f495328`` from the ECO stage on, the two first builds of ``84667f6``, and the
+two release builds of ``0b65133``, each pair byte-identical. All of them wrote the same
+``place.odb``, so the placement row is given once. The ECO rows are on extracted parasitics, and
+the patch rows are also the final ones, since the threshold voltage swaps found no path within
+their 2 ps target.
