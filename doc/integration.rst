@@ -4,20 +4,22 @@ Integration notes
 The l2pf block is hardened as one flat level in ASAP7 with the metal stack cut at M7, and is
 delivered to the cluster level as a GDS and a set of views.
 
-Figures from sign-off are those of the release 1.4 build (RTL ``70ba41a``, one ``make signoff``
-from an empty folder at ``10d3938``, runs/13), which is signed off, except where the text names
-another release. A clean build of that commit at eight threads writes the same databases and views
-every time. Figures from the views and their read-back are those of release 1.6, which is release
-1.5's routed layout with the functional ECO of the counter request toggle (``flow/eco/layout.mk``).
-Its views were written by ``make LAYOUT=eco gds views`` with the flow of ``81fdef8`` and read back
-by ``check-abstract`` and ``check-views``. Each table names the check that prints its figures.
+Release 1.7 is the layout of the full flow, built from synthesis by the default ``make`` in
+``build/flow``, with spare cells for metal-only fixes (see Spare cells). Its figures are those of
+the release build, one ``make signoff`` from an empty build folder at ``0b65133``: the stages'
+reports in ``build/flow/reports/`` and logs, the views that it wrote, and sign-off's ``frozen``
+check of its outline and pins. The drop, the mean clock arrival and port register skew, the port
+slacks, the clock-to-output spread and the shift hold are still those of earlier releases, and the
+text names the release with each of them.
+Each table names the check or report that prints its figures.
 
 Views
 -----
 
 ``make views`` writes the views from the final database into ``build/flow/views/``, and
 ``make check-abstract check-views`` reads them back. With ``LAYOUT=eco`` both work in
-``build/release/views/``, where the release 1.6 views are. The GDS is the flow's ``final.gds``.
+``build/release/views/``, where the views of release 1.6 are written. The GDS is the flow's
+``final.gds``.
 
 ===========  =====================================  ===========================  ====================================
 view         files                                  written by                   read back by
@@ -36,12 +38,12 @@ without its input drivers, since the model writer would count the driver of ever
 ports too, into each arc. The views carry no port budgets and no derates, so the cluster level
 applies its own drivers, loads and on-chip variation to the block's arcs as to a cell's. The supply
 pins are pg_pins on the corner's voltage (0.63 V at SS, 0.77 V at FF). The kit has one set of
-extraction rules, so the two SPEF files hold the same extraction, and in release 1.6 they differ
-only in their date line.
+extraction rules, so the two SPEF files hold the same extraction, and in the release build they
+differ only in their date line.
 
-The netlist leaves out taps, fillers and decaps. The SDC of each mode is the mode's constraints as
-the tool read them on the final database at SS, with every port budget tied to one register's clock
-pin (see Port timing).
+The netlist leaves out taps, fillers and decaps, and holds the spare cells like any other cell.
+The SDC of each mode is the mode's constraints as the tool read them on the final database at SS,
+with every port budget tied to one register's clock pin (see Port timing).
 
 Outline and pins
 ----------------
@@ -49,8 +51,13 @@ Outline and pins
 The block is a rectangle of 198.45 by 132.30 um with its origin at the lower left corner and its
 long edge north. Signal pins are 0.024 um wide and 0.084 um deep, on a routing track of their
 layer, and touch the die edge. The level above reaches a pin from outside the die on the pin's own
-layer. Release 1.6 abstract, with the same pins as the releases before, in order from north to
-south on the west edge and from west to east on the others:
+layer.
+
+Release 1.7 keeps the outline, the pins and the pin order of release 1.6. Sign-off's ``frozen``
+check of ``signoff/l2pf_pins.toml`` holds a full build to release 1.6's final layout with
+``keep = ["pins", "pin_order", "outline"]``, and it passed on the release build's final layout
+with no change to any of the three. The pins of the release build's abstract, in order from north
+to south on the west edge and from west to east on the others:
 
 =====  =====  ============================================  ====  ========================
 edge   layer  ports                                         pins  centres (um)
@@ -79,13 +86,14 @@ without restriction and lands V7 vias only on the supply pins.
 
 M6 and M7 inside the block carry the power grid and the block's own signal wires, and the
 obstruction leaves none of their tracks to the level above. Release build, tracks over the core
-from ``flow/grid_share.py`` at the grid stage, and signal wire from ``signoff`` check routing:
+and grid share from ``flow/grid_share.py`` at the grid stage (``grid_share.txt``), and signal wire
+from the router's report in the ECO stage (``eco.log``), the last routing of the layout:
 
 =====  ======  ==========  ===========  ======================
 layer  tracks  grid share  tracks left  block's signal wire
 =====  ======  ==========  ===========  ======================
-M6     2,000   15.7%       1,686        65,687 um
-M7     3,033   20.3%       2,417        2,826 um
+M6     2,000   15.7%       1,686        66,117 um
+M7     3,033   20.3%       2,417        1,813 um
 =====  ======  ==========  ===========  ======================
 
 Power
@@ -95,8 +103,7 @@ The block is fed on M7 only. Its M7 straps are 0.416 um wide, a ``VDD`` and a ``
 every 5.4 um, and run the full height of the die. The supply pins are pieces of the straps 1 um
 long, 11 on every strap and 396 for each net. The ``VDD`` pins are counted from the south edge
 and the ``VSS`` pins from the north edge, so the pins of the two nets interleave and no point of a
-strap is more than 6.3 um from a pin of its net. Release 1.6 abstract, the same as the releases
-before:
+strap is more than 6.3 um from a pin of its net. Release build abstract, the same as release 1.6:
 
 ====  ======  ===============================  ===================================================
 net   straps  strap centres (um)               pin centres (um)
@@ -111,8 +118,8 @@ strap that carries pins of the other net.
 
 The static drop limit is 3% of 0.63 V (18.9 mV) on each rail, from the cluster's supply to the
 cells, at the slow-corner power of the sustained workload. The block's share is the drop between
-its pins and its cells, and the rest is left to the cluster's grid. Release build, ``signoff``
-check ir, at 85.0 mW, which is about 135 mA on each rail:
+its pins and its cells, and the rest is left to the cluster's grid. Release 1.4 build (runs/13),
+sign-off's ir check, at 85.0 mW, which is about 135 mA on each rail:
 
 ====  =======  =====  =====================================================  ================
 rail  drop     share  worst at, (x, y) in um                                 left to cluster
@@ -135,31 +142,20 @@ The views time a clock from the block's pin, with no driver and no derate. Sign-
 at the registers includes the SDC's ``BUFx4`` driver on the clock port and the 5% derates, which
 the views leave to the level above. The port register skew is the largest distance of a register
 on a port path from that mean, and its limit is 5% of the period (55.6 ps for ``clk``, 500 ps for
-``apb_clk``). The pin capacitance is that of the release 1.6 timing views, and the insertion
-(rising edge) is from the tables that ``check-views-liberty-ss`` and ``-ff`` write on them. The mean
-and the skew are from the release 1.4 build's ``signoff`` check clocks (runs/13):
+``apb_clk``). The pin capacitance and the insertion (rising edge) are those of the release
+build's timing views. The mean and the skew in the ``func`` mode are from the release 1.4 build's
+sign-off clocks check (runs/13):
 
 =============  ======  =========  ==============  ==============  ==========  ==================
 clock          corner  pin cap    view earliest   view latest     mean        port register skew
 =============  ======  =========  ==============  ==============  ==========  ==================
-``clk``        SS      16.0 fF    169.0 ps        260.1 ps        245.3 ps    51.7 ps
+``clk``        SS      15.8 fF    195.2 ps        251.0 ps        245.3 ps    51.7 ps
 ``clk``        TT                                                 184.0 ps    36.7 ps
-``clk``        FF      16.5 fF    109.1 ps        165.2 ps        151.4 ps    28.2 ps
-``apb_clk``    SS      6.8 fF     73.8 ps         93.3 ps         101.4 ps    6.7 ps
+``clk``        FF      16.3 fF    123.9 ps        160.8 ps        151.4 ps    28.2 ps
+``apb_clk``    SS      5.5 fF     73.5 ps         90.7 ps         101.4 ps    6.7 ps
 ``apb_clk``    TT                                                 75.4 ps     6.9 ps
-``apb_clk``    FF      7.2 fF     46.4 ps         63.0 ps         62.0 ps     7.4 ps
+``apb_clk``    FF      6.0 fF     45.6 ps         59.8 ps         62.0 ps     7.4 ps
 =============  ======  =========  ==============  ==============  ==========  ==================
-
-The spread of the ``clk`` insertion in the views includes the register group that release 1.5's
-ECO stage advanced and the five that it delayed for setup inside the block (runs/14). The ECO of
-release 1.6 moves no base cell and reroutes no clock net.
-In release 1.4 the largest port register skew was that of ``u_event_counters.events_held[68]``
-(the registered ``PREFETCHES_ISSUED`` event), at 193.6 ps against the mean of 245.3 ps at SS.
-
-In the release 1.5 build (runs/14), sign-off's clocks check gives for ``clk`` a mean arrival of
-252.5, 188.6 and 153.9 ps and a port register skew of 17.8, 14.3 and 12.5 ps at SS, TT and FF, the
-largest at ``u_region_table.g_valid[4].group_bits[22]`` (270.3 ps at SS). For ``apb_clk`` the mean
-is 105.0, 78.3 and 64.7 ps and the skew 6.8, 7.1 and 7.4 ps.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low and
 asynchronous at the pin, and each passes a two-flop synchronizer of its own domain. Both clocks
@@ -199,8 +195,8 @@ register.
 The SDC of each mode ties the budgets to the clock pin of the register nearest the mean arrival
 at SS. Sign-off picks that register at each corner, while the written SDC keeps the SS one, so at
 FF the read-back puts the budgets a few picoseconds earlier than sign-off does. Worst slack of each
-interface's ports in the ``func`` mode, release 1.6 views, read back by ``check-views-sdc-func-ss``
-and ``-ff``:
+interface's ports in the ``func`` mode, release 1.6 views, read back by
+``check-views-sdc-func-ss`` and ``-ff``:
 
 =============  =========  ========  ========  ========  ========
 ports          direction  setup SS  hold SS   setup FF  hold FF
@@ -244,31 +240,33 @@ Scan is full scan with ``SDFH`` flops in eight chains, from ``scan_in[n]`` to ``
 are stitched by location after placement and ordered again by clock driver once the clock tree is
 built, so that consecutive flops share a leaf buffer or gate copy where they can. Their order
 therefore follows the layout and the tree, and a clean build of one commit orders them the same
-way. A chain never mixes clocks and never ends on a synchronizer's first stage. Release 1.5 build,
-the tree stage's chain report (``cts_scan_chains.txt``); ``make check-scan`` checks the stitched
-chains, and ``make signoff`` the chains of the final layout:
+way. A chain never mixes clocks and never ends on a synchronizer's first stage. The spare flops
+are on no chain (see Spare cells). Release build, the tree stage's chain report
+(``cts_scan_chains.txt``). ``make check-scan`` checks the stitched chains, and ``make signoff``
+the chains of the final layout:
 
 =====  ===========  ======  =====================
 chain  clock        flops   steps across drivers
 =====  ===========  ======  =====================
 0      ``clk``      1,162   97
-1      ``clk``      1,162   159
+1      ``clk``      1,162   143
 2      ``clk``      1,162   162
-3      ``clk``      1,163   181
-4      ``clk``      1,162   168
-5      ``clk``      1,162   171
-6      ``clk``      1,162   130
+3      ``clk``      1,163   170
+4      ``clk``      1,162   180
+5      ``clk``      1,162   173
+6      ``clk``      1,162   126
 7      ``apb_clk``  102     33
 =====  ===========  ======  =====================
 
 A pattern takes 1,163 shift cycles, the length of the longest chain. The chains start where the
-stitching's order by location puts them, not next to their ports on the south edge, so
-``scan_in`` and ``scan_out`` wires cross the block; their timing is in the table above. In the ``shift`` mode OpenSTA
-passes no clock through a clock gate whose test enable is held at 1, so a read-back of the shift
-SDC in OpenSTA times only the registers outside the gates (hold 27.5 ps at SS and 8.8 ps at FF on
-the release 1.6 views, from ``check-views-sdc-shift-ss`` and ``-ff``). Sign-off times them all and
-gives the same hold in the shift mode as in the functional mode (release 1.4: +12.3 ps at SS and
-+5.5 ps at FF, both on scan inputs of registers inside the block).
+stitching's order by location puts them, not next to their ports on the south edge, so the
+``scan_in`` and ``scan_out`` wires cross the block. Their timing is in the port timing table. In
+the ``shift`` mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so
+a read-back of the shift SDC in OpenSTA times only the registers outside the gates (release 1.6
+views, hold 27.5 ps at SS and 8.8 ps at FF from ``check-views-sdc-shift-ss`` and ``-ff``).
+Sign-off times them all and gives the same hold in the shift mode as in the functional mode
+(release 1.4 build, +12.3 ps at SS and +5.5 ps at FF, both on scan inputs of registers inside the
+block).
 
 Estimates
 ---------
@@ -291,13 +289,111 @@ DRC and LVS inside a macro             the GDS holds an empty cell of each macro
 The port arcs of the views do not pass through a macro, since every port is registered. The clock
 insertion includes the macros' clock pins as sinks.
 
+Spare cells
+-----------
+
+Release 1.7 carries spare cells, so that a logic fix found after the base layers are made can be
+taken with new metal alone. They stand in 48 clusters. Forty are on a grid of 24 um over the core,
+one in each tile that holds rows, and the other eight are at the control logic, two at each of
+``apb_regs``, ``candidate_gen``, ``issue_queue`` and ``region_trainer``. These keep at least
+5.4 um inside the core's edge, where the port buffers and port registers stand. The spare stage
+(``flow/spares.py``) places them after the scan chains are stitched and before the clock tree,
+with every other cell locked, and writes the place and reason of every cluster and the reach from
+the logic of each unit to the nearest spare of each kind to ``spares.txt``. Release build, from
+that report:
+
+=================================  ====================================================
+figure                             release build
+=================================  ====================================================
+clusters                           48, 40 on the grid and 8 at the control logic
+spare cells, tie cells included    1,056
+area                               99.38 um2, 1.18% of the 8,433.41 um2 of logic
+largest move in legalization       3.24 um
+reach from every logic cell        24.5 um (``AND2x2``) to 27.3 um (``INVx2``)
+reach from the APB registers       13.1 um (``AND2x2``) to 15.3 um (``OR2x2``)
+=================================  ====================================================
+
+The reach of a kind is the largest Manhattan distance from a cell to the nearest spare of that
+kind, and the table gives its range over the kinds.
+
+The grid clusters are numbered 0 to 39, eight to a row, from west to east and from the south row
+up. The spare stage placed the clusters of the control logic at these points:
+
+=======  ======================  ======  ======
+cluster  unit                    x (um)  y (um)
+=======  ======================  ======  ======
+40       ``u_apb_regs``          148.09  7.70
+44       ``u_apb_regs``          125.69  7.70
+41       ``u_candidate_gen``     99.44   27.95
+45       ``u_candidate_gen``     99.17   54.41
+42       ``u_issue_queue``       74.84   124.61
+46       ``u_issue_queue``       50.41   104.08
+43       ``u_region_trainer``    49.98   78.44
+47       ``u_region_trainer``    25.41   78.97
+=======  ======================  ======  ======
+
+Each cluster holds the cells below, all LVT. Every input of a cluster, including the flop's clock,
+data, scan enable and scan input, is tied low by a ``TIELOx1`` of the same cluster, and every output
+is open.
+The specification's Spare cells section gives the reason for each kind.
+
+=============  ===========  ======
+cell           in cluster   in all
+=============  ===========  ======
+``INVx2``      2            96
+``BUFx2``      2            96
+``NAND2x1``    2            96
+``NOR2x1``     2            96
+``AND2x2``     2            96
+``OR2x2``      1            48
+``XNOR2x1``    1            48
+``AO21x1``     1            48
+``OA21x2``     1            48
+``AO22x1``     1            48
+``OA211x2``    1            48
+``SDFHx1``     1            48
+``TIEHIx1``    1            48
+``TIELOx1``    4            192
+=============  ===========  ======
+
+A spare is named ``spare_<cluster>_<kind>_<copy>`` (``spare_5_and2_1``), and a tie net
+``spare_<cluster>_tie_<n>``. The gates, tie cells and tie nets are ``dont_touch``. The spare flops
+are kept from the chains and the clock tree because their clock pins are on tie nets, and no spare
+has a timed path.
+
+A metal-only fix takes the spares of one or two clusters near the logic that it changes and
+connects them with new wires and vias. It may change the wires and vias of M1 to M7 and V1 to V6
+and nothing below them. No cell is added, moved or resized, and the fill stays. The fix lists the
+spares that it takes in ``SPARE_USED`` in ``flow/settings.mk`` (``SPARE_USED := spare_5_and2_0``),
+and is judged by these checks:
+
+=========================  ========================================================================
+check                      holds the patched layout to
+=========================  ========================================================================
+sign-off ``frozen``        ``keep = ["placement", "pins", "pin_order", "outline"]`` against the
+                           release's ``final.odb``, with the used spares under ``except``
+``make check-spares``      the plan for every spare not listed, and a listed spare only to its
+                           master, supplies and place
+``make check-scan``,       a spare flop whose clock pin has left its tie net, like every other flop
+``check-clock-tree``
+``make signoff``           the release's limits, in the full sign-off of the patched layout
+=========================  ========================================================================
+
+With their inputs low the spares leak about 9.4 uW at SS, under 1% of the leakage of the
+block's standard cells, and add far less than a microvolt to the IR drop. These figures are from
+the design review (the introduction to DR-38 to DR-40), which measured them on a development build
+with the same 1,056 spares, not on the release build.
+
 Late logic fixes
 ----------------
 
-A logic fix after a release is taken into that release's routed layout as a functional ECO, so
-that every cell that the fix does not need keeps its place and its timing. Release 1.6 is built so
-from release 1.5. The RTL change is made in ``rtl/`` with its reason in the design review, and the
-bench gains a case that fails on the released RTL and passes on the fix.
+A logic fix after a release takes one of two routes. On release 1.7 it is made in metal alone
+with the spare cells, as described under Spare cells, so that the base layers stay as made. A
+functional ECO places new cells in free sites of the release's routed layout and so changes the
+base layers, while every cell that the fix does not need keeps its place and its timing. Release
+1.6 was built so from release 1.5, which had no spares. In both routes the RTL change is made in
+``rtl/`` with its reason in the design review, and the bench gains a case that fails on the
+released RTL and passes on the fix. A functional ECO takes these inputs:
 
 =====================  ======================================================================
 input                  contents
@@ -319,23 +415,26 @@ cells are legalized near their first place and comes back under its own names el
 block is routed globally again and only the nets whose pins changed lose their wires before
 detailed routing, which must end with no marker. Its timing step extracts the result and stops if
 a path through a new cell misses at either corner, which is when the flow's hold and setup repair
-would be added. ``final``, ``gds`` and ``views`` follow as in the full flow. ``make signoff`` runs
-that path, sign-off with ``[frozen]``, ``equiv`` against the resynthesised RTL and ``rtl``
-against the fixed RTL, and every own check on the patched layout.
+would be added. ``final``, ``gds`` and ``views`` follow as in the full flow.
+``make signoff SIGNOFF_LAYOUT=eco`` runs that path, sign-off with ``[frozen]``, ``equiv`` against
+the resynthesised RTL and ``rtl`` against the fixed RTL, and every own check on the patched
+layout. ``flow/eco/layout.mk`` still names release 1.5 as the base, so this path rebuilds
+release 1.6. The times are those of the release 1.6 build:
 
-==========================================  =======  ============================================
-step                                        minutes  judged by
-==========================================  =======  ============================================
-base rebuild, ``make LAYOUT=eco base``      81       its checksum against the release's
-resynthesis of the fixed RTL                1.2      sign-off ``equiv``
-patch, legalization and routing             12.2     the stage's marker count, base cells unmoved
-timing of the patched paths                 1.6      the stage's slack through the new cells
-final, GDS and views                        8.4      ``check-abstract``, ``check-views``
-sign-off and own checks                     30.4     SIGNOFF PASS, ``make signoff: 0 failed steps``
-==========================================  =======  ============================================
+==========================================  ===========  ============================================
+step                                        release 1.6  judged by
+                                            minutes
+==========================================  ===========  ============================================
+base rebuild, ``make LAYOUT=eco base``      81           its checksum against the release's
+resynthesis of the fixed RTL                1.2          sign-off ``equiv``
+patch, legalization and routing             12.2         the stage's marker count, base cells unmoved
+timing of the patched paths                 1.6          the stage's slack through the new cells
+final, GDS and views                        8.4          ``check-abstract``, ``check-views``
+sign-off and own checks                     30.4         SIGNOFF PASS, ``make signoff: 0 failed steps``
+==========================================  ===========  ============================================
 
-The default ``make`` is the full flow of the RTL from synthesis. It is the next revision's flow
-and is not the signed-off release until it is built and signed off with ``SIGNOFF_LAYOUT=full``.
+The default ``make signoff`` builds and signs off the full flow in ``build/flow``, which is
+release 1.7.
 
 Technology cut at M7
 --------------------
