@@ -6,11 +6,10 @@ delivered to the cluster level as a GDS and a set of views.
 
 Release 1.7 is the layout of the full flow, built from synthesis by the default ``make`` in
 ``build/flow``, with spare cells for metal-only fixes (see Spare cells). Its figures are those of
-the release build, one ``make signoff`` from an empty build folder at ``0b65133``: the stages'
-reports in ``build/flow/reports/`` and logs, the views that it wrote, and sign-off's ``frozen``
-check of its outline and pins. The drop, the mean clock arrival and port register skew, the port
-slacks, the clock-to-output spread and the shift hold are still those of earlier releases, and the
-text names the release with each of them.
+the release build, one ``make signoff`` from an empty build folder at ``976acb5`` (runs/16): the
+stages' reports in ``build/flow/reports/`` and logs, sign-off's report, the views that it wrote and
+their read-back by ``check-abstract`` and ``check-views``, and sign-off's ``frozen`` check of its
+outline and pins.
 Each table names the check or report that prints its figures.
 
 Views
@@ -118,8 +117,8 @@ strap that carries pins of the other net.
 
 The static drop limit is 3% of 0.63 V (18.9 mV) on each rail, from the cluster's supply to the
 cells, at the slow-corner power of the sustained workload. The block's share is the drop between
-its pins and its cells, and the rest is left to the cluster's grid. Release 1.4 build (runs/13),
-sign-off's ir check, at 85.0 mW, which is about 135 mA on each rail:
+its pins and its cells, and the rest is left to the cluster's grid. Release build, sign-off's ir
+check, at 84.4 mW, which is about 134 mA on each rail:
 
 ====  =======  =====  =====================================================  ================
 rail  drop     share  worst at, (x, y) in um                                 left to cluster
@@ -143,18 +142,18 @@ at the registers includes the SDC's ``BUFx4`` driver on the clock port and the 5
 the views leave to the level above. The port register skew is the largest distance of a register
 on a port path from that mean, and its limit is 5% of the period (55.6 ps for ``clk``, 500 ps for
 ``apb_clk``). The pin capacitance and the insertion (rising edge) are those of the release
-build's timing views. The mean and the skew in the ``func`` mode are from the release 1.4 build's
-sign-off clocks check (runs/13):
+build's timing views. The mean and the skew in the ``func`` mode are from the release build's
+sign-off clocks check:
 
 =============  ======  =========  ==============  ==============  ==========  ==================
 clock          corner  pin cap    view earliest   view latest     mean        port register skew
 =============  ======  =========  ==============  ==============  ==========  ==================
-``clk``        SS      15.8 fF    195.2 ps        251.0 ps        245.3 ps    51.7 ps
-``clk``        TT                                                 184.0 ps    36.7 ps
-``clk``        FF      16.3 fF    123.9 ps        160.8 ps        151.4 ps    28.2 ps
-``apb_clk``    SS      5.5 fF     73.5 ps         90.7 ps         101.4 ps    6.7 ps
-``apb_clk``    TT                                                 75.4 ps     6.9 ps
-``apb_clk``    FF      6.0 fF     45.6 ps         59.8 ps         62.0 ps     7.4 ps
+``clk``        SS      15.8 fF    195.2 ps        251.0 ps        252.0 ps    17.7 ps
+``clk``        TT                                                 187.3 ps    12.3 ps
+``clk``        FF      16.3 fF    123.9 ps        160.8 ps        152.1 ps    9.5 ps
+``apb_clk``    SS      5.5 fF     73.5 ps         90.7 ps         99.4 ps     5.4 ps
+``apb_clk``    TT                                                 73.7 ps     5.7 ps
+``apb_clk``    FF      6.0 fF     45.6 ps         59.8 ps         60.2 ps     6.2 ps
 =============  ======  =========  ==============  ==============  ==========  ==================
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low and
@@ -195,41 +194,41 @@ register.
 The SDC of each mode ties the budgets to the clock pin of the register nearest the mean arrival
 at SS. Sign-off picks that register at each corner, while the written SDC keeps the SS one, so at
 FF the read-back puts the budgets a few picoseconds earlier than sign-off does. Worst slack of each
-interface's ports in the ``func`` mode, release 1.6 views, read back by
+interface's ports in the ``func`` mode, release build's views, read back by
 ``check-views-sdc-func-ss`` and ``-ff``:
 
 =============  =========  ========  ========  ========  ========
 ports          direction  setup SS  hold SS   setup FF  hold FF
 =============  =========  ========  ========  ========  ========
-resets         in         1,058.7   none      1,083.1   none
-``train_*``    in         427.3     50.5      528.8     13.3
-``fb_*``       in         378.8     50.8      475.0     12.7
-``pf_ready``   in         35.9      45.1      169.6     16.1
-``pf_*``       out        90.7      99.3      225.8     50.5
-``apb_*``      in         4,444.9   43.0      4,686.5   11.6
-``apb_*``      out        4,741.6   91.8      4,862.3   42.1
-``scan_*``     in         321.7     20.3      415.8     15.3
-``scan_*``     out        193.4     148.4     349.0     74.6
+resets         in         1,060.7   none      1,084.1   none
+``train_*``    in         424.1     54.4      526.2     16.8
+``fb_*``       in         367.0     45.8      470.5     13.2
+``pf_ready``   in         39.6      51.9      161.5     21.3
+``pf_*``       out        125.8     100.8     241.8     50.5
+``apb_*``      in         4,437.3   42.4      4,664.6   13.3
+``apb_*``      out        4,773.8   91.1      4,872.0   41.4
+``scan_*``     in         314.0     30.4      399.4     15.5
+``scan_*``     out        189.5     166.9     332.2     84.4
 =============  =========  ========  ========  ========  ========
 
-Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (35.9 ps at SS)
-and the hold of the APB and ``fb_*`` inputs at FF (11.6 and 12.7 ps).
+Slacks are in ps. Every port budget is met. The tightest are ``pf_ready``'s setup (39.6 ps at SS)
+and the hold of the ``fb_*`` and APB inputs at FF (13.2 and 13.3 ps).
 
 ``check-views-liberty-ss`` and ``-ff`` compare every arc of the timing views with a fresh timing
 of the netlist, the SPEF and the functional SDC. The input setup and hold arcs and the clock
 insertion arcs agree to 0.01 ps. The clock-to-output tables read their load axis as the whole net,
-the block's own wire included, and are up to 1.4 ps faster than the fresh timing at the SDC's
+the block's own wire included, and are up to 1.6 ps faster than the fresh timing at the SDC's
 10 fF. A view gives one clock-to-output delay for each output, the latest, so a hold check at the
 level above on a path from the block's outputs is optimistic by up to the difference to the
-earliest. Release 1.6 views, latest less earliest clock-to-output at 10 fF in the fresh timing,
+earliest. Release build's views, latest less earliest clock-to-output at 10 fF in the fresh timing,
 largest of each interface, from the tables that ``check-views-liberty-ss`` and ``-ff`` write:
 
 =================  ===============  ===============
 outputs            SS               FF
 =================  ===============  ===============
-``pf_*``           24.1 ps          12.0 ps
-``apb_*``          17.7 ps          8.8 ps
-``scan_out``       22.6 ps          11.9 ps
+``pf_*``           24.0 ps          12.0 ps
+``apb_*``          15.5 ps          7.2 ps
+``scan_out``       24.8 ps          12.2 ps
 =================  ===============  ===============
 
 Scan
@@ -262,11 +261,10 @@ A pattern takes 1,163 shift cycles, the length of the longest chain. The chains 
 stitching's order by location puts them, not next to their ports on the south edge, so the
 ``scan_in`` and ``scan_out`` wires cross the block. Their timing is in the port timing table. In
 the ``shift`` mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so
-a read-back of the shift SDC in OpenSTA times only the registers outside the gates (release 1.6
-views, hold 27.5 ps at SS and 8.8 ps at FF from ``check-views-sdc-shift-ss`` and ``-ff``).
+a read-back of the shift SDC in OpenSTA times only the registers outside the gates (release
+build's views, hold 25.5 ps at SS and 7.9 ps at FF from ``check-views-sdc-shift-ss`` and ``-ff``).
 Sign-off times them all and gives the same hold in the shift mode as in the functional mode
-(release 1.4 build, +12.3 ps at SS and +5.5 ps at FF, both on scan inputs of registers inside the
-block).
+(release build, +24.4 ps at SS and +7.9 ps at FF, on scan inputs of registers inside the block).
 
 Estimates
 ---------

@@ -115,7 +115,12 @@ first 1.7 builds (16)             ``84667f6``  grt        -19.4     -146.6      
 first 1.7 builds (16)             ``84667f6``  route      -19.0     -142.3      26.1       0         0       14,003
 first 1.7 builds, patch (16)      ``84667f6``  eco        +16.0     0           19.8       0         0       14,009
 first 1.7 builds, sign-off (16)   ``84667f6``  signoff    +16.0     0           19.3                 0       14,009
-@@ROWS
+second 1.7 builds (16)            ``0b65133``  grt        -16.1     -147.7      26.0       0                 14,003
+second 1.7 builds (16)            ``0b65133``  route      -16.1     -146.9      26.0       0         0       14,003
+second 1.7 builds, patch (16)     ``0b65133``  eco        +2.0      0           24.4       0         0       14,010
+second 1.7 builds, sign-off (16)  ``0b65133``  signoff    +1.96     0           24.4                 0       14,010
+release 1.7 builds, swaps (16)    ``976acb5``  eco        +4.5      0           24.4       0         0       14,010
+release 1.7 builds, signoff (16)  ``976acb5``  signoff    +4.5      0           24.4                 0       14,010
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -152,8 +157,9 @@ checkout, whose flow inputs equal those of the release commit ``8ba7093``, and t
 both clean builds of ``8ba7093``, whose databases are byte-identical to it.
 The rows of runs/16 come from empty folders at eight threads: the development build with the flow
 of ``10813be`` up to the tree (its spare stage gave the control clusters by the furthest-register
-rule alone) and of ``f495328`` from the ECO stage on, the two first builds of ``84667f6``, and the
-two release builds of ``0b65133``, each pair byte-identical. All of them wrote the same
-``place.odb``, so the placement row is given once. The ECO rows are on extracted parasitics, and
-the patch rows are also the final ones, since the threshold voltage swaps found no path within
-their 2 ps target.
+rule alone) and of ``f495328`` from the ECO stage on, the two first builds of ``84667f6``, the
+two second builds of ``0b65133``, and the same two clones moved to ``976acb5`` for the swaps and
+every later stage, each pair byte-identical. All of them wrote the same
+``place.odb``, so the placement row is given once. The ECO rows are on extracted parasitics. Up to ``0b65133`` the patch rows are
+also the final ones, since the swaps, aiming at 2 ps, kept no swap. The sign-off row of the second
+builds read +1.96 ps at SS, under the release floor of +2.0 ps.

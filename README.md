@@ -17,13 +17,19 @@ red, candidate generator green, issue queue orange, trainer purple, training and
 cyan, counters pink, APB yellow; other cells are light grey. The 48 spare cell clusters are black,
 each in a black ring.
 
-**Release 1.7 is commit `84667f6`: the RTL of release 1.6 built by the full flow from synthesis,
-with spare cells for metal-only fixes, built twice from clean clones with empty build folders at
-the pinned eight threads. Status: @@STATUS.** The block carries 48 clusters of 22 cells (18 spares
+**Release 1.7 is commit `976acb5`: the RTL of release 1.6 built by the full flow from synthesis,
+with spare cells for metal-only fixes, built twice in clean clones at the pinned eight threads,
+from empty build folders at `0b65133`, whose stages before the threshold voltage swaps have the
+same inputs, and at `976acb5` from the swaps on. Status: signed off.** The block carries 48 clusters of 22 cells (18 spares
 and four tie cells), 1,056 cells and 99.4 um2 in all, on a 24 um grid with two further clusters at
 each of the APB registers, the candidate generator, the issue queue and the trainer (runs/16 and
 the specification's Spare cells section). The outline, the macro places and the pins are release
-1.6's, so the cluster's integration does not move. @@BUILDS_SHORT
+1.6's, so the cluster's integration does not move. Both builds wrote byte-identical databases and GDS
+(`final.odb` `831f8a79...`, `final.gds` `aa3f3128...`), and each `make signoff` ended `SIGNOFF PASS
+l2pf: 29 passed` and `make signoff: 0 failed steps`, with setup at SS +4.5 ps and hold at FF
++7.9 ps. Two earlier pairs of builds were not released: at `84667f6` a spare cluster at the APB
+pins moved a port buffer, so the timing view of `apb_rdata[26]` failed its read-back, and at
+`0b65133` setup at SS was +1.96 ps, under the release floor of +2.0 ps (runs/16).
 
 Release 1.6 (`8ba7093`, runs/15), the routed layout of release 1.5 with the functional ECO of the
 counter request toggle, stays buildable: `make signoff SIGNOFF_LAYOUT=eco` rebuilds release 1.5's
@@ -41,35 +47,34 @@ fixed at freeze is a setting of the floorplan rather than sized anew from the ne
 
 ## Targets
 
-Figures are from the release 1.6 sign-off run on the ECO'd layout (runs/15, `make signoff` at
-`8ba7093` in a clean build), with the own checks of the same `make signoff`; the second clean
-build and the development build at `182d198` gave the same databases and the same verdict. Figures that the ECO cannot move, the clock tree's above all,
-are release 1.5's layout as rebuilt.
+Figures are from the release 1.7 sign-off run (runs/16, `make signoff` at `976acb5` in a clean
+build), with the own checks of the same `make signoff`; the second clean build wrote the same
+databases and GDS and gave the same verdict.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bench against the reference model, 12 runs | all pass | 16 of 16 items on the RTL, 24 of 24 on the resynthesised and the ECO'd routed netlists | `signoff` bench, gatesim |
+| bench against the reference model, 12 runs | all pass | 16 of 16 items on the RTL, 24 of 24 on the synthesised and the routed netlists | `signoff` bench, gatesim |
 | sustained training rate | at least 450 M/s | 450.05 M/s | bench `workload` |
 | training input to first request | at most 11 cycles | 10 | bench `latency` |
 | mutants caught, all / control | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | `signoff` mutants |
 | line / branch coverage | 90% / 90% | 100% / 99.76% (1,249 of 1,249, 409 of 410) | `signoff` coverage |
 | no control output unknown after reset (four-state, Icarus) | none | pass | `tests/checks/four_state_reset` |
-| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), fixed at RTL freeze | floorplan stage, `tests/checks/utilization.py`, `signoff` goals |
-| cells and macros | about 50,000 cells, 13 macros | 52,626 cells in the resynthesis of the fixed RTL; routed, 60,455 standard cells in all; 13 macros | `signoff` size |
-| setup, both modes, SS, TT and FF, routed | 0 ps | +2.3 ps at SS in func; +123.2 ps TT, +169.6 ps FF; shift +4.44 ns | `signoff` slack |
-| hold, both modes, SS, TT and FF, routed | 0 ps | +20.3 / +13.0 / +6.8 ps | `signoff` slack |
-| clock slew | at most 60 ps | 37.4 ps at TT | `signoff` clocks |
-| register clock pin skew of `clk` | 45 ps (specification) | 43.7 ps balanced at SS, extracted (233.3 to 277.1 ps, 8,064 pins), with one group advanced and five delayed by the ECO stage listed apart; whole spread 78.9 ps | `tests/checks/clock_tree.tcl`, `signoff` clocks |
-| pin slew | at most 320 ps | 281.6 ps at SS | `signoff` electrical |
-| port register skew | within 55.6 ps | 17.8 ps at SS | `signoff` clocks |
-| SLVT share of cells | at most 35% | 13.0% | `tests/checks/slvt_share.py` |
+| outline | 1.5:1, long edge north, 52% | 198.45 x 132.30 um die (26,254.9 um2), fixed at RTL freeze; outline, pins and pin order equal to release 1.6's | floorplan stage, `tests/checks/utilization.py`, `signoff` goals, frozen |
+| cells and macros | about 50,000 cells, 13 macros | 52,626 cells synthesised; routed, 61,445 standard cells with 1,056 spares; 13 macros | `signoff` size |
+| setup, both modes, SS, TT and FF, routed | 0 ps (release floor +2.0 ps at SS) | +4.5 ps at SS in func; +127.6 ps TT, +163.4 ps FF; shift +4.44 / +4.58 / +4.66 ns | `signoff` slack |
+| hold, both modes, SS, TT and FF, routed | 0 ps (release floor +5.5 ps at FF) | +24.4 / +15.0 / +7.9 ps | `signoff` slack |
+| clock slew | at most 60 ps | 41.5 ps at TT | `signoff` clocks |
+| register clock pin skew of `clk` | 45 ps (specification) | 39.3 ps balanced at SS, extracted (234.3 to 273.6 ps, 8,135 pins); whole spread with the macros 43.2 ps | `tests/checks/clock_tree.tcl`, `signoff` clocks |
+| pin slew | at most 320 ps | 287.1 ps at SS | `signoff` electrical |
+| port register skew | within 55.6 ps | 17.7 ps at SS | `signoff` clocks |
+| SLVT share of cells | at most 35% | 12.8% | `tests/checks/slvt_share.py` |
 | grid share of M6 / M7 tracks | at most 25% / 35% | 15.7% / 20.3% | `flow/grid_share.py` |
 | static IR drop per rail | at most 3% | 1.17% (7.35 mV) VDD, 1.08% VSS, at the tag macros; an estimate, since the macros' power is Liberty plus the specification's figure | `signoff` ir |
 | nothing on V7, M8 or above | none | pass | `tests/checks/layer_check.py` |
-| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers on the 56 of 280 windows that the deck ran (28,795 in rules that stock blocks break); sign-off's routing check 0 shorts and 0 rule violations; the functional ECO's router ended with 0 markers; LVS passes | `signoff` drc, lvs, routing |
-| equivalence, RTL to netlists | equal | pass: the ECO'd layout against the resynthesised fixed RTL and against the fixed RTL | `signoff` equiv, rtl |
-| layout held to release 1.5 | only the ECO's cells differ | 3 cells added, 2 replaced, 0 moved or resized, 17 nets rerouted | `signoff` frozen |
-| scan: eight chains, none mixing clocks | 8 chains | 7 x 1,162 to 1,163 flops on `clk`, 102 on `apb_clk`; shift simulation on the routed netlist passes | `make check-scan`, `make scan-shift` |
+| DRC, LVS, antennas | kit deck, no class beyond a stock block's | 0 judged DRC markers on the 56 of 280 windows that the deck ran (28,707 in rules that stock blocks break); sign-off's routing check 0 shorts and 0 rule violations; LVS passes | `signoff` drc, lvs, routing |
+| equivalence, RTL to netlists | equal | pass | `signoff` equiv, rtl |
+| spare cells | 48 clusters as planned, unconnected | 1,056 of 1,056 on their masters, outputs open, inputs on their own cluster's tie nets, none on a clock or chain | `make check-spares` |
+| scan: eight chains, none mixing clocks | 8 chains | 7 x 1,162 to 1,163 flops on `clk`, 102 on `apb_clk`, 48 spare flops apart; shift simulation on the routed netlist passes | `make check-scan`, `make scan-shift` |
 | power, sustained workload | none set | 84.4 mW at SS; an estimate | `signoff` power |
 
 ## Open items
@@ -114,7 +119,8 @@ and the counter read check at core reset entry, checks that the committed bench 
 model, runs `signoff` on the function checks (lock, design, bench, coverage, mutants), takes the
 flow of the RTL through placement (without its timing repair), scan stitching and the spare stage
 with its constraint, floorplan, scan chain, spare and grid checks, and runs `signoff --early` on
-the placed database with its spares. It ends with a line `N passed, N failed`. @@CI
+the placed database with its spares. It ends with a line `N passed, N failed`. On a clean clone of `976acb5` with an empty
+HOME it gave `7 passed, 0 failed` in 25 minutes, beside the two release builds' sign-off.
 
 `make` builds the flow stages of the RTL (`synth`, `floorplan`, `pdn`, `place`, `scan`, `spares`,
 `cts`, `grt`, `route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or
