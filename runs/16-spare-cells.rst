@@ -211,7 +211,8 @@ are the same. Both builds wrote byte-identical databases at every stage and the 
 
 with the spare check, the scan check on the final layout, the scan shift simulation, the grid
 shares and the flow's IR estimate among the steps. ``signoff run --record`` on the release build
-wrote ``runs/signoff.csv``.
+wrote ``runs/signoff.csv``. A first record run, beside both builds' sign-off and CI, was killed by
+the kernel's out-of-memory killer (6.5 GB resident) and was run again on the idle machine.
 
 =====================================  ==============================================
 step                                   minutes
