@@ -182,7 +182,8 @@ export ECO_CLOCK_TAP_RADIUS_UM := 30
 # the floor keeps FF hold at the end at 5.5 ps or more: with 4 ps, the first one-tree build ended at 5.2 ps
 # (setup +2.4 ps), and with 6 ps at 6.8 ps (setup +2.3 ps) on the same patch (runs/14)
 # the target stands a picosecond above the release floor of 2 ps: on the release build of 0b65133 the flow read
-# 2.0 ps after the patch, tried no swap, and sign-off read 1.96 ps; with a 3 ps target two swaps gave 4.5 ps
+# 2.0 ps after the patch, kept none of the ten swaps that it tried, and sign-off read 1.96 ps; with a 3 ps target
+# two swaps gave 4.5 ps
 export ECO_VT_SETUP_TARGET_PS := 3
 export ECO_VT_HOLD_FLOOR_PS := 6
 export ECO_VT_ROUNDS := 8

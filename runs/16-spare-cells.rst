@@ -190,8 +190,8 @@ them, but setup at SS was +1.96 ps, under the release floor of +2.0 ps::
 
     setup/func/SS | pass | 0.001959 ns (at least 0), u_pattern_unit.chain_bank[0]$_DFFE_PP_/QN to u_candidate_gen.g_staged[3].l2_held[1]$_DFF_P_/D
 
-The ECO patch read 2.0 ps on its own extraction, which met the swaps' 2 ps target, so the swaps
-tried ten moves and kept none. The flow's extracted setup slack has matched sign-off's to about
+The ECO patch read 2.0 ps on its own extraction, at the swaps' 2 ps target, and the swaps tried
+ten moves and kept none. The flow's extracted setup slack has matched sign-off's to about
 0.1 ps, so a target equal to the floor leaves nothing for that spread. The swaps now aim at 3 ps
 (``976acb5``). Run on the same patch, they swap two cells of the worst path (``_52011_`` OA22 and
 ``_52012_`` OA211) to SLVT and read 4.5 ps, with the worst hold at FF unchanged at 7.9 ps.
