@@ -106,12 +106,13 @@ module apb_regs (
     logic        write_commit;
     logic        count_idle;
     logic        count_sent;
+    logic        ready;
 
     // a write also waits for a send that is due but not started, so the held data never changes
     // under a transfer
     assign config_pending = config_request ^ config_ack;
     assign config_busy = ~core_in_reset & (config_pending | send_pending);
-    assign write_commit = apb_sel & apb_enable & apb_write & apb_ready & config_hit;
+    assign write_commit = apb_sel & apb_enable & apb_write & ready & config_hit;
     assign config_start = ~config_pending & (send_pending | write_commit);
     // a counter request is sent only while the handshake is in step, because after an apb reset alone
     // the core's answer to a request sent before it can still be on its way
@@ -157,7 +158,7 @@ module apb_regs (
     logic [31:0] read_data;
     logic        count_flip;
 
-    assign decide = apb_sel & ~apb_ready;
+    assign decide = apb_sel & ~ready;
 
     always_comb begin
         complete = 1'b0;
@@ -197,15 +198,20 @@ module apb_regs (
     // apb outputs
     always_ff @(posedge apb_clk) begin
         if (apb_reset) begin
-            apb_ready <= 1'b0;
+            ready <= 1'b0;
             apb_slverr <= 1'b0;
             apb_rdata <= 32'd0;
         end else begin
-            apb_ready <= complete;
+            ready <= complete;
             apb_slverr <= error;
             apb_rdata <= read_data;
         end
     end
+
+    // ready is held low at the port while the registers are in reset, so that a transfer whose ready is
+    // registered at the assert edge of the reset is not completed on registers that the reset then clears;
+    // it is decided again after the reset
+    assign apb_ready = ready & ~apb_reset;
 
     // configuration writes
     always_ff @(posedge apb_clk) begin
