@@ -6,7 +6,7 @@ module l2pf_tb;
     localparam int ExpectedDepth = 131072;
     localparam int ApbDepth = 4096;
     localparam int CounterCount = 19;
-    localparam int FailureLimit = 5;
+    localparam int DefaultFailureLimit = 5;
     localparam int ResyncWindow = 64;
     localparam int LatencyBound = 11;
     localparam int FirstRequestCycles = 9;
@@ -103,6 +103,7 @@ module l2pf_tb;
     int    line_count;
     int    expected_count;
     int    apb_count;
+    int    failure_limit;
     int    offered;
     longint last_op_cycle;
     real    apb_reset_ns;
@@ -156,7 +157,7 @@ module l2pf_tb;
     task automatic report_failure(input string message);
         failures++;
         $display("BENCH FAIL %s", message);
-        if (failures >= FailureLimit) begin
+        if (failures >= failure_limit) begin
             $display("BENCH FAIL stopped after %0d failures", failures);
             $finish;
             wait (1'b0);
@@ -970,6 +971,7 @@ module l2pf_tb;
         pf_ready = 1'b0;
 
         failures = 0;
+        failure_limit = DefaultFailureLimit;
         next_expected = 0;
         takes = 0;
         newest_match = 0;
@@ -1009,6 +1011,9 @@ module l2pf_tb;
 
         if (!$value$plusargs("test=%s", test_name)) begin
             abort_run("no +test=<case> given");
+        end
+        if ($value$plusargs("failure_limit=%d", failure_limit) && failure_limit <= 0) begin
+            abort_run("+failure_limit must be positive");
         end
         period_ns = 1.111;
         if ($value$plusargs("period_ns=%f", period_ns) && period_ns <= 0.0) begin
