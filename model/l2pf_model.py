@@ -1057,6 +1057,7 @@ APB_COUNTER_READ = 6
 APB_POWER_UP = 7
 APB_READ_ANY = 8
 APB_RESET_READ = 9
+APB_RESET_WRITE = 10
 
 
 def pack_stimulus(line):
@@ -1107,6 +1108,7 @@ def config_transfers(stimulus, operations, delay):
 
     transfers = []
     last = -1
+    plan = None
     for cycle, _, origin in origins:
         if origin == "resend":
             arrival = cycle + delay
@@ -1118,7 +1120,15 @@ def config_transfers(stimulus, operations, delay):
                 arrival = cycle + delay
             elif kind == APB_RESET:
                 registers = Config()
-                arrival = cycle + apb_reset_cycles((data & 0xFF) + (data >> 8 & 0xF)) + delay
+                plan = reset_plan(data)
+                arrival = cycle + apb_reset_cycles(plan["length"] + plan["fall"]) + delay
+            elif kind == APB_RESET_WRITE:
+                # the write completes three edges after the transfer of the defaults starts
+                if not reset_write_lands(plan):
+                    continue
+                if not registers.write_register(address, data):
+                    raise ValueError("write to %03x is not a configuration register" % address)
+                arrival = cycle + apb_reset_cycles(plan["length"] + plan["fall"] + 3) + delay
             elif kind == APB_POWER_UP:
                 registers = Config()
                 arrival = cycle + delay
@@ -1173,15 +1183,24 @@ def counter_copy_edge(cycle, margin_ps=100):
 
 
 def reset_plan(data):
-    """Fields of an apb reset that meets counter reads."""
+    """Fields of an apb reset that meets transfers."""
     return {"length": data & 0xFF, "fall": data >> 8 & 0xF, "in_flight": bool(data >> 12 & 1),
             "master_reset": bool(data >> 13 & 1), "after": bool(data >> 14 & 1),
-            "gap": data >> 16 & 0xF}
+            "register": bool(data >> 15 & 1), "gap": data >> 16 & 0xF}
 
 
-def reset_plan_data(length, fall, in_flight=False, master_reset=False, after=None):
+def reset_plan_data(length, fall, in_flight=False, master_reset=False, after=None, register=False):
     return (length | fall << 8 | in_flight << 12 | master_reset << 13
-            | (after is not None) << 14 | (after or 0) << 16)
+            | (after is not None) << 14 | register << 15 | (after or 0) << 16)
+
+
+def reset_meets_transfers(data):
+    plan = reset_plan(data)
+    return plan["in_flight"] or plan["after"]
+
+
+def reset_write_lands(plan):
+    return plan is not None and plan["in_flight"] and plan["register"] and not plan["master_reset"]
 
 
 def reset_read_requests(data):
@@ -1189,9 +1208,12 @@ def reset_read_requests(data):
     testbench starts the reset. The pin falls after edge `fall` for `length` edges; the reset takes
     effect two edges later and is released at the second edge at which the pin is high. A read in
     flight starts its setup cycle at edge APB_READ_LEAD, and is dropped when the reset takes effect
-    if the master is reset with the block; a read after the release starts `gap` edges after the
-    release edge. Returns (setup, request, sent) for each read: the edge of its own request, or None
-    for a dropped read, and the edge of a request sent before the reset that it waits for, or None."""
+    if the master is reset with the block; one whose ready rises as the reset takes effect is still
+    in flight, since the port holds ready low there. A read after the release starts `gap` edges
+    after the release edge. Returns (setup, request, sent) for each read: the edge of its own
+    request, or None for a dropped read, and the edge of a request sent before the reset that it
+    waits for, or None. A register access in flight sends no request; it starts as a read in
+    flight does, and its ready rises as the reset takes effect."""
     plan = reset_plan(data)
     effect = plan["fall"] + 2
     release = plan["fall"] + plan["length"] + 2
@@ -1204,9 +1226,12 @@ def reset_read_requests(data):
         late = sent is not None and sent + 2 > release
         return release + 1 + late
 
-    if plan["in_flight"]:
+    if plan["in_flight"] and plan["register"] and APB_READ_LEAD + 1 != effect:
+        raise ValueError("apb reset %#x: the register access is not ready as the reset takes effect"
+                         % data)
+    if plan["in_flight"] and not plan["register"]:
         setup = APB_READ_LEAD
-        if setup + 4 <= effect:
+        if setup + 4 < effect:
             raise ValueError("apb reset %#x: the read is not in flight when the reset takes effect" % data)
         if setup + 1 <= effect:
             sent = setup + 1

@@ -48,6 +48,10 @@ def ctrl(enable=1, core_enable=0xF, train_on_hits=1):
     return enable | core_enable << 1 | train_on_hits << 5
 
 
+def status(core_reset=0, config_busy=0):
+    return core_reset | config_busy << 1
+
+
 def address(tag, set_index, offset=0):
     return tag << 12 | set_index << 6 | offset
 
@@ -120,6 +124,11 @@ class Operations:
         self.add(cycle, model.APB_RESET, 0, plan)
         for number in numbers:
             self.add(cycle, model.APB_RESET_READ, counter_address(number), AT_RESET_COPY)
+
+    def reset_register(self, cycle, plan, kind, register, data=None):
+        """An apb reset alone and the register access in flight that it meets."""
+        self.add(cycle, model.APB_RESET, 0, plan)
+        self.add(cycle, kind, register, data)
 
 
 # shared traffic shapes
@@ -211,14 +220,14 @@ def difference(first, second):
 
 def operation_cycles(kind, register, data):
     """Core cycles that an apb operation keeps the port busy, with margin."""
-    if kind == model.APB_RESET and model.reset_read_requests(data):
+    if kind == model.APB_RESET and model.reset_meets_transfers(data):
         plan = model.reset_plan(data)
         last = max([setup for setup, _, _ in model.reset_read_requests(data)]
                    + [plan["fall"] + plan["length"] + 2])
         return model.apb_reset_cycles(last + 10) + 40
     if kind == model.APB_RESET:
         return model.apb_reset_cycles(data & 0xFF) + 40
-    if kind == model.APB_RESET_READ:
+    if kind in (model.APB_RESET_READ, model.APB_RESET_WRITE):
         return 0
     if register >= model.REGISTER_COUNTER and kind in (model.APB_READ, model.APB_COUNTER_READ,
                                                       model.APB_READ_ANY):
@@ -285,6 +294,7 @@ def finish(name, stimulus, operations, snapshot_reads=()):
     # read values: counters while the core is quiet, registers as the apb side holds them
     resolved = []
     registers = model.Config()
+    plan = None
     for position, (cycle, kind, register, data) in enumerate(ops):
         if data == AT_RESET_COPY:
             data = 0
@@ -319,8 +329,11 @@ def finish(name, stimulus, operations, snapshot_reads=()):
             data = registers.registers()[register & 0xFFC]
         if kind == model.APB_WRITE:
             registers.write_register(register, data)
+        elif kind == model.APB_RESET_WRITE and model.reset_write_lands(plan):
+            registers.write_register(register, data)
         elif kind in (model.APB_RESET, model.APB_POWER_UP):
             registers = model.Config()
+            plan = model.reset_plan(data) if kind == model.APB_RESET else None
         resolved.append((cycle, kind, register, data))
     if copies:
         check_lag(name, lines, variants[0].transfers(lines, ops), ops, copies)
@@ -341,7 +354,8 @@ def reset_read_copies(name, ops):
             raise RuntimeError("%s: apb reset at cycle %d starts %d ps after a core edge"
                                % (name, cycle, base - start))
         reads = model.reset_read_requests(data)
-        lines = ops[position + 1:position + 1 + len(reads)]
+        first = position + 1 + model.reset_plan(data)["register"]
+        lines = ops[first:first + len(reads)]
         if len(lines) != len(reads) or any(line[0] != cycle or line[1] != model.APB_RESET_READ
                                            for line in lines):
             raise RuntimeError("%s: apb reset at cycle %d needs %d reads beside it"
@@ -358,12 +372,12 @@ def reset_read_copies(name, ops):
         for offset, ((_, request, sent), line) in enumerate(zip(reads, lines)):
             number = (line[2] - model.REGISTER_COUNTER) // 4
             if request is None:
-                copies[position + 1 + offset] = None
+                copies[first + offset] = None
                 continue
             others = [(number, snapshot(request + step)) for step in (-1, 1)]
             if sent is not None:
                 others.append((first_number, snapshot(sent)))
-            copies[position + 1 + offset] = (number, snapshot(request), others)
+            copies[first + offset] = (number, snapshot(request), others)
     return copies
 
 
@@ -1431,13 +1445,20 @@ def case_reset_apb(rng):
     filtered_tags |= {record[0] >> 12 for record in records}
     stimulus.line(edge + 900)
 
-    reads_across_reset(stimulus, operations, edge + 1200)
+    edge = reads_across_reset(stimulus, operations, edge + 1200)
+    registers_across_reset(stimulus, rng, operations, edge + 200, sets, tags)
 
     def check(lines, result):
         if not result.counters[model.TRAIN_FILTERED]:
             raise RuntimeError("reset_apb case filters nothing after power-up")
         if any(request[1] >> 12 in filtered_tags for request in result.requests):
             raise RuntimeError("reset_apb case trains core 3 during the apb reset")
+
+        # the writes across a reset must show in the counts
+        kept = [item for item in operations.items if item[1] != model.APB_RESET_WRITE]
+        lost = model.run(lines, model.config_transfers(lines, kept, DELAYS[0]))
+        if lost.counters[model.TRAIN_FILTERED] >= result.counters[model.TRAIN_FILTERED]:
+            raise RuntimeError("reset_apb case filters no more with its writes across a reset")
         return ""
 
     return stimulus, operations, check
@@ -1446,7 +1467,7 @@ def case_reset_apb(rng):
 # apb reset length, fall, read in flight, master reset with the block and start of the read after
 # the release, or None for a plain counter read that turns the request toggle over; the read in
 # flight starts four apb edges after the reset's first edge, so a fall of 3 takes effect at its
-# first access cycle
+# first access cycle, and a fall of 6 at the edge at which its ready rises
 RESET_READS = (
     (1, 3, True, False, None),
     None,
@@ -1471,6 +1492,22 @@ RESET_READS = (
     (3, 3, True, True, 0),
     (1, 0, False, True, 0),
     (5, 0, False, True, 2),
+    (2, 6, True, False, None),
+    (3, 6, True, False, None),
+    (5, 6, True, False, None),
+    (4, 6, True, True, 0),
+    (2, 6, True, True, None),
+)
+
+# apb reset length, master reset with the block, the register access in flight with its register
+# and data, and the core that a write filters; the access starts as a read in flight does, and the
+# reset takes effect at its first access cycle, where its ready rises
+REGISTER_RESETS = (
+    (4, False, model.APB_RESET_READ, STATUS, status(config_busy=1), None),
+    (3, True, model.APB_RESET_WRITE, CTRL, ctrl(core_enable=0b1011), None),
+    (2, False, model.APB_RESET_WRITE, CTRL, ctrl(core_enable=0b0111), 3),
+    (5, False, model.APB_RESET_READ, CTRL, None, None),
+    (5, False, model.APB_RESET_WRITE, CTRL, ctrl(core_enable=0b1011), 2),
 )
 
 
@@ -1507,6 +1544,27 @@ def reads_across_reset(stimulus, operations, edge):
         stimulus.feedback(cycle, address(0xB700 + number % 5, number % 64, number % 64),
                           number % 3 != 0)
     return edge + 100
+
+
+def registers_across_reset(stimulus, rng, operations, edge, sets, tags):
+    """Register accesses that meet an apb reset alone, each read back after the release. A write
+    that lands is followed by records of the core that it filters, and a read of the filtered count."""
+    fall = model.APB_READ_LEAD - 1
+    for length, master_reset, kind, register, data, core in REGISTER_RESETS:
+        plan = model.reset_plan_data(length, fall, True, master_reset, register=True)
+        operations.reset_register(edge, plan, kind, register, data)
+        edge += operation_cycles(model.APB_RESET, 0, plan)
+        operations.read(edge, CTRL)
+        edge += 100
+
+        # the records start once the write has reached the core at either crossing delay
+        if core is not None:
+            edge += max(DELAYS)
+            edge, _ = traffic_block(stimulus, rng, edge, 100, sets, tags, PATTERNS, cores=(core,))
+            operations.read(edge + 50, counter_address(model.TRAIN_FILTERED))
+            edge += 400
+    stimulus.line(edge)
+    return edge
 
 
 def lull(operations, edge, writes):

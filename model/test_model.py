@@ -514,8 +514,25 @@ class CounterReadTest(unittest.TestCase):
         later = model.reset_plan_data(1, 3, in_flight=True, master_reset=True, after=1)
         self.assertEqual(model.reset_read_requests(later), [(4, None, 5), (7, 8, 5)])
 
+        # a read whose ready rises as the reset takes effect is held and sends a new request
+        self.assertEqual(model.reset_read_requests(model.reset_plan_data(1, 6, in_flight=True)),
+                         [(4, 10, 5)])
+        self.assertEqual(model.reset_read_requests(model.reset_plan_data(4, 6, in_flight=True)),
+                         [(4, 13, 5)])
+        at_ready = model.reset_plan_data(4, 6, in_flight=True, master_reset=True, after=0)
+        self.assertEqual(model.reset_read_requests(at_ready), [(4, None, 5), (12, 13, 5)])
+
         with self.assertRaises(ValueError):
-            model.reset_read_requests(model.reset_plan_data(1, 6, in_flight=True))
+            model.reset_read_requests(model.reset_plan_data(1, 7, in_flight=True))
+
+    def test_register_access_across_apb_reset(self):
+        # a register access sends no request, and only its first access cycle meets the reset
+        read = model.reset_plan_data(4, 3, in_flight=True, register=True)
+        self.assertEqual(model.reset_read_requests(read), [])
+        with_read = model.reset_plan_data(4, 3, in_flight=True, after=0, register=True)
+        self.assertEqual(model.reset_read_requests(with_read), [(9, 10, None)])
+        with self.assertRaises(ValueError):
+            model.reset_read_requests(model.reset_plan_data(2, 2, in_flight=True, register=True))
 
     def test_lag(self):
         lines = [train(line_address(0x40 + number, 7, 0), core=number % 4) for number in range(12)]
@@ -530,6 +547,22 @@ class CounterReadTest(unittest.TestCase):
 
 
 class ConfigTest(unittest.TestCase):
+    def test_write_across_apb_reset(self):
+        lines = [idle()] * 400
+        plan = model.reset_plan_data(3, 3, in_flight=True, register=True)
+        operations = [(100, model.APB_RESET, 0, plan), (100, model.APB_RESET_WRITE, 0x000, 0x2F)]
+        transfers = model.config_transfers(lines, operations, 20)
+
+        # the defaults arrive first, then the written value
+        self.assertEqual([values.core_enable for _, values in transfers], [0xF, 0x7])
+        self.assertLess(transfers[0][0], transfers[1][0])
+
+        # a master reset with the block drops the write
+        plan = model.reset_plan_data(3, 3, in_flight=True, master_reset=True, register=True)
+        operations[0] = (100, model.APB_RESET, 0, plan)
+        transfers = model.config_transfers(lines, operations, 20)
+        self.assertEqual([values.core_enable for _, values in transfers], [0xF])
+
     def test_registers(self):
         config = model.Config()
         self.assertEqual(config.registers(), {0x000: 0x3F, 0x004: 0x4482, 0x008: 0x2408,

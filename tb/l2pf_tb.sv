@@ -23,6 +23,8 @@ module l2pf_tb;
     localparam int DrainCycles = 50;
     localparam int ReadInFlightLead = 4;
     localparam int ResetReadSlack = 12;
+    localparam int ResetReadAfterRelease = 1;
+    localparam int ResetWriteAfterRelease = 4;
 
     localparam logic [3:0] OpWrite = 4'd1;
     localparam logic [3:0] OpRead = 4'd2;
@@ -33,6 +35,7 @@ module l2pf_tb;
     localparam logic [3:0] OpPowerUp = 4'd7;
     localparam logic [3:0] OpReadAny = 4'd8;
     localparam logic [3:0] OpResetRead = 4'd9;
+    localparam logic [3:0] OpResetWrite = 4'd10;
 
     logic        clk;
     logic        rst_n;
@@ -139,6 +142,9 @@ module l2pf_tb;
     int     worst_latency;
 
     // apb side state
+    bit     apb_pin_sampled;
+    bit     apb_reset_synced;
+    bit     apb_reset_held;
     int     apb_low_run;
     int     apb_high_run;
     bit     apb_reset_seen;
@@ -151,6 +157,7 @@ module l2pf_tb;
     longint ack_due_edge;
     int     counter_reads_checked;
     int     reset_reads_checked;
+    int     reset_registers_checked;
     int     transfers_checked;
     int     transfers_unchecked;
 
@@ -449,7 +456,22 @@ module l2pf_tb;
     endtask
 
     // apb checks
+
+    // the synchronized reset is asserted one edge after the pin is first sampled low, and the
+    // registers see it from the next edge up to and including the release edge
+    task automatic track_apb_reset();
+        forever begin
+            @(posedge apb_clk);
+            apb_reset_held = !apb_reset_synced;
+            apb_reset_synced = apb_pin_sampled;
+            apb_pin_sampled = apb_rst_n;
+        end
+    endtask
+
     task automatic monitor_apb();
+        bit    assert_cycle;
+        string phase;
+
         forever begin
             @(negedge apb_clk);
             if (!apb_rst_n) begin
@@ -465,7 +487,19 @@ module l2pf_tb;
             if (apb_low_run >= 3) begin
                 apb_reset_seen = 1'b1;
             end
-            if (apb_reset_seen && !(apb_sel && apb_enable && !apb_write && apb_ready) && apb_rdata != 32'h0) begin
+
+            // the port holds ready low from the assert edge to the release edge; read data of a
+            // ready register set at the assert edge may show in that edge's cycle alone
+            assert_cycle = !apb_reset_synced && !apb_reset_held;
+            if (apb_reset_seen && (!apb_reset_synced || apb_reset_held) && apb_ready) begin
+                phase = "while the APB reset holds the registers";
+                if (assert_cycle) begin
+                    phase = "the APB reset's assert edge";
+                end
+                report_failure($sformatf("cycle %0d: apb_ready high in the APB cycle that begins at edge %0d, %s",
+                                         edges_done, apb_edges, phase));
+            end
+            if (apb_reset_seen && !assert_cycle && !(apb_sel && apb_enable && !apb_write && apb_ready) && apb_rdata != 32'h0) begin
                 report_failure($sformatf("cycle %0d: apb_rdata 0x%08h outside a completing read",
                                          edges_done, apb_rdata));
             end
@@ -557,8 +591,8 @@ module l2pf_tb;
         if (op == OpPowerUp) begin
             abort_run($sformatf("APB operation %0d: power-up is allowed only as the first operation", index));
         end
-        if (op == OpResetRead) begin
-            abort_run($sformatf("APB operation %0d: a counter read across an APB reset must follow its reset", index));
+        if (op == OpResetRead || op == OpResetWrite) begin
+            abort_run($sformatf("APB operation %0d: a transfer across an APB reset must follow its reset", index));
         end
         if (!(op inside {OpWrite, OpRead, OpReadError, OpWriteError, OpCounterRead, OpReadAny})) begin
             abort_run($sformatf("APB operation %0d: unknown op %0d", index, op));
@@ -626,7 +660,7 @@ module l2pf_tb;
         end
     endtask
 
-    // counter reads across an apb reset alone
+    // transfers across an apb reset alone
     task automatic run_reset_reads(inout int index);
         longint      cycle;
         logic [31:0] plan;
@@ -635,12 +669,15 @@ module l2pf_tb;
         bit          in_flight;
         bit          master_reset;
         bit          after;
+        bit          register_access;
         int          reads;
         longint      base;
         longint      effect;
         longint      released;
         longint      sent;
         longint      setup;
+        logic [3:0]  op;
+        logic [11:0] address;
 
         cycle = longint'(apb_ops[index][79:48]);
         plan = apb_ops[index][31:0];
@@ -649,18 +686,30 @@ module l2pf_tb;
         in_flight = plan[12];
         master_reset = plan[13];
         after = plan[14];
+        register_access = plan[15];
         reads = int'(in_flight) + int'(after);
+        if (register_access && !in_flight) begin
+            abort_run($sformatf("APB operation %0d: APB reset with a register access that is not in flight", index));
+        end
         for (int position = index + 1; position <= index + reads; position++) begin
-            if (position >= apb_count || apb_ops[position][79:48] != apb_ops[index][79:48]
-                || apb_ops[position][47:44] != OpResetRead || !is_counter_address(apb_ops[position][43:32])) begin
-                abort_run($sformatf("APB operation %0d: the APB reset needs %0d counter reads in its cycle after it", index, reads));
+            if (position >= apb_count || apb_ops[position][79:48] != apb_ops[index][79:48]) begin
+                abort_run($sformatf("APB operation %0d: the APB reset needs %0d transfers in its cycle after it", index, reads));
+            end
+            op = apb_ops[position][47:44];
+            address = apb_ops[position][43:32];
+            if (register_access && position == index + 1) begin
+                if (!(op == OpResetRead && address < 12'h014) && !(op == OpResetWrite && address < 12'h010)) begin
+                    abort_run($sformatf("APB operation %0d: a register access across an APB reset reads a register or writes a configuration register", position));
+                end
+            end else if (op != OpResetRead || !is_counter_address(address)) begin
+                abort_run($sformatf("APB operation %0d: the APB reset needs a counter read here", position));
             end
         end
         if (length == 0) begin
             abort_run($sformatf("APB operation %0d: APB reset of no cycles", index));
         end
 
-        // the model times the reads from the first apb edge after the given cycle
+        // the model times the transfers from the first apb edge after the given cycle
         wait (edges_done > cycle);
         if (edges_done != cycle + 1) begin
             abort_run($sformatf("APB operation %0d: starts at cycle %0d, later than its cycle %0d", index, edges_done - 1, cycle));
@@ -682,17 +731,25 @@ module l2pf_tb;
             end
         join_none
 
-        // a master reset with the block drops its transfer where the block's reset takes effect
+        // a master reset with the block drops its transfer where the block's reset takes effect;
+        // a transfer whose ready rises there is still in flight, as the port holds ready low
         sent = -1;
         if (in_flight) begin
             setup = base + ReadInFlightLead;
-            if (setup + 4 <= effect || (master_reset && setup >= effect)) begin
-                abort_run($sformatf("APB operation %0d: no read is in flight when the reset takes effect", index));
+            if (register_access) begin
+                if (setup + 1 != effect) begin
+                    abort_run($sformatf("APB operation %0d: the register access is not ready at the reset's assert edge", index));
+                end
+                reset_register(index + 1, setup, master_reset ? effect : -1, released);
+            end else begin
+                if (setup + 4 < effect || (master_reset && setup >= effect)) begin
+                    abort_run($sformatf("APB operation %0d: no read is in flight when the reset takes effect", index));
+                end
+                if (setup + 1 <= effect) begin
+                    sent = setup + 1;
+                end
+                reset_read(index + 1, setup, master_reset ? effect : -1, sent, released);
             end
-            if (setup + 1 <= effect) begin
-                sent = setup + 1;
-            end
-            reset_read(index + 1, setup, master_reset ? effect : -1, sent, released);
         end
         if (after) begin
             reset_read(index + reads, released + longint'(plan[19:16]), -1, sent, released);
@@ -700,6 +757,61 @@ module l2pf_tb;
 
         wait (apb_rst_n);
         index += reads;
+    endtask
+
+    // drives one transfer from its setup edge; the master lets it go at the drop edge, if any
+    task automatic transfer_across_reset(input int index, input longint setup, input longint drop,
+                                         input longint due, output longint done,
+                                         output logic [31:0] read_data, output logic error);
+        logic [11:0] address;
+        bit          write;
+
+        address = apb_ops[index][43:32];
+        write = apb_ops[index][47:44] == OpResetWrite;
+        done = -1;
+        read_data = 32'h0;
+        error = 1'b0;
+
+        while (apb_edges < setup) begin
+            @(posedge apb_clk);
+        end
+        if (apb_edges != setup) begin
+            abort_run($sformatf("APB operation %0d: setup edge %0d has passed, now edge %0d", index, setup, apb_edges));
+        end
+        #(ApbDriveNs);
+        apb_sel = 1'b1;
+        apb_enable = 1'b0;
+        apb_write = write;
+        apb_addr = address;
+        apb_wdata = write ? apb_ops[index][31:0] : 32'h0;
+
+        forever begin
+            @(posedge apb_clk);
+            if (drop >= 0 && apb_edges >= drop) begin
+                break;
+            end
+            if (apb_edges > due + ResetReadSlack) begin
+                abort_run($sformatf("cycle %0d: APB operation %0d at 0x%03h with its setup at APB edge %0d: not completed by edge %0d, expected at edge %0d",
+                                    edges_done, index, address, setup, apb_edges, due));
+            end
+            #(ApbDriveNs);
+            apb_enable = 1'b1;
+            @(negedge apb_clk);
+            if (apb_ready) begin
+                done = apb_edges;
+                read_data = apb_rdata;
+                error = apb_slverr;
+                @(posedge apb_clk);
+                break;
+            end
+        end
+
+        #(ApbDriveNs);
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        apb_write = 1'b0;
+        apb_addr = 12'h0;
+        apb_wdata = 32'h0;
     endtask
 
     // completion from the release edge for a read whose setup cycle begins by then, one edge later
@@ -718,47 +830,10 @@ module l2pf_tb;
         own_request = setup > released ? setup + 1 : released + 1;
         due = setup > released ? setup + 4 : released + 4 + longint'(sent >= 0 && sent + 2 > released);
 
-        while (apb_edges < setup) begin
-            @(posedge apb_clk);
+        transfer_across_reset(index, setup, drop, due, done, read_data, error);
+        if (done < 0) begin
+            return;
         end
-        if (apb_edges != setup) begin
-            abort_run($sformatf("APB operation %0d: setup edge %0d has passed, now edge %0d", index, setup, apb_edges));
-        end
-        #(ApbDriveNs);
-        apb_sel = 1'b1;
-        apb_enable = 1'b0;
-        apb_write = 1'b0;
-        apb_addr = address;
-        apb_wdata = 32'h0;
-
-        forever begin
-            @(posedge apb_clk);
-            if (drop >= 0 && apb_edges >= drop) begin
-                #(ApbDriveNs);
-                apb_sel = 1'b0;
-                apb_enable = 1'b0;
-                apb_addr = 12'h0;
-                return;
-            end
-            if (apb_edges > due + ResetReadSlack) begin
-                abort_run($sformatf("cycle %0d: APB operation %0d, counter read at 0x%03h with its setup at APB edge %0d: not completed by edge %0d, expected at edge %0d (reset released at edge %0d)",
-                                    edges_done, index, address, setup, apb_edges, due, released));
-            end
-            #(ApbDriveNs);
-            apb_enable = 1'b1;
-            @(negedge apb_clk);
-            if (apb_ready) begin
-                break;
-            end
-        end
-        done = apb_edges;
-        read_data = apb_rdata;
-        error = apb_slverr;
-        @(posedge apb_clk);
-        #(ApbDriveNs);
-        apb_sel = 1'b0;
-        apb_enable = 1'b0;
-        apb_addr = 12'h0;
 
         reset_reads_checked++;
         place = $sformatf("cycle %0d: APB operation %0d, counter read at 0x%03h with its setup at APB edge %0d, reset released at edge %0d",
@@ -774,6 +849,45 @@ module l2pf_tb;
         end else if (read_data != apb_ops[index][31:0]) begin
             report_failure($sformatf("%s: read 0x%08h, expected 0x%08h, the count copied for its own request",
                                      place, read_data, apb_ops[index][31:0]));
+        end
+    endtask
+
+    // a register access whose ready rises at the assert edge is decided again after the release:
+    // a read in the first cycle after the release edge, a write once the defaults are sent
+    task automatic reset_register(input int index, input longint setup, input longint drop,
+                                  input longint released);
+        logic [11:0] address;
+        logic [31:0] read_data;
+        logic        error;
+        bit          write;
+        longint      due;
+        longint      done;
+        string       access;
+        string       place;
+
+        address = apb_ops[index][43:32];
+        write = apb_ops[index][47:44] == OpResetWrite;
+        due = released + (write ? ResetWriteAfterRelease : ResetReadAfterRelease);
+        access = "read";
+        if (write) begin
+            access = "write";
+        end
+
+        transfer_across_reset(index, setup, drop, due, done, read_data, error);
+        if (done < 0) begin
+            return;
+        end
+
+        reset_registers_checked++;
+        place = $sformatf("cycle %0d: APB operation %0d, %s at 0x%03h with its setup at APB edge %0d, reset asserted at edge %0d and released at edge %0d",
+                          edges_done, index, access, address, setup, setup + 1, released);
+        if (done != due) begin
+            report_failure($sformatf("%s: completed at edge %0d, expected at edge %0d", place, done, due));
+        end
+        if (error) begin
+            report_failure({place, ": got SLVERR, expected OKAY"});
+        end else if (!write && read_data != apb_ops[index][31:0]) begin
+            report_failure($sformatf("%s: read 0x%08h, expected 0x%08h", place, read_data, apb_ops[index][31:0]));
         end
     endtask
 
@@ -928,6 +1042,9 @@ module l2pf_tb;
         if (reset_reads_checked > 0) begin
             $display("%0d counter reads across an APB reset completed in time with the model's count", reset_reads_checked);
         end
+        if (reset_registers_checked > 0) begin
+            $display("%0d register accesses across an APB reset completed in time", reset_registers_checked);
+        end
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -992,6 +1109,9 @@ module l2pf_tb;
         release_edge = 0;
         probe_count = 0;
         worst_latency = 0;
+        apb_pin_sampled = 1'b0;
+        apb_reset_synced = 1'b0;
+        apb_reset_held = 1'b1;
         apb_low_run = 0;
         apb_high_run = 0;
         apb_reset_seen = 1'b0;
@@ -1003,6 +1123,7 @@ module l2pf_tb;
         ack_due_edge = 0;
         counter_reads_checked = 0;
         reset_reads_checked = 0;
+        reset_registers_checked = 0;
         transfers_checked = 0;
         transfers_unchecked = 0;
         for (int index = 0; index < CounterCount; index++) begin
@@ -1034,6 +1155,7 @@ module l2pf_tb;
             run_apb_clock();
             drive_stimulus();
             monitor_core();
+            track_apb_reset();
             monitor_apb();
             run_apb();
             watchdog();
