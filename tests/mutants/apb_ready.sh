@@ -23,6 +23,7 @@ chosen=" ${*:-none ungated inverted decide_port commit_port core_gate} "
 
 sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
 runs=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))') || exit 1
+status=0
 
 for entry in "${mutants[@]}"; do
     IFS='|' read -r name line replacement <<< "$entry"
@@ -53,6 +54,7 @@ PYTHON
             tb/macros/*.sv tests/checks/counter_reset/icg_model.sv "${files[@]}" tb/l2pf_tb.sv \
             > "$folder/build.log" 2>&1; then
         echo "$name: build failed (log: $folder/build.log)"
+        status=1
         continue
     fi
 
@@ -66,7 +68,9 @@ PYTHON
     done
     if [ "$name" = none ]; then
         echo "none: ${#caught[@]} runs fail${caught:+ (${caught[*]})}"
+        [ ${#caught[@]} -eq 0 ] || status=1
     else
         echo "$name: ${caught[*]:-SURVIVES}"
     fi
 done
+exit $status
