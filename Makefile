@@ -4,8 +4,8 @@ SHELL := bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_JSON ?= design.json
-# LAYOUT=eco takes the routed layout of the release that flow/eco/layout.mk names and applies the functional
-# ECO to it; the default builds the layout of the RTL from synthesis
+# LAYOUT=eco takes the routed layout of the release that flow/eco/layout.mk names and applies its metal-only
+# fix; the default builds the layout of the RTL from synthesis
 LAYOUT ?= full
 ifeq ($(LAYOUT),eco)
 export BUILD ?= build/release
@@ -229,8 +229,8 @@ SIGNOFF_MEMORY_GB ?= 8
 
 # the whole sign-off: every stage from a clean build, the command and the own checks
 # every step runs even after a failure, and the summary line counts the failures
-# the layout built from synthesis; SIGNOFF_LAYOUT=eco signs off release 1.6, the ECO'd layout of flow/eco/layout.mk
-SIGNOFF_LAYOUT ?= full
+# release 1.8, the fixed layout of flow/eco/layout.mk; SIGNOFF_LAYOUT=full signs off the layout built from synthesis
+SIGNOFF_LAYOUT ?= eco
 signoff:
 	@$(MAKE) --no-print-directory LAYOUT=$(SIGNOFF_LAYOUT) BUILD=$(if $(filter eco,$(SIGNOFF_LAYOUT)),build/release,build/flow) signoff-steps
 
@@ -245,6 +245,7 @@ signoff-steps:
 	$(MAKE) --no-print-directory check-scan SCAN_CHECK_ODB=$(FINAL_ODB) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-grid ir-drop || failed=$$((failed + 1)); \
+	$(if $(filter eco,$(LAYOUT)),$(MAKE) --no-print-directory masks || failed=$$((failed + 1));) \
 	echo "make signoff: $$failed failed steps"; \
 	[ $$failed -eq 0 ]
 

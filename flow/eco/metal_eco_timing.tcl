@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/eco_common.tcl
-read_db $::env(LOGIC_ECO_ODB)
+read_db $::env(METAL_ECO_ODB)
 source $::env(BUILD)/tech/set_rc.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
@@ -8,25 +8,23 @@ set block [ord::get_db_block]
 # extraction rewrites the wires that it reads, so this session writes no database
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD)/logic_eco.spef
+write_spef $::env(BUILD)/metal_eco.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/logic_eco.spef
+    read_spef -corner $corner $::env(BUILD)/metal_eco.spef
 }
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-report_corner_slack $reports/logic_eco_slack.txt
+report_corner_slack $reports/metal_eco_slack.txt
 
-# paths through the new cells at both corners
+# paths through the used spares at both corners
 set pins {}
-foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]] && ![string match eco_fill_* [$inst getName]]} {
-        lappend pins [get_pins [$inst getName]/*]
-    }
+foreach name $::env(SPARE_USED) {
+    lappend pins [get_pins $name/*]
 }
-report_checks -through [concat {*}$pins] -path_delay max -scenes slow -fields {slew cap} -digits 1 > $reports/logic_eco_paths_setup.txt
-report_checks -through [concat {*}$pins] -path_delay min -scenes fast -fields {slew cap} -digits 1 > $reports/logic_eco_paths_hold.txt
-# every startpoint into the registers that the new cells feed, at both corners
+report_checks -through [concat {*}$pins] -path_delay max -scenes slow -fields {slew cap} -digits 1 > $reports/metal_eco_paths_setup.txt
+report_checks -through [concat {*}$pins] -path_delay min -scenes fast -fields {slew cap} -digits 1 > $reports/metal_eco_paths_hold.txt
+# every startpoint into the registers and ports that the used spares feed, at both corners
 set endpoints {}
 foreach pin [concat {*}$pins] {
     if {[get_property $pin direction] eq "output"} {
@@ -37,7 +35,17 @@ foreach pin [concat {*}$pins] {
         }
     }
 }
-set handle [open $reports/logic_eco_startpoints.txt w]
+foreach pin [concat {*}$pins] {
+    if {[get_property $pin direction] eq "output"} {
+        foreach endpoint [get_fanout -from $pin -flat -endpoints_only] {
+            set port [get_ports -quiet [get_full_name $endpoint]]
+            if {$port ne ""} {
+                lappend endpoints $port
+            }
+        }
+    }
+}
+set handle [open $reports/metal_eco_startpoints.txt w]
 puts $handle [format "%-6s %-5s %9s  %s -> %s" corner check slack_ps startpoint endpoint]
 foreach corner {slow fast} {
     foreach side {max min} {
@@ -49,9 +57,9 @@ foreach corner {slow fast} {
 }
 close $handle
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/logic_eco_drv.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/metal_eco_drv.txt
 
-# the new cells need the repair only if a path through them misses; the stage stops then
+# a metal-only fix has no repair, so the stage stops on any miss through the used spares
 set through [concat {*}$pins]
 set misses {}
 foreach corner {slow fast} {
@@ -64,14 +72,14 @@ foreach corner {slow fast} {
         }
     }
 }
-puts [read_text $reports/logic_eco_slack.txt]
-puts "eco: [violations $reports/logic_eco_drv.txt] slew, capacitance or fanout violations in the block"
-puts [read_text $reports/logic_eco_startpoints.txt]
+puts [read_text $reports/metal_eco_slack.txt]
+puts "eco: [violations $reports/metal_eco_drv.txt] slew, capacitance or fanout violations in the block"
+puts [read_text $reports/metal_eco_startpoints.txt]
 if {[llength $misses] > 0} {
-    error "eco: paths through the new cells miss timing ([join $misses {, }])"
+    error "eco: paths through the used spares miss timing ([join $misses {, }])"
 }
 
-set handle [open $::env(LOGIC_ECO_TIMING) w]
-puts $handle "no path through the new cells misses at either corner"
-puts -nonewline $handle [read_text $reports/logic_eco_slack.txt]
+set handle [open $::env(METAL_ECO_TIMING) w]
+puts $handle "no path through the used spares misses at either corner"
+puts -nonewline $handle [read_text $reports/metal_eco_slack.txt]
 close $handle
