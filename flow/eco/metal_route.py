@@ -91,7 +91,6 @@ def copy_wire(source, net):
     encoder = odb.dbWireEncoder()
     encoder.begin(odb.dbWire_create(net))
     junctions = {}
-    point = None
     while True:
         opcode = decoder.next()
         if opcode == Decoder.END_DECODE:
@@ -105,11 +104,9 @@ def copy_wire(source, net):
         elif opcode == Decoder.VWIRE:
             encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], target_tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
         elif opcode == Decoder.POINT:
-            point = decoder.getPoint()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(*point)
+            junctions[decoder.getJunctionId()] = encoder.addPoint(*decoder.getPoint())
         elif opcode == Decoder.POINT_EXT:
-            point = decoder.getPoint_ext()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(*point)
+            junctions[decoder.getJunctionId()] = encoder.addPoint(*decoder.getPoint_ext())
         elif opcode == Decoder.TECH_VIA:
             junctions[decoder.getJunctionId()] = encoder.addTechVia(target_tech.findVia(decoder.getTechVia().getName()))
         elif opcode == Decoder.VIA:
@@ -118,11 +115,10 @@ def copy_wire(source, net):
                 raise SystemExit(f"metal route: {net.getName()} uses via {decoder.getVia().getName()}, which the database lacks")
             junctions[decoder.getJunctionId()] = encoder.addVia(via)
         elif opcode == Decoder.RECT:
-            # a patch is stored relative to the path's last point; the decoder's offsets do not reach python,
-            # so they come from the patch's shape
-            shape = odb.dbShape()
-            source.getShape(decoder.getJunctionId(), shape)
-            encoder.addRect(shape.xMin() - point[0], shape.yMin() - point[1], shape.xMax() - point[0], shape.yMax() - point[1])
+            # the decoder's offsets of a patch do not reach python, so they are read from the wire's data,
+            # where the patch and its three operands stand
+            start = decoder.getJunctionId()
+            encoder.addRect(*[source.getData(start + offset) for offset in range(4)])
         elif opcode == Decoder.ITERM:
             iterm = decoder.getITerm()
             encoder.addITerm(target.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))

@@ -28,6 +28,26 @@ def net_shapes(path):
                     else:
                         layer = shape.getTechLayer().getName()
                     found.add((layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+            # the path iterator leaves out patches, so they are decoded, relative to the last point
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            while True:
+                opcode = decoder.next()
+                if opcode == odb.dbWireDecoder.END_DECODE:
+                    break
+                if opcode == odb.dbWireDecoder.PATH:
+                    layer = decoder.getLayer().getName()
+                elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                    x, y = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+                elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+                    via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+                    layer = via.getTopLayer().getName() if via.getBottomLayer().getName() == layer else via.getBottomLayer().getName()
+                elif opcode in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+                    sys.exit(f"wires: {net.getName()} has a branch, whose patches this comparison cannot place")
+                elif opcode == odb.dbWireDecoder.RECT:
+                    start = decoder.getJunctionId()
+                    x1, y1, x2, y2 = [wire.getData(start + offset) for offset in range(4)]
+                    found.add((layer, x + x1, y + y1, x + x2, y + y2))
         shapes[net.getName()] = found
     return shapes, block.getDbUnitsPerMicron()
 
