@@ -258,9 +258,14 @@ FORCE:
 # told otherwise, e.g. make picture PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/final.png
 PICTURE_ODB ?= $(PLACE_ODB)
 PICTURE_PNG ?= runs/images/place.png
+# PICTURE_WINDOW ("x0 y0 x1 y1" in um) zooms in, and PICTURE_NETS draws those nets' wires; the spares that
+# SPARE_USED names are marked as a fix's cells
+PICTURE_WINDOW ?=
+PICTURE_NETS ?=
 picture: $(PICTURE_ODB)
-	$(OPENROAD_PYTHON) runs/images/dump_boxes.py $(PICTURE_ODB) $(BUILD)/picture_boxes.txt
-	klayout -zz -rd pic_boxes=$(BUILD)/picture_boxes.txt -rd pic_gds=$(BUILD)/picture_boxes.gds -rd pic_png=$(PICTURE_PNG) -r runs/images/draw_units.py
+	PICTURE_NETS="$(PICTURE_NETS)" $(OPENROAD_PYTHON) runs/images/dump_boxes.py $(PICTURE_ODB) $(BUILD)/picture_boxes.txt
+	klayout -zz -rd pic_boxes=$(BUILD)/picture_boxes.txt -rd pic_gds=$(BUILD)/picture_boxes.gds -rd pic_png=$(PICTURE_PNG) \
+	  $(if $(PICTURE_WINDOW),-rd pic_window="$(PICTURE_WINDOW)") -r runs/images/draw_units.py
 
 # clock tree picture, sinks coloured by their slow arrival, with the trunk, leaf, delay and macro buffers and the
 # gate copies; of the final layout on its extracted parasitics unless told otherwise

@@ -1,7 +1,8 @@
 import pya
 
 order = ["top", "u_region_table", "u_pattern_unit", "u_candidate_gen", "u_issue_queue", "u_region_trainer",
-         "u_usefulness_sampler", "u_train_in", "u_fb_in", "u_event_counters", "u_apb_regs", "macro", "grid", "die", "eco", "spare"]
+         "u_usefulness_sampler", "u_train_in", "u_fb_in", "u_event_counters", "u_apb_regs", "macro", "grid", "die", "eco", "spare",
+         "wire_M2", "wire_M3", "wire_M4"]
 colors = {
     "top": 0xd0d0d0,
     "u_region_table": 0x1f77b4,
@@ -19,6 +20,9 @@ colors = {
     "die": 0x000000,
     "eco": 0xff0000,
     "spare": 0x000000,
+    "wire_M2": 0x1030ff,
+    "wire_M3": 0xff30d0,
+    "wire_M4": 0x20b020,
 }
 
 # boxes into a scratch layout, one layer per unit
@@ -26,20 +30,24 @@ layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("l2pf")
 layers = {name: layout.layer(number + 1, 0, name) for number, name in enumerate(order)}
+zoomed = "pic_window" in globals()
 for line in open(pic_boxes):
     kind, x0, y0, x1, y1 = line.split()
     box = pya.DBox(float(x0), float(y0), float(x1), float(y1))
-    if kind == "eco":
-        # a ring 4 um out, so that a cell of a few sites shows at the scale of the die
-        ring = box.enlarged(4.0, 4.0)
+    if kind.startswith("wire_"):
+        # a wire of 18 nm is under a pixel even in a zoom, so it is drawn 0.12 um wide
+        top.shapes(layers[kind if kind in layers else "top"]).insert(box.enlarged(0.05, 0.05))
+    elif kind == "eco":
+        # a ring 4 um out, so that a cell of a few sites shows at the scale of the die; 0.6 um in a zoom
+        ring = box.enlarged(0.6, 0.6) if zoomed else box.enlarged(4.0, 4.0)
         corners = [ring.p1, pya.DPoint(ring.left, ring.top), ring.p2, pya.DPoint(ring.right, ring.bottom), ring.p1]
-        top.shapes(layers["eco"]).insert(pya.DPath(corners, 0.8))
+        top.shapes(layers["eco"]).insert(pya.DPath(corners, 0.2 if zoomed else 0.8))
         top.shapes(layers["eco"]).insert(box)
     elif kind == "cluster":
         # a ring 1.5 um out around each spare cluster
         ring = box.enlarged(1.5, 1.5)
         corners = [ring.p1, pya.DPoint(ring.left, ring.top), ring.p2, pya.DPoint(ring.right, ring.bottom), ring.p1]
-        top.shapes(layers["spare"]).insert(pya.DPath(corners, 0.6))
+        top.shapes(layers["spare"]).insert(pya.DPath(corners, 0.15 if zoomed else 0.6))
     elif kind == "die":
         corners = [box.p1, pya.DPoint(box.left, box.top), box.p2, pya.DPoint(box.right, box.bottom), box.p1]
         top.shapes(layers["die"]).insert(pya.DPath(corners, 0.5))

@@ -1,3 +1,4 @@
+import os
 import sys
 
 import odb
@@ -6,6 +7,8 @@ database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
+used = set(os.environ.get("SPARE_USED", "").split())
+wired = os.environ.get("PICTURE_NETS", "").split()
 
 # one line per instance: unit, box in um
 # combinational cells of the flat netlist carry no unit prefix and count as "top"
@@ -27,7 +30,7 @@ with open(sys.argv[2], "w") as out:
                 kind = "eco"
             # spare cells, and each spare cluster's outline
             if name.startswith("spare_"):
-                kind = "spare"
+                kind = "eco" if name in used else "spare"
                 clusters.setdefault(name.split("_")[1], []).append(inst.getBBox())
         box = inst.getBBox()
         out.write(f"{kind} {box.xMin() / dbu} {box.yMin() / dbu} {box.xMax() / dbu} {box.yMax() / dbu}\n")
@@ -46,3 +49,21 @@ with open(sys.argv[2], "w") as out:
                 if wire.isVia() or wire.getTechLayer().getName() != "M7":
                     continue
                 out.write(f"grid {wire.xMin() / dbu} {wire.yMin() / dbu} {wire.xMax() / dbu} {wire.yMax() / dbu}\n")
+    # the wires of the nets that a fix changed, by layer
+    for name in wired:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"picture: no net {name}")
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if not shape.isVia():
+                    box = f"{shape.xMin() / dbu} {shape.yMin() / dbu} {shape.xMax() / dbu} {shape.yMax() / dbu}"
+                    out.write(f"wire_{shape.getTechLayer().getName()} {box}\n")
