@@ -247,8 +247,8 @@ Bench runs are named by their case (``+test=NAME``).
    * - DR-35
      - minor
      - A transfer whose ``apb_ready`` is registered at the edge at which the synchronized APB reset is asserted completes in the next cycle, while the registers are already in reset. A configuration write completed so gets OKAY and is then overwritten by the defaults; a counter read completed so returns its count. This was so before the counter fix.
-     - None in the RTL of release 1.6, whose ECO is limited to the counter toggle. The interface document states the outcome. A fix would hold ``apb_ready`` low when the reset synchronizer's first stage shows the reset, keeping the output straight from a register.
-     - open: the review's simulation only (a write of CTRL with the reset low across one to three edges); no bench case
+     - ``apb_ready`` at the port is the ready register held low while the synchronized APB reset is asserted (``ready & ~apb_reset``), so a transfer whose ready register is set at the assert edge does not complete, and is decided again after the reset as one in flight at the assert edge (``4c06b6f``). In release 1.7's layout this is one spare NOR2 of the ready register's QN and the last stage's QN, driving the port buffer. The gate reads only the last stage (DR-40). Gating the register's input with the last stage comes one edge too late, and a third stage that delays the registers' reset needs a spare flop, a chain change and every reset load rewired, while the write would still be overwritten by the defaults. The cost is that ``apb_ready`` no longer comes straight from a register. Its budget keeps 4.76 ns of setup at SS, the views carry an arc from both registers, the last stage joins the port registers, and the port is known during the reset. ``apb_rdata`` and ``apb_slverr`` can carry the response in that one cycle with ``apb_ready`` low, which the interface document now states. ``write_commit`` and the decision read the ungated register, and a commit in that cycle is discarded by the reset.
+     - ``reset_apb``: ten transfers whose ready register is set at the assert edge (five counter reads, a STATUS read, a CTRL read and three CTRL writes, the master reset with the block in two), each failing on ``976acb5`` and passing on the fix; the gate-level runs on the resynthesised and the patched netlists; sign-off's ``crossings`` on release 1.8 (runs/17)
    * - DR-36
      - minor
      - The patch shortens one path into the counter request register: from the status synchronizer's register, which passed an OA211 and an OA21, it now passes one AND2. Its hold at FF was not known.
@@ -272,8 +272,8 @@ Bench runs are named by their case (``+test=NAME``).
    * - DR-40
      - minor
      - The AND2 count rests in part on a fix of DR-35's kind. With the spares near the APB registers it takes one ``AND2x2`` of cluster 5, which has two. Its inputs are the old D net of the ``apb_ready`` register and the net ``u_apb_reset_sync.first`` (the first stage's QN through its inverter), and its output drives that register's D, so the register still drives the port. The cluster lies 16.4 um from the register and 19.7 um from the first stage, and the three nets span 18.8, 21.3 and 18.5 um. Timed on this build's placement with ideal clocks, the path keeps 4,570.8 ps of setup at SS (from ``apb_addr[7]``) and 52.5 ps of hold at FF. Sign-off's crossing check, run on release 1.6's final netlist with the same gate added, fails with "stage 1 of 2 (u_apb_reset_sync.first) must feed one flip-flop of its own clock and nothing else, and feeds apb_ready, apb_reset_n_sync".
-     - None yet. DR-35's proposed form does not pass sign-off, so a fix must read only the last stage of the synchronizer, and a form that does so is still to be worked. DR-35 stays open.
-     - the review's crossing run on a copy of release 1.6's final layout; open for a passing form
+     - The fix of DR-35 gates the port with the synchronizer's last stage and leaves its first stage feeding only the last, so the crossing check passes.
+     - the review's crossing run on a copy of release 1.6's final layout for the failing form; sign-off's ``crossings`` on release 1.8, 8 of 8 items (runs/17)
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,

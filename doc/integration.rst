@@ -188,8 +188,9 @@ ports                  clock        input delay   output delay  note
 every port, ``shift``  its domain   50%           50%           of the 10 ns period
 =====================  ===========  ============  ============  ============================================
 
-Every output comes from a register, and every input but ``pf_ready`` goes straight to a port
-register.
+Every output but ``apb_ready`` comes straight from a register, and every input but ``pf_ready`` goes
+straight to a port register. ``apb_ready`` is its register held low by the synchronized APB reset,
+through one NOR2.
 
 The SDC of each mode ties the budgets to the clock pin of the register nearest the mean arrival
 at SS. Sign-off picks that register at each corner, while the written SDC keeps the SS one, so at

@@ -41,7 +41,8 @@ port               dir   width  clock    meaning
 ``scan_out``       out   8               scan chain outputs
 =================  ====  =====  =======  ============================================================
 
-Every output comes from a register. Every input but ``pf_ready`` goes straight to a port register.
+Every output comes from a register, except ``apb_ready``, which is its register held low by the
+synchronized APB reset (see Resets). Every input but ``pf_ready`` goes straight to a port register.
 ``scan_out`` is driven low until scan is stitched in the layout.
 
 Training and feedback
@@ -84,7 +85,8 @@ APB
 The APB port follows the APB protocol with wait states and error response. A transfer has a setup
 cycle (``apb_sel`` high, ``apb_enable`` low) followed by access cycles (``apb_enable`` high) until
 ``apb_ready`` is high. ``apb_addr[1:0]`` is ignored. ``apb_rdata`` is valid only in the cycle in
-which a read completes and is 0 otherwise.
+which a read completes and is 0 otherwise, except in the cycle that begins at the assert edge of an
+APB reset (see Resets).
 
 =====================================================  ==================================================
 access                                                 completion
@@ -252,14 +254,21 @@ begins before that edge completes in its first access cycle with ``apb_slverr``.
 An APB reset alone (``apb_rst_n`` low) returns the registers to their defaults and sends them to
 the core when it ends. The core keeps running and keeps its prediction state and counters.
 An APB reset alone keeps the counter request toggle, as it keeps the configuration toggle, and
-clears only the record that a request was sent. The synchronized reset is asserted at the second
-``apb_clk`` edge at which ``apb_rst_n`` is low (the assert edge) and released at the second edge at
-which it is high (the release edge). The registers are held in reset at the edges after the assert
-edge up to and including the release edge.
+clears only the record that a request was sent. The synchronized reset is asserted at the edge
+after the first ``apb_clk`` edge at which ``apb_rst_n`` is low (the assert edge), even when
+``apb_rst_n`` is high again at that edge, and released at the edge after the first edge at which it
+is high again (the release edge). The registers are held in reset at the edges after the assert
+edge up to and including the release edge. ``apb_ready`` is held low in every cycle that begins at
+the assert edge up to the release edge, so no transfer completes while the registers are in reset.
 
-A transfer whose ``apb_ready`` rises at the assert edge completes in the cycle that this edge
-begins. A counter read completed so returns its count, and a configuration write completed so is
-overwritten by the defaults at the next edge. A counter read still in flight at the assert edge
+A transfer whose ready register is set at the assert edge does not complete in the cycle that this
+edge begins. ``apb_rdata`` and ``apb_slverr`` can carry its response in that cycle, with
+``apb_ready`` low, and are cleared at the next edge. The transfer is decided again after the
+reset, as one still in flight at the assert edge. A read of a configuration or status register
+then completes in the cycle that begins at the first edge after the release edge, with the
+register's value at that time (a configuration register's default, and ``STATUS.config_busy`` at
+1). A counter read or a configuration write follows the rules below. A master that is reset with
+the block drops the transfer. A counter read still in flight at the assert edge
 (the master not reset), or whose setup cycle begins after it and up to the release edge, sends its
 request at the first edge after the release edge, or at the second when the answer to a request
 sent before the reset has not returned by the release edge. It completes with ``apb_ready`` high

@@ -528,6 +528,10 @@ core when it ends, while the core keeps running. Both request toggles keep their
 APB reset alone. The core then sees no configuration transfer before the defaults are sent, and a
 counter read after the reset waits for the answer to any request sent before it, so it never
 completes on that answer. The reset clears only the record that a counter request was sent.
+``apb_ready`` is held low at the port while the synchronized APB reset is asserted, so no transfer
+completes on registers in reset. A transfer whose ready register is set at the assert edge is
+decided again after the reset, as one still in flight then. The port gate reads only the
+synchronizer's last stage.
 
 Configuration crosses to the core as held data, qualified by a toggle that passes a two-flop
 synchronizer. The core copies the data and returns the toggle through another synchronizer. A
