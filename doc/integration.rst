@@ -361,16 +361,16 @@ are kept from the chains and the clock tree because their clock pins are on tie 
 has a timed path.
 
 A metal-only fix takes the spares of one or two clusters near the logic that it changes and
-connects them with new wires and vias. It may change the wires and vias of M1 to M7 and V1 to V6
-and nothing below them. No cell is added, moved or resized, and the fill stays. The fix lists the
-spares that it takes in ``SPARE_USED`` in ``flow/settings.mk`` (``SPARE_USED := spare_5_and2_0``),
-and is judged by these checks:
+connects them with new wires and vias. No cell is added, moved or resized, and the fill stays.
+The fix names the spares that it takes in ``SPARE_USED`` in ``flow/eco/layout.mk``
+(``SPARE_USED := spare_44_nor2_0`` for release 1.8), and is judged by these checks:
 
 =========================  ========================================================================
 check                      holds the patched layout to
 =========================  ========================================================================
-sign-off ``frozen``        ``keep = ["placement", "pins", "pin_order", "outline"]`` against the
-                           release's ``final.odb``, with the used spares under ``except``
+sign-off ``frozen``        ``keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order",
+                           "outline"]`` and the held metal and via layers against the release's
+                           ``final.odb``
 ``make check-spares``      the plan for every spare not listed, and a listed spare only to its
                            master, supplies and place
 ``make check-scan``,       a spare flop whose clock pin has left its tie net, like every other flop
