@@ -149,6 +149,34 @@ def split_by_x(units, count):
     return groups
 
 
+def is_free(unit):
+    return not clock_path(unit[2][-1])[2]
+
+
+def lend_free_units(groups):
+    # a chain must end on a flop whose clock passes no gate (see serpentine), so a group without one takes the
+    # nearest from a neighbouring group that has more than one; a slab of gated registers can hold none
+    for index, group in enumerate(groups):
+        if any(is_free(unit) for unit in group):
+            continue
+        low = min(unit[0] for unit in group)
+        high = max(unit[0] for unit in group)
+        candidates = []
+        for other in (index - 1, index + 1):
+            if 0 <= other < len(groups):
+                free = [place for place, unit in enumerate(groups[other]) if is_free(unit)]
+                if len(free) > 1:
+                    for place in free:
+                        x, y = groups[other][place][:2]
+                        candidates.append((max(low - x, x - high, 0), y, other, place))
+        if not candidates:
+            raise SystemExit(f"scan: no flop of chain group {index} or its neighbours is on an ungated clock")
+        _, _, other, place = min(candidates)
+        group.append(groups[other].pop(place))
+        print(f"scan: chain group {index} has no flop on an ungated clock and takes {group[-1][2][-1].getName()} from group {other}")
+    return groups
+
+
 def serpentine(units, start_east):
     # columns of width sqrt(3/density) give the shortest mean step, and an even count brings the chain back to the south
     xs = [unit[0] for unit in units]
@@ -315,7 +343,8 @@ def main():
     ports = [pin_point(block.findBTerm(f"scan_in[{index}]"))[0] for index in range(CORE_CHAINS + 1)]
     core = block.getCoreArea()
     start_east = sum(ports) / len(ports) > (core.xMin() + core.xMax()) / 2
-    chains = [serpentine(group, start_east) for group in split_by_x(units_of(domains[CORE_CLOCK], pairs), CORE_CHAINS)]
+    groups = lend_free_units(split_by_x(units_of(domains[CORE_CLOCK], pairs), CORE_CHAINS))
+    chains = [serpentine(group, start_east) for group in groups]
     chains.append(serpentine(units_of(domains[APB_CLOCK], pairs), start_east))
 
     # stitching
