@@ -55,7 +55,7 @@ $(METAL_ECO_ODB): $(BUILD)/stamps/metal_eco | $(TECH_LEF)
 METAL_ECO_TIMING := $(REPORTS)/metal_eco_timing.txt
 $(BUILD)/stamps/metal_eco_timing: $(METAL_ECO_ODB) FORCE
 	$(call stamp,$(METAL_ECO_ODB) flow/eco/metal_eco_timing.tcl flow/eco_common.tcl flow/corners.tcl $(FLOW_SDC),RCX_RULES=$(RCX_RULES) SPARE_USED=$(SPARE_USED))
-$(METAL_ECO_TIMING): $(BUILD)/stamps/metal_eco_timing | $(LIB_DIR)/.fast
+$(METAL_ECO_TIMING): $(BUILD)/stamps/metal_eco_timing | $(LIB_DIR)/.done $(LIB_DIR)/.fast
 	METAL_ECO_ODB=$(METAL_ECO_ODB) METAL_ECO_TIMING=$@ $(OPENROAD) -log $(BUILD)/metal_eco_timing.log flow/eco/metal_eco_timing.tcl
 metal-eco: $(METAL_ECO_TIMING)
 
