@@ -62,6 +62,21 @@ logic area) match the report. The spares leak 9.4 uW at SS and 1.0 uW at TT with
 (0.9% of the cells' 1.05 mW at SS), which adds far less than a microvolt to the 7.35 mV drop at the
 tag macros.
 
+DR-41 to DR-45 came from the review of the DR-35 fix (``4c06b6f``) and of the metal-only ECO of
+release 1.8, by a reviewer given only the requirements, the interface document's APB and Resets
+sections, the RTL diff and the ECO script. The reviewer worked an APB reset alone with its assert
+edge one edge before, at and one edge after the edge that sets the ready register, for a CTRL
+write, a STATUS and a CTRL read and a counter read in wait states, a core reset alone at 30 points
+of a counter read, both resets together, an APB reset released while a transfer waits, and
+``apb_slverr``, ``apb_rdata`` and ``write_commit`` at the assert edge. The cases ran in a directed
+testbench on the fixed RTL (122 checks), on the resynthesised netlist (92) and on release 1.8's
+patched routed netlist (51 of the APB reset cases), with no failure, and the port traces of the
+netlists equal the RTL's. With the fix reversed the same testbench fails 27 checks, and on release
+1.7's routed netlist 20. The four-state reset and counter reset checks pass on the fixed RTL, and
+sign-off's ``crossings`` on release 1.8 passes 8 of 8 items, with the fix reading only the last
+stage. The core reset and both-resets cases were not run on the routed netlist, and no simulation
+with delays was run.
+
 Bench runs are named by their case (``+test=NAME``).
 
 .. list-table::
@@ -274,6 +289,31 @@ Bench runs are named by their case (``+test=NAME``).
      - The AND2 count rests in part on a fix of DR-35's kind. With the spares near the APB registers it takes one ``AND2x2`` of cluster 5, which has two. Its inputs are the old D net of the ``apb_ready`` register and the net ``u_apb_reset_sync.first`` (the first stage's QN through its inverter), and its output drives that register's D, so the register still drives the port. The cluster lies 16.4 um from the register and 19.7 um from the first stage, and the three nets span 18.8, 21.3 and 18.5 um. Timed on this build's placement with ideal clocks, the path keeps 4,570.8 ps of setup at SS (from ``apb_addr[7]``) and 52.5 ps of hold at FF. Sign-off's crossing check, run on release 1.6's final netlist with the same gate added, fails with "stage 1 of 2 (u_apb_reset_sync.first) must feed one flip-flop of its own clock and nothing else, and feeds apb_ready, apb_reset_n_sync".
      - The fix of DR-35 gates the port with the synchronizer's last stage and leaves its first stage feeding only the last, so the crossing check passes.
      - the review's crossing run on a copy of release 1.6's final layout for the failing form; sign-off's ``crossings`` on release 1.8, 8 of 8 items (runs/17)
+   * - DR-41
+     - minor
+     - Both resets together. The Resets section of the interface document ends the core reset rules with "unless an APB reset alone meets it", and gives no outcome when both resets meet a counter read. A counter read set up three edges before the assert edge, with ``apb_rst_n`` low for 10 samples and ``rst_n`` low from 0.3 ns after ``apb_rst_n`` falls to 0.3 ns after it rises, completes without an error in the cycle that begins at the fourth edge after the release edge, with a count copied after the core reset. With the core released four ``apb_clk`` periods after the APB reset it completes at the first edge after the release edge with ``apb_slverr``. The requirements ask for each reset alone, so the design is not at fault.
+     - Open in release 1.8. The text is to drop "alone" there and state that the APB reset rules set when such a read is decided again, with ``apb_slverr`` when ``STATUS.core_reset`` is still set at the release edge and otherwise the count copied after the core reset.
+     - the review's directed testbench on the fixed RTL and the resynthesised netlist, both-resets group (runs/17)
+   * - DR-42
+     - minor
+     - The Resets section leaves three outcomes undefined, though the fix gives each a sensible one: a register read or a transfer answered with ``apb_slverr`` whose setup cycle begins after the assert edge and up to the release edge (a STATUS read set up one edge before the release edge completes at the first edge after it, with one wait state that the APB table does not list), a transfer answered with ``apb_slverr`` whose ready register is set at the assert edge (``apb_slverr`` high with ``apb_ready`` low, then completed with ``apb_slverr`` at the first edge after the release edge), and a transfer whose setup cycle begins exactly at the assert edge, which the RTL treats as one in flight.
+     - Open in release 1.8. One rule ahead of the rules for each kind: every transfer in flight at the assert edge, or set up from the assert edge up to the release edge, is decided again in the cycle that begins at the release edge.
+     - the review's directed testbench on the fixed RTL, the resynthesised and the patched routed netlists (runs/17)
+   * - DR-43
+     - minor
+     - ``reset_apb`` drives a register access across an APB reset only with its ready register set exactly at the assert edge, sets up no register read, configuration write or error transfer inside the reset, lets no error transfer meet it, checks ``apb_slverr`` only at a completion, overlaps no APB reset with a core reset under traffic, and judges neither the later transfer of the defaults behind an unanswered transfer nor the wait states of the first register access after the reset. A regression in any of these passes CI.
+     - Open in release 1.8. The case generator and the bench are to take these plans. The review's own testbench covers each of them and passes on the fix.
+     - the review's directed testbench (122 checks on the RTL, 92 on the resynthesised netlist, 51 on the patched routed netlist, none failed; 27 failures with the fix reversed)
+   * - DR-44
+     - minor
+     - ``apb_ready`` can pulse at the assert edge. When the ready register is set at that edge its QN falls at 157 to 186 ps at SS and the last stage's QN rises at 184 to 226 ps, so the NOR2 can drive the port high for up to about 70 ps (36 ps at FF) before it settles low. A master that samples on ``apb_clk`` does not see it. The figures are arrival times from static timing, and no simulation with delays was run.
+     - None in metal, since a metal-only fix cannot register the gate's output. The interface document's Ports section states that ``apb_ready`` can pulse after the assert edge and must be sampled only at the ``apb_clk`` edge.
+     - the review's arrival times at the NOR2 pins on the patched layout
+   * - DR-45
+     - minor
+     - ``flow/eco/apb_ready_reset.tcl`` walks back from the last stage's D through inverters and buffers to the first stage without counting the inverters. With an even count the NOR2 would take the wrong polarity of the reset, and ``apb_ready`` would be high only during the reset. The base has exactly one inverter there, so release 1.8 is correct, as the review's reading of the patched netlist and the bench's ``gatesim`` on it show.
+     - Open in release 1.8, whose stage stays as built. The script is to count the inverters and stop unless the count is odd.
+     - the review's reading of ``final.v`` of release 1.8; sign-off's ``gatesim``, 24 of 24
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,

@@ -386,54 +386,72 @@ with the same 1,056 spares, not on the release build.
 Late logic fixes
 ----------------
 
-A logic fix after a release takes one of two routes. On release 1.7 it is made in metal alone
+A logic fix after a release takes one of two routes. From release 1.7 on it is made in metal alone
 with the spare cells, as described under Spare cells, so that the base layers stay as made. A
 functional ECO places new cells in free sites of the release's routed layout and so changes the
 base layers, while every cell that the fix does not need keeps its place and its timing. Release
 1.6 was built so from release 1.5, which had no spares. In both routes the RTL change is made in
 ``rtl/`` with its reason in the design review, and the bench gains a case that fails on the
-released RTL and passes on the fix. A functional ECO takes these inputs:
+released RTL and passes on the fix. A metal-only fix takes these inputs:
 
 =====================  ======================================================================
 input                  contents
 =====================  ======================================================================
-base commit            the released commit, named with the checksum of its ``final.odb`` in
-                       ``flow/eco/layout.mk``
-patch script           ``flow/eco/NAME.tcl``: the cells to add, remove and reconnect on the
-                       base database, found by comparing the resynthesised netlist with the
-                       base at the changed registers' input cones (``flow/eco/cone.py``)
-sign-off               ``signoff/l2pf_eco.toml``: the locked limits, ``[frozen]`` on the
-                       base database, and ``except`` naming the new and the replaced cells
+base commit            the released commit, named with the checksums of its ``final.odb`` and
+                       ``final.gds`` in ``flow/eco/layout.mk``
+fix script             ``flow/eco/NAME.tcl``, named by ``METAL_ECO_SCRIPT``: checks the base
+                       cells and nets that it reads and reconnects the spares of
+                       ``SPARE_USED`` to them, creating nets but never a cell
+layers                 ``METAL_ECO_LAYERS``, the lowest and highest routing layer that the
+                       new wires may take
+sign-off               ``signoff/l2pf_eco.toml``: the locked limits, and ``[frozen]`` on the
+                       base database with the held layers
 =====================  ======================================================================
 
 ``make LAYOUT=eco`` works in ``build/release``. Its ``base`` target takes the base commit's
-sources with ``git archive`` into ``build/base/source``, builds its ``final.odb`` there without
-this checkout's variables, and stops unless the checksum matches. The ``logic-eco`` target runs
-the patch script on that database: every base cell is locked, the fill gives way where the new
-cells are legalized near their first place and comes back under its own names elsewhere, the
-block is routed globally again and only the nets whose pins changed lose their wires before
-detailed routing, which must end with no marker. Its timing step extracts the result and stops if
-a path through a new cell misses at either corner, which is when the flow's hold and setup repair
-would be added. ``final``, ``gds`` and ``views`` follow as in the full flow.
-``make signoff SIGNOFF_LAYOUT=eco`` runs that path, sign-off with ``[frozen]``, ``equiv`` against
-the resynthesised RTL and ``rtl`` against the fixed RTL, and every own check on the patched
-layout. ``flow/eco/layout.mk`` still names release 1.5 as the base, so this path rebuilds
-release 1.6. The times are those of the release 1.6 build:
+sources with ``git archive`` into ``build/base/source``, builds its ``final.odb`` and
+``final.gds`` there without this checkout's variables, and stops unless both checksums match.
+The ``metal-eco`` target runs ``flow/eco/metal_eco.tcl`` on that database. It sources the fix
+script, stops if any cell, fill included, has changed its master, place or orientation, and takes
+the wires off the nets whose pins changed, and only those. ``flow/eco/metal_route.py`` then reads
+the result in a scratch session, turns the wire of every other net into special wire, which the
+router neither rips up nor moves, routes the changed nets globally and in detail on the allowed
+layers, and stops unless detailed routing ends with no marker. The new wires are copied back into
+the edited database, whose other wires stay exactly as the base has them, and
+``flow/eco/wire_diff.py`` lists every net whose wire differs from the base's. The timing step
+(``flow/eco/metal_eco_timing.tcl``) extracts the patch and stops if a path through a used spare
+misses setup at SS or hold at FF. ``final``, ``gds`` and ``views`` follow as in the full flow,
+and ``make masks`` compares the GDS with the base's layer by layer (``flow/eco/mask_diff.py``).
+
+Sign-off's ``frozen`` check holds the patched layout to the base's base layers, placement, clock
+tree, pins and outline and to every layer that ``layers`` lists. The list is the fix's cost in
+masks and is set from ``make masks``. The router takes vias down to the cells' M1 pins, so a fix on
+M2 and M3 also changes V1 and M1. Removing a changed net's old wire changes every layer that the
+wire used, and a layer cannot be held by barring the router from it. OpenROAD's router counts a
+net with special wire as a special net, and its global router passes over a net that already has a
+wire, so a changed net cannot keep part of its old wire. For release 1.8 the old wires of three of
+the six changed nets reached M4, so V3 and M4 change, and V4 to M7 are held.
+
+``make signoff`` runs that path, sign-off with ``[frozen]``, ``equiv`` against the resynthesised
+fixed RTL and ``rtl`` against the fixed RTL, ``make masks``, and every own check on the patched
+layout, the spare check with ``SPARE_USED`` among them. ``flow/eco/layout.mk`` names release 1.7
+as the base, so this path builds release 1.8. The times are those of the release 1.8 builds, side by side with other runs:
 
 ==========================================  ===========  ============================================
-step                                        release 1.6  judged by
+step                                        release 1.8  judged by
                                             minutes
 ==========================================  ===========  ============================================
-base rebuild, ``make LAYOUT=eco base``      81           its checksum against the release's
-resynthesis of the fixed RTL                1.2          sign-off ``equiv``
-patch, legalization and routing             12.2         the stage's marker count, base cells unmoved
-timing of the patched paths                 1.6          the stage's slack through the new cells
-final, GDS and views                        8.4          ``check-abstract``, ``check-views``
-sign-off and own checks                     30.4         SIGNOFF PASS, ``make signoff: 0 failed steps``
+base rebuild, ``make LAYOUT=eco base``      153          both checksums against the release's
+edit, metal route and splice                2.5          no cell changed, 0 markers, the wire list
+timing of the changed paths                 3            setup at SS and hold at FF through the spare
+final, GDS and views                        about 20     ``check-abstract``, ``check-views``
+sign-off and own checks                     about 55     SIGNOFF PASS, ``make signoff: 0 failed steps``
 ==========================================  ===========  ============================================
 
-The default ``make signoff`` builds and signs off the full flow in ``build/flow``, which is
-release 1.7.
+``make signoff SIGNOFF_LAYOUT=full`` builds and signs off the full flow of the fixed RTL in
+``build/flow``, the base of the next revision. Releases 1.7 and 1.6 are rebuilt by ``make
+signoff`` at their own commits (``976acb5``, the full flow, and ``8ba7093``, the functional ECO on
+release 1.5).
 
 Technology cut at M7
 --------------------

@@ -42,7 +42,8 @@ port               dir   width  clock    meaning
 =================  ====  =====  =======  ============================================================
 
 Every output comes from a register, except ``apb_ready``, which is its register held low by the
-synchronized APB reset (see Resets). Every input but ``pf_ready`` goes straight to a port register.
+synchronized APB reset (see Resets). It can pulse high for up to about 70 ps after the edge at
+which that reset is asserted, so it must be sampled only at the ``apb_clk`` edge. Every input but ``pf_ready`` goes straight to a port register.
 ``scan_out`` is driven low until scan is stitched in the layout.
 
 Training and feedback

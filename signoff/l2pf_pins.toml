@@ -5,7 +5,7 @@ name = "l2pf"
 release = "build/release"
 
 # the cluster's integration takes the block at release 1.6's outline and pins, so a full build of a later
-# revision is compared with release 1.6's final layout (make LAYOUT=eco final)
+# revision is compared with release 1.8's final layout (make LAYOUT=eco final), which keeps them
 [frozen]
 start = "$release/final.odb"
 keep = ["pins", "pin_order", "outline"]

@@ -10,31 +10,36 @@ macros.
 
 ![routed layout, registers coloured by unit, macros outlined, M7 straps grey, spare clusters ringed in black](runs/images/release.png)
 
-Routed layout of release 1.7: the tag macros (two facing stacks of two) and the bitmap macros (two
-facing stacks of two) at the west, the four pattern banks and the sampler at the east, and the
-M7 straps of the power grid (grey). Registers are coloured by unit: region table blue, pattern unit
-red, candidate generator green, issue queue orange, trainer purple, training and feedback inputs
-cyan, counters pink, APB yellow; other cells are light grey. The 48 spare cell clusters are black,
-each in a black ring.
+Routed layout of release 1.7, whose placement and base layers release 1.8 keeps: the tag macros
+(two facing stacks of two) and the bitmap macros (two facing stacks of two) at the west, the four
+pattern banks and the sampler at the east, and the M7 straps of the power grid (grey). Registers
+are coloured by unit: region table blue, pattern unit red, candidate generator green, issue queue
+orange, trainer purple, training and feedback inputs cyan, counters pink, APB yellow; other cells
+are light grey. The 48 spare cell clusters are black, each in a black ring.
 
-**Release 1.7 is commit `976acb5`: the RTL of release 1.6 built by the full flow from synthesis,
-with spare cells for metal-only fixes, built twice in clean clones at the pinned eight threads,
-from empty build folders at `0b65133`, whose stages before the threshold voltage swaps have the
-same inputs, and at `976acb5` from the swaps on. Status: signed off.** The block carries 48 clusters of 22 cells (18 spares
-and four tie cells), 1,056 cells and 99.4 um2 in all, on a 24 um grid with two further clusters at
-each of the APB registers, the candidate generator, the issue queue and the trainer (runs/16 and
-the specification's Spare cells section). The outline, the macro places and the pins are release
-1.6's, so the cluster's integration does not move. Both builds wrote byte-identical databases and GDS
-(`final.odb` `831f8a79...`, `final.gds` `aa3f3128...`), and each `make signoff` ended `SIGNOFF PASS
-l2pf: 29 passed` and `make signoff: 0 failed steps`, with setup at SS +4.5 ps and hold at FF
-+7.9 ps. Two earlier pairs of builds were not released: at `84667f6` a spare cluster at the APB
-pins moved a port buffer, so the timing view of `apb_rdata[26]` failed its read-back, and at
-`0b65133` setup at SS was +1.96 ps, under the release floor of +2.0 ps (runs/16).
+**Release 1.7 (`976acb5`) stays the signed-off release. Release 1.8, release 1.7's routed layout
+with DR-35 fixed in metal alone, is built at `e0fa853` and is not yet signed off: one of its two
+clean builds ended SIGNOFF PASS, and the other's sign-off was killed twice by the out-of-memory
+killer beside other runs (runs/17).** The fix holds
+`apb_ready` low at the port while the synchronized APB reset is asserted (`ready & ~apb_reset` in
+`rtl/apb_regs.sv`), so that a transfer whose ready register is set at the reset's assert edge is
+decided again after the reset rather than completed on registers that the reset clears. In the
+layout it is the spare NOR2 `spare_44_nor2_0` of the APB control cluster, on the ready register's
+QN and the reset synchronizer's last stage, driving the port buffer. No cell is added, moved or
+resized, and the six changed nets are routed again on M2 and M3 (runs/17). The masks of M1 to M4
+and V1 to V3 change and those of V4 to M7 are held, as sign-off's `frozen` check confirms against
+release 1.7's database. Both builds rebuilt release 1.7's `final.odb` (`831f8a79...`) and GDS
+(`aa3f3128...`) from `976acb5` byte for byte and wrote byte-identical patched databases and GDS
+(`final.odb` `94a3065d...`, `final.gds` `607ab7e2...`). The first build's `make signoff` ended
+`SIGNOFF PASS l2pf: 30 passed` and `make signoff: 0 failed steps`, with setup at SS +4.531 ps and
+hold at FF +7.888 ps, release 1.7's figures exactly. The second build's sign-off passed every
+check that it reached before it was killed, and still has to run to its end.
 
-Release 1.6 (`8ba7093`, runs/15), the routed layout of release 1.5 with the functional ECO of the
-counter request toggle, stays buildable: `make signoff SIGNOFF_LAYOUT=eco` rebuilds release 1.5's
-database from `83b6566`, applies the ECO and signs it off as before. Release 1.5 (`83b6566`,
-runs/14), 1.4 (`10d3938`, runs/13) and 1.3 (`020317d`, runs/12) were signed off before it;
+Release 1.7 (`976acb5`, runs/16), the RTL of release 1.6 built by the full flow from synthesis
+with 48 clusters of spare cells, and release 1.6 (`8ba7093`, runs/15), the routed layout of
+release 1.5 with the functional ECO of the counter request toggle, stay buildable: `make signoff`
+at each of those commits rebuilds and signs off that release as it was. Release 1.5 (`83b6566`,
+runs/14), 1.4 (`10d3938`, runs/13) and 1.3 (`020317d`, runs/12) were signed off before them;
 releases 1.1 and 1.0 missed setup.
 
 A clean build repeats: since `1d6345f` the scan stage removes dead buffers in name order and the
@@ -42,7 +47,8 @@ Makefile fixes Python's hash seed, and the GDS is written without timestamps, so
 of one commit at eight threads write the same databases and GDS (runs/13, runs/15, runs/16).
 
 RTL freeze was declared at `06019b9`. The RTL of releases 1.2 to 1.5 is that of `70ba41a`, and
-releases 1.6 and 1.7 change only `rtl/apb_regs.sv` (`b1692cc`). Since release 1.3 the outline
+releases 1.6 to 1.8 change only `rtl/apb_regs.sv` (`b1692cc` for 1.6 and 1.7, `4c06b6f` for
+1.8). Since release 1.3 the outline
 fixed at freeze is a setting of the floorplan rather than sized anew from the netlist (`b974f26`).
 
 ## Targets
@@ -97,12 +103,25 @@ databases and GDS and gave the same verdict.
   k-induction (`tests/proofs/`), but sign-off's proof did not decide it, so it stays a listed
   survivor among the control mutants (19 of 20). Sign-off set `apb_regs.sv:360` aside by its own
   rule.
-- **A transfer at the first edge of an APB reset** (DR-35). A transfer whose `apb_ready` rises at
-  the edge at which the synchronized APB reset is asserted completes in the reset's first cycle,
-  and a configuration write completed so is overwritten by the defaults. The interface document
-  states it, and only the review's simulation covers it. The fix that the review proposed, which
-  reads the reset synchronizer's first stage, fails sign-off's crossing check (DR-40), so a metal-only
-  fix of it with the spares at the APB registers needs a form that reads only the last stage.
+- **Masks of the metal fix.** Release 1.8 changes V3 and M4 as well as M1 to M3, because the
+  old wires of three of its six changed nets reached M4 and OpenROAD's router cannot keep part of
+  a changed net's wire: a net with special wire counts as a special net in detailed routing, and
+  global routing passes over a net that has a wire (runs/17).
+- **Survivors of the fix's own mutants.** `tests/mutants/apb_ready.sh` catches the ungated,
+  inverted and core-reset forms of the port, but two mutants survive: the decision or the commit
+  reading the port instead of the register. The commit form is equivalent, and the decision form
+  differs only for a master that changes the address of a waiting transfer, which the bench never
+  drives (runs/17).
+- **Release 1.8 sign-off.** The second clean build's `make signoff` at `e0fa853` must run to its
+  end alone, since two attempts beside other runs were killed out of memory, and
+  `signoff run --record` must write `runs/signoff.csv` for release 1.8. Until then release 1.7
+  is the release.
+- **Full flow of the fixed RTL.** `make signoff SIGNOFF_LAYOUT=full` builds it as the next
+  revision's base. A build from an empty folder at `1d8dd64` closed at +1.3 ps of setup at SS on
+  the flow's extraction, under the release floor of +2.0 ps, and its sign-off was not read.
+- **Review findings DR-41 to DR-45.** The interface text for both resets together and for three
+  undefined outcomes, the bench's reset gaps and the fix script's unchecked reset polarity are
+  open; the `apb_ready` pulse after the assert edge is stated in the interface document.
 - **Spare reach in the large control units.** Two control clusters each at the candidate
   generator, the issue queue and the trainer do not lower the largest distance there below the
   grid's, about 23 to 25 um (runs/16).
@@ -130,17 +149,20 @@ on that extraction to `eco.odb`, which `final` reads. `make views` writes the ha
 (abstract, Liberty and SPEF at SS and FF, netlist, SDC of both modes) under `BUILD/views/`, and
 `make check-abstract check-views` reads them back as the integration notes describe.
 
-`make signoff` signs off release 1.7: it builds every stage from synthesis, writes the GDS and
-the views, runs `signoff run signoff/l2pf.toml` and the project's own checks (`make own-checks`
-with the spare check, `make check-scan` on the final layout, `make scan-shift`, `make check-grid
-ir-drop`), and ends with a count of the failed steps. `make signoff SIGNOFF_LAYOUT=eco` signs off
-release 1.6 in `build/release` as before: it rebuilds release 1.5's routed database from
-`83b6566` in `build/base`, checks its checksum, applies the functional ECO of
-`flow/eco/counter_request.tcl` and runs `signoff/l2pf_eco.toml` with `[frozen]` on the base.
+`make signoff` signs off release 1.8 in `build/release`: it rebuilds release 1.7's routed
+database and GDS from `976acb5` in `build/base` and stops unless both checksums match, applies the
+metal-only fix of `flow/eco/apb_ready_reset.tcl` with the spares of `SPARE_USED` (`make LAYOUT=eco
+metal-eco`, which also times the paths through the spare), writes the GDS and the views, runs
+`signoff run signoff/l2pf_eco.toml` with `[frozen]` on the base, compares the masks with the
+base's (`make masks`), and runs the project's own checks (`make own-checks` with the spare check,
+`make check-scan` on the final layout, `make scan-shift`, `make check-grid ir-drop`). It ends with
+a count of the failed steps. `make signoff SIGNOFF_LAYOUT=full` builds every stage of the fixed
+RTL from synthesis in `build/flow` and signs it off with `signoff/l2pf.toml`.
 `signoff run signoff/l2pf_pins.toml --only frozen` holds a build's outline, pins and pin order to
-release 1.6's `final.odb` (`make LAYOUT=eco final`). `make check-spares-rewired` shows the spare
-check failing on two rewired copies of the final layout, and `make tree-loss` and `make
-group-shift` give the tree stage's figures of runs/16.
+those of `build/release/final.odb`, which are release 1.6's. `make check-spares-rewired` shows the
+spare check failing on two rewired copies of the final layout, `make tree-loss` and `make
+group-shift` give the tree stage's figures of runs/16, and `tests/mutants/apb_ready.sh` runs the
+hand mutants of the fix.
 
 Tools the project needs, all installed on the build machine: `signoff` (the project's sign-off),
 OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and git
@@ -155,9 +177,10 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3,
 | `model/` | the Python reference model, its self-test and the case generator |
 | `tests/cases/` | bench cases written by the case generator |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, macro and pin placement, power grid, placement, scan stitching, spare cells, clock tree, routing, GDS and view scripts; `flow/eco/` the functional ECO of release 1.6 and its stage |
+| `flow/` | synthesis, floorplan, macro and pin placement, power grid, placement, scan stitching, spare cells, clock tree, routing, GDS and view scripts; `flow/eco/` the metal-only fix of release 1.8 and its stage |
 | `tests/checks/` | the project's own checks: scan shift, four-state reset, counter read at core reset, SLVT share, layers, utilization, clock tree, abstract, spare cells |
 | `tests/proofs/` | the k-induction proof of the region trainer survivor, and the miter and directed trace of the candidate generator survivor |
-| `signoff/` | sign-off configurations (`l2pf.toml` for the flow of the RTL, `l2pf_eco.toml` for release 1.6's ECO'd layout, `l2pf_pins.toml` for the outline and pins against release 1.6) and the locked limits |
+| `tests/mutants/` | the hand mutants of the APB reset fix |
+| `signoff/` | sign-off configurations (`l2pf.toml` for the full flow of the RTL, `l2pf_eco.toml` for release 1.8's patched layout, `l2pf_pins.toml` for the outline and pins against release 1.6's) and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, a record of each run, and the scripts of the tree loss and group shift figures |
