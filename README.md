@@ -139,7 +139,7 @@ model, runs `signoff` on the function checks (lock, design, bench, coverage, mut
 flow of the RTL through placement (without its timing repair), scan stitching and the spare stage
 with its constraint, floorplan, scan chain, spare and grid checks, and runs `signoff --early` on
 the placed database with its spares. It ends with a line `N passed, N failed`. On a clean clone of `976acb5` with an empty
-HOME it gave `7 passed, 0 failed` in 25 minutes, beside the two release builds' sign-off.
+HOME it gave `7 passed, 0 failed` in 25 minutes, beside the two release builds' sign-off. At the release 1.8 commits `.ci/run` was not run whole: on a clean clone of `8b2425c` its function checks passed and its flow failed in scan stitching, and after `1d8dd64` the flow part and `signoff --early` passed on that clone.
 
 `make` builds the flow stages of the RTL (`synth`, `floorplan`, `pdn`, `place`, `scan`, `spares`,
 `cts`, `grt`, `route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or
