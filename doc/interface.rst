@@ -76,9 +76,9 @@ after a core reset). The block sends at most one request a cycle.
 The first request for a training record with no other traffic comes nine or ten cycles after the
 record is sampled (ten when the record reaches the FIFO head in an odd cycle). The bound is 11.
 
-A line is never requested twice while its region stays allocated in the region table. A region
-that is evicted and allocated again can have its lines requested again. Such a line that is
-still waiting in the issue queue is removed by the duplicate check.
+A line is never requested twice by one allocation of its region. Masks accepted before an eviction
+are still sent after it. A region that is evicted and allocated again can have its lines requested
+again. Such a line that is still waiting in the issue queue is removed by the duplicate check.
 
 APB
 ---
@@ -96,6 +96,8 @@ read of a configuration or status register             first access cycle
 write of a configuration register, no transfer busy    first access cycle
 write of a configuration register, transfer busy       fourth ``apb_clk`` edge after the earlier write
                                                        completed, or its own first access cycle if later
+write of a configuration register while                first access cycle, sent with the configuration
+``STATUS.core_reset`` is 1                             when the core reset ends
 read of a counter                                      fourth access cycle (three wait states)
 read of a counter while the core is in reset           first access cycle, with ``apb_slverr``
 read of a counter when the core enters reset           by the fourth access cycle with ``apb_slverr``
@@ -147,15 +149,15 @@ field                 bits               default  meaning
 ``enable``            CTRL[0]            1        training and feedback records are taken
 ``core_enable``       CTRL[4:1]          0xF      bit ``n`` lets core ``n`` train
 ``train_on_hits``     CTRL[5]            1        L2 hits that are not prefetched hits also train
-``pf_threshold``      THRESHOLDS[3:0]    2        lowest confidence that prefetches
-``l2_threshold``      THRESHOLDS[7:4]    8        lowest confidence that fills the L2 (``pf_level`` 0)
+``pf_threshold``      THRESHOLDS[3:0]    2        lowest confidence that fills the LLC only (``pf_level`` 1)
+``l2_threshold``      THRESHOLDS[7:4]    8        lowest confidence that fills the L2 (``pf_level`` 0), whatever ``pf_threshold`` is
 ``la_threshold``      THRESHOLDS[11:8]   4        lowest top confidence that continues lookahead
 ``depth``             THRESHOLDS[14:12]  4        lookahead steps, 0 to 4; a write of 5 to 7 stores 4
 ``drop_rate``         FILTER[3:0]        8        drop chance of a grade 1 pattern, in sixteenths
 ``global_threshold``  FILTER[11:4]       64       global usefulness below which grade 2 acts as grade 1
 ``train_min_count``   FILTER[18:12]      2        fewest accesses for a settled region to train
 ``idle_timeout``      SWEEP[10:0]        32       idle time before a region settles, in units of 64 cycles (0 disables the idle settles)
-``core_reset``        STATUS[0]          1        the APB side sees the core in reset
+``core_reset``        STATUS[0]          1        the APB side sees the core in reset; not changed by an APB reset
 ``config_busy``       STATUS[1]          1        a configuration transfer is in flight or due, as during a core reset
 ====================  =================  =======  ======================================================================================
 
@@ -189,7 +191,8 @@ n    name                   counts
 15   REWRITES_DROPPED       count updates dropped because their queue was full
 16   DUPLICATES             lines removed by the issue queue's duplicate check
 17   PREFETCHES_ISSUED      requests taken by the arbiter
-18   GLOBAL_USEFULNESS      the global usefulness value (8 bits), not a counter
+18   GLOBAL_USEFULNESS      the global usefulness value (8 bits) at the start of the copy
+                            cycle, not a counter
 ===  =====================  ===========================================================
 
 Requests that meet
@@ -202,8 +205,8 @@ two training records to one line             both are processed in order; the se
 two training records to one set, two cycles  the second sees the first's tag and bitmap
 apart                                        update, and hits a region whose allocation is
                                              still in flight
-feedback for a line in the cycle after its   the feedback sees the sample: its read includes
-sampled request is taken                     the sample written in the same cycle
+feedback for a line sampled at or after the  the feedback sees the sample
+edge at which its sampled request is taken
 two feedback records for one sampled line    the first updates the pattern's count and clears
                                              the sample; the second changes only the global
                                              usefulness
@@ -234,7 +237,9 @@ A core reset alone (``rst_n`` low) clears the prediction state, the FIFOs, queue
 and returns the core's configuration copy to the defaults. ``pf_valid`` is low during it. The APB
 side sees it through ``STATUS.core_reset`` and answers counter reads with ``apb_slverr``. When the
 core reset ends, the APB side sends its configuration again, so the core runs with the values that
-the registers read back. ``rst_n`` must stay low for at least six ``apb_clk`` periods.
+the registers read back. It starts the transfer at the first ``apb_clk`` edge after the one at
+which ``STATUS.core_reset`` clears, and the core runs with the defaults until it copies the
+registers. ``rst_n`` must stay low for at least six ``apb_clk`` periods.
 
 The core reset starts at the second rising edge of ``clk`` after ``rst_n`` falls. A counter read
 whose core reset starts before the end of its first access cycle completes with ``apb_slverr`` in

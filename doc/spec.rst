@@ -60,8 +60,8 @@ unit                    contents
 ``candidate_gen``       lookup and chain contexts, usefulness filter and LFSR, mark buffer
                         (8 entries), mask FIFO (8 entries), line expander
 ``usefulness_sampler``  request sampler macro and its 128 valid flops, feedback match, global usefulness
-``issue_queue``         ``QUEUE_ENTRIES`` lines (default 48), enqueue stage, duplicate check,
-                        output register
+``issue_queue``         ``QUEUE_ENTRIES`` lines (32, set by trial synthesis), enqueue stage,
+                        duplicate check, output register
 ``apb_regs``            APB slave, configuration registers, handshakes to the core domain
 ``event_counters``      19 counters of 32 bits in the core domain
 ======================  =======================================================================
@@ -234,7 +234,9 @@ Settle or allocation of a way kills its set and way. An allocation kills in T3 o
 lookup (an even cycle) and an idle settle kills in ``s + 2`` (an odd cycle), so there is at most
 one kill a cycle. A kill in a cycle ends, in that same cycle, every other lookup and every chain
 of that set and way. Their masks of that cycle and later are discarded, and those chains make no
-further bank request. A lookup killed in T4 makes no bank request. The mark buffer entry of that set and way is freed without a write.
+further bank request. A lookup killed in T4 makes no bank request. A lookup in T2 is not ended,
+and can allocate the killed way. The mark buffer entry of that set and way is freed without a
+write. Masks already in the mask FIFO are kept.
 
 Pattern table
 -------------
@@ -247,9 +249,10 @@ is used only if its entry's valid bit was set in the cycle of the read. Its effe
 grade, except that grade 2 counts as 1 while the global usefulness, as it stands at the start of
 the cycle, is below ``global_threshold``.
 
-* The L2 mask is the OR of the predictions whose confidence is at least ``l2_threshold``. The LLC
-  mask is the OR of the predictions whose confidence is at least ``pf_threshold`` and below
-  ``l2_threshold``, less the L2 mask. Bits for lines above 63 are cleared.
+* The L2 mask is the OR of the predictions whose confidence is at least ``l2_threshold``, empty
+  slots included when the threshold is 0. The LLC mask is the OR of the predictions whose
+  confidence is at least ``pf_threshold`` and below ``l2_threshold``, empty slots included when
+  the threshold is 0, less the L2 mask. Bits for lines above 63 are cleared.
 * Grade 0 drops both masks. Grade 1 takes a decision from the LFSR and drops both masks when it
   says so. A decision is taken only when one of the masks is not zero. MASKS_FILTERED counts
   one for each word whose non-zero masks are dropped.
@@ -433,8 +436,9 @@ Mark buffer
 Each entry holds a set, a way and the 64 lines not yet written to the prefetched bitmap. In each
 cycle, for each prefetched bitmap macro whose write port is not taken by an allocation, the oldest
 entry of that macro is written with a masked write and freed, unless lines were merged into it in
-the same cycle, in which case only those new lines remain. A kill of its set and way frees an
-entry without a write, and the next oldest entry of that macro is written in its place.
+the same cycle, in which case only those new lines remain and the entry keeps its age. A kill of
+its set and way frees an entry without a write, and the next oldest entry of that macro is written
+in its place.
 
 Line expander
 """""""""""""
