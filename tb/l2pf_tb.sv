@@ -25,6 +25,14 @@ module l2pf_tb;
     localparam int ResetReadSlack = 12;
     localparam int ResetReadAfterRelease = 1;
     localparam int ResetWriteAfterRelease = 4;
+    localparam int StatusSettleReads = 20;
+    localparam int StatusPhaseCount = 20;
+    localparam int StatusLeadReads = 2;
+    localparam int StatusResetApbCycles = 8;
+    localparam int StatusResendEdges = 3;
+    localparam int StatusQuietReads = 2;
+    localparam int StatusReadLimit = 32;
+    localparam logic [11:0] StatusAddress = 12'h010;
 
     localparam logic [3:0] OpWrite = 4'd1;
     localparam logic [3:0] OpRead = 4'd2;
@@ -160,6 +168,16 @@ module l2pf_tb;
     int     reset_registers_checked;
     int     transfers_checked;
     int     transfers_unchecked;
+
+    // status across core resets
+    longint core_reset_start_ps;
+    longint core_reset_end_ps;
+    int     core_reset_starts;
+    int     core_reset_ends;
+    int     status_reads_checked;
+    int     status_first_edge_reads;
+    int     status_resets_checked;
+    bit     status_sweep_on;
 
     task automatic report_failure(input string message);
         failures++;
@@ -407,7 +425,10 @@ module l2pf_tb;
                                                  edge_index, pf_level, pf_addr, last_level, last_addr));
                     end
                 end
-                if (pf_valid && pf_ready) begin
+                if (pf_valid && status_sweep_on) begin
+                    report_failure($sformatf("cycle %0d: request level %0d addr 0x%012h during the STATUS sweep, which sends no training record",
+                                             edge_index, pf_level, pf_addr));
+                end else if (pf_valid && pf_ready) begin
                     check_request(edge_index);
                 end
             end
@@ -1045,6 +1066,11 @@ module l2pf_tb;
         if (reset_registers_checked > 0) begin
             $display("%0d register accesses across an APB reset completed in time", reset_registers_checked);
         end
+
+        if (test_name == "reset_core") begin
+            run_status_sweep();
+        end
+
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -1053,12 +1079,340 @@ module l2pf_tb;
         $finish;
     endtask
 
+    // status across core resets
+
+    // read $realtime into a real first: multiplied in place, Verilator truncates it to whole
+    // nanoseconds
+    function automatic longint now_ps();
+        real now_ns;
+
+        now_ns = $realtime;
+        return longint'(now_ns * 1000.0);
+    endfunction
+
+    function automatic longint apb_period_ps();
+        return longint'(2000.0 * ApbHalfPeriodNs);
+    endfunction
+
+    function automatic longint apb_edge_ps(input longint edge_number);
+        return longint'(1000.0 * ApbFirstEdgeNs) + (edge_number - 1) * apb_period_ps();
+    endfunction
+
+    // apb edges at or before the time, from the bench's own apb clock
+    function automatic longint apb_edges_by(input longint time_ps);
+        if (time_ps < apb_edge_ps(1)) begin
+            return 0;
+        end
+        return (time_ps - apb_edge_ps(1)) / apb_period_ps() + 1;
+    endfunction
+
+    // a change at a clk edge shows at the output of the status synchronizer at the second apb edge
+    // after it; a clk edge that falls on an apb edge races the first stage, so either edge is allowed
+    task automatic status_edges(input longint change_ps, output longint earliest, output longint latest);
+        latest = apb_edges_by(change_ps) + 2;
+        earliest = latest;
+        if (apb_edge_ps(apb_edges_by(change_ps)) == change_ps) begin
+            earliest = latest - 1;
+        end
+    endtask
+
+    // the core reset starts at the second clk edge at which rst_n is low and ends at the second at
+    // which it is high; the bench drives rst_n a quarter period after an edge
+    task automatic track_core_reset();
+        int low_edges;
+        int high_edges;
+
+        low_edges = 0;
+        high_edges = 0;
+        forever begin
+            @(posedge clk);
+            if (!rst_n) begin
+                low_edges++;
+                high_edges = 0;
+                if (low_edges == 2) begin
+                    core_reset_start_ps = now_ps();
+                    core_reset_starts++;
+                end
+            end else begin
+                high_edges++;
+                low_edges = 0;
+                if (high_edges == 2) begin
+                    core_reset_end_ps = now_ps();
+                    core_reset_ends++;
+                end
+            end
+        end
+    endtask
+
+    task automatic wait_status_clear(input string when);
+        logic [31:0] status;
+        logic        error;
+        int          wait_states;
+        bit          settled;
+        int          tries;
+
+        status = 32'hFFFF_FFFF;
+        tries = 0;
+        while (status != 32'h0) begin
+            if (tries == StatusSettleReads) begin
+                abort_run($sformatf("cycle %0d: STATUS still 0x%08h after %0d reads %s", edges_done, status, tries, when));
+            end
+            apb_transfer(tries, 1'b0, StatusAddress, 32'h0, status, error, wait_states, settled);
+            tries++;
+        end
+    endtask
+
+    // one core reset met by STATUS reads back to back, its rst_n fall swept by the phase in clk cycles;
+    // a CTRL write first leaves the configuration toggle at 0, so no acknowledge moves when the core
+    // reset clears its side of the handshake
+    task automatic run_status_phase(input int phase, input bit after_write);
+        longint      setups [StatusReadLimit];
+        logic [31:0] values [StatusReadLimit];
+        logic        errors [StatusReadLimit];
+        int          waits [StatusReadLimit];
+        int          reads;
+        int          quiet_reads;
+        int          reset_reads;
+        int          starts_before;
+        int          ends_before;
+        longint      first_setup;
+        longint      setup;
+        longint      fall_ps;
+        longint      fall_edge;
+        longint      shown_first;
+        longint      shown_last;
+        longint      cleared_first;
+        longint      cleared_last;
+        logic        expected_core;
+        logic        expected_busy;
+        bit          core_known;
+        bit          busy_known;
+        string       phase_place;
+        string       shown;
+        string       place;
+        string       trace;
+        string       handshake;
+        logic [31:0] control;
+        logic [31:0] response;
+        logic        error;
+        int          wait_states;
+        bit          settled;
+
+        handshake = "after the resend";
+        if (after_write) begin
+            handshake = "after a CTRL write";
+            apb_transfer(0, 1'b0, 12'h000, 32'h0, control, error, wait_states, settled);
+            apb_transfer(1, 1'b1, 12'h000, control, response, error, wait_states, settled);
+            if (error) begin
+                abort_run($sformatf("cycle %0d: CTRL write got SLVERR", edges_done));
+            end
+            wait_status_clear("after the CTRL write");
+        end
+
+        starts_before = core_reset_starts;
+        ends_before = core_reset_ends;
+        reads = 0;
+        quiet_reads = 0;
+        fall_ps = 0;
+
+        @(posedge apb_clk);
+        #(ApbDriveNs);
+        first_setup = apb_edges;
+        setup = first_setup;
+        apb_sel = 1'b1;
+        apb_enable = 1'b0;
+        apb_write = 1'b0;
+        apb_addr = StatusAddress;
+        apb_wdata = 32'h0;
+
+        fork
+            begin
+                while (apb_edges < first_setup + 2 * StatusLeadReads) begin
+                    @(posedge apb_clk);
+                end
+                @(posedge clk);
+                repeat (phase) @(posedge clk);
+                #(input_delay_ns);
+                rst_n = 1'b0;
+                fall_ps = now_ps();
+                #(real'(StatusResetApbCycles) * 2.0 * ApbHalfPeriodNs);
+                rst_n = 1'b1;
+            end
+            begin
+                while (quiet_reads < StatusQuietReads) begin
+                    @(posedge apb_clk);
+                    #(ApbDriveNs);
+                    apb_enable = 1'b1;
+
+                    waits[reads] = 0;
+                    forever begin
+                        @(negedge apb_clk);
+                        if (apb_ready) begin
+                            break;
+                        end
+                        waits[reads]++;
+                        if (waits[reads] > TransferTimeout) begin
+                            abort_run($sformatf("cycle %0d: STATUS read with its setup at APB edge %0d not completed after %0d cycles",
+                                                edges_done, setup, TransferTimeout));
+                        end
+                        @(posedge apb_clk);
+                    end
+                    setups[reads] = setup;
+                    values[reads] = apb_rdata;
+                    errors[reads] = apb_slverr;
+                    reads++;
+
+                    // the next setup cycle starts at the completing edge
+                    @(posedge apb_clk);
+                    #(ApbDriveNs);
+                    setup = apb_edges;
+                    apb_enable = 1'b0;
+
+                    if (core_reset_ends > ends_before) begin
+                        status_edges(core_reset_end_ps, cleared_first, cleared_last);
+                        if (setups[reads - 1] >= cleared_last + StatusResendEdges) begin
+                            quiet_reads++;
+                        end
+                    end
+                    if (reads == StatusReadLimit && quiet_reads < StatusQuietReads) begin
+                        abort_run($sformatf("cycle %0d: %0d STATUS reads from APB edge %0d and the core reset has not been seen to end and settle",
+                                            edges_done, reads, first_setup));
+                    end
+                end
+                apb_sel = 1'b0;
+                apb_enable = 1'b0;
+                apb_addr = 12'h0;
+            end
+        join
+
+        if (core_reset_starts != starts_before + 1 || core_reset_ends != ends_before + 1) begin
+            abort_run($sformatf("phase %0d: %0d core reset starts and %0d ends, expected one of each",
+                                phase, core_reset_starts - starts_before, core_reset_ends - ends_before));
+        end
+        status_edges(core_reset_start_ps, shown_first, shown_last);
+        status_edges(core_reset_end_ps, cleared_first, cleared_last);
+        fall_edge = apb_edges_by(fall_ps);
+        phase_place = $sformatf("phase %0d %s, rst_n fell %.3f ns after APB edge %0d", phase, handshake,
+                                real'(fall_ps - apb_edge_ps(fall_edge)) / 1000.0, fall_edge);
+        shown = $sformatf("%0d", shown_last);
+        if (shown_first != shown_last) begin
+            shown = $sformatf("%0d or %0d", shown_first, shown_last);
+        end
+        if (setups[0] >= shown_first) begin
+            abort_run($sformatf("%s: the first STATUS read at APB edge %0d is not before the reset shows", phase_place, setups[0]));
+        end
+
+        reset_reads = 0;
+        trace = "";
+        for (int index = 0; index < reads; index++) begin
+            place = $sformatf("%s: STATUS read with its setup at APB edge %0d", phase_place, setups[index]);
+            trace = {trace, $sformatf(" %0h", values[index])};
+            status_reads_checked++;
+            if (shown_first == shown_last && setups[index] == shown_last) begin
+                status_first_edge_reads++;
+            end
+            if (values[index][0]) begin
+                reset_reads++;
+            end
+
+            if (errors[index] || waits[index] != 0) begin
+                report_failure($sformatf("%s: completed with %s after %0d wait states, expected OKAY in its first access cycle",
+                                         place, errors[index] ? "SLVERR" : "OKAY", waits[index]));
+            end
+
+            if (values[index][0] && !values[index][1]) begin
+                report_failure($sformatf("%s: read 0x%08h, core_reset without config_busy (core_reset shows from edge %s)",
+                                         place, values[index], shown));
+            end else if (values[index][31:2] != 30'h0) begin
+                report_failure($sformatf("%s: read 0x%08h, bits above config_busy set", place, values[index]));
+            end
+
+            // the reset shows from its second apb edge to the second after its end, and the
+            // configuration sent again at the edge after that is answered two edges later
+            core_known = 1'b1;
+            busy_known = 1'b1;
+            if (setups[index] < shown_first) begin
+                expected_core = 1'b0;
+                expected_busy = 1'b0;
+            end else if (setups[index] >= shown_last && setups[index] < cleared_first) begin
+                expected_core = 1'b1;
+                expected_busy = 1'b1;
+            end else if (setups[index] >= cleared_last && setups[index] < cleared_first + StatusResendEdges) begin
+                expected_core = 1'b0;
+                expected_busy = 1'b1;
+            end else if (setups[index] >= cleared_last + StatusResendEdges) begin
+                expected_core = 1'b0;
+                expected_busy = 1'b0;
+            end else begin
+                core_known = 1'b0;
+                busy_known = 1'b0;
+            end
+
+            if (core_known && values[index][0] != expected_core) begin
+                report_failure($sformatf("%s: core_reset %0d, expected %0d (the core reset shows from edge %s and clears at edge %0d)",
+                                         place, values[index][0], expected_core, shown, cleared_last));
+            end
+
+            // a busy miss beside core_reset is reported above
+            if (busy_known && values[index][1] != expected_busy && !(values[index][0] && expected_busy)) begin
+                report_failure($sformatf("%s: config_busy %0d, expected %0d (the core reset clears at edge %0d, the configuration is answered at edge %0d)",
+                                         place, values[index][1], expected_busy, cleared_last, cleared_last + StatusResendEdges));
+            end
+        end
+
+        if (reset_reads == 0) begin
+            report_failure($sformatf("%s: no STATUS read returned core_reset during the reset", phase_place));
+        end
+        status_resets_checked++;
+        $display("%s: core_reset shows from edge %s and clears at edge %0d; STATUS from edge %0d:%s",
+                 phase_place, shown, cleared_last, setups[0], trace);
+    endtask
+
+    // closes the reset_core run once its case is checked; pf_ready stays high and no record is sent,
+    // so the request monitor reports any request from here on
+    task automatic run_status_sweep();
+        status_sweep_on = 1'b1;
+
+        // the case may end on a configuration write, so a core reset first brings the state after a resend
+        @(posedge clk);
+        #(input_delay_ns);
+        rst_n = 1'b0;
+        #(real'(StatusResetApbCycles) * 2.0 * ApbHalfPeriodNs);
+        rst_n = 1'b1;
+        wait_status_clear("after the core reset that starts the STATUS sweep");
+
+        // the phases span a little over two apb cycles, one read, so the reset shows at setup edges
+        // and at access edges alike
+        for (int phase = 0; phase < StatusPhaseCount; phase++) begin
+            run_status_phase(phase, 1'b0);
+            run_status_phase(phase, 1'b1);
+        end
+
+        repeat (DrainCycles) @(posedge clk);
+        $display("%0d STATUS reads checked across %0d core resets, %0d of them set up at the edge where core_reset first shows",
+                 status_reads_checked, status_resets_checked, status_first_edge_reads);
+        if (status_reads_checked == 0 || status_resets_checked != 2 * StatusPhaseCount) begin
+            report_failure($sformatf("%0d STATUS reads checked across %0d core resets, expected %0d resets",
+                                     status_reads_checked, status_resets_checked, 2 * StatusPhaseCount));
+        end
+        if (status_first_edge_reads == 0) begin
+            report_failure("no STATUS read had its setup at the edge where core_reset first shows");
+        end
+    endtask
+
     task automatic watchdog();
         real limit_ns;
 
         limit_ns = real'((longint'(line_count) > last_op_cycle ? longint'(line_count) : last_op_cycle) + 5000) * period_ns
                  + real'(apb_count + CounterCount) * 1000.0 + apb_reset_ns;
+        if (test_name == "reset_core") begin
+            limit_ns += real'(2 * StatusPhaseCount + 4) * 1000.0;
+        end
         #(limit_ns);
+        if (status_sweep_on) begin
+            abort_run($sformatf("watchdog expired at cycle %0d in the STATUS sweep, %0d of %0d core resets checked",
+                                edges_done, status_resets_checked, 2 * StatusPhaseCount));
+        end
         abort_run($sformatf("watchdog expired at cycle %0d, %0d requests taken, %0d expected", edges_done, takes, expected_count));
     endtask
 
@@ -1126,6 +1480,14 @@ module l2pf_tb;
         reset_registers_checked = 0;
         transfers_checked = 0;
         transfers_unchecked = 0;
+        core_reset_start_ps = 0;
+        core_reset_end_ps = 0;
+        core_reset_starts = 0;
+        core_reset_ends = 0;
+        status_reads_checked = 0;
+        status_first_edge_reads = 0;
+        status_resets_checked = 0;
+        status_sweep_on = 1'b0;
         for (int index = 0; index < CounterCount; index++) begin
             counter_values[index] = 32'h0;
         end
@@ -1160,6 +1522,11 @@ module l2pf_tb;
             run_apb();
             watchdog();
         join_none
+        if (test_name == "reset_core") begin
+            fork
+                track_core_reset();
+            join_none
+        end
     end
 
 endmodule
