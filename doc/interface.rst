@@ -253,9 +253,11 @@ it starts within the setup time of that edge, acts as a later one. No counter re
 its fourth access cycle, and none completes without an error with a value other than that count,
 unless an APB reset alone meets it as described below.
 
-``STATUS.core_reset`` clears at the second ``apb_clk`` edge after the core reset ends (the third
-when the first stage of its synchronizer misses the release). A counter read whose setup cycle
-begins before that edge completes in its first access cycle with ``apb_slverr``.
+``STATUS.core_reset`` sets at the second ``apb_clk`` edge after the core reset starts and clears
+at the second edge after it ends (the third when the first stage of its synchronizer misses the
+change). A counter read whose setup cycle begins before the clearing edge completes in its first
+access cycle with ``apb_slverr``. ``STATUS.config_busy`` reads 1 in every read that returns
+``STATUS.core_reset`` at 1.
 
 An APB reset alone (``apb_rst_n`` low) returns the registers to their defaults and sends them to
 the core when it ends. The core keeps running and keeps its prediction state and counters.

@@ -145,7 +145,7 @@ module apb_regs (
             end
             3'd4: begin
                 register_data[0] = core_in_reset;
-                register_data[1] = config_pending | send_pending;
+                register_data[1] = core_in_reset | config_pending | send_pending;
             end
             default: register_data = 32'd0;
         endcase
