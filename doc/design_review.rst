@@ -62,6 +62,8 @@ logic area) match the report. The spares leak 9.4 uW at SS and 1.0 uW at TT with
 (0.9% of the cells' 1.05 mW at SS), which adds far less than a microvolt to the 7.35 mV drop at the
 tag macros.
 
+DR-46 came from a directed probe of STATUS across a core reset alone after release 1.8.
+
 DR-41 to DR-45 came from the review of the DR-35 fix (``4c06b6f``) and of the metal-only ECO of
 release 1.8, by a reviewer given only the requirements, the interface document's APB and Resets
 sections, the RTL diff and the ECO script. The reviewer worked an APB reset alone with its assert
@@ -314,6 +316,11 @@ Bench runs are named by their case (``+test=NAME``).
      - ``flow/eco/apb_ready_reset.tcl`` walks back from the last stage's D through inverters and buffers to the first stage without counting the inverters. With an even count the NOR2 would take the wrong polarity of the reset, and ``apb_ready`` would be high only during the reset. The base has exactly one inverter there, so release 1.8 is correct, as the review's reading of the patched netlist and the bench's ``gatesim`` on it show.
      - Open in release 1.8, whose stage stays as built. The script is to count the inverters and stop unless the count is odd.
      - the review's reading of ``final.v`` of release 1.8; sign-off's ``gatesim``, 24 of 24
+   * - DR-46
+     - minor
+     - ``STATUS.config_busy`` read 0 in the first APB cycle in which ``STATUS.core_reset`` read 1. The read data took the bit as ``config_pending | send_pending``, and ``send_pending`` is set by the core reset one edge after ``core_in_reset`` rises, so a STATUS read set up at that edge returned 0x1. Back-to-back reads across a core reset alone returned 0x1 at 12 of 40 reset phases, most after a configuration write had left the handshake toggle at 0. The configuration was still sent again after the reset.
+     - The bit takes ``core_in_reset`` as well (``db3bc19``). In release 1.8's layout this is one spare AND2 of the APB control cluster, on the QNs of ``send_pending`` and ``core_in_reset``, driving the read data mux input that took ``send_pending``'s QN alone (release 1.9).
+     - ``reset_core``, whose closing STATUS sweep reads back to back across 40 core resets (448 reads, 12 failures on release 1.8's RTL)
 
 The review also worked these and found them sound: the nine-cycle latency against the bound of
 11, the 356 ps budgets at the request port, the lookahead loop's time after macro delay,

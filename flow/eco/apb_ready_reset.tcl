@@ -6,31 +6,6 @@
 #     port buffer A = NOR2(ready register QN, apb_reset_n_sync QN)
 # the inverter keeps its other load, so every register sees the ungated ready as before
 
-proc expect_inst {name master} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-        error "eco: no $master $name in the base"
-    }
-    return $inst
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "eco: [$inst getName]/$pin is open"
-    }
-    return $net
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    error "eco: [$net getName] has no driver"
-}
-
 # base cells and nets
 set ready_register [expect_inst {apb_ready$_SDFF_PN0_} SDFHx1_ASAP7_75t_L]
 set ready_n [pin_net $ready_register QN]
@@ -61,19 +36,7 @@ if {![string match {INV*} [[$inverter getMaster] getName]] || [pin_net $inverter
 }
 
 # the spare, still free
-if {[llength $spare_used] != 1} {
-    error "eco: the fix takes one spare NOR2, SPARE_USED names [llength $spare_used]"
-}
-set gate [expect_inst [lindex $spare_used 0] NOR2x1_ASAP7_75t_L]
-if {[[$gate findITerm Y] getNet] ne "NULL"} {
-    error "eco: [$gate getName]/Y is in use"
-}
-foreach pin {A B} {
-    set tie [driver_of [pin_net $gate $pin]]
-    if {![string match TIELO* [[$tie getMaster] getName]]} {
-        error "eco: [$gate getName]/$pin is not on a tie net"
-    }
-}
+set gate [free_spare $spare_used NOR2x1_ASAP7_75t_L]
 
 # the edit
 # the spare and its tie net are dont_touch, which stops any reconnection, so the mark comes off while the

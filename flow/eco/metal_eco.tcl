@@ -1,6 +1,6 @@
 set start [clock seconds]
 source flow/eco_common.tcl
-read_db $::env(BASE_ODB)
+read_db $::env(METAL_ECO_START)
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
@@ -17,10 +17,11 @@ foreach net [$block getNets] {
 }
 
 # the edit
-# the fix script takes the spares that SPARE_USED names and connects them to nets of the base; it creates
-# nets under ECO_PREFIX and never a cell
+# the fix script takes the spares that METAL_ECO_SPARES names and connects them to nets of the start
+# database; it creates nets under ECO_PREFIX and never a cell
 set eco_prefix eco_
-set spare_used $::env(SPARE_USED)
+set spare_used $::env(METAL_ECO_SPARES)
+source flow/eco/fix_common.tcl
 source $::env(METAL_ECO_SCRIPT)
 
 # every cell, fill included, keeps its master, place and orientation
@@ -40,11 +41,11 @@ set changed [changed_nets $connections]
 destroy_wires $changed
 write_db $::env(METAL_ECO_OPEN_ODB)
 write_def $::env(METAL_ECO_OPEN_DEF)
-set handle [open $reports/metal_eco_nets.txt w]
+set handle [open $reports/$::env(METAL_ECO_NAME)_nets.txt w]
 puts $handle [join [lsort [dict keys $changed]] \n]
 close $handle
 
-set handle [open $reports/metal_eco_summary.txt w]
+set handle [open $reports/$::env(METAL_ECO_NAME)_summary.txt w]
 puts $handle "spares used       [llength $spare_used] [join $spare_used]"
 foreach name $spare_used {
     set inst [$block findInst $name]

@@ -24,23 +24,16 @@ foreach name $::env(SPARE_USED) {
 }
 report_checks -through [concat {*}$pins] -path_delay max -scenes slow -fields {slew cap} -digits 1 > $reports/metal_eco_paths_setup.txt
 report_checks -through [concat {*}$pins] -path_delay min -scenes fast -fields {slew cap} -digits 1 > $reports/metal_eco_paths_hold.txt
-# every startpoint into the registers and ports that the used spares feed, at both corners
+# every startpoint into the registers and ports that the used spares reach, at both corners
 set endpoints {}
-foreach pin [concat {*}$pins] {
-    if {[get_property $pin direction] eq "output"} {
-        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-            if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $load] ref_name]]} {
-                lappend endpoints $load
-            }
-        }
-    }
-}
 foreach pin [concat {*}$pins] {
     if {[get_property $pin direction] eq "output"} {
         foreach endpoint [get_fanout -from $pin -flat -endpoints_only] {
             set port [get_ports -quiet [get_full_name $endpoint]]
             if {$port ne ""} {
                 lappend endpoints $port
+            } else {
+                lappend endpoints $endpoint
             }
         }
     }
@@ -49,9 +42,17 @@ set handle [open $reports/metal_eco_startpoints.txt w]
 puts $handle [format "%-6s %-5s %9s  %s -> %s" corner check slack_ps startpoint endpoint]
 foreach corner {slow fast} {
     foreach side {max min} {
+        # worst path of each startpoint and endpoint
+        set worst [dict create]
         foreach path [find_timing_paths -to $endpoints -path_delay $side -scenes $corner -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-            puts $handle [format "%-6s %-5s %9.1f  %s -> %s" $corner [dict get {max setup min hold} $side] [get_property $path slack] \
-                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            set ends "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+            set slack [get_property $path slack]
+            if {![dict exists $worst $ends] || $slack < [dict get $worst $ends]} {
+                dict set worst $ends $slack
+            }
+        }
+        foreach {ends slack} [lsort -real -stride 2 -index 1 $worst] {
+            puts $handle [format "%-6s %-5s %9.1f  %s" $corner [dict get {max setup min hold} $side] $slack $ends]
         }
     }
 }

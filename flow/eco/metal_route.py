@@ -8,7 +8,8 @@ from openroad import Design, Tech
 env = os.environ
 reports = env["REPORTS"]
 started = time.time()
-changed = open(f"{reports}/metal_eco_nets.txt").read().split()
+name = env["METAL_ECO_NAME"]
+changed = open(f"{reports}/{name}_nets.txt").read().split()
 bottom, top = env["METAL_ECO_LAYERS"].split("-")
 
 # scratch session
@@ -63,8 +64,8 @@ print(f"metal route: {held} nets held as special wire, {len(changed)} to route o
 
 # routing of the changed nets alone, on the layers that the fix may change
 tcl(f"set_routing_layers -signal {bottom}-{top} -clock {bottom}-{top}")
-tcl(f"global_route -congestion_report_file {reports}/metal_eco_congestion.rpt")
-drc_report = f"{reports}/metal_eco_drc.rpt"
+tcl(f"global_route -congestion_report_file {reports}/{name}_congestion.rpt")
+drc_report = f"{reports}/{name}_drc.rpt"
 if os.path.exists(drc_report):
     os.remove(drc_report)
 tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter {env['DRT_END_ITERATION']} -verbose 1")
