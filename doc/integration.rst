@@ -9,7 +9,9 @@ Release 1.7 is the layout of the full flow, built from synthesis by the default 
 the release build, one ``make signoff`` from an empty build folder at ``976acb5`` (runs/16): the
 stages' reports in ``build/flow/reports/`` and logs, sign-off's report, the views that it wrote and
 their read-back by ``check-abstract`` and ``check-views``, and sign-off's ``frozen`` check of its
-outline and pins.
+outline and pins. Releases 1.8 and 1.9 keep its cells, placement, clock tree and upper layers and
+change the wires of nine nets on M1 to M4 (see Late logic fixes), and their sign-off gives release
+1.7's slack and power. The figures below are release 1.7's unless a table names a later release.
 Each table names the check or report that prints its figures.
 
 Views
@@ -362,15 +364,16 @@ has a timed path.
 
 A metal-only fix takes the spares of one or two clusters near the logic that it changes and
 connects them with new wires and vias. No cell is added, moved or resized, and the fill stays.
-The fix names the spares that it takes in ``SPARE_USED`` in ``flow/eco/layout.mk``
-(``SPARE_USED := spare_44_nor2_0`` for release 1.8), and is judged by these checks:
+Each fix names the spares that it takes in ``flow/eco/layout.mk`` (``spare_44_nor2_0`` for
+release 1.8 and ``spare_44_and2_0`` for release 1.9), and ``SPARE_USED`` lists them all. The
+fixes are judged by these checks:
 
 =========================  ========================================================================
 check                      holds the patched layout to
 =========================  ========================================================================
 sign-off ``frozen``        ``keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order",
-                           "outline"]`` and the held metal and via layers against the release's
-                           ``final.odb``
+                           "outline"]`` and the held metal and via layers against the database of
+                           the release before
 ``make check-spares``      the plan for every spare not listed, and a listed spare only to its
                            master, supplies and place
 ``make check-scan``,       a spare flop whose clock pin has left its tie net, like every other flop
@@ -397,28 +400,33 @@ released RTL and passes on the fix. A metal-only fix takes these inputs:
 =====================  ======================================================================
 input                  contents
 =====================  ======================================================================
-base commit            the released commit, named with the checksums of its ``final.odb`` and
-                       ``final.gds`` in ``flow/eco/layout.mk``
-fix script             ``flow/eco/NAME.tcl``, named by ``METAL_ECO_SCRIPT``: checks the base
-                       cells and nets that it reads and reconnects the spares of
-                       ``SPARE_USED`` to them, creating nets but never a cell
-layers                 ``METAL_ECO_LAYERS``, the lowest and highest routing layer that the
-                       new wires may take
+base commit            the released commit of the full flow, named with the checksums of its
+                       ``final.odb`` and ``final.gds`` in ``flow/eco/layout.mk``
+fixes                  ``METAL_FIXES``, in release order, each with the checksum of its
+                       release's database once that release is out (``NAME_SHA256``)
+fix script             ``flow/eco/NAME.tcl`` for each fix: checks the cells and nets that it
+                       reads and reconnects the spares of ``NAME_SPARES`` to them, creating
+                       nets but never a cell
+layers                 ``NAME_LAYERS``, the lowest and highest routing layer that the new
+                       wires may take
 sign-off               ``signoff/l2pf_eco.toml``: the locked limits, and ``[frozen]`` on the
-                       base database with the held layers
+                       database of the release before, with the held layers
 =====================  ======================================================================
 
 ``make LAYOUT=eco`` works in ``build/release``. Its ``base`` target takes the base commit's
 sources with ``git archive`` into ``build/base/source``, builds its ``final.odb`` and
 ``final.gds`` there without this checkout's variables, and stops unless both checksums match.
-The ``metal-eco`` target runs ``flow/eco/metal_eco.tcl`` on that database. It sources the fix
-script, stops if any cell, fill included, has changed its master, place or orientation, and takes
-the wires off the nets whose pins changed, and only those. ``flow/eco/metal_route.py`` then reads
+The ``metal-eco`` target runs the fixes in order, each on the database that the one before
+wrote and the first on the base's. For each, ``flow/eco/metal_eco.tcl`` sources the fix script,
+stops if any cell, fill included, has changed its master, place or orientation, and takes the
+wires off the nets whose pins changed, and only those. ``flow/eco/metal_route.py`` then reads
 the result in a scratch session, turns the wire of every other net into special wire, which the
 router neither rips up nor moves, routes the changed nets globally and in detail on the allowed
 layers, and stops unless detailed routing ends with no marker. The new wires are copied back into
 the edited database, whose other wires stay exactly as the base has them, and
-``flow/eco/wire_diff.py`` lists every net whose wire differs from the base's. The timing step
+``flow/eco/wire_diff.py`` lists every net whose wire differs from the start's. A fix whose
+release is out must then write that release's database byte for byte, so the release 1.8 fix
+is checked against ``94a3065d...``. The timing step
 (``flow/eco/metal_eco_timing.tcl``) extracts the patch and stops if a path through a used spare
 misses setup at SS or hold at FF. ``final``, ``gds`` and ``views`` follow as in the full flow,
 and ``make masks`` compares the GDS with the base's layer by layer (``flow/eco/mask_diff.py``).
@@ -430,28 +438,31 @@ M2 and M3 also changes V1 and M1. Removing a changed net's old wire changes ever
 wire used, and a layer cannot be held by barring the router from it. OpenROAD's router counts a
 net with special wire as a special net, and its global router passes over a net that already has a
 wire, so a changed net cannot keep part of its old wire. For release 1.8 the old wires of three of
-the six changed nets reached M4, so V3 and M4 change, and V4 to M7 are held.
+the six changed nets reached M4, so V3 and M4 change, and V4 to M7 are held. For release 1.9 the
+old wire of one of its four changed nets reached M4, so the same seven layers change against
+release 1.8, and V4 to M7 are held.
 
 ``make signoff`` runs that path, sign-off with ``[frozen]``, ``equiv`` against the resynthesised
 fixed RTL and ``rtl`` against the fixed RTL, ``make masks``, and every own check on the patched
 layout, the spare check with ``SPARE_USED`` among them. ``flow/eco/layout.mk`` names release 1.7
-as the base, so this path builds release 1.8. The times are those of the release 1.8 builds, side by side with other runs:
+as the base and the fixes of releases 1.8 and 1.9, so this path builds release 1.9. The times are
+those of the release builds, in minutes, side by side with other runs:
 
-==========================================  ===========  ============================================
-step                                        release 1.8  judged by
-                                            minutes
-==========================================  ===========  ============================================
-base rebuild, ``make LAYOUT=eco base``      153          both checksums against the release's
-edit, metal route and splice                2.5          no cell changed, 0 markers, the wire list
-timing of the changed paths                 3            setup at SS and hold at FF through the spare
-final, GDS and views                        about 20     ``check-abstract``, ``check-views``
-sign-off and own checks                     about 55     SIGNOFF PASS, ``make signoff: 0 failed steps``
-==========================================  ===========  ============================================
+==========================================  ===========  ===========  ============================================
+step                                        release 1.8  release 1.9  judged by
+==========================================  ===========  ===========  ============================================
+base rebuild, ``make LAYOUT=eco base``      153          82           both checksums against the release's
+edit, metal route and splice, each fix      2.5          2.5 and 3    no cell changed, 0 markers, the wire list,
+                                                                      a released fix's checksum
+timing of the changed paths                 3            2.5          setup at SS and hold at FF through the spares
+final, GDS and views                        about 20     about 9      ``check-abstract``, ``check-views``
+sign-off and own checks                     about 55     about 28     SIGNOFF PASS, ``make signoff: 0 failed steps``
+==========================================  ===========  ===========  ============================================
 
 ``make signoff SIGNOFF_LAYOUT=full`` builds and signs off the full flow of the fixed RTL in
-``build/flow``, the base of the next revision. Releases 1.7 and 1.6 are rebuilt by ``make
-signoff`` at their own commits (``976acb5``, the full flow, and ``8ba7093``, the functional ECO on
-release 1.5).
+``build/flow``, the base of the next revision. Releases 1.8, 1.7 and 1.6 are rebuilt by ``make
+signoff`` at their own commits (``e0fa853``, the first metal-only fix, ``976acb5``, the full flow,
+and ``8ba7093``, the functional ECO on release 1.5).
 
 Technology cut at M7
 --------------------

@@ -227,7 +227,19 @@ to ``e0fa853``, whose only flow change is that dependency, and ``make signoff`` 
 timing step. The first build's run ended as above. The second build's sign-off was killed by the
 kernel's out-of-memory killer (6.5 GB resident) beside the first build's sign-off, a full flow
 build and a review's simulations, and its ``make signoff`` was run again at ``e0fa853`` on the
-idle stages, and was killed again beside the first build's record run and the full flow's sign-off, after every check that it reached had passed (crossings, frozen, gatesim 24 of 24, mutants, LVS, power and more). Release 1.8 is therefore not yet signed off. CI's flow, rerun on the fixed RTL, had stopped
+idle stages, and was killed again beside the first build's record run and the full flow's
+sign-off, after every check that it reached had passed (crossings, frozen, gatesim 24 of 24,
+mutants, LVS, power and more). A further clean clone, built on a new machine from an empty
+folder at ``9826128`` (whose flow and sign-off inputs equal ``e0fa853``'s, with comments and
+documents added), rebuilt release 1.7 byte for byte and wrote the same ``final.odb`` and
+``final.gds``, and its ``make signoff`` ran to its end beside one other build in 2 hours 19
+minutes from the empty folder, with the first build's figures in every row of the table above::
+
+    SIGNOFF PASS l2pf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    own checks: 0 of 9 failed
+    make signoff: 0 failed steps
+
+Release 1.8 is signed off on two clean builds. CI's flow, rerun on the fixed RTL, had stopped
 in scan stitching: its placement without timing repair left the chain slab at x 74.7 to 92.0 um
 with 1,163 flops, all behind clock gates, so that no chain end could be timed in shift. Scan
 stitching now lends such a group the nearest flop on an ungated clock from a neighbour

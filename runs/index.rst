@@ -7,14 +7,15 @@ unless a record says otherwise; after the clock tree the clocks are propagated. 
 worst hold slack in ps, and DRC the router's marker count when it stopped.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the
-release 1.8 build's sign-off run (runs/17), against which later runs are compared.
+release 1.9 build's sign-off run (runs/18), against which later runs are compared.
 
 The layout pictures in ``images/`` are drawn by ``make picture`` with the two scripts beside
 them: ``place.png`` from the closure run's placement (runs/07), ``release.png`` from release 1.7's
 routed database (runs/16) with ``PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/images/release.png``,
 with the spare cells black and each cluster ringed, ``eco_zoom.png`` from release 1.6's routed
-database with ``pic_window=124 0 139 10`` (runs/15), and ``metal_fix_zoom.png`` from release 1.8's
-(runs/17) with the command that its record gives. Areas include the macros.
+database with ``pic_window=124 0 139 10`` (runs/15), ``metal_fix_zoom.png`` from release 1.8's
+patched database (runs/17), and ``status_fix_zoom.png`` from release 1.9's (runs/18) with the
+command that its record gives. Areas include the macros.
 ``clock_tree.png`` is drawn by ``make clock-picture`` from the release 1.5 build's final layout on
 its SS extraction (runs/14), whose tree release 1.6 keeps.
 
@@ -124,6 +125,9 @@ release 1.7 builds, swaps (16)    ``976acb5``  eco        +4.5      0           
 release 1.7 builds, signoff (16)  ``976acb5``  signoff    +4.5      0           24.4                 0       14,010
 release 1.8 builds, metal (17)    ``e0fa853``  eco        +4.5      0           24.4       0         0       14,010
 release 1.8 first build (17)      ``e0fa853``  signoff    +4.5      0           24.4                 0       14,010
+release 1.8 third build (17)      ``9826128``  signoff    +4.5      0           24.4                 0       14,010
+release 1.9 builds, metal (18)    ``1d71717``  eco        +4.5      0           24.4       0         0       14,010
+release 1.9 builds (18)           ``1d71717``  signoff    +4.5      0           24.4                 0       14,010
 ================================  ===========  =========  ========  ==========  =========  ========  ======  ==========
 
 The frozen RTL rows use the flow of ``352463e``, and the gate clone row the flow of ``9794ccb``.
@@ -166,6 +170,7 @@ every later stage, each pair byte-identical. All of them wrote the same
 ``place.odb``, so the placement row is given once. The ECO rows are on extracted parasitics. Up to ``0b65133`` the patch rows are
 also the final ones, since the swaps, aiming at 2 ps, kept no swap. The sign-off row of the second
 builds read +1.96 ps at SS, under the release floor of +2.0 ps.
-The rows of runs/17 are release 1.7's rebuilt routed layout with the metal-only fix, from two
-clean builds whose databases are byte-identical; the sign-off row is the first build's, since the
-second build's sign-off was killed out of memory before its end.
+The rows of runs/17 are release 1.7's rebuilt routed layout with the metal-only fix, from clean
+builds whose databases are byte-identical; the second build's sign-off was killed out of memory
+before its end, and a third clean build's ran to its end. The rows of runs/18 are release 1.8's
+layout with the second metal-only fix, from two clean builds whose databases are byte-identical.

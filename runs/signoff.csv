@@ -9,8 +9,8 @@ l2pf,exceptions,14
 l2pf,hold_slack_ns,0.007888
 l2pf,max_delays_ns,11.111
 l2pf,period_ns,1.111
-l2pf,power_mw,84.447
+l2pf,power_mw,84.4471
 l2pf,setup_slack_ns,0.004531
-l2pf,synth_cells,52626
+l2pf,synth_cells,52388
 l2pf,timed_endpoints,36744
-l2pf,wire_length_um,527173
+l2pf,wire_length_um,527213
