@@ -138,9 +138,9 @@ and the counter read check at core reset entry, checks that the committed bench 
 model, runs `signoff` on the function checks (lock, design, bench, coverage, mutants), takes the
 flow of the RTL through placement (without its timing repair), scan stitching and the spare stage
 with its constraint, floorplan, scan chain, spare and grid checks, and runs `signoff --early` on
-the placed database with its spares. It ends with a line `N passed, N failed`. `.ci/run` on a
-clean clone of `1d71717` with an empty HOME gave `7 passed, 0 failed` in 10 minutes, beside the
-two release builds.
+the placed database with its spares. It ends with a line `N passed, N failed`. `.ci/run` on
+clean clones of `1d71717` and `382231a` with an empty HOME gave `7 passed, 0 failed`, in 10
+minutes beside the two release builds and in 8 minutes alone.
 
 `make` builds the flow stages of the RTL (`synth`, `floorplan`, `pdn`, `place`, `scan`, `spares`,
 `cts`, `grt`, `route`, `eco`, `final`, `gds`), each saved as a database under `build/flow/` (or
